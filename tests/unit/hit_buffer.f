@@ -1,0 +1,3 @@
+tests/unit/hit_buffer_tb.sv
+rtl/hit_buffer.sv
+rtl/clock_gate.sv
