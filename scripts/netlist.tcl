@@ -1,4 +1,3 @@
-
 # {module {{cell instance} ...}} of a structural verilog netlist; an unreadable statement is an error
 proc read_netlist {path} {
     set channel [open $path]
