@@ -1,0 +1,77 @@
+# gatesyn tools/synth.tcl, with the settings in the environment (tools/tools.mk)
+set out_dir $::env(SYNTH_DIR)
+
+# slow corner first, since the first library sets the units
+read_liberty $::env(SLOW_LIB)
+foreach library $::env(SRAM_LIBS) {
+    read_liberty $library
+}
+read_lef -tech $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(SRAM_LEFS) {
+    read_lef $lef
+}
+
+source $::env(CELL_LIST_TCL)
+set_dont_use $dont_use_cells
+set_tie_cells -per_port
+set_thread_count $::env(THREADS)
+
+# registers keep their names and polarity, so that sign-off pairs them with the rtl
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# the unit count keeps every module and optimizes across their borders, so its figures stay close to the flat netlist
+if {$::env(SYNTH_UNITS)} {
+    set_keep_hierarchy -all -across
+}
+
+set options {}
+foreach folder $::env(RTL_INCLUDES) {
+    lappend options -include $folder
+}
+foreach parameter $::env(RTL_PARAMETERS) {
+    lappend options -parameter $parameter
+}
+read_rtl -top $::env(TOP) {*}$options {*}$::env(RTL_FILES)
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+proc clock_gates {cells} {
+    set found {}
+    foreach cell $cells {
+        if {[get_property $cell ref_name] eq "sky130_fd_sc_hd__sdlclkp_2"} {
+            lappend found [get_full_name $cell]
+        }
+    }
+    return $found
+}
+set written_gates [clock_gates [get_cells -hierarchical *]]
+
+synthesize
+report_results
+report_results > $out_dir/results.rpt
+report_estimate > $out_dir/estimate.rpt
+report_cell_usage > $out_dir/cell_usage.rpt
+
+# instantiated clock gates must all survive
+set kept_gates [clock_gates [get_cells *]]
+set lost_gates {}
+foreach gate $written_gates {
+    if {$gate ni $kept_gates} {
+        lappend lost_gates $gate
+    }
+}
+set channel [open $out_dir/clock_gates.rpt w]
+puts $channel "rtl [llength $written_gates]"
+puts $channel "netlist [llength $kept_gates]"
+foreach gate $lost_gates {
+    puts $channel "lost $gate"
+}
+close $channel
+if {[llength $written_gates] == 0 || [llength $lost_gates] > 0} {
+    puts stderr "synth: [llength $lost_gates] of [llength $written_gates] sdlclkp_2 clock gates lost, see $out_dir/clock_gates.rpt"
+    exit 1
+}
+
+write_netlist $::env(SYNTH_NETLIST)
