@@ -1,0 +1,37 @@
+module sram_256x32 (
+  input  logic        clk,
+
+  input  logic        p0_enable,
+  input  logic        p0_write,
+  input  logic [7:0]  p0_addr,
+  input  logic [31:0] p0_wdata,
+  output logic [31:0] p0_rdata,
+
+  input  logic        p1_enable,
+  input  logic [7:0]  p1_addr,
+  output logic [31:0] p1_rdata
+);
+
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+    .clk0   (clk),
+    .csb0   (~p0_enable),
+    .web0   (~p0_write),
+    .wmask0 (4'hF),
+    .addr0  (p0_addr),
+    .din0   (p0_wdata),
+    .dout0  (p0_rdata),
+    .clk1   (clk),
+    .csb1   (~p1_enable),
+    .addr1  (p1_addr),
+    .dout1  (p1_rdata)
+  );
+
+  // same-address write and read
+  always_ff @(posedge clk) begin
+    if (p0_enable && p0_write && p1_enable) begin
+      assert (p0_addr != p1_addr)
+        else $error("sram_256x32: port 0 writes and port 1 reads address %0d on one edge", p0_addr);
+    end
+  end
+
+endmodule
