@@ -1,0 +1,2 @@
+tests/unit/crossbar_tb.sv
+rtl/crossbar.sv
