@@ -30,9 +30,15 @@ module correction_table_tb;
   logic [31:0] start_maint_rdata;
   logic        start_init_done;
 
+  logic [15:0] odd_a_fine;
+  logic [15:0] odd_b_fine;
+  logic        odd_maint_ack;
+  logic [31:0] odd_maint_rdata;
+  logic        odd_init_done;
+
   always #5 clk = ~clk;
 
-  // a stop pair, and the start table of an even N_STOP (no second channel)
+  // a stop pair, the start table of an even N_STOP (no second channel) and of an odd one
   correction_table #(.N_STOP(8), .INDEX(0)) u_pair (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -71,6 +77,26 @@ module correction_table_tb;
     .maint_ack   (start_maint_ack),
     .maint_rdata (start_maint_rdata),
     .init_done   (start_init_done)
+  );
+
+  correction_table #(.N_STOP(5), .INDEX(2)) u_odd (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .a_valid     (a_valid),
+    .a_code      (a_code),
+    .b_valid     (b_valid),
+    .b_code      (b_code),
+    .active_half (active_half),
+    .a_fine      (odd_a_fine),
+    .b_fine      (odd_b_fine),
+    .maint_req   (maint_req),
+    .maint_write (maint_write),
+    .maint_half  (maint_half),
+    .maint_word  (maint_word),
+    .maint_wdata (maint_wdata),
+    .maint_ack   (odd_maint_ack),
+    .maint_rdata (odd_maint_rdata),
+    .init_done   (odd_init_done)
   );
 
   // reference contents and lookups in flight, two edges behind
@@ -142,6 +168,9 @@ module correction_table_tb;
       end
     end
     check(start_b_fine === 16'd0, "start table b_fine tied off");
+    if (init_done)
+      check({odd_a_fine, odd_b_fine, odd_maint_ack, odd_maint_rdata, odd_init_done} ===
+            {a_fine, b_fine, maint_ack, maint_rdata, init_done}, "odd start table follows the pair");
     check(start_maint_ack === maint_ack, "start table maint_ack");
 
     // maintenance handshake: ack one edge after a write, two after a read
