@@ -6,7 +6,7 @@ module coarse_counter (
 
   logic [23:0] ones_up_to;
 
-  // prefix and of the count, so the increment is not a ripple
+  // increment carries by prefix and
   always_comb begin
     ones_up_to = coarse;
     for (int span = 1; span < 24; span = span * 2) begin
