@@ -1,0 +1,1 @@
+s/localparam int DEPTH = 5;/localparam int DEPTH = 4;/
