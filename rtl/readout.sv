@@ -124,8 +124,8 @@ module readout (
   end
 
   // output register, header first
-  // The header waits in the output register until the first count is buffered, so that
-  // the counts follow it without a gap.
+  // The header waits in the output register until the first count arrives, so that the
+  // counts follow it without a gap.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_pending <= 1'b0;
@@ -139,7 +139,7 @@ module readout (
         rd_last <= 1'b0;
       end
       else if (header_pending) begin
-        if (buffered != 3'd0) begin
+        if (arrive) begin
           header_pending <= 1'b0;
           rd_valid <= 1'b1;
         end

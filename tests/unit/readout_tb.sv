@@ -172,6 +172,9 @@ module readout_tb;
     header = $urandom;
     if (!busy)
       fail("busy low after start");
+    repeat (3) @(negedge clk);
+    if (!rd_valid && rst_n)
+      fail("header not valid on the third edge after the start edge");
     while (!done)
       @(negedge clk);
     cycles = cycle - first;
