@@ -1,0 +1,65 @@
+FLOW_DIR ?= build/flow
+FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/sky130hd
+FLOW_LIB_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+FLOW_NETLIST ?= build/synth/asmara_tdc.v
+FLOW_SDC ?= constraints/func.sdc
+FLOW_DONT_USE ?= build/celllist/dont_use.txt
+$(FLOW_DONT_USE): $(CELL_LIST)
+FLOW_PICTURE ?= runs/asmara_tdc_place.png
+PYTHON ?= $(PYTHON_EXE)
+
+sram_masters := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+FLOW_MACRO_LEFS ?= $(sram_masters:%=$(FLOW_DIR)/macros/%.lef)
+FLOW_MACRO_LIBS ?= $(SRAM_LIBS)
+PNR ?= $(PNR_TOOL) -exit
+
+flow_env = FLOW_DIR=$(FLOW_DIR) FLOW_PLATFORM=$(FLOW_PLATFORM) \
+  FLOW_TECH_LEF=$(FLOW_PLATFORM)/lef/sky130_fd_sc_hd.tlef \
+  FLOW_SC_LEF=$(FLOW_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+  FLOW_LIB_SLOW=$(FLOW_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  FLOW_LIB_FAST=$(FLOW_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+  FLOW_MACRO_LEFS="$(FLOW_MACRO_LEFS)" FLOW_MACRO_LIBS="$(FLOW_MACRO_LIBS)" \
+  FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_DONT_USE=$(FLOW_DONT_USE)
+flow_scripts = flow/settings.tcl $(wildcard flow/scan_swap.tcl flow/scan_stitch.tcl)
+
+.PHONY: floorplan pdn place picture check-floorplan check-floorplan-case
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+pdn: $(FLOW_DIR)/2_pdn.odb
+place: $(FLOW_DIR)/3_place.odb
+picture: $(FLOW_PICTURE)
+
+# The SRAM views name no antenna gate area, so the router would leave their inputs
+# unprotected. The run-time copies add one.
+$(FLOW_DIR)/macros/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	sed -e 's/^VERSION 5.4 ;/VERSION 5.7 ;/' \
+	  -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+$(FLOW_DIR)/1_floorplan.odb: flow/floorplan.tcl $(flow_scripts) $(FLOW_NETLIST) $(FLOW_SDC) \
+    $(FLOW_DONT_USE) $(CELL_LIST) $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS)
+	@mkdir -p $(@D)
+	$(flow_env) $(PNR) flow/floorplan.tcl > $(FLOW_DIR)/1_floorplan.log 2>&1 || { tail -40 $(FLOW_DIR)/1_floorplan.log; exit 1; }
+	grep '^floorplan ' $(FLOW_DIR)/1_floorplan.log || true
+
+$(FLOW_DIR)/2_pdn.odb: flow/pdn.tcl $(FLOW_DIR)/1_floorplan.odb
+	$(flow_env) $(PNR) flow/pdn.tcl > $(FLOW_DIR)/2_pdn.log 2>&1 || { tail -40 $(FLOW_DIR)/2_pdn.log; exit 1; }
+	grep '^pdn ' $(FLOW_DIR)/2_pdn.log || true
+
+$(FLOW_DIR)/3_place.odb: flow/place.tcl $(flow_scripts) $(FLOW_DIR)/2_pdn.odb
+	$(flow_env) $(PNR) flow/place.tcl > $(FLOW_DIR)/3_place.log 2>&1 || { tail -40 $(FLOW_DIR)/3_place.log; exit 1; }
+	grep '^place ' $(FLOW_DIR)/3_place.log || true
+
+$(FLOW_PICTURE): flow/picture.py $(FLOW_DIR)/3_place.odb
+	@mkdir -p $(@D)
+	$(flow_env) FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(PYTHON) flow/picture.py
+
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	$(flow_env) CHECK_DEF=$(FLOW_DIR)/3_place.def CHECK_RECORD=$(FLOW_DIR)/1_floorplan.rpt \
+	  $(PNR) scripts/check_floorplan.tcl
+
+# the check must reject a floorplan that breaks its targets
+check-floorplan-case: $(FLOW_MACRO_LEFS)
+	! $(flow_env) CHECK_DEF=tests/cases/check_floorplan_bad.def \
+	  CHECK_RECORD=tests/cases/check_floorplan_bad.rpt $(PNR) scripts/check_floorplan.tcl

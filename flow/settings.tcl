@@ -1,0 +1,78 @@
+# design
+set design_top asmara_tdc
+set thread_count 8
+set table_master sky130_sram_1kbyte_1rw1r_32x256_8
+set bank_master sky130_sram_2kbyte_1rw1r_32x512_8
+set table_index_pattern {table\D*?(\d+)}
+set bank_index_pattern {bank\D*?(\d+)}
+set set_index_pattern {set\D*?(\d+)}
+set macro_supply_pins {vccd1 vssd1}
+set power_net VPWR
+set ground_net VGND
+
+# corners
+set corners {slow fast}
+
+# routing
+set signal_layers met1-met4
+set clock_layers met3-met4
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# floorplan outline
+set utilization_target 0.56
+set utilization_tolerance 0.02
+set aspect_ratio 1.3
+set core_margin 10.0
+set site_name unithd
+
+# floorplan macros
+set macro_halo 30.0
+set macro_orientations {N FN FS S}
+set table_orientation N
+set bank_orientation {N N}
+set min_row_length 14.0
+set west_band_width 100.0
+set table_bank_wires 290
+set set_gap_wires 0
+set track_usage 0.5
+set horizontal_track_pitches {0.34 0.68}
+set vertical_track_pitches {0.46 0.92}
+set sram_top_pitch 6.9
+set sram_top_offset 0.8
+set sram_top_tolerance 0.3
+set channel_mouth_depth 40.0
+
+# floorplan pins
+set pin_corner_keepout 20.0
+set readout_pins {rd_data rd_valid rd_last rd_ready}
+set apb_pins {pclk presetn psel penable pwrite paddr pwdata prdata pready pslverr irq sweep_trig rst_n}
+set scan_pins {scan_en test_mode scan_in scan_out}
+
+# taps and ties
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14.0
+set tie_master sky130_fd_sc_hd__conb_1
+set tie_separation 5.0
+
+# power grid
+set rail_width 0.48
+set met4_strap_width 1.6
+set met4_strap_pitch 27.14
+set met4_strap_offset 13.57
+set met5_strap_width 1.6
+set met5_strap_pitch 27.2
+set met5_strap_offset 13.6
+set macro_grid_halo 2.0
+
+# placement
+set place_density_margin 0.10
+set place_density_max 0.85
+set place_utilization_max 0.70
+set setup_margin 0.0
+set functional_case {scan_en 0 test_mode 0}
+set scan_enable_fanout_max 32
+
+# scan
+set scan_chain_count 16
+set scan_balance 0.05
