@@ -1,0 +1,151 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+set out $::env(FLOW_DIR)
+
+read_db $out/2_pdn.odb
+define_corners {*}$corners
+foreach corner $corners library [list $::env(FLOW_LIB_SLOW) $::env(FLOW_LIB_FAST)] {
+  read_liberty -corner $corner $library
+  foreach macro_library $::env(FLOW_MACRO_LIBS) {
+    read_liberty -corner $corner $macro_library
+  }
+}
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_PLATFORM)/setRC.tcl
+set dont_use {}
+set list_file [open $::env(FLOW_DONT_USE)]
+foreach line [split [read $list_file] \n] {
+  set line [string trim [regsub {#.*} $line {}]]
+  if {$line ne ""} {
+    lappend dont_use {*}$line
+  }
+}
+close $list_file
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# free core area, outside the macros and their halos
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set blocked_area 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  set x1 [expr {max([$core xMin], [$box xMin] - $halo)}]
+  set y1 [expr {max([$core yMin], [$box yMin] - $halo)}]
+  set x2 [expr {min([$core xMax], [$box xMax] + $halo)}]
+  set y2 [expr {min([$core yMax], [$box yMax] + $halo)}]
+  set blocked_area [expr {$blocked_area + ($x2 - $x1) * ($y2 - $y1) / double($dbu * $dbu)}]
+}
+set free_area [expr {$core_area - $blocked_area}]
+
+proc cell_area {} {
+  global block dbu
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+  }
+  return $area
+}
+set density [expr {min($place_density_max, [cell_area] / $free_area + $place_density_margin)}]
+
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# Scan chains are stitched by location, so the cells get a first placement by wire
+# length alone.
+if {[file exists flow/scan_stitch.tcl]} {
+  global_placement -skip_io -density $density
+  source flow/scan_stitch.tcl
+  set scan_stitched 1
+} else {
+  set scan_stitched 0
+}
+
+global_placement -timing_driven -routability_driven -density $density
+estimate_parasitics -placement
+
+# The functional constraints hold the scan controls constant, and a constant net gets no
+# buffers. The case analysis is lifted for the design repair, so that scan_en and
+# test_mode get buffer trees to every scan flop and clock gate, and then put back.
+foreach {port value} $functional_case {
+  unset_case_analysis [get_ports $port]
+}
+buffer_ports
+repair_design
+foreach {port value} $functional_case {
+  set_case_analysis $value [get_ports $port]
+}
+detailed_placement
+
+foreach {port value} $functional_case {
+  set loads [llength [[[$block findBTerm $port] getNet] getITerms]]
+  puts "place ${port}_port_loads $loads"
+  if {$loads > $scan_enable_fanout_max} {
+    error "$port drives $loads pins without a buffer tree"
+  }
+}
+
+# setup at the slow and fast corners
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+foreach net [list $power_net $ground_net] {
+  check_power_grid -net $net
+}
+
+# figures for the run table
+estimate_parasitics -placement
+set cells 0
+set taps 0
+set macros 0
+set std_area 0.0
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    incr macros
+  } elseif {[$master getName] eq $tap_master} {
+    incr taps
+    set tap_area [expr {$tap_area + $area}]
+  } else {
+    incr cells
+    set std_area [expr {$std_area + $area}]
+  }
+}
+set die [$block getDieArea]
+set figures [list \
+  die_um [format "%.2f x %.2f" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]] \
+  core_um [format "%.2f x %.2f" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]] \
+  utilization [format %.4f [expr {($std_area + $tap_area) / $free_area}]] \
+  cells $cells \
+  cell_area_um2 [format %.1f $std_area] \
+  taps $taps \
+  macros $macros \
+  scan_stitched $scan_stitched]
+foreach corner $corners {
+  set scene [sta::find_scene $corner]
+  lappend figures \
+    wns_${corner}_ns [format %.3f [expr {min(0.0, 1e9 * [sta::worst_slack_scene $scene max])}]] \
+    tns_${corner}_ns [format %.3f [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}]] \
+    hold_${corner}_ns [format %.3f [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+}
+set record [open $out/3_place.rpt w]
+foreach {key value} $figures {
+  puts $record "$key $value"
+  puts [format "place %-22s %s" $key $value]
+}
+close $record
+
+write_db $out/3_place.odb
+write_def $out/3_place.def
