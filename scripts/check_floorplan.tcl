@@ -1,0 +1,457 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+read_lef $::env(FLOW_TECH_LEF)
+read_lef $::env(FLOW_SC_LEF)
+foreach lef $::env(FLOW_MACRO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+
+set passed 0
+set failed 0
+proc check {name ok detail} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts "check_floorplan PASS $name: $detail"
+  } else {
+    incr failed
+    puts "check_floorplan FAIL $name: $detail"
+  }
+}
+
+proc examples {items} {
+  if {[llength $items] == 0} {
+    return ""
+  }
+  return ": [join [lrange $items 0 4] {, }]"
+}
+
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+set record [dict create]
+set record_file [open $::env(CHECK_RECORD)]
+foreach line [split [read $record_file] \n] {
+  if {[string trim $line] ne ""} {
+    dict set record [lindex $line 0] [lrange $line 1 end]
+  }
+}
+close $record_file
+foreach key {core_um arrangement_um outline_bound utilization_synthesized} {
+  if {![dict exists $record $key]} {
+    error "the floorplan record $::env(CHECK_RECORD) has no $key"
+  }
+}
+
+# outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set ratio [expr {double([$die dy]) / [$die dx]}]
+check aspect_ratio [expr {abs($ratio - $aspect_ratio) <= 0.02}] \
+  "die [format %.1f [um [$die dx]]] x [format %.1f [um [$die dy]]] um, height over width [format %.3f $ratio] against $aspect_ratio"
+
+# utilization: cells with taps, without fill, over the core outside the macros and their halos
+set macros {}
+set cell_area 0.0
+set unplaced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {![string match *fill* [$master getName]] && ![string match *decap* [$master getName]]} {
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+    incr unplaced
+  }
+}
+check placed [expr {$unplaced == 0}] "$unplaced instances without a place"
+set halo [expr {round($macro_halo * $dbu)}]
+set blocked 0.0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x1 [expr {max([$core xMin], [$box xMin] - $halo)}]
+  set y1 [expr {max([$core yMin], [$box yMin] - $halo)}]
+  set x2 [expr {min([$core xMax], [$box xMax] + $halo)}]
+  set y2 [expr {min([$core yMax], [$box yMax] + $halo)}]
+  set blocked [expr {$blocked + [um [expr {$x2 - $x1}]] * [um [expr {$y2 - $y1}]]}]
+}
+set free [expr {[um [$core dx]] * [um [$core dy]] - $blocked}]
+set utilization [expr {$cell_area / $free}]
+check utilization_placed [expr {$utilization <= $place_utilization_max}] \
+  "[format %.1f [expr {100 * $utilization}]]% of [format %.3f [expr {$free / 1e6}]] mm2, at most [format %.0f [expr {100 * $place_utilization_max}]]%"
+
+set synthesized [dict get $record utilization_synthesized]
+if {[dict get $record outline_bound] eq "utilization"} {
+  check utilization_floorplan [expr {abs($synthesized - $utilization_target) <= $utilization_tolerance}] \
+    "synthesized cells fill [format %.1f [expr {100 * $synthesized}]]% against [format %.0f [expr {100 * $utilization_target}]]%"
+} else {
+  lassign [dict get $record arrangement_um] arrangement_width x arrangement_height
+  set bound [expr {max($arrangement_width, $arrangement_height / $aspect_ratio)}]
+  set core_width [um [$core dx]]
+  check utilization_floorplan [expr {$synthesized < $utilization_target + $utilization_tolerance && $core_width <= $bound + 1.0}] \
+    "the arrangement sets the core ([format %.1f $core_width] um wide, arrangement $arrangement_width x $arrangement_height um), so synthesized cells fill [format %.1f [expr {100 * $synthesized}]]% against [format %.0f [expr {100 * $utilization_target}]]%"
+}
+
+# macros: count, orientation, grid, halos, keep-outs, top edges
+set stop_count 0
+set hit_bits {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^ip_stop_hit\[(\d+)\]$} [$bterm getName]]} {
+    incr stop_count
+  }
+}
+set tables {}
+set banks {}
+foreach inst $macros {
+  set master [[$inst getMaster] getName]
+  if {$master eq $table_master && [regexp $table_index_pattern [$inst getName] -> index]} {
+    lappend tables [list $index $inst]
+  } elseif {$master eq $bank_master && [regexp $bank_index_pattern [$inst getName] -> index] \
+      && [regexp $set_index_pattern [$inst getName] -> set]} {
+    lappend banks [list $index $set $inst]
+  }
+}
+check macro_count [expr {[llength $tables] == $stop_count / 2 + 1 && [llength $banks] == 8 && [llength $macros] == [llength $tables] + 8}] \
+  "[llength $tables] tables and [llength $banks] bank macros of [llength $macros] for $stop_count stops"
+
+set row [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+set allowed [lmap orientation $macro_orientations {dict get {N R0 FN MY FS MX S R180} $orientation}]
+set bad_orientation {}
+set off_grid {}
+set outside {}
+set no_halo {}
+set off_tile {}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$inst getOrient] ni $allowed} {
+    lappend bad_orientation "$name [$inst getOrient]"
+  }
+  if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
+    lappend off_grid $name
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend outside $name
+  }
+  set inst_halo [$inst getHalo]
+  if {$inst_halo eq "NULL" || min([$inst_halo xMin], [$inst_halo yMin], [$inst_halo xMax], [$inst_halo yMax]) < $halo} {
+    lappend no_halo $name
+  }
+  set offset [expr {fmod([um [$box yMax]], $sram_top_pitch)}]
+  if {abs($offset - $sram_top_offset) > $sram_top_tolerance} {
+    lappend off_tile "$name [format %.2f $offset]"
+  }
+}
+check macro_orientation [expr {[llength $bad_orientation] == 0}] \
+  "[llength $bad_orientation] macros in other orientations than $macro_orientations[examples $bad_orientation]"
+check macro_grid [expr {[llength $off_grid] == 0 && [llength $outside] == 0}] \
+  "[llength $off_grid] macros off the placement grid[examples $off_grid], [llength $outside] outside the core[examples $outside]"
+check macro_halo [expr {[llength $no_halo] == 0}] "[llength $no_halo] macros with a halo under $macro_halo um[examples $no_halo]"
+check sram_top_edge [expr {[llength $off_tile] == 0}] \
+  "[llength $off_tile] top edges further than $sram_top_tolerance um from $sram_top_offset um above a multiple of $sram_top_pitch um[examples $off_tile]"
+
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keepout [$macro getBBox]
+    if {[$box xMax] > [$keepout xMin] - $halo && [$box xMin] < [$keepout xMax] + $halo \
+        && [$box yMax] > [$keepout yMin] - $halo && [$box yMin] < [$keepout yMax] + $halo} {
+      lappend intruders [$inst getName]
+      break
+    }
+  }
+}
+check keepout [expr {[llength $intruders] == 0}] \
+  "[llength $intruders] cells within $macro_halo um of a macro[examples $intruders]"
+
+# arrangement: table column west of the bank array, banks north to south, set 0 west
+set arrangement {}
+set table_x [lsort -unique [lmap entry $tables {[[lindex $entry 1] getBBox] xMin}]]
+set bank_west [tcl::mathfunc::min {*}[lmap entry $banks {[[lindex $entry 2] getBBox] xMin}]]
+set table_east [tcl::mathfunc::max {*}[lmap entry $tables {[[lindex $entry 1] getBBox] xMax}]]
+if {[llength $table_x] != 1 || $table_east >= $bank_west} {
+  lappend arrangement "tables not in one column west of the banks"
+}
+foreach entry $banks {
+  lassign $entry index set inst
+  dict set bank_box $index $set [$inst getBBox]
+}
+for {set index 0} {$index < 4} {incr index} {
+  if {![dict exists $bank_box $index 0] || ![dict exists $bank_box $index 1]} {
+    lappend arrangement "bank $index lacks a set"
+    continue
+  }
+  set west [dict get $bank_box $index 0]
+  set east [dict get $bank_box $index 1]
+  if {[$west yMin] != [$east yMin] || [$west xMax] >= [$east xMin]} {
+    lappend arrangement "bank $index is not one row with set 0 west of set 1"
+  }
+  if {$index > 0 && [$west yMax] >= [[dict get $bank_box [expr {$index - 1}] 0] yMin]} {
+    lappend arrangement "bank $index is not south of bank [expr {$index - 1}]"
+  }
+}
+check macro_arrangement [expr {[llength $arrangement] == 0}] \
+  "tables in a column west of the banks, bank 0 to 3 north to south, set 0 west of set 1[examples $arrangement]"
+set soft 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    incr soft
+  }
+}
+check channel_mouths [expr {$soft > 0}] "$soft soft placement blockages"
+
+# pins: sides, interpolator bands and layers
+proc pin_box {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return {}
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getRoutingLevel]]
+}
+proc pin_side {box} {
+  global die
+  lassign $box x1 y1 x2 y2
+  if {$x1 <= [$die xMin]} {
+    return west
+  } elseif {$x2 >= [$die xMax]} {
+    return east
+  } elseif {$y1 <= [$die yMin]} {
+    return south
+  } elseif {$y2 >= [$die yMax]} {
+    return north
+  }
+  return inside
+}
+
+set stops {}
+for {set stop [expr {$stop_count - 1}]} {$stop >= 0} {incr stop -1} {
+  lappend stops $stop
+}
+set channels [linsert $stops [expr {$stop_count - $stop_count / 2}] start]
+set misplaced {}
+set bands {}
+foreach channel $channels {
+  if {$channel eq "start"} {
+    set names [list ip_start_hit]
+    for {set bit 0} {$bit < 128} {incr bit} {
+      lappend names "ip_start_therm\[$bit\]"
+    }
+  } else {
+    set names [list "ip_stop_hit\[$channel\]"]
+    for {set bit 0} {$bit < 128} {incr bit} {
+      lappend names "ip_stop_therm\[[expr {128 * $channel + $bit}]\]"
+    }
+  }
+  set low inf
+  set high -inf
+  foreach name $names {
+    set box [pin_box $name]
+    if {$box eq {} || [pin_side $box] ne "west"} {
+      lappend misplaced $name
+      continue
+    }
+    set low [expr {min($low, [lindex $box 1])}]
+    set high [expr {max($high, [lindex $box 3])}]
+  }
+  lappend bands $channel $low $high
+}
+set order {}
+foreach {channel low high} [lrange $bands 0 end-3] {next next_low next_high} [lrange $bands 3 end] {
+  if {$low <= $next_high} {
+    lappend order "$channel and $next overlap or are out of order"
+  }
+}
+check interpolator_bands [expr {[llength $misplaced] == 0 && [llength $order] == 0}] \
+  "west edge north to south [join $channels { }], [llength $misplaced] pins elsewhere[examples $misplaced], [llength $order] bands out of order[examples $order]"
+
+set start_low [lindex $bands [expr {3 * [lsearch -exact $channels start] + 1}]]
+set start_high [lindex $bands [expr {3 * [lsearch -exact $channels start] + 2}]]
+set clock [pin_box tdc_clk]
+set clock_ok [expr {$clock ne {} && [pin_side $clock] eq "west"}]
+if {$clock_ok} {
+  set margin [expr {5 * $dbu}]
+  set clock_ok [expr {[lindex $clock 1] >= $start_low - $margin && [lindex $clock 3] <= $start_high + $margin}]
+}
+check clock_pin $clock_ok "tdc_clk on the west edge beside the start band"
+
+set sides {}
+foreach base $readout_pins {
+  dict set sides $base east
+}
+foreach base [concat $apb_pins $scan_pins] {
+  dict set sides $base south
+}
+set wrong {}
+set layers {}
+lassign [split $signal_layers -] low_layer high_layer
+set lowest [[$tech findLayer $low_layer] getRoutingLevel]
+set highest [[$tech findLayer $high_layer] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [pin_box $name]
+  if {$box eq {}} {
+    lappend wrong "$name unplaced"
+    continue
+  }
+  if {[lindex $box 4] < $lowest || [lindex $box 4] > $highest} {
+    lappend layers $name
+  }
+  set base [regsub {\[\d+\]$} $name {}]
+  set side [pin_side $box]
+  if {[dict exists $sides $base] && $side ne [dict get $sides $base]} {
+    lappend wrong "$name $side"
+  } elseif {![string match ip_* $name] && $name ne "tdc_clk" && $side eq "west"} {
+    lappend wrong "$name west"
+  }
+  if {$base in $readout_pins} {
+    set centre [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]
+    if {abs($centre - ([$die yMin] + [$die yMax]) / 2.0) > [$die dy] / 4.0} {
+      lappend wrong "$name away from the middle"
+    }
+  }
+}
+check pin_sides [expr {[llength $wrong] == 0}] \
+  "readout east at the middle, APB and scan south, only interpolators and tdc_clk west, [llength $wrong] pins elsewhere[examples $wrong]"
+check routing_layers [expr {$low_layer eq "met1" && $high_layer eq "met4" && [llength $layers] == 0 \
+    && [[$tech findLayer [lindex [split $clock_layers -] 1]] getRoutingLevel] <= $highest}] \
+  "signals on $signal_layers, clocks on $clock_layers, [llength $layers] pins on other layers[examples $layers]"
+
+# scan chains, traced from each scan_in through buffers and lockup latches
+proc is_scan_flop {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"}]
+}
+proc passes {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set inputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+      incr inputs
+    }
+  }
+  set pin [[$iterm getMTerm] getName]
+  return [expr {$inputs == 1 || ([string match *__dlx* [$master getName]] && $pin eq "D")}]
+}
+proc chain_step {net} {
+  set found {}
+  set reaches_port {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach bterm [$current getBTerms] {
+      lappend reaches_port [$bterm getName]
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_scan_flop $inst]} {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          lappend found $inst
+        }
+      } elseif {[passes $iterm]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $found $reaches_port]
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    incr scan_flops
+  }
+}
+set lengths {}
+set broken {}
+set seen [dict create]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend broken "scan_in\[$chain\] missing"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  while 1 {
+    lassign [chain_step $net] found ports
+    if {[llength $found] == 0} {
+      if {$length > 0 && "scan_out\[$chain\]" ni $ports} {
+        lappend broken "chain $chain ends at flop $length short of scan_out\[$chain\]"
+      }
+      break
+    }
+    if {[llength $found] > 1} {
+      lappend broken "chain $chain forks after flop $length"
+      break
+    }
+    set flop [lindex $found 0]
+    if {[dict exists $seen [$flop getName]]} {
+      lappend broken "chain $chain meets [$flop getName] again"
+      break
+    }
+    dict set seen [$flop getName] 1
+    incr length
+    set next {}
+    foreach out [$flop getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lassign [chain_step [$out getNet]] found ports
+        if {[llength $found] || "scan_out\[$chain\]" in $ports} {
+          lappend next [$out getNet]
+        }
+      }
+    }
+    if {[llength $next] != 1} {
+      if {[llength $next] == 0} {
+        lappend broken "chain $chain ends at flop $length short of scan_out\[$chain\]"
+      } else {
+        lappend broken "chain $chain forks after flop $length"
+      }
+      break
+    }
+    set net [lindex $next 0]
+  }
+  lappend lengths $length
+}
+set stitched [llength [lsearch -all -not -exact $lengths 0]]
+if {$stitched == 0 && [llength $broken] == 0} {
+  check scan_chains [expr {![file exists [file join [file dirname [info script]] .. flow scan_stitch.tcl]]}] \
+    "not stitched, $scan_flops scan flops; the flow stitches only where flow/scan_stitch.tcl exists"
+} else {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set spread [expr {$longest ? ($longest - $shortest) / double($longest) : 1.0}]
+  check scan_chains [expr {$stitched == $scan_chain_count && [llength $broken] == 0 \
+      && [dict size $seen] == $scan_flops && $spread <= $scan_balance}] \
+    "$stitched of $scan_chain_count chains, $shortest to $longest flops, [dict size $seen] of $scan_flops scan flops, spread [format %.1f [expr {100 * $spread}]]% against [format %.0f [expr {100 * $scan_balance}]]%[examples $broken]"
+}
+
+puts "check_floorplan: $passed passed, $failed failed"
+if {$failed} {
+  exit 1
+}
