@@ -71,6 +71,7 @@ module sweep_ctrl #(
   logic        sweeps_held;
   logic        switch_due;
   logic        other_busy;
+  logic        other_idle;
   logic [4:0]  sequence_number;
 
   logic        draining;
@@ -226,7 +227,8 @@ module sweep_ctrl #(
   assign sweeps_after  = close && !(&sweep_count) ? sweep_count + 24'd1 : sweep_count;
   assign due_now       = switch_due || (close && close_reaches);
   assign switch_wanted = due_now || (stop_phase && (sweeps_held || close) && !armed_next);
-  assign switch_now    = switch_wanted && !other_busy && !open_next;
+  assign other_idle    = !other_busy || readout_done;
+  assign switch_now    = switch_wanted && other_idle && !open_next;
   assign stop_ends     = stop_phase && !armed_next && !open_next && !switch_wanted;
   assign sweeps_effective_one = (sweeps == 24'd0);
 
@@ -338,37 +340,38 @@ module sweep_ctrl #(
   end
 
   // readout start
-  // The readout of the finished set starts 16 edges after the switch when that set has nothing
-  // in flight, otherwise on the edge after its last write, which is then a late drain.
+  // The readout samples its start on edge s + 16 after the switch on edge s, when every hit of
+  // the finished set has been written by edge s + 15. Otherwise it samples it on the edge after
+  // the last write, and that is a late drain. The start is combinational so that the first
+  // count reaches rd_valid with the header by edge s + 20.
+  logic wait_over;
+
+  assign wait_over        = draining && drain_timer == 4'd15;
+  assign readout_start    = wait_over && drained[drain_set];
+  assign readout_set      = drain_set;
+  assign late_drain_event = readout_start && drain_late;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      draining      <= 1'b0;
-      drain_set     <= 1'b0;
-      drain_late    <= 1'b0;
-      drain_timer   <= 4'd0;
-      readout_start <= 1'b0;
+      draining    <= 1'b0;
+      drain_set   <= 1'b0;
+      drain_late  <= 1'b0;
+      drain_timer <= 4'd0;
     end else begin
-      readout_start <= 1'b0;
       if (switch_now) begin
         draining    <= 1'b1;
         drain_set   <= acc_set;
         drain_late  <= 1'b0;
         drain_timer <= 4'd0;
+      end else if (readout_start) begin
+        draining <= 1'b0;
+      end else if (wait_over) begin
+        drain_late <= 1'b1;
       end else if (draining) begin
-        if (drain_timer != 4'd15) begin
-          drain_timer <= drain_timer + 4'd1;
-        end else if (drained[drain_set]) begin
-          draining      <= 1'b0;
-          readout_start <= 1'b1;
-        end else begin
-          drain_late <= 1'b1;
-        end
+        drain_timer <= drain_timer + 4'd1;
       end
     end
   end
-
-  assign readout_set      = drain_set;
-  assign late_drain_event = draining && drain_timer == 4'd15 && drained[drain_set] && drain_late;
 
   // status
   assign status = {switch_due, run_cd_mode, gap_q, swap_pending, active_half, other_busy, acc_set,
