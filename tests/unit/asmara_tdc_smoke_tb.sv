@@ -17,7 +17,7 @@ module asmara_tdc_smoke_tb;
   localparam logic [11:0] ADDR_TABLE0     = 12'h400;
 
   logic                  tdc_clk = 1'b0;
-  logic                  rst_n = 1'b0;
+  logic                  rst_n = 1'b1;
   logic [127:0]          ip_start_therm = '0;
   logic                  ip_start_hit = 1'b0;
   logic [128*N_STOP-1:0] ip_stop_therm = '0;
@@ -28,7 +28,7 @@ module asmara_tdc_smoke_tb;
   logic                  rd_last;
   logic                  rd_ready = 1'b1;
   logic                  pclk = 1'b0;
-  logic                  presetn = 1'b0;
+  logic                  presetn = 1'b1;
   logic                  psel = 1'b0;
   logic                  penable = 1'b0;
   logic                  pwrite = 1'b0;
@@ -223,11 +223,37 @@ module asmara_tdc_smoke_tb;
     end
   end
 
+  task automatic wait_spectrum();
+    int waited;
+    waited = 0;
+    while (!last_seen && waited < 20000) begin
+      @(posedge tdc_clk);
+      waited++;
+    end
+    check(last_seen, "spectrum streamed");
+  endtask
+
+  task automatic check_spectrum(input logic [31:0] header, input int expected [int]);
+    check(words == 2049, $sformatf("%0d words streamed", words));
+    check(spectrum[0] == header, $sformatf("header %h, expected %h", spectrum[0], header));
+    for (int bin = 0; bin < 2048; bin++) begin
+      int want;
+      want = expected.exists(bin) ? expected[bin] : 0;
+      check(spectrum[bin + 1] == want, $sformatf("bin %0d = %0d, expected %0d", bin, spectrum[bin + 1], want));
+    end
+    words     = 0;
+    last_seen = 1'b0;
+  endtask
+
   initial begin
     logic [31:0] value;
     int          expected [int];
 
-    #200;
+    // both resets fall at 1 ns, so that a random start state is cleared before the first edge
+    #1;
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    #199;
     rst_n   = 1'b1;
     presetn = 1'b1;
 
@@ -300,27 +326,10 @@ module asmara_tdc_smoke_tb;
     expected[319]  = 1;
     expected[2032] = 1;
 
-    fork
-      begin
-        wait (last_seen);
-      end
-      begin
-        repeat (4000) @(posedge tdc_clk);
-        errors++;
-        $display("FAIL spectrum not streamed");
-      end
-    join_any
-    disable fork;
-
-    check(words == 2049, $sformatf("%0d words streamed", words));
-    check(spectrum[0] == 32'h0000_0001, $sformatf("header %h", spectrum[0]));
+    wait_spectrum();
     check(header_edge - switch_edge <= 20, $sformatf("header %0d edges after the switch", header_edge - switch_edge));
-    $display("switch at edge %0d, header taken at edge %0d", switch_edge, header_edge);
-    for (int bin = 0; bin < 2048; bin++) begin
-      int want;
-      want = expected.exists(bin) ? expected[bin] : 0;
-      check(spectrum[bin + 1] == want, $sformatf("bin %0d = %0d, expected %0d", bin, spectrum[bin + 1], want));
-    end
+    $display("switch at edge %0d, header on rd_valid at edge %0d", switch_edge, header_edge);
+    check_spectrum(32'h0000_0001, expected);
 
     repeat (8) @(posedge pclk);
     check(irq == 1'b1, "irq after the spectrum");
@@ -350,19 +359,114 @@ module asmara_tdc_smoke_tb;
                handle_min[kind], handle_max[kind]);
     end
 
+    // code-density run with the start as source, stopped before SWEEPS windows
+    begin
+      int cd_expected [int];
+      write_reg(ADDR_CTRL, 32'h0);
+      read_reg(ADDR_STATUS, value);
+      check(value[1] == 1'b0, "running falls at once with no sweep held");
+      write_reg(12'h010, 32'd3);
+      write_reg(12'h01C, 32'd4);
+      write_reg(ADDR_CTRL, 32'h7);
+      repeat (4) next_edge();
+      sweep_trig = 1'b1;
+      next_edge();
+      ip_start_hit = 1'b1;
+      ip_start_therm = thermometer(20);
+      next_edge();
+      stop_hit(0, 7);
+      sweep_trig = 1'b1;
+      next_edge();
+      next_edge();
+      stop_hit(3, 128);
+      next_edge();
+      stop_hit(2, 9);
+      next_edge();
+      repeat (4) next_edge();
+      sweep_trig = 1'b1;
+      next_edge();
+      stop_hit(1, 5);
+      next_edge();
+      repeat (10) next_edge();
+      read_reg(ADDR_STATUS, value);
+      check(value[9] == 1'b1, "code-density mode in force");
+      expect_reg(12'h028, 32'd1);
+      expect_reg(ADDR_SWEEPCOUNT, 32'd2);
+      write_reg(ADDR_CTRL, 32'h6);
+      cd_expected[8 * 128 + 20] = 1;
+      cd_expected[3 * 128 + 127] = 1;
+      cd_expected[1 * 128 + 5] = 1;
+      wait_spectrum();
+      check_spectrum(32'hA100_0002, cd_expected);
+      read_reg(ADDR_STATUS, value);
+      check(value[1] == 1'b0, "running falls after the stop switch");
+    end
+
+    // an armed sweep refuses table access until it is abandoned
+    begin
+      logic [31:0] table_value;
+      write_reg(12'h010, 32'd1);
+      write_reg(ADDR_CTRL, 32'h1);
+      repeat (4) next_edge();
+      sweep_trig = 1'b1;
+      next_edge();
+      repeat (3) next_edge();
+      read_reg(ADDR_STATUS, value);
+      check(value[2] == 1'b1 && value[8] == 1'b0, "armed and no table gap");
+      write_reg(ADDR_TABLE0 + 12'h200, 32'h5, 1'b1);
+      write_reg(ADDR_CMD, 32'h2);
+      expect_reg(12'h02C, 32'd1);
+      read_reg(ADDR_STATUS, value);
+      check(value[2] == 1'b0 && value[8] == 1'b1, "abandoned and table gap open");
+      write_reg(ADDR_TABLE0 + 12'h200, 32'h5);
+      read_reg(ADDR_TABLE0 + 12'h200, table_value);
+      check(table_value == 32'h5, "table word written after the abandon");
+    end
+
+    // a switch deferred while the reader stalls, taken without a further trigger
+    begin
+      int first [int];
+      int second [int];
+      rd_ready = 1'b0;
+      for (int sweep = 0; sweep < 2; sweep++) begin
+        sweep_trig = 1'b1;
+        next_edge();
+        repeat (2) next_edge();
+        ip_start_hit = 1'b1;
+        ip_start_therm = '0;
+        next_edge();
+        repeat (9) next_edge();
+        stop_hit(6, 0);
+        next_edge();
+        repeat (140) next_edge();
+      end
+      read_reg(ADDR_STATUS, value);
+      check(value[10] == 1'b1, "switch deferred while the reader stalls");
+      read_reg(ADDR_IRQ_STATUS, value);
+      check(value[2] == 1'b1, "deferred interrupt");
+      sweep_trig = 1'b1;
+      next_edge();
+      repeat (2) next_edge();
+      ip_start_hit = 1'b1;
+      next_edge();
+      repeat (9) next_edge();
+      stop_hit(6, 0);
+      next_edge();
+      repeat (20) next_edge();
+      rd_ready = 1'b1;
+      first[160] = 1;
+      second[160] = 2;
+      wait_spectrum();
+      check_spectrum(32'h0200_0001, first);
+      wait_spectrum();
+      check_spectrum(32'h4300_0002, second);
+      write_reg(ADDR_CTRL, 32'h0);
+    end
+
     // tdc_clk reset seen from pclk: transfers complete with an error
-    fork
-      begin
-        #3;
-        rst_n = 1'b0;
-        #150;
-        rst_n = 1'b1;
-      end
-      begin
-        read_reg(ADDR_ID, value, 1'b1);
-        check(value == 32'd0, "read during rst_n returns 0");
-      end
-    join
+    pulse_reset = 1'b1;
+    read_reg(ADDR_ID, value, 1'b1);
+    check(value == 32'd0, "read during rst_n returns 0");
     repeat (4) @(posedge pclk);
     expect_reg(ADDR_ID, 32'h4154_0001 | (N_STOP << 8));
     expect_reg(ADDR_OFFSET, 32'd0);
@@ -373,6 +477,16 @@ module asmara_tdc_smoke_tb;
       $display("BENCH FAIL %0d errors", errors);
     end
     $finish;
+  end
+
+  // rst_n pulse during a transfer
+  bit pulse_reset = 1'b0;
+
+  always @(posedge pulse_reset) begin
+    #3;
+    rst_n = 1'b0;
+    #150;
+    rst_n = 1'b1;
   end
 
   initial begin

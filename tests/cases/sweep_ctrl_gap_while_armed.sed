@@ -1,0 +1,1 @@
+s/assign gap_open  = init_done_q \&\& !armed_next \&\& /assign gap_open  = init_done_q \&\& /
