@@ -37,16 +37,22 @@ foreach parameter $::env(RTL_PARAMETERS) {
 read_rtl -top $::env(TOP) {*}$options {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-proc clock_gates {cells} {
+# registers have no cell before synthesis, so they are passed over
+proc clock_gates {cells registers} {
     set found {}
     foreach cell $cells {
-        if {[get_property $cell ref_name] eq "sky130_fd_sc_hd__sdlclkp_2"} {
-            lappend found [get_full_name $cell]
+        set name [get_full_name $cell]
+        if {![dict exists $registers $name] && [get_property $cell ref_name] eq "sky130_fd_sc_hd__sdlclkp_2"} {
+            lappend found $name
         }
     }
     return $found
 }
-set written_gates [clock_gates [get_cells -hierarchical *]]
+set registers {}
+foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+}
+set written_gates [clock_gates [get_cells -hierarchical *] $registers]
 
 synthesize
 report_results
@@ -55,7 +61,7 @@ report_estimate > $out_dir/estimate.rpt
 report_cell_usage > $out_dir/cell_usage.rpt
 
 # instantiated clock gates must all survive
-set kept_gates [clock_gates [get_cells *]]
+set kept_gates [clock_gates [get_cells *] {}]
 set lost_gates {}
 foreach gate $written_gates {
     if {$gate ni $kept_gates} {
