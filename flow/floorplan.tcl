@@ -206,7 +206,7 @@ if {[file exists flow/scan_swap.tcl]} {
 
 # The SRAM top edge sits just above a 6.9 um global-routing tile boundary: edges further
 # into the tile left its channel short of tracks. Rows fix the y grid, so the nearest
-# row position that meets the offset is taken.
+# row position within half the tolerance is taken.
 proc sram_y {nominal height} {
   global core_y row_height sram_top_pitch sram_top_offset sram_top_tolerance
   set base [expr {$core_y + [snap [expr {$nominal - $core_y}] $row_height]}]
@@ -214,7 +214,7 @@ proc sram_y {nominal height} {
     foreach sign {1 -1} {
       set y [expr {$base + $sign * $step * $row_height}]
       set offset [expr {fmod($y + $height, $sram_top_pitch)}]
-      if {abs($offset - $sram_top_offset) <= $sram_top_tolerance} {
+      if {abs($offset - $sram_top_offset) <= $sram_top_tolerance / 2} {
         return $y
       }
     }

@@ -56,7 +56,7 @@ proc cell_area {} {
   }
   return $area
 }
-set density [expr {min($place_density_max, [cell_area] / $free_area + $place_density_margin)}]
+set density [expr {min($place_density_max, max($place_density, [cell_area] / $free_area + $place_density_margin))}]
 
 set_placement_padding -masters $tie_master -left 1 -right 1
 
@@ -136,9 +136,10 @@ set figures [list \
 foreach corner $corners {
   set scene [sta::find_scene $corner]
   lappend figures \
-    wns_${corner}_ns [format %.3f [expr {min(0.0, 1e9 * [sta::worst_slack_scene $scene max])}]] \
-    tns_${corner}_ns [format %.3f [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}]] \
-    hold_${corner}_ns [format %.3f [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+    setup_slack_${corner}_ns [format %.3f [expr {1e9 * [sta::worst_slack_scene $scene max]}]] \
+    setup_tns_${corner}_ns [format %.3f [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}]] \
+    hold_slack_${corner}_ns [format %.3f [expr {1e9 * [sta::worst_slack_scene $scene min]}]] \
+    hold_tns_${corner}_ns [format %.3f [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
 }
 set record [open $out/3_place.rpt w]
 foreach {key value} $figures {

@@ -32,7 +32,10 @@ set macro_orientations {N FN FS S}
 set table_orientation N
 set bank_orientation {N N}
 set min_row_length 14.0
-set west_band_width 100.0
+# The west band holds every channel's capture registers and encoder, and the north-south
+# wires between the bands and the table column. At 100 um its vertical tracks overflowed
+# in global routing, at 140 um they did not.
+set west_band_width 140.0
 set table_bank_wires 290
 set set_gap_wires 0
 set track_usage 0.5
@@ -66,6 +69,7 @@ set met5_strap_offset 13.6
 set macro_grid_halo 2.0
 
 # placement
+set place_density 0.55
 set place_density_margin 0.10
 set place_density_max 0.85
 set place_utilization_max 0.70
