@@ -337,6 +337,7 @@ module asmara_tdc_smoke_tb;
     expect_reg(ADDR_SWEEPCOUNT, 32'd0);
 
     // handshake latency over many phases, after an idle bus and back to back
+    apb_idle(6);
     pready_min = '{99, 99};
     pready_max = '{0, 0};
     handle_min = '{99, 99};
@@ -344,7 +345,7 @@ module asmara_tdc_smoke_tb;
     for (int i = 0; i < 200; i++) begin
       logic error;
       apb(1'b0, ADDR_ID, 32'd0, value, error);
-      apb_idle(3);
+      apb_idle(6);
       check(!error && value == (32'h4154_0001 | (N_STOP << 8)), "isolated ID read");
     end
     for (int i = 0; i < 200; i++) begin
