@@ -208,13 +208,13 @@ if {[file exists flow/scan_swap.tcl]} {
 # into the tile left its channel short of tracks. Rows fix the y grid, so the nearest
 # row position within half the tolerance is taken.
 proc sram_y {nominal height} {
-  global core_y row_height sram_top_pitch sram_top_offset sram_top_tolerance
+  global core_y core_top row_height sram_top_pitch sram_top_offset sram_top_tolerance
   set base [expr {$core_y + [snap [expr {$nominal - $core_y}] $row_height]}]
   for {set step 0} {$step <= 20} {incr step} {
     foreach sign {1 -1} {
       set y [expr {$base + $sign * $step * $row_height}]
       set offset [expr {fmod($y + $height, $sram_top_pitch)}]
-      if {abs($offset - $sram_top_offset) <= $sram_top_tolerance / 2} {
+      if {$y >= $core_y && $y + $height <= $core_top && abs($offset - $sram_top_offset) <= $sram_top_tolerance / 2} {
         return $y
       }
     }
@@ -442,7 +442,8 @@ foreach {key value} [list \
 }
 close $record
 if {$outline_bound eq "arrangement"} {
-  puts "floorplan: the macro arrangement sets the outline, so utilization is [format %.1f [expr {100 * $utilization}]]% against [expr {100 * $utilization_target}]%"
+  puts [format "floorplan: the macro arrangement sets the outline, so the synthesized cells fill %.1f%% against %.0f%%" \
+    [expr {100 * ($synthesized_area + $tap_area) / $free_area}] [expr {100 * $utilization_target}]]
 }
 
 write_db $out/1_floorplan.odb

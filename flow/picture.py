@@ -13,6 +13,7 @@ for lef in lef_files[1:]:
             masters[name] = (kind, float(width), float(height))
 
 options = db.LoadLayoutOptions()
+options.warn_level = 0
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.produce_routing = False
 options.lefdef_config.produce_special_routing = False

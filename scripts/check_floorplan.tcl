@@ -279,6 +279,47 @@ foreach {channel low high} [lrange $bands 0 end-3] {next next_low next_high} [lr
 check interpolator_bands [expr {[llength $misplaced] == 0 && [llength $order] == 0}] \
   "west edge north to south [join $channels { }], [llength $misplaced] pins elsewhere[examples $misplaced], [llength $order] bands out of order[examples $order]"
 
+# tables in the order of their channels' bands
+set column {}
+foreach entry $tables {
+  lassign $entry index inst
+  if {$index == [llength $tables] - 1} {
+    set served [list start]
+    if {$stop_count % 2} {
+      lappend served [expr {$stop_count - 1}]
+    }
+  } else {
+    set served [list [expr {2 * $index}] [expr {2 * $index + 1}]]
+  }
+  set centroid 0.0
+  foreach channel $served {
+    set position [lsearch -exact $channels $channel]
+    lassign [lrange $bands [expr {3 * $position + 1}] [expr {3 * $position + 2}]] low high
+    if {$low > $high} {
+      set centroid {}
+      break
+    }
+    set centroid [expr {$centroid + ($low + $high) / 2.0 / [llength $served]}]
+  }
+  if {$centroid ne {}} {
+    set box [$inst getBBox]
+    lappend column [list $index $centroid [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+}
+set misordered {}
+if {[llength $column] < [llength $tables]} {
+  lappend misordered "[expr {[llength $tables] - [llength $column]}] tables without their channels' pins"
+}
+foreach first $column {
+  foreach second $column {
+    if {[lindex $first 1] > [lindex $second 1] && [lindex $first 2] < [lindex $second 2]} {
+      lappend misordered "table [lindex $first 0] south of table [lindex $second 0]"
+    }
+  }
+}
+check table_order [expr {[llength $misordered] == 0}] \
+  "tables north to south in the order of their channels' bands[examples $misordered]"
+
 set start_low [lindex $bands [expr {3 * [lsearch -exact $channels start] + 1}]]
 set start_high [lindex $bands [expr {3 * [lsearch -exact $channels start] + 2}]]
 set clock [pin_box tdc_clk]
