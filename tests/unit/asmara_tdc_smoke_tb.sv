@@ -1,8 +1,8 @@
 `timescale 1ns/1ps
 
-module asmara_tdc_smoke_tb;
-
-  localparam int N_STOP = 8;
+module asmara_tdc_smoke_tb #(
+  parameter int N_STOP = 8
+);
 
   localparam logic [11:0] ADDR_ID         = 12'h000;
   localparam logic [11:0] ADDR_CTRL       = 12'h004;
@@ -394,7 +394,7 @@ module asmara_tdc_smoke_tb;
       expect_reg(12'h028, 32'd1);
       expect_reg(ADDR_SWEEPCOUNT, 32'd2);
       write_reg(ADDR_CTRL, 32'h6);
-      cd_expected[8 * 128 + 20] = 1;
+      cd_expected[N_STOP * 128 + 20] = 1;
       cd_expected[3 * 128 + 127] = 1;
       cd_expected[1 * 128 + 5] = 1;
       wait_spectrum();
