@@ -212,7 +212,9 @@ A trigger sampled while a sweep is armed or open is ignored and counted in ``TRI
 Triggers sampled while acquisition is stopped or stopping, or during initialization, are ignored
 and not counted. A trigger sampled on the edge of a window's close finds no sweep open and arms the
 next one. ``CMD.ABANDON`` ends an armed sweep that has not opened, and
-counts it in ``ABANDONED``. It has no effect in other states.
+counts it in ``ABANDONED``. It has no effect in other states. A start sampled on the edge that
+handles ``CMD.ABANDON``, or the write that clears ``CTRL.ACQ_EN``, opens the window, and the
+command or the stop then applies to the open sweep.
 
 In code-density mode no start is needed. ``sweep_trig`` sampled high on edge ``n`` opens a window
 that holds the hits sampled on edges ``n + 1`` to ``n + W`` and closes on ``n + W + 1``, with
@@ -246,7 +248,8 @@ Readout stream
 ~~~~~~~~~~~~~~
 
 A spectrum is 2,049 words: one header and 2,048 counts in bin order, with ``rd_last`` on the last
-count. A word is transferred on each edge where ``rd_valid`` and ``rd_ready`` are high. While
+count. The set becomes idle, and ``IRQ_STATUS.SPECTRUM_DONE`` is set, on the edge after the one
+that transfers the last count. A word is transferred on each edge where ``rd_valid`` and ``rd_ready`` are high. While
 ``rd_valid`` is high and ``rd_ready`` low, ``rd_data`` and ``rd_last`` hold. The stream runs at one
 word a cycle while ``rd_ready`` stays high. A count is cleared in memory after it is read, so the
 set is idle once the last count has been taken.
@@ -325,7 +328,10 @@ The gap is open when initialization is complete, no sweep is armed or open, and 
 cycles have passed since the last window closed, so that no lookup of that window is left. An
 access at any other time completes with ``pslverr`` and is not performed, and a read then returns
 0. The outcome is set by the gap's state on the ``tdc_clk`` edge that handles the access, which the
-bridge reaches 3 to 5 ``tdc_clk`` cycles after the access phase starts. ``CMD.TABLE_SWAP`` sets
+bridge reaches 3 to 4 ``tdc_clk`` cycles after the access phase starts after an idle bus, and up to
+8 cycles after it for a transfer that follows another directly. The gap closes on the edge after
+the one that samples the arming trigger. An access handled on the edge on which the active half
+flips goes to the shadow half as it is after the flip. ``CMD.TABLE_SWAP`` sets
 ``STATUS.SWAP_PENDING``, and the active half flips on the first edge with the gap open, so every
 hit of one sweep is corrected by one half.
 
@@ -335,7 +341,8 @@ Stopping and modes
 Clearing ``CTRL.ACQ_EN`` stops acquisition in this order. An armed sweep is ended without being
 counted. An open window is allowed to close and its sweep is counted. If the accumulating set then
 holds at least one sweep, a switch is taken as soon as the other set is idle, and that spectrum is
-streamed with ``PARTIAL`` set and its sweep count. ``STATUS.RUNNING`` falls after that switch, or at
+streamed with ``PARTIAL`` set and its sweep count. ``PARTIAL`` marks a switch taken by the stop
+with no switch due from ``SWEEPS``. ``STATUS.RUNNING`` falls after that switch, or at
 once if the set holds no sweep. Setting ``ACQ_EN`` again while stopping takes effect when
 ``RUNNING`` has fallen.
 
@@ -450,13 +457,15 @@ taken, ``LATE_DRAIN`` and ``DEFERRED`` as described above, ``DROP`` when any dro
 counted, and ``INIT_DONE`` when initialization ends. ``irq`` is high while any enabled bit is set.
 It is a level in the ``pclk`` domain and follows ``IRQ_STATUS`` within four ``pclk`` cycles.
 ``CMD.CLEAR_COUNTERS`` clears ``TRIG_IGNORED``, ``ABANDONED``, ``DROP_COUNT`` and
-``REFUSE_COUNT``.
+``REFUSE_COUNT``. An event counted on the edge of the clear leaves a count of 1.
 
 APB transfers
 -------------
 
 The block is an APB slave with wait states. Every transfer is handed from ``pclk`` to ``tdc_clk``
-and back by a handshake, so ``pready`` rises 4 to 8 ``pclk`` cycles after the access phase starts.
+and back by a handshake, so ``pready`` rises 4 to 6 ``pclk`` cycles after the access phase starts when the bus was idle for
+at least two cycles before, and up to 10 ``pclk`` cycles after it for a transfer that follows
+another directly, because the next request waits for the previous acknowledge to fall.
 ``prdata`` and ``pslverr`` are valid in the cycle of ``pready``. ``pready``, ``prdata`` and
 ``pslverr`` change only on ``pclk`` edges. Transfers complete in the order they were issued, and a
 write is performed in the ``tdc_clk`` domain before its ``pready``. A register read returns the

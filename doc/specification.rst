@@ -1,0 +1,237 @@
+Asmara-TDC specification
+========================
+
+Asmara-TDC is a time-to-digital histogrammer for time-of-flight mass spectrometry. One start
+channel and ``N_STOP`` stop channels deliver registered 128-tap thermometer snapshots and hit
+strobes from the abutting interpolator macros on the west edge. Every hit is encoded, corrected for
+bin width by a lookup table, joined to a coarse count, turned into a flight time relative to the
+sweep's start and windowed into one of 2,048 bins. Four interleaved banks add the hits of thousands
+of sweeps into a spectrum held in SRAM. Two sets of bank SRAMs alternate, so one set accumulates
+while the other streams out on the east readout port and is cleared. The block is configured over
+APB on the south edge.
+
+The block is one flat level, ``asmara_tdc``, on sky130hd with the restricted cell list, closed at
+100 MHz at the slow corner (ss, 1.60 V, 100 C). Behaviour at the ports and registers is specified in
+the Asmara-TDC interface document. This document is the implementation plan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Count
+     - Function
+   * - Port capture
+     - ``port_capture``
+     - ``N_STOP + 1``
+     - Registers each thermometer (clock-gated by its strobe) and strobe at the west edge.
+   * - Thermometer encoder
+     - ``therm_encoder``
+     - ``N_STOP + 1``
+     - Ones count of the 128 taps in a carry-save tree, code 0 to 128, two stages.
+   * - Coarse counter
+     - ``coarse_counter``
+     - 1
+     - 24-bit count of ``tdc_clk``.
+   * - Correction table
+     - ``correction_table``
+     - ``floor(N_STOP / 2) + 1``
+     - One 256x32 SRAM per stop pair, the start with the odd stop in the last. Port 0 serves
+       channel A, initialization and APB access. Port 1 serves channel B.
+   * - Start join
+     - ``start_join``
+     - 1
+     - Holds the sweep's start time.
+   * - Flight calculator
+     - ``flight_calc``
+     - ``N_STOP``
+     - Time join, flight subtraction, offset, range check and shift to an 11-bit bin.
+   * - Hit buffer
+     - ``hit_buffer``
+     - ``N_STOP``
+     - Four 16-entry queues per stop channel, one per bank.
+   * - Crossbar
+     - ``crossbar``
+     - 1
+     - ``N_STOP`` to 4, one round-robin arbiter per bank.
+   * - Histogram bank
+     - ``hist_bank``
+     - 4
+     - Read-modify-write of 32-bit counts with forwarding and same-bin merging, two 512x32 SRAMs.
+   * - Readout
+     - ``readout``
+     - 1
+     - Streams the finished set and clears it behind the read.
+   * - Sweep controller
+     - ``sweep_ctrl``
+     - 1
+     - Trigger, arming, window, sweep count, set switch, in-flight counts, table gap and swap.
+   * - Register file
+     - ``regfile``
+     - 1
+     - Registers and counters in ``tdc_clk``.
+   * - APB bridge
+     - ``apb_bridge_pclk``, ``apb_bridge_tdc``
+     - 1
+     - APB in ``pclk``, one four-phase handshake crossing per transfer.
+   * - Wrappers
+     - ``sram_256x32``, ``sram_512x32``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     -
+     - The only places where library cells or macros are instantiated.
+
+Pipeline and latency
+--------------------
+
+Each line is one register stage. Edge E1 is the port-capture edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - E1
+     - Port capture
+   * - E2, E3
+     - Encoder
+   * - E4
+     - Table SRAM latches the address ``{active_half, code7}``
+   * - E5
+     - Table data registered at the macro
+   * - E6
+     - Time join and flight subtraction
+   * - E7, E8
+     - Offset, range check and shift to bin
+   * - E9
+     - Hit-buffer write, with the head loaded directly when the queue is empty
+   * - E10
+     - Arbitration and crossbar register
+   * - E11
+     - Repeater register at the bank
+   * - E12
+     - Bank SRAM latches the read address
+   * - E13
+     - Read data registered at the macro
+   * - E14
+     - Forwarding select, saturating add, write register
+   * - E15
+     - Bank SRAM latches the write
+
+An uncontended hit is written 14 cycles after its capture, within the 16-cycle bound with one cycle
+spare for a repeater on a long wire.
+
+Histogram bank
+~~~~~~~~~~~~~~
+
+Port 1 of the accumulating set's SRAM carries the read and port 0 the write of each
+read-modify-write. A read latched on edge E12 sees none of the writes latched on E12, E13 and E14
+(the one latched with it, the one in the SRAM's input latch and the one in the write register). The
+add stage therefore selects the newest value of the bin from the SRAM data and those three writes,
+newest first. The set and address compares are made one stage earlier and registered as a one-hot
+select, so the E14 stage holds only a 4-way select and a 32-bit saturating add. A read that would
+be latched on the same edge as a write of the same address is not issued, because the macro does not
+define its result, and the forwarded value is used instead. The SRAM wrapper's simulation model
+reports such an access as an error.
+
+A hit that meets a hit of the same set and bin before that hit's add is merged into it, and the
+merged hit adds two. The other set's ports serve the readout (port 1) and its clear (port 0), so
+no port is ever requested by two units in one cycle, which an assertion in the bank checks.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Count
+     - Size
+   * - Correction table
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - ``floor(N_STOP / 2) + 1``
+     - 479.78 x 397.50 um
+   * - Histogram bank, two sets
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 8
+     - 683.10 x 416.54 um
+
+Only a typical Liberty view exists for the macros. Slow and fast figures through them rest on that
+view with a 10% cell-delay derate and are estimates. Read data is launched by the falling edge, at
+5.0 + 0.53 x 1.10, about 5.6 ns after the rising edge at the slow corner, so it is registered right
+at the macro. The address and mask pins carry a 0.04 ns slew limit that no cell meets. The
+constraints hold them to the design's own transition limit instead.
+
+Clocks and resets
+-----------------
+
+``tdc_clk`` enters at the middle of the west edge, beside the start channel's pin band, because the
+interpolators' capture clocks are matched to the block's insertion delay. Its tree is a trunk of
+clock buffers from the pin to the die's centre, then balanced branches to the west band, the central
+band and the bank rows. All SRAM clock pins are sinks of the same tree as the flops. Insertion delay
+is at most 4.0 ns at the slow corner to every flop and SRAM clock pin, with skew within 0.6 ns.
+``pclk`` enters on the south edge and clocks only the ``pclk`` half of the APB bridge.
+
+Clock gates (``sky130_fd_sc_hd__sdlclkp`` with its test enable tied to ``scan_en``) sit on the
+thermometer capture registers, enabled by the strobe, and on the hit-buffer rows, one level deep.
+
+``rst_n`` reaches the ``tdc_clk`` domain through a reset synchronizer. Each half of the APB bridge is
+reset asynchronously by its own domain's reset and synchronously by the other's, through a reset
+synchronizer in its own clock. The four-phase request and acknowledge pass through two-flop
+synchronizers. The address, write data, direction and read data are held in registers without
+reset that change only when a new transfer is loaded, so a reset of either domain never turns held
+data into a false write. The minimum reset length of 120 ns is derived in the interface document.
+
+Scan
+----
+
+Full scan uses 16 chains balanced within 5%, stitched by placement after the first global placement.
+A chain crosses between clock domains only through a lockup latch, and never ends on a
+synchronizer's first stage. In test mode the reset synchronizers pass the reset pins through and the
+clock gates are enabled by ``scan_en``. Test mode is entered and left with both resets asserted.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+     - Derivation
+   * - Register to register at ss
+     - about 8.6 ns of data delay
+     - 10 ns less 0.3 ns setup uncertainty, up to 0.6 ns skew and the 5% late derate
+   * - SRAM read stage
+     - about 2.7 ns after the data
+     - data at 5.6 ns, a buffer at the pin for its 27.6 fF limit, setup of the capturing register
+   * - Add and forward
+     - about 5 ns
+     - registered one-hot select, 32-bit prefix add and saturation
+   * - Interpolator inputs
+     - 3.5 ns
+     - specification
+   * - ``sweep_trig``
+     - 4 ns
+     - specification
+   * - APB inputs
+     - 8 ns of 20 ns
+     - specification
+   * - APB outputs and ``irq``
+     - 10 ns of 20 ns
+     - registered in ``pclk``, half a period left for the bus and the master's setup
+   * - Readout outputs
+     - 5 ns
+     - specification
+   * - ``rd_ready``
+     - 5 ns
+     - the reader's registered output under the same budget as the readout outputs
+   * - Scan ports
+     - 10 ns of 40 ns
+     - a quarter period on each side for the tester's skew and the pads
+
+Timing exceptions are limited to the clock-domain crossings, which keep a bounded maximum delay with
+the hold check removed, the asynchronous reset inputs, which keep a bound too, and case analysis of
+``scan_en`` and ``test_mode`` in each mode. Each has its reason beside it in the constraints.
