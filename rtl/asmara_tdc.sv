@@ -1,5 +1,5 @@
 module asmara_tdc #(
-  parameter int N_STOP = 8
+  parameter int N_STOP = 10
 ) (
   input  logic                    tdc_clk,
   input  logic                    rst_n,
