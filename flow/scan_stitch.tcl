@@ -1,8 +1,7 @@
 # scan chains
 # One chain for each scan_in bit, stitched by location after the first global placement.
 # A chain passes into another clock only through a lockup latch, and the stages of a
-# synchronizer stay together, so that no chain ends on a first stage and no first stage
-# feeds anything but its next stage.
+# synchronizer stay next to each other.
 
 proc scan_driver {net} {
     foreach iterm [$net getITerms] {
@@ -244,45 +243,47 @@ proc scan_stitch {} {
         error "scan_stitch: no scan flop, run scan_swap first"
     }
 
-    # synchronizer first stages: data from a flop of another domain, or a constant as in a reset synchronizer
-    set first_stages {}
+    # A flop whose output reaches only the data pin of one flop on its clock keeps that flop
+    # next in the chain. Every synchronizer stage but the last is such a flop, so its output
+    # then feeds its next stage alone, and no chain ends on it.
+    set next_flop {}
+    set has_previous {}
     dict for {inst domain} $scan_flops {
-        set data [[$inst findITerm D] getNet]
-        if {$data eq "NULL"} {
-            dict set first_stages $inst 1
-            continue
-        }
-        lassign [scan_source $data 0] head inverted source
-        if {$head eq "none" || ($source ne "NULL" && [string match *__conb_* [[$source getMaster] getName]])} {
-            dict set first_stages $inst 1
-        } elseif {$source ne "NULL" && [dict exists $scan_flops $source] && [lindex [dict get $scan_flops $source] 0] ne [lindex $domain 0]} {
-            dict set first_stages $inst 1
-        }
+        set q [$inst findITerm Q]
+        if {[$q getNet] eq "NULL"} continue
+        lassign [scan_loads [$q getNet]] loads port
+        if {$port || [llength $loads] != 1} continue
+        set load [lindex $loads 0]
+        set next [$load getInst]
+        if {$next eq $inst || [[$load getMTerm] getName] ne "D" || ![dict exists $scan_flops $next]} continue
+        if {[dict get $scan_flops $next] ne $domain} continue
+        dict set next_flop $inst $next
+        dict set has_previous $next 1
     }
 
-    # units: a first stage with the stages that it alone feeds, else a single flop
-    set placed_in_unit {}
+    # units of up to eight such flops, else single flops
     set units {}
+    set in_unit {}
     dict for {inst domain} $scan_flops {
-        if {![dict exists $first_stages $inst] || [dict exists $placed_in_unit $inst]} continue
-        set members [list $inst]
-        dict set placed_in_unit $inst 1
-        while {[llength $members] < 4} {
-            set q [[lindex $members end] findITerm Q]
-            if {[$q getNet] eq "NULL"} break
-            lassign [scan_loads [$q getNet]] loads port
-            if {$port || [llength $loads] != 1} break
-            set next [[lindex $loads 0] getInst]
-            if {[[[lindex $loads 0] getMTerm] getName] ne "D" || ![dict exists $scan_flops $next]} break
-            if {[dict get $scan_flops $next] ne $domain || [dict exists $placed_in_unit $next]} break
-            lappend members $next
-            dict set placed_in_unit $next 1
+        if {[dict exists $has_previous $inst]} continue
+        set members {}
+        set member $inst
+        while {1} {
+            lappend members $member
+            dict set in_unit $member 1
+            if {![dict exists $next_flop $member]} break
+            set member [dict get $next_flop $member]
+            if {[llength $members] == 8} {
+                lappend units [list $members $domain {*}[scan_center [lindex $members 0] $dbu]]
+                set members {}
+            }
         }
-        lappend units [list $members $domain {*}[scan_center $inst $dbu]]
+        lappend units [list $members $domain {*}[scan_center [lindex $members 0] $dbu]]
     }
     dict for {inst domain} $scan_flops {
-        if {[dict exists $placed_in_unit $inst]} continue
-        lappend units [list [list $inst] $domain {*}[scan_center $inst $dbu]]
+        if {![dict exists $in_unit $inst]} {
+            lappend units [list [list $inst] $domain {*}[scan_center $inst $dbu]]
+        }
     }
 
     # the domain with most flops holds the chain ends
@@ -368,19 +369,6 @@ proc scan_stitch {} {
     for {set k 0} {$k < $chain_count} {incr k} {
         set index [lindex $port_order $k]
         set order [scan_order [lindex $regions $k] $main_domain]
-
-        # no chain ends on a first stage
-        set last [lindex $order end 0 end]
-        if {[dict exists $first_stages $last]} {
-            for {set i [expr {[llength $order] - 2}]} {$i >= 0} {incr i -1} {
-                set unit [lindex $order $i]
-                if {![dict exists $first_stages [lindex $unit 0 end]] && [lindex $unit 1] eq [lindex $order end 1]} {
-                    set order [lreplace $order $i $i [lindex $order end]]
-                    lset order end $unit
-                    break
-                }
-            }
-        }
 
         set previous [[$block findBTerm scan_in\[$index\]] getNet]
         if {$previous eq "NULL"} {
@@ -492,7 +480,7 @@ proc scan_stitch {} {
     puts "scan_stitch chains $chain_count"
     puts "scan_stitch flops [dict size $scan_flops]"
     puts "scan_stitch chain_flops $shortest-$longest"
-    puts "scan_stitch first_stages [dict size $first_stages]"
+    puts "scan_stitch kept_next [dict size $next_flop]"
     puts "scan_stitch lockup_latches $scan_lockups"
     puts [format "scan_stitch wire_mm %.1f" [expr {$scan_wire / 1000.0}]]
     puts "scan_stitch domains [join [lmap {domain size} $domain_sizes {string cat [join $domain /] =$size}] {, }]"
