@@ -34,6 +34,7 @@ include tools/tools.mk
 # cell list
 celllist: $(CELL_LIST)
 
+# the script writes dont_use.txt and dont_use.mk beside these
 $(CELL_LIST) $(BANNED_LIST) &: scripts/cell_list.tcl $(SLOW_LIB) $(FAST_LIB)
 	tclsh scripts/cell_list.tcl build/celllist $(SLOW_LIB) $(FAST_LIB)
 
