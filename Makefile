@@ -24,7 +24,6 @@ BANNED_LIST = build/celllist/banned.txt
 SYNTH_DIR = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 FUNC_SDC = constraints/func.sdc
-SHIFT_SDC = constraints/shift.sdc
 
 -include flow/flow.mk
 include tools/tools.mk
