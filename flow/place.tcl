@@ -27,36 +27,25 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# free core area, outside the macros and their halos
+# cells and free core area, outside the macros and their halos
 set core [$block getCoreArea]
-set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
-set blocked_area 0.0
+set halo [expr {round($macro_halo * $dbu)}]
+set free_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set cell_area 0.0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     continue
   }
   set box [$inst getBBox]
-  set halo [expr {round($macro_halo * $dbu)}]
   set x1 [expr {max([$core xMin], [$box xMin] - $halo)}]
   set y1 [expr {max([$core yMin], [$box yMin] - $halo)}]
   set x2 [expr {min([$core xMax], [$box xMax] + $halo)}]
   set y2 [expr {min([$core yMax], [$box yMax] + $halo)}]
-  set blocked_area [expr {$blocked_area + ($x2 - $x1) * ($y2 - $y1) / double($dbu * $dbu)}]
+  set free_area [expr {$free_area - ($x2 - $x1) * ($y2 - $y1) / double($dbu * $dbu)}]
 }
-set free_area [expr {$core_area - $blocked_area}]
-
-proc cell_area {} {
-  global block dbu
-  set area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} {
-      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    }
-  }
-  return $area
-}
-set density [expr {min($place_density_max, max($place_density, [cell_area] / $free_area + $place_density_margin))}]
+set density [expr {min($place_density_max, max($place_density, $cell_area / $free_area + $place_density_margin))}]
 
 set_placement_padding -masters $tie_master -left 1 -right 1
 
