@@ -220,8 +220,8 @@ Timing budgets
      - 8 ns of 20 ns
      - specification
    * - APB outputs and ``irq``
-     - 10 ns of 20 ns
-     - registered in ``pclk``, half a period left for the bus and the master's setup
+     - 8 ns of 20 ns
+     - registered in ``pclk``, with the master's capture behind the same 8 ns of wiring as its outputs
    * - Readout outputs
      - 5 ns
      - specification
@@ -229,7 +229,7 @@ Timing budgets
      - 5 ns
      - the reader's registered output under the same budget as the readout outputs
    * - Scan ports
-     - 10 ns of 40 ns
+     - 10 ns of 40 ns in shift, 2.5 ns in functional mode
      - a quarter period on each side for the tester's skew and the pads
 
 Timing exceptions are limited to the clock-domain crossings, which keep a bounded maximum delay with
