@@ -5,7 +5,6 @@ SRAM_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 FLOW_NETLIST ?= build/synth/asmara_tdc.v
 FLOW_SDC ?= constraints/func.sdc
 FLOW_DONT_USE ?= build/celllist/dont_use.txt
-$(FLOW_DONT_USE): $(CELL_LIST)
 FLOW_PICTURE ?= runs/asmara_tdc_place.png
 PYTHON ?= $(PYTHON_EXE)
 
@@ -29,6 +28,8 @@ floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
 place: $(FLOW_DIR)/3_place.odb
 picture: $(FLOW_PICTURE)
+
+$(FLOW_DONT_USE): $(CELL_LIST)
 
 # The SRAM views name no antenna gate area, so the router would leave their inputs
 # unprotected. The run-time copies add one.
@@ -59,7 +60,9 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 	$(flow_env) CHECK_DEF=$(FLOW_DIR)/3_place.def CHECK_RECORD=$(FLOW_DIR)/1_floorplan.rpt \
 	  $(PNR) scripts/check_floorplan.tcl
 
-# the check must reject a floorplan that breaks its targets
+# the check must reject a floorplan that breaks its targets, by its verdict and not by a crash
 check-floorplan-case: $(FLOW_MACRO_LEFS)
-	! $(flow_env) CHECK_DEF=tests/cases/check_floorplan_bad.def \
-	  CHECK_RECORD=tests/cases/check_floorplan_bad.rpt $(PNR) scripts/check_floorplan.tcl
+	$(flow_env) CHECK_DEF=tests/cases/check_floorplan_bad.def CHECK_RECORD=tests/cases/check_floorplan_bad.rpt \
+	  $(PNR) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_case.log 2>&1; test $$? -ne 0
+	grep '^check_floorplan FAIL' $(FLOW_DIR)/check_floorplan_case.log
+	grep -q '^check_floorplan: [0-9]* passed, [1-9][0-9]* failed' $(FLOW_DIR)/check_floorplan_case.log
