@@ -73,7 +73,7 @@ if {[llength $tables] != $table_count || [llength $banks] != 8} {
   error "expected $table_count tables and 8 bank macros for $stop_count stops, found [llength $tables] and [llength $banks]"
 }
 
-# connected macro pins by edge, the edge taken from the LEF, the most of any instance
+# connected macro pins on each edge, the most of any instance, edges from the LEF
 proc edge_pins {instances orientation} {
   set most [dict create N 0 S 0 E 0 W 0]
   foreach inst $instances {
@@ -230,7 +230,7 @@ proc place_sram {inst x y orientation} {
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
-# interpolator bands, north to south: stop N-1 ... start ... stop 0
+# interpolator bands from stop N-1 in the north to stop 0, start in the middle
 set stops {}
 for {set stop [expr {$stop_count - 1}]} {$stop >= 0} {incr stop -1} {
   lappend stops $stop

@@ -56,7 +56,7 @@ set ratio [expr {double([$die dy]) / [$die dx]}]
 check aspect_ratio [expr {abs($ratio - $aspect_ratio) <= 0.02}] \
   "die [format %.1f [um [$die dx]]] x [format %.1f [um [$die dy]]] um, height over width [format %.3f $ratio] against $aspect_ratio"
 
-# utilization: cells with taps, without fill, over the core outside the macros and their halos
+# utilization, cells with taps over the core outside the macros and their halos
 set macros {}
 set cell_area 0.0
 set unplaced 0
@@ -99,7 +99,7 @@ if {[dict get $record outline_bound] eq "utilization"} {
     "the arrangement sets the core ([format %.1f $core_width] um wide, arrangement $arrangement_width x $arrangement_height um), so synthesized cells fill [format %.1f [expr {100 * $synthesized}]]% against [format %.0f [expr {100 * $utilization_target}]]%"
 }
 
-# macros: count, orientation, grid, halos, keep-outs, top edges
+# macros
 set stop_count 0
 set hit_bits {}
 foreach bterm [$block getBTerms] {
@@ -177,7 +177,7 @@ foreach inst [$block getInsts] {
 check keepout [expr {[llength $intruders] == 0}] \
   "[llength $intruders] cells within $macro_halo um of a macro[examples $intruders]"
 
-# arrangement: table column west of the bank array, banks north to south, set 0 west
+# macro arrangement
 set arrangement {}
 set table_x [lsort -unique [lmap entry $tables {[[lindex $entry 1] getBBox] xMin}]]
 set bank_west [tcl::mathfunc::min {*}[lmap entry $banks {[[lindex $entry 2] getBBox] xMin}]]
@@ -213,7 +213,7 @@ foreach blockage [$block getBlockages] {
 }
 check channel_mouths [expr {$soft > 0}] "$soft soft placement blockages"
 
-# pins: sides, interpolator bands and layers
+# interpolator pin bands
 proc pin_box {name} {
   global block
   set bterm [$block findBTerm $name]
@@ -279,7 +279,7 @@ foreach {channel low high} [lrange $bands 0 end-3] {next next_low next_high} [lr
 check interpolator_bands [expr {[llength $misplaced] == 0 && [llength $order] == 0}] \
   "west edge north to south [join $channels { }], [llength $misplaced] pins elsewhere[examples $misplaced], [llength $order] bands out of order[examples $order]"
 
-# tables in the order of their channels' bands
+# table order
 set column {}
 foreach entry $tables {
   lassign $entry index inst
@@ -330,6 +330,7 @@ if {$clock_ok} {
 }
 check clock_pin $clock_ok "tdc_clk on the west edge beside the start band"
 
+# pin sides and layers
 set sides {}
 foreach base $readout_pins {
   dict set sides $base east
@@ -375,7 +376,7 @@ check routing_layers [expr {$low_layer eq "met1" && $high_layer eq "met4" && [ll
     && [[$tech findLayer [lindex [split $clock_layers -] 1]] getRoutingLevel] <= $highest}] \
   "signals on $signal_layers, clocks on $clock_layers, [llength $layers] pins on other layers[examples $layers]"
 
-# scan chains, traced from each scan_in through buffers and lockup latches
+# scan chains from each scan_in through buffers and lockup latches
 proc is_scan_flop {inst} {
   set master [$inst getMaster]
   return [expr {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"}]
