@@ -205,18 +205,18 @@ if {[file exists flow/scan_swap.tcl]} {
 }
 
 # The SRAM top edge sits just above a 6.9 um global-routing tile boundary: edges further
-# into the tile left its channel short of tracks. Rows fix the y grid, so the nearest
-# row position within half the tolerance is taken.
+# into the tile left its channel short of tracks. Rows fix the y grid, so each SRAM moves
+# by whole rows toward the middle of the core, where the spare height lies, and never
+# into the channel at the core edge.
 proc sram_y {nominal height} {
   global core_y core_top row_height sram_top_pitch sram_top_offset sram_top_tolerance
   set base [expr {$core_y + [snap [expr {$nominal - $core_y}] $row_height]}]
-  for {set step 0} {$step <= 20} {incr step} {
-    foreach sign {1 -1} {
-      set y [expr {$base + $sign * $step * $row_height}]
-      set offset [expr {fmod($y + $height, $sram_top_pitch)}]
-      if {$y >= $core_y && $y + $height <= $core_top && abs($offset - $sram_top_offset) <= $sram_top_tolerance / 2} {
-        return $y
-      }
+  set direction [expr {$base + $height / 2 < ($core_y + $core_top) / 2 ? 1 : -1}]
+  for {set step 0} {$step <= 40} {incr step} {
+    set y [expr {$base + $direction * $step * $row_height}]
+    set offset [expr {fmod($y + $height, $sram_top_pitch)}]
+    if {abs($offset - $sram_top_offset) <= $sram_top_tolerance} {
+      return $y
     }
   }
   return $base

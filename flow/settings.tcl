@@ -41,9 +41,11 @@ set set_gap_wires 0
 set track_usage 0.5
 set horizontal_track_pitches {0.34 0.68}
 set vertical_track_pitches {0.46 0.92}
+# SRAM top edges 0.8 and 1.5 um above a 6.9 um line routed, 2.5 and 3.6 overflowed. A
+# window of 0.1 to 1.5 um is met within seven rows.
 set sram_top_pitch 6.9
 set sram_top_offset 0.8
-set sram_top_tolerance 0.3
+set sram_top_tolerance 0.7
 set channel_mouth_depth 40.0
 
 # floorplan pins

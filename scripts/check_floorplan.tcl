@@ -147,7 +147,7 @@ foreach inst $macros {
     lappend no_halo $name
   }
   set offset [expr {fmod([um [$box yMax]], $sram_top_pitch)}]
-  if {abs($offset - $sram_top_offset) > $sram_top_tolerance} {
+  if {abs($offset - $sram_top_offset) > $sram_top_tolerance + 1e-6} {
     lappend off_tile "$name [format %.2f $offset]"
   }
 }
