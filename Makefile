@@ -26,6 +26,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 FUNC_SDC = constraints/func.sdc
 
 -include flow/flow.mk
+-include ci.mk
 include tools/tools.mk
 
 .PHONY: celllist banned-report sram-libs synth synth-units

@@ -139,3 +139,4 @@ close $record
 
 write_db $out/3_place.odb
 write_def $out/3_place.def
+write_verilog $out/3_place.v

@@ -1,0 +1,28 @@
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+PENDING = signoff/pending
+CI_STAGE ?= 3_place
+CI_RECORD = $(FLOW_DIR)/$(CI_STAGE).rpt
+CI_DEF = $(FLOW_DIR)/$(CI_STAGE).def
+
+.PHONY: ci ci-bench ci-flow ci-early slack-gate slack-gate-case
+
+# what every landing must pass
+ci: ci-bench ci-flow ci-early
+	@echo "ci: bench, flow and early sign-off passed"
+
+ci-bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci-flow: synth place check-floorplan check-floorplan-case slack-gate slack-gate-case
+	tclsh scripts/banned_cells.tcl $(FLOW_DIR)/$(CI_STAGE).v $(BANNED_LIST) $(FLOW_DIR)/$(CI_STAGE).banned.rpt
+
+ci-early: $(CI_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_DEF)
+
+slack-gate: $(CI_RECORD)
+	tclsh scripts/slack_gate.tcl $(CI_STAGE) $(CI_RECORD) $(PENDING)
+
+# the gate must refuse a negative slack that the pending list does not name
+slack-gate-case:
+	! tclsh scripts/slack_gate.tcl case tests/cases/slack_gate_negative.rpt $(PENDING)
