@@ -192,6 +192,65 @@ A chain crosses between clock domains only through a lockup latch, and never end
 synchronizer's first stage. In test mode the reset synchronizers pass the reset pins through and the
 clock gates are enabled by ``scan_en``. Test mode is entered and left with both resets asserted.
 
+Floorplan
+---------
+
+The outline is a rectangle with the west and east sides long. Utilization is the standard-cell area
+with taps, without fill, over the core area outside the macros and their 30 um halos. The outline is
+the larger of the one that 56% gives and the smallest that holds the macro arrangement below.
+
+At ``N_STOP = 10`` the arrangement binds. Six table SRAMs of 397.5 um with their halos and gaps stack
+to about 3,039 um, and the west band, the table column, the table-to-bank gap and two bank SRAMs
+side by side take about 2,290 um. The outline is 2,357.84 x 3,061.84 um (core 2,337.72 x 3,040.96
+um, ratio 1.30), and utilization is 21% at the floorplan and 26% after placement, against the 56%
+target, because the design holds about 0.47 mm\ :sup:`2` of synthesized cells where the plan
+assumed 1.0 mm\ :sup:`2`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Size
+   * - West band
+     - Capture registers and encoders, one band per channel in pin order, and the north-south wires
+       between the bands and the table column
+     - 140 um wide
+   * - Table column
+     - The table SRAMs stacked north to south beside their channels' bands, with lookup, time join
+       and flight logic in the gaps between them
+     - 480 um plus halos
+   * - Table-to-bank gap
+     - North-south wires of the flight results to the hit buffers (about 290)
+     - 233 um
+   * - Bank array
+     - Eight bank SRAMs in four rows, bank 0 at the north to bank 3 at the south, set 0 west and set 1
+       east, with a channel along both long edges of each row
+     - 74 um between sets
+   * - Central band
+     - Between bank rows 1 and 2: hit buffers, crossbar, sweep controller, registers and readout,
+       with ``rd_*`` on the east edge
+     - 895 um
+   * - South edge
+     - APB bridge, ``sweep_trig``, ``rst_n`` and the scan ports
+     -
+
+Interpolator pins are grouped on the west edge in one band per channel, stop 9 to stop 5, the
+start, then stop 4 to stop 0 from north to south. ``tdc_clk`` enters at the middle of the west edge
+beside the start band. Macros are placed by script from queries on the placement grid, in N
+orientation, with each SRAM's top edge 0.1 to 1.5 um above a multiple of 6.9 um so that its pins
+meet the routing grid. Channels get soft placement blockages 40 um deep at their mouths. Signals
+route on met1 to met4.
+
+Power grid
+----------
+
+The grid has met4 straps of 1.6 um at a 27.14 um pitch and met5 straps of 1.6 um at a 27.2 um pitch,
+on the standard-cell rails of met1. Met5 crosses every macro and is joined to the macro's met4
+supply pins (``vccd1`` and ``vssd1`` on ``VPWR`` and ``VGND``). The block's supply pins are on every
+met5 strap. The static drop limit is 2% of the supply per rail. The macros draw 3 mW each for the
+512x32 and 2 mW each for the 256x32 SRAMs, 36 mW in all.
+
 Timing budgets
 --------------
 
