@@ -54,7 +54,12 @@ foreach cell [all_registers -cells] {
 }
 set written_gates [clock_gates [get_cells -hierarchical *] $registers]
 
-synthesize
+# the stages guide the equivalence check and leave the netlist as it is
+set synth_options {}
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+    lappend synth_options -stages $::env(SYNTH_STAGES)
+}
+synthesize {*}$synth_options
 report_results
 report_results > $out_dir/results.rpt
 report_estimate > $out_dir/estimate.rpt

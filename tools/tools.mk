@@ -9,10 +9,13 @@ SYNTH_ENV = TOP=$(TOP) RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" R
 	CELL_LIST_TCL=$(CELL_LIST) SYNTH_SDC=$(FUNC_SDC) THREADS=$(THREADS)
 SYNTH_INPUTS = tools/synth.tcl $(FUNC_SDC) $(CELL_LIST) $(SRAM_LIBS) $(RTL_FILES)
 
-$(SYNTH_NETLIST): $(SYNTH_INPUTS)
+SYNTH_STAGES = $(SYNTH_DIR)/stages
+
+$(SYNTH_NETLIST) $(SYNTH_STAGES)/ladder.txt &: $(SYNTH_INPUTS)
 	@test -n "$(RTL_FILES)" || { echo "synth: no rtl files, $(DESIGN_JSON) is missing or lists none" >&2; exit 2; }
+	rm -rf $(SYNTH_STAGES)
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH_ENV) SYNTH_UNITS=0 SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$@ \
+	$(SYNTH_ENV) SYNTH_UNITS=0 SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_STAGES=$(SYNTH_STAGES) \
 		$(SYNTH) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { grep -v 'SV-265' $(SYNTH_DIR)/synth.log | tail -20; exit 1; }
 	grep 'FLOW-040' $(SYNTH_DIR)/synth.log
