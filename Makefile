@@ -28,6 +28,7 @@ FUNC_SDC = constraints/func.sdc
 -include flow/flow.mk
 -include ci.mk
 include tools/tools.mk
+-include tools/equiv.mk
 
 .PHONY: celllist banned-report sram-libs synth synth-units
 
