@@ -16,6 +16,8 @@ ci-bench:
 
 ci-flow: synth place check-floorplan check-floorplan-case slack-gate slack-gate-case
 	tclsh scripts/banned_cells.tcl $(FLOW_DIR)/$(CI_STAGE).v $(BANNED_LIST) $(FLOW_DIR)/$(CI_STAGE).banned.rpt
+	$(MAKE) equiv NETLIST=$(FLOW_DIR)/$(CI_STAGE).v
+	$(MAKE) equiv-case
 
 ci-early: $(CI_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_DEF)
