@@ -29,6 +29,7 @@ FUNC_SDC = constraints/func.sdc
 -include ci.mk
 include tools/tools.mk
 -include tools/equiv.mk
+-include scripts/checks.mk
 
 .PHONY: celllist banned-report sram-libs synth synth-units
 
