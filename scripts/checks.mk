@@ -10,10 +10,17 @@ check_stage = $(if $(wildcard $(CHECK_FLOW)/6_final.*),6_final,3_place)
 CHECK_NETLIST ?= $(firstword $(wildcard $(CHECK_FLOW)/$(check_stage).v) $(CHECKS_DIR)/netlist/$(check_stage).v)
 CHECK_CHAINS ?= $(CHECK_FLOW)/scan_chains.txt
 
-.PHONY: checks checks-cases scan-sim scan-sim-case xprop xprop-case
+# layout of the last stage, and its parasitics if the flow extracted them
+CLOCK_LAYOUT ?= $(lastword $(wildcard $(CHECK_FLOW)/3_place.def $(CHECK_FLOW)/4_cts.def $(CHECK_FLOW)/5_*.def $(CHECK_FLOW)/6_final.def))
+CLOCK_SPEF ?= $(wildcard $(CHECK_FLOW)/6_final.spef)
+CLOCK_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_MODES ?= func shift
+CLOCK_CASE ?=
 
-checks: scan-sim xprop
-checks-cases: scan-sim-case xprop-case
+.PHONY: checks checks-cases scan-sim scan-sim-case xprop xprop-case clock-latency clock-latency-case
+
+checks: scan-sim xprop clock-latency
+checks-cases: scan-sim-case xprop-case clock-latency-case
 
 # The flow writes DEF, so a netlist for the simulations is written from it where the flow
 # has not written one.
@@ -47,3 +54,29 @@ xprop-case:
 	  sh scripts/xprop_sim.sh $(CHECKS_DIR)/xprop_case - "$(RTL_FILES)" "$(CHECK_MODELS)" \
 	  > $(CHECKS_DIR)/xprop_case.log 2>&1; test $$? -ne 0
 	grep '^xprop FAIL: rtl unknown pslverr' $(CHECKS_DIR)/xprop_case.log
+
+# clock insertion delay and skew, one session for each corner and mode
+clock_session = if env LATENCY_CORNER=$(1) LATENCY_MODE=$(2) LATENCY_CLOCK=tdc_clk \
+  LATENCY_INSERTION_MAX=4.0 LATENCY_SKEW_MAX=0.6 LATENCY_ROOT_LOADS_MAX=16 LATENCY_MACROS='sky130_sram_*' \
+  LATENCY_LEFS="$(CHECK_LEFS)" LATENCY_LIBS="$(SC_DIR)/lib/sky130_fd_sc_hd__$(1).lib $(SRAM_LIBS)" \
+  LATENCY_DEF=$(CLOCK_LAYOUT) LATENCY_SDC=constraints/$(2).sdc LATENCY_SPEF=$(or $(CLOCK_SPEF_$(1)),$(CLOCK_SPEF)) \
+  LATENCY_RC=$(CHECK_PLATFORM)/setRC.tcl LATENCY_CASE=$(CLOCK_CASE) LATENCY_REPORT=$(3)/$(1).$(2).rpt \
+  openroad -no_splash -no_init -threads 1 -exit scripts/clock_latency.tcl > $(3)/$(1).$(2).log 2>&1 \
+    && grep -q '^clock-latency $(1) $(2) PASS:' $(3)/$(1).$(2).log; then :; else failed=$$((failed + 1)); fi; \
+  grep '^clock-latency ' $(3)/$(1).$(2).log || echo "clock-latency $(1) $(2) FAIL: no verdict, see $(3)/$(1).$(2).log";
+
+clock_sessions = failed=0; \
+  $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(call clock_session,$(corner),$(mode),$(1)))) \
+  if [ $$failed -eq 0 ]; then echo "clock-latency PASS: every corner and mode within 4.0 ns and 0.6 ns skew"; \
+  else echo "clock-latency FAIL: $$failed of $(words $(foreach c,$(CLOCK_CORNERS),$(CLOCK_MODES))) corner and mode sessions failed"; exit 1; fi
+
+clock-latency: $(SRAM_LIBS)
+	@mkdir -p $(CHECKS_DIR)/clock
+	@$(call clock_sessions,$(CHECKS_DIR)/clock)
+
+clock-latency-case: $(SRAM_LIBS)
+	@mkdir -p $(CHECKS_DIR)/clock_case
+	@$(MAKE) --no-print-directory clock-latency CHECKS_DIR=$(CHECKS_DIR)/clock_case CLOCK_CORNERS=tt_025C_1v80 CLOCK_MODES=func \
+	  CLOCK_CASE=tests/cases/clock_latency_sram_off_tree.tcl > $(CHECKS_DIR)/clock_case.log 2>&1; test $$? -ne 0
+	grep '^clock-latency tt_025C_1v80 func FAIL: .*skew over' $(CHECKS_DIR)/clock_case.log
+	grep '^insertion_min_ns .*/clk1$$' $(CHECKS_DIR)/clock_case/clock/tt_025C_1v80.func.rpt
