@@ -17,10 +17,15 @@ CLOCK_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_MODES ?= func shift
 CLOCK_CASE ?=
 
-.PHONY: checks checks-cases scan-sim scan-sim-case xprop xprop-case clock-latency clock-latency-case
+# The router names its hold buffers holdN, and the clock-tree stage renames them hold_N.
+HOLD_PATTERN ?= hold*
+HOLD_NETLIST ?= $(CHECK_NETLIST)
 
-checks: scan-sim xprop clock-latency
-checks-cases: scan-sim-case xprop-case clock-latency-case
+.PHONY: checks checks-cases scan-sim scan-sim-case xprop xprop-case clock-latency clock-latency-case \
+  hold-buffers hold-buffers-case
+
+checks: scan-sim xprop clock-latency hold-buffers
+checks-cases: scan-sim-case xprop-case clock-latency-case hold-buffers-case
 
 # The flow writes DEF, so a netlist for the simulations is written from it where the flow
 # has not written one.
@@ -80,3 +85,20 @@ clock-latency-case: $(SRAM_LIBS)
 	  CLOCK_CASE=tests/cases/clock_latency_sram_off_tree.tcl > $(CHECKS_DIR)/clock_case.log 2>&1; test $$? -ne 0
 	grep '^clock-latency tt_025C_1v80 func FAIL: .*skew over' $(CHECKS_DIR)/clock_case.log
 	grep '^insertion_min_ns .*/clk1$$' $(CHECKS_DIR)/clock_case/clock/tt_025C_1v80.func.rpt
+
+# hold buffers
+# The timer warns once for every tap cell, so its output goes to a log and only the verdict is shown.
+hold_check = mkdir -p $(2); HOLD_NETLIST=$(1) HOLD_TOP=$(3) HOLD_REPORT=$(2)/hold_buffers.rpt HOLD_PATTERN='$(HOLD_PATTERN)' \
+  HOLD_SHARE_MAX=2.0 HOLD_MACROS='sky130_sram_*' HOLD_PHYSICAL='*__tapvpwrvgnd_* *__fill_* *__decap_*' \
+  HOLD_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" sta -no_splash -exit scripts/hold_buffers.tcl > $(2)/hold_buffers.log 2>&1; \
+  status=$$?; grep '^hold-buffers ' $(2)/hold_buffers.log || { echo "hold-buffers FAIL: no verdict, see $(2)/hold_buffers.log"; status=1; }; \
+  test $$status -eq 0
+
+hold-buffers: $(HOLD_NETLIST) $(SRAM_LIBS)
+	@$(call hold_check,$(HOLD_NETLIST),$(CHECKS_DIR)/hold,$(TOP))
+
+hold-buffers-case: $(SRAM_LIBS)
+	@mkdir -p $(CHECKS_DIR)
+	@($(call hold_check,tests/cases/hold_buffers_over.v,$(CHECKS_DIR)/hold_case,hold_buffers_over)) \
+	  > $(CHECKS_DIR)/hold_case.log 2>&1; test $$? -ne 0
+	grep '^hold-buffers FAIL: .* has 3 hold buffers' $(CHECKS_DIR)/hold_case.log
