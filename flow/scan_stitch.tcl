@@ -418,7 +418,18 @@ proc scan_stitch {} {
             set previous_domain $domain
         }
 
-        # the scan output takes the last flop, through the port's buffer where the flow has put one
+        # The scan output is the last flop ANDed with scan_en, so that it stays low in functional
+        # operation, where most last flops have no reset and would leave the port unknown.
+        set gate_name scan_out_gate_$index
+        set gate [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1] $gate_name]
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+        set previous [odb::dbNet_create $block ${gate_name}_x]
+        [$gate findITerm X] connect $previous
+        $gate setLocation {*}[$previous_inst getLocation]
+        $gate setPlacementStatus PLACED
+
+        # the scan output takes the gate, through the port's buffer where the flow has put one
         set out_term [$block findBTerm scan_out\[$index\]]
         set scan_wire [expr {$scan_wire + [scan_distance $point [scan_port_center $out_term $dbu]]}]
         set out_net [$out_term getNet]
