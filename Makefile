@@ -26,6 +26,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 FUNC_SDC = constraints/func.sdc
 
 -include flow/flow.mk
+-include flow/backend.mk
 -include ci.mk
 include tools/tools.mk
 -include tools/equiv.mk

@@ -1,0 +1,83 @@
+VIEW_DIR ?= build/views
+FLOW_RCX_DIR ?= $(PDK_ROOT)/sky130A/libs.tech/openlane
+FLOW_LIB_TYPICAL ?= $(FLOW_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+FLOW_ESTIMATE_HOOK ?= $(wildcard tools/layout_estimates.tcl)
+FLOW_CELL_GDS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+FLOW_MACRO_GDS ?= $(sram_masters:%=$(SRAM_DIR)/gds/%.gds)
+
+backend_env = $(flow_env) FLOW_CELL_LIST=$(CELL_LIST) FLOW_RCX_DIR=$(FLOW_RCX_DIR) \
+  FLOW_LIB_TYPICAL=$(FLOW_LIB_TYPICAL) $(if $(FLOW_ESTIMATE_HOOK),FLOW_ESTIMATE_HOOK=$(FLOW_ESTIMATE_HOOK))
+backend_scripts = flow/settings.tcl flow/settings_backend.tcl $(FLOW_ESTIMATE_HOOK)
+
+# each stage stops on its tool's failure and shows the end of its log
+run_stage = $(backend_env) $(2) $(PNR) $(1) > $(3) 2>&1 || { tail -40 $(3); exit 1; }
+
+.PHONY: cts global-route route finish gds views
+
+cts: $(FLOW_DIR)/4_cts.odb
+global-route: $(FLOW_DIR)/5_1_global.odb
+route: $(FLOW_DIR)/5_route.odb
+finish: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/final.gds
+
+# clock tree and timing repair
+$(FLOW_DIR)/4_cts.odb: flow/cts.tcl $(backend_scripts) $(FLOW_DIR)/3_place.odb $(CELL_LIST)
+	$(call run_stage,flow/cts.tcl,,$(FLOW_DIR)/4_cts.log)
+	grep '^cts ' $(FLOW_DIR)/4_cts.log
+
+# routing
+$(FLOW_DIR)/5_1_global.odb: flow/route.tcl $(backend_scripts) $(FLOW_DIR)/4_cts.odb
+	$(call run_stage,flow/route.tcl,FLOW_ROUTE_STAGE=global,$(FLOW_DIR)/5_1_global.log)
+	grep '^global ' $(FLOW_DIR)/5_1_global.log
+
+$(FLOW_DIR)/5_route.odb: flow/route.tcl $(backend_scripts) $(FLOW_DIR)/5_1_global.odb
+	$(call run_stage,flow/route.tcl,FLOW_ROUTE_STAGE=detailed,$(FLOW_DIR)/5_route.log)
+	grep '^route ' $(FLOW_DIR)/5_route.log
+
+# fill, final checkpoint, netlist, parasitics
+final_outputs = $(addprefix $(FLOW_DIR)/6_final.,def v sdc slow.spef typical.spef fast.spef)
+
+$(FLOW_DIR)/6_final.odb: flow/finish.tcl $(backend_scripts) $(FLOW_DIR)/5_route.odb
+	$(call run_stage,flow/finish.tcl,,$(FLOW_DIR)/6_final.log)
+	grep '^final ' $(FLOW_DIR)/6_final.log
+
+$(final_outputs): $(FLOW_DIR)/6_final.odb ;
+
+$(FLOW_DIR)/final.gds: flow/gds.py $(FLOW_DIR)/6_final.def
+	FLOW_DEF=$(FLOW_DIR)/6_final.def FLOW_GDS=$@ FLOW_LAYER_TECH=$(FLOW_PLATFORM)/sky130hd.lyt \
+	  FLOW_TECH_LEF=$(FLOW_PLATFORM)/lef/sky130_fd_sc_hd.tlef FLOW_SC_LEF=$(FLOW_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	  FLOW_MACRO_LEFS="$(FLOW_MACRO_LEFS)" FLOW_GDS_FILES="$(FLOW_CELL_GDS) $(FLOW_MACRO_GDS)" \
+	  $(PYTHON) flow/gds.py > $(FLOW_DIR)/final.gds.log 2>&1 || { tail -20 $(FLOW_DIR)/final.gds.log; exit 1; }
+
+# hand-off views
+# The timing views are written from the functional constraints without their drivers, since
+# a driver on the clock port would be counted into every arc of the model.
+view_corners = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+view_role = $(if $(filter ss_%,$(1)),slow,$(if $(filter ff_%,$(1)),fast,typical))
+view_files = $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).sdc \
+  $(view_corners:%=$(VIEW_DIR)/$(TOP)_%.lib) $(view_corners:%=$(VIEW_DIR)/$(TOP)_%.spef)
+
+views: $(view_files)
+
+$(FLOW_DIR)/views.sdc: $(FLOW_SDC)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+$(VIEW_DIR)/$(TOP)_%.lib: flow/finish.tcl $(backend_scripts) $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/views.sdc
+	@mkdir -p $(@D)
+	$(call run_stage,flow/finish.tcl,FLOW_VIEW=$(call view_role,$*) FLOW_VIEW_FILE=$@ FLOW_VIEW_SDC=$(FLOW_DIR)/views.sdc,$(@:.lib=.log))
+
+$(VIEW_DIR)/$(TOP).lef: flow/finish.tcl $(backend_scripts) $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	$(call run_stage,flow/finish.tcl,FLOW_VIEW=lef FLOW_VIEW_FILE=$@,$(@:.lef=.lef.log))
+
+$(VIEW_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/6_final.$(call view_role,$*).spef $@
+
+$(VIEW_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/$(TOP).%: $(FLOW_DIR)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@

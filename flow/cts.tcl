@@ -1,0 +1,513 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] settings_backend.tcl]
+set_thread_count $thread_count
+set out $::env(FLOW_DIR)
+
+read_db $out/3_place.odb
+define_corners {*}$corners
+foreach corner $corners library [list $::env(FLOW_LIB_SLOW) $::env(FLOW_LIB_FAST)] {
+  read_liberty -corner $corner $library
+  foreach macro_library $::env(FLOW_MACRO_LIBS) {
+    read_liberty -corner $corner $macro_library
+  }
+}
+read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_PLATFORM)/setRC.tcl
+if {[info exists ::env(FLOW_ESTIMATE_HOOK)]} {
+  source $::env(FLOW_ESTIMATE_HOOK)
+}
+source $::env(FLOW_CELL_LIST)
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+lassign $core_box core_x1 core_y1 core_x2 core_y2
+set centre [list [expr {($core_x1 + $core_x2) / 2}] [expr {($core_y1 + $core_y2) / 2}]]
+
+# macro outlines, table column and bank rows
+set macro_boxes {}
+set table_x1 1e9
+set bank_x1 1e9
+set bank_rows {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lassign [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] x1 y1 x2 y2
+  lappend macro_boxes [list [expr {$x1 - $macro_clearance}] [expr {$y1 - $macro_clearance}] \
+    [expr {$x2 + $macro_clearance}] [expr {$y2 + $macro_clearance}]]
+  if {[$master getName] eq $table_master} {
+    set table_x1 [expr {min($table_x1, $x1)}]
+  } elseif {[$master getName] eq $bank_master} {
+    regexp $bank_index_pattern [$inst getName] -> row
+    set bank_x1 [expr {min($bank_x1, $x1)}]
+    if {[dict exists $bank_rows $row]} {
+      lassign [dict get $bank_rows $row] low high
+      dict set bank_rows $row [list [expr {min($low, $y1)}] [expr {max($high, $y2)}]]
+    } else {
+      dict set bank_rows $row [list $y1 $y2]
+    }
+  }
+}
+set row_count [dict size $bank_rows]
+set central_low [lindex [dict get $bank_rows [expr {$row_count / 2}]] 1]
+set central_high [lindex [dict get $bank_rows [expr {$row_count / 2 - 1}]] 0]
+
+proc inside_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      return $box
+    }
+  }
+  return {}
+}
+
+# the nearest point to x y that lies in the core and clear of every macro
+proc clear_point {x y} {
+  lassign $::core_box core_x1 core_y1 core_x2 core_y2
+  for {set round 0} {$round < 8} {incr round} {
+    set x [expr {min(max($x, $core_x1 + 2.0), $core_x2 - 2.0)}]
+    set y [expr {min(max($y, $core_y1 + 2.0), $core_y2 - 2.0)}]
+    set box [inside_macro $x $y]
+    if {$box eq ""} {
+      return [list $x $y]
+    }
+    lassign $box x1 y1 x2 y2
+    set moves {}
+    foreach dx [list [expr {$x1 - $x}] [expr {$x2 - $x}] 0 0] dy [list 0 0 [expr {$y1 - $y}] [expr {$y2 - $y}]] {
+      lappend moves [list $dx $dy [expr {abs($dx) + abs($dy)}]]
+    }
+    set moves [lsort -real -index 2 $moves]
+    foreach move $moves {
+      lassign $move dx dy
+      set next_x [expr {$x + $dx}]
+      set next_y [expr {$y + $dy}]
+      if {$next_x > $core_x1 && $next_x < $core_x2 && $next_y > $core_y1 && $next_y < $core_y2} {
+        set x $next_x
+        set y $next_y
+        break
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+# true where a horizontal wire at y from x1 to x2 meets no macro
+proc open_row {y x1 x2} {
+  foreach box $::macro_boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {$y > $by1 && $y < $by2 && $x2 > $bx1 && $x1 < $bx2} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# points at equal steps of at most spacing along a path of corners, both ends included,
+# an odd or even count as parity asks (-1 for either)
+proc path_points {corners spacing parity} {
+  set length 0.0
+  foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
+    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  set steps [expr {max(1, int(ceil($length / $spacing)))}]
+  if {$parity >= 0 && ($steps + 1) % 2 != $parity} {
+    incr steps
+  }
+  set points {}
+  for {set i 0} {$i <= $steps} {incr i} {
+    set left [expr {$length * $i / $steps}]
+    foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
+      set part [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+      if {$left <= $part + 1e-6 || $b eq [lindex $corners end]} {
+        set share [expr {$part > 0 ? min(1.0, $left / $part) : 0.0}]
+        lappend points [clear_point [expr {[lindex $a 0] + $share * ([lindex $b 0] - [lindex $a 0])}] \
+          [expr {[lindex $a 1] + $share * ([lindex $b 1] - [lindex $a 1])}]]
+        break
+      }
+      set left [expr {$left - $part}]
+    }
+  }
+  return $points
+}
+
+# a chain of clock cells from a net, one at each point; returns the last net
+proc buffer_chain {net points cell prefix} {
+  set master [$::db findMaster $cell]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set pin([$mterm getIoType]) [$mterm getName]
+    }
+  }
+  set index 0
+  foreach point $points {
+    set name ${prefix}_$index
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setLocation [expr {round([lindex $point 0] * $::dbu)}] [expr {round([lindex $point 1] * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    set next [odb::dbNet_create $::block ${name}_clock]
+    $next setSigType CLOCK
+    [$inst findITerm $pin(INPUT)] connect $net
+    [$inst findITerm $pin(OUTPUT)] connect $next
+    lappend ::designed_buffers $inst
+    set net $next
+    incr index
+  }
+  return $net
+}
+
+proc move_loads {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# SRAM clock pins off the tree
+# The tree builder would clock the SRAMs well before the registers, on a tree of their own
+# from the root. Their pins go back on below the branches, where they are balanced onto
+# the registers like a region.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach name $sram_clock_pins {
+      set iterm [$inst findITerm $name]
+      lappend sram_clocks $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# trunk from the west pin to the centre
+# The trunk leaves the pin along the west band to the nearest row that crosses the table
+# column between two tables, then runs east to the centre.
+set port_net [[$block findBTerm $clock_port] getNet]
+set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set west_x [expr {($core_x1 + $table_x1) / 2}]
+set trunk_y $pin_y
+for {set step 0} {$step < ($core_y2 - $core_y1) / 2} {set step [expr {$step + 2.72}]} {
+  if {[open_row [expr {$pin_y + $step}] $core_x1 [lindex $centre 0]]} {
+    set trunk_y [expr {$pin_y + $step}]
+    break
+  }
+  if {[open_row [expr {$pin_y - $step}] $core_x1 [lindex $centre 0]]} {
+    set trunk_y [expr {$pin_y - $step}]
+    break
+  }
+}
+set sinks [lmap iterm [$port_net getITerms] { if {[$iterm isInputSignal] || [$iterm isClocked]} { set iterm } else continue }]
+set designed_buffers {}
+set trunk_path [list [list [expr {$core_x1 + 4.0}] $pin_y] [list $west_x $pin_y] [list $west_x $trunk_y] \
+  [list [lindex $centre 0] $trunk_y] $centre]
+set trunk_points [path_points $trunk_path $trunk_spacing -1]
+set centre_net [buffer_chain $port_net $trunk_points $trunk_cell clock_trunk]
+puts "cts trunk [llength $designed_buffers] buffers, row at y $trunk_y"
+
+# sinks by region
+# Registers that take the interpolator buses, and the clock gates in front of them, join the
+# west band's branches wherever they stand.
+set capture {}
+foreach pin [get_fanout -from [get_ports $capture_ports] -endpoints_only -flat] {
+  dict set capture [[[sta::sta_to_db_pin $pin] getInst] getName] 1
+}
+proc takes_capture {inst} {
+  if {[dict exists $::capture [$inst getName]]} {
+    return 1
+  }
+  set gate_output [$inst findITerm $::clock_gate_output]
+  if {$gate_output ne "NULL" && [$gate_output getNet] ne "NULL"} {
+    foreach iterm [[$gate_output getNet] getITerms] {
+      if {[dict exists $::capture [[$iterm getInst] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+proc region_of {x y} {
+  set half [expr {$y >= [lindex $::centre 1] ? "north" : "south"}]
+  if {$x < $::table_x1} {
+    return west_$half
+  } elseif {$x < $::bank_x1 - $::macro_halo} {
+    return table_$half
+  } elseif {$y > $::central_low + $::macro_halo && $y < $::central_high - $::macro_halo} {
+    return central
+  }
+  set nearest {}
+  set distance 1e9
+  dict for {row span} $::bank_rows {
+    lassign $span low high
+    set gap [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0)}]
+    if {$gap < $distance} {
+      set distance $gap
+      set nearest $row
+    }
+  }
+  return bank_$nearest
+}
+
+set regions {}
+foreach iterm $sinks {
+  lassign [inst_centre [$iterm getInst]] x y
+  if {[takes_capture [$iterm getInst]]} {
+    set region west_[expr {$y >= [lindex $centre 1] ? "north" : "south"}]
+  } else {
+    set region [region_of $x $y]
+  }
+  dict lappend regions $region $iterm
+}
+
+# branches from the centre
+# Each region gets a chain of clock inverters from the centre to the middle of its sinks,
+# even in number with the trunk's. The west band and the table column turn at the trunk's
+# row, so their chains run back beside it.
+set taps {}
+dict for {region iterms} $regions {
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach iterm $iterms {
+    lassign [inst_centre [$iterm getInst]] x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+  }
+  set tap [list [expr {$x_sum / [llength $iterms]}] [expr {$y_sum / [llength $iterms]}]]
+  if {[string match west_* $region] || [string match table_* $region]} {
+    set path [list $centre [list [lindex $centre 0] $trunk_y] [list [lindex $tap 0] $trunk_y] $tap]
+  } else {
+    set path [list $centre [list [lindex $centre 0] [lindex $tap 1]] $tap]
+  }
+  set net [buffer_chain $centre_net [path_points $path $trunk_spacing [expr {[llength $trunk_points] % 2}]] $branch_cell clock_$region]
+  move_loads $iterms $net
+  dict set taps $region $net
+  puts "cts branch $region [llength $iterms] sinks, tap at [format {%.0f %.0f} {*}$tap]"
+}
+
+# SRAM branches
+# The SRAM clock pins of each region get a cell of their own beside the last cell of the
+# region's branch and driven from the same net, with a tree of their own below it. The
+# west band's SRAM pins go to the table column, since only its port registers are early.
+set sram_regions {}
+foreach iterm $sram_clocks {
+  set box [$iterm getBBox]
+  set region [region_of [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  dict lappend sram_regions [string map {west table} $region] $iterm
+}
+dict for {region iterms} $sram_regions {
+  set driver [[dict get $taps $region] getFirstDriverInst]
+  set name clock_${region}_sram
+  set cell [odb::dbInst_create $block [$driver getMaster] $name]
+  $cell setLocation {*}[$driver getLocation]
+  $cell setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$cell getFirstInput] connect [[$driver getFirstInput] getNet]
+  [$cell getFirstOutput] connect $net
+  move_loads $iterms $net
+  lappend designed_buffers $cell
+  dict set taps ${region}_sram $net
+  puts "cts branch ${region}_sram [llength $iterms] SRAM clock pins"
+}
+global_connect
+detailed_placement
+
+# trees below the clock gates first, then below the taps
+# The tap trees are built second so that they see the delay behind each gate and bring the
+# gates in early by it. Wider clusters below the gates save a level on the 128 capture
+# registers behind each thermometer gate, whose branches set the latency of the tree.
+set tree_cells [concat $clock_buffers $clock_inverters]
+set gated_nets {}
+foreach net [dict values $taps] {
+  foreach iterm [$net getITerms] {
+    set gate_output [[$iterm getInst] findITerm $clock_gate_output]
+    if {[$iterm isInputSignal] && $gate_output ne "NULL" && [$gate_output getNet] ne "NULL"} {
+      lappend gated_nets [[$gate_output getNet] getName]
+    }
+  }
+}
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_cells -max_skew $tree_max_skew -max_slew $tree_max_slew \
+  -sink_clustering_size $gated_cluster_size
+set tree_nets [lmap net [dict values $taps] { $net getName }]
+lappend tree_nets [[[$block findBTerm $test_clock_port] getNet] getName]
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_cells -max_skew $tree_max_skew -max_slew $tree_max_slew
+
+# register and SRAM clock pins below a net, through clock cells and gates
+proc tree_sinks {top} {
+  set sinks {}
+  set nets [list $top]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set gate_output [$inst findITerm $::clock_gate_output]
+      if {[[$inst getMaster] getName] in $::tree_cells} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      } elseif {$gate_output ne "NULL"} {
+        lappend nets [$gate_output getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc pin_arrival {iterm} {
+  set window [arrival_window [sta::db_to_sta_pin $iterm] [lindex $::corners 0]]
+  expr {$window eq "" ? 0.0 : [tcl::mathop::+ {*}$window] / 2}
+}
+
+proc region_arrival {net} {
+  set sinks [tree_sinks $net]
+  expr {[tcl::mathop::+ {*}[lmap iterm $sinks { pin_arrival $iterm }]] / [llength $sinks]}
+}
+
+# clock timed on global routes
+# The branches wind round the macros, which placement estimates leave out, so the balancing
+# below times the tree on global routes.
+proc routed_estimate {} {
+  detailed_placement
+  global_route
+  estimate_parasitics -global_routing
+}
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+routed_estimate
+
+# pads at the taps
+# The tree builder balances each tap's tree on its own, so the branches to small regions
+# end early. Clock buffers ahead of the last cell of each branch bring every region to the
+# latest one, and the west band to the west lead before it.
+set means {}
+dict for {region net} $taps {
+  dict set means $region [region_arrival $net]
+}
+set target 0.0
+dict for {region mean} $means {
+  set lead [expr {[string match west_* $region] ? $west_lead : 0.0}]
+  set target [expr {max($target, $mean + $lead)}]
+}
+set pad_master [$db findMaster $pad_cell]
+dict for {region mean} $means {
+  set lead [expr {[string match west_* $region] ? $west_lead : 0.0}]
+  set count [expr {max(0, int(floor(($target - $lead - $mean) / $pad_delay + 0.25)))}]
+  puts [format "cts balance %-12s %.3f ns, %d pads" $region $mean $count]
+  for {set i 0} {$i < $count} {incr i} {
+    set driver [[dict get $taps $region] getFirstDriverInst]
+    set input [$driver getFirstInput]
+    set net [$input getNet]
+    set name clock_${region}_pad[incr pad_index($region)]
+    set pad [odb::dbInst_create $block $pad_master $name]
+    $pad setLocation {*}[$driver getLocation]
+    $pad setPlacementStatus PLACED
+    set between [odb::dbNet_create $block ${name}_clock]
+    $between setSigType CLOCK
+    $input disconnect
+    $input connect $between
+    [$pad findITerm A] connect $net
+    [$pad findITerm X] connect $between
+    lappend designed_buffers $pad
+  }
+}
+routed_estimate
+
+# sizes of the last cells of each branch
+# The pads come in steps of about a third of a nanosecond. The sizes of the branch's last
+# inverter and of the pad ahead of it close the rest of the gap.
+proc closest_size {cells choices measure aim} {
+  set best {}
+  set best_gap 1e9
+  foreach choice $choices {
+    foreach cell $cells master $choice {
+      $cell swapMaster [$::db findMaster $master]
+    }
+    set gap [expr {abs([{*}$measure] - $aim)}]
+    if {$gap < $best_gap} {
+      set best_gap $gap
+      set best $choice
+    }
+  }
+  foreach cell $cells master $best {
+    $cell swapMaster [$::db findMaster $master]
+  }
+  return $best
+}
+
+dict for {region net} $taps {
+  set driver [$net getFirstDriverInst]
+  set cells [list $driver]
+  set choices [lmap master $tap_driver_cells { list $master }]
+  set feeder [[[$driver getFirstInput] getNet] getFirstDriverInst]
+  if {[string match clock_${region}_pad* [$feeder getName]]} {
+    lappend cells $feeder
+    set choices {}
+    foreach master $tap_driver_cells {
+      foreach pad $clock_buffers {
+        lappend choices [list $master $pad]
+      }
+    }
+  }
+  set lead [expr {[string match west_* $region] ? $west_lead : 0.0}]
+  set best [closest_size $cells $choices [list region_arrival $net] [expr {$target - $lead}]]
+  puts [format "cts balance %-12s %.3f ns by %s" $region [region_arrival $net] $best]
+}
+detailed_placement
+
+foreach inst $designed_buffers {
+  set_dont_touch [get_cells [$inst getName]]
+}
+
+# port budgets against the built tree
+# The budgets count from the register nearest the mean clock arrival, so the wires are
+# estimated before the constraints are read again.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# setup at both corners, then hold with plain buffers
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+estimate_parasitics -placement
+set barred [get_lib_cells $hold_barred_cells]
+set_dont_use $barred
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold_margin
+set hold_index 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && [[$inst getMaster] getName] in $hold_cells} {
+    $inst rename $hold_prefix[incr hold_index]
+  }
+}
+unset_dont_use $barred
+set_dont_use $dont_use_cells
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+set figures [concat [area_figures] [timing_figures] [clock_figures cts]]
+write_figures 4_cts $figures
+write_db $out/4_cts.odb
+write_def $out/4_cts.def

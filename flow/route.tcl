@@ -1,0 +1,134 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] settings_backend.tcl]
+set_thread_count $thread_count
+set out $::env(FLOW_DIR)
+set stage $::env(FLOW_ROUTE_STAGE)
+
+if {$stage eq "global"} {
+  read_db $out/4_cts.odb
+} else {
+  read_db $out/5_1_global.odb
+}
+define_corners {*}$corners
+foreach corner $corners library [list $::env(FLOW_LIB_SLOW) $::env(FLOW_LIB_FAST)] {
+  read_liberty -corner $corner $library
+  foreach macro_library $::env(FLOW_MACRO_LIBS) {
+    read_liberty -corner $corner $macro_library
+  }
+}
+source $::env(FLOW_PLATFORM)/setRC.tcl
+if {[info exists ::env(FLOW_ESTIMATE_HOOK)]} {
+  source $::env(FLOW_ESTIMATE_HOOK)
+}
+source $::env(FLOW_CELL_LIST)
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_master -left 1 -right 1
+set block [ord::get_db_block]
+
+# The port budgets count from the register nearest the mean clock arrival, which is
+# chosen when the constraints are read, so the wires are estimated first.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+if {$stage eq "global"} {
+  # global route
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -verbose
+  estimate_parasitics -global_routing
+  read_sdc $::env(FLOW_SDC)
+  puts "global before repair: [timing_figures]"
+
+  # setup and hold on global routes
+  if {$route_timing_repair} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin
+    detailed_placement
+    set barred [get_lib_cells $hold_barred_cells]
+    set_dont_use $barred
+    set before {}
+    set hold_index 0
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] 1
+      if {[regexp "^${hold_prefix}(\\d+)\$" [$inst getName] -> number]} {
+        set hold_index [expr {max($hold_index, $number)}]
+      }
+    }
+    repair_timing -hold -hold_margin $route_hold_margin
+    foreach inst [$block getInsts] {
+      if {![dict exists $before [$inst getName]] && [[$inst getMaster] getName] in $hold_cells} {
+        $inst rename $hold_prefix[incr hold_index]
+      }
+    }
+    unset_dont_use $barred
+    set_dont_use $dont_use_cells
+    detailed_placement
+    global_route -end_incremental
+  }
+
+  # antennas
+  # The SRAM views that the design was read with give every input pin a gate area, so
+  # nets into the macros are checked too.
+  repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+  check_placement
+
+  # final routes, and the gcell edges that they overfill
+  # The router writes its congestion report only where edges overflow.
+  file delete $out/5_1_global_congestion.rpt
+  global_route -congestion_report_file $out/5_1_global_congestion.rpt
+  set antenna_nets [check_antennas -report_file $out/5_1_global_antenna.rpt]
+  estimate_parasitics -global_routing
+  set overflow 0
+  if {[file exists $out/5_1_global_congestion.rpt]} {
+    set congestion [open $out/5_1_global_congestion.rpt]
+    set overflow [regexp -all -line {^violation type: } [read $congestion]]
+    close $congestion
+  }
+  set figures [concat [area_figures] [list overflow_markers $overflow antenna_nets $antenna_nets] \
+    [timing_figures] [clock_figures route]]
+  write_figures 5_1_global $figures
+
+  # Detailed routing starts only from routes without overflow and near timing closure. A
+  # global route that misses is kept under another name for a look.
+  set setup_slack [dict get $figures setup_slack_[lindex $corners 0]_ns]
+  if {$overflow || $setup_slack < $route_setup_floor} {
+    write_db $out/5_1_global_rejected.odb
+    error "global route: $overflow overflowing gcell edges, setup slack $setup_slack ns"
+  }
+  write_db $out/5_1_global.odb
+} else {
+  # detailed route
+  file delete $out/5_route_drc.rpt
+  detailed_route -output_drc $out/5_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  set violations 0
+  if {[file exists $out/5_route_drc.rpt]} {
+    set report [open $out/5_route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+  }
+  set antenna_nets [check_antennas -report_file $out/5_route_antenna.rpt]
+  if {$violations} {
+    write_db $out/5_route_rejected.odb
+    error "detailed route: $violations violations, see $out/5_route_drc.rpt"
+  }
+  write_db $out/5_route.odb
+  write_def $out/5_route.def
+
+  # timing on extracted wires, after the checkpoint
+  foreach {corner rules} $extraction_rules {
+    if {$corner in $corners} {
+      extract_parasitics -ext_model_file $::env(FLOW_RCX_DIR)/rules.openrcx.sky130A.$rules.calibre
+      write_spef $out/5_route.$corner.spef
+    }
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $out/5_route.$corner.spef
+  }
+  read_sdc $::env(FLOW_SDC)
+  set figures [concat [area_figures] [list router_violations $violations antenna_nets $antenna_nets] \
+    [timing_figures] [clock_figures route]]
+  write_figures 5_route $figures
+}

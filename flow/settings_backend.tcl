@@ -1,0 +1,150 @@
+# clock tree
+set clock_port tdc_clk
+set test_clock_port pclk
+set trunk_cell sky130_fd_sc_hd__clkinv_16
+set branch_cell sky130_fd_sc_hd__clkinv_16
+set trunk_spacing 2000.0
+set macro_clearance 12.0
+set sram_clock_pins {clk0 clk1}
+set clock_gate_output GCLK
+set capture_ports {ip_*}
+set tree_max_skew 0.15
+set tree_max_slew 0.45
+set gated_cluster_size 40
+# The west capture registers take the interpolator buses with a minimum input delay of 0
+# from the mean arrival. Aiming them this much before the other branches spares hold buffers.
+set west_lead 0.25
+set pad_cell sky130_fd_sc_hd__clkbuf_16
+set pad_delay 0.3
+set tap_driver_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
+
+# timing repair after the tree
+set setup_margin 0.05
+set hold_margin 0.0
+# The router pads hold paths that meet their check narrowly, against coupling that the
+# sign-off timing does not model. A margin just under zero on global routes leaves that
+# out, which kept the hold buffers under 2% of the cell area.
+set route_hold_margin -0.001
+set hold_prefix hold_
+set hold_cells {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12}
+set hold_barred_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkinv_* */sky130_fd_sc_hd__bufbuf_* */sky130_fd_sc_hd__inv_*}
+
+# global route
+# At 0.45, 0.35, 0.2 and 0.1 the first trial overflowed on met2 in the west band and beside
+# the bank 1 row, with every layer under a third used. Less taken off met2 cleared it.
+set layer_adjustments {met1 0.3 met2 0.1 met3 0.1 met4 0.0}
+set route_timing_repair 1
+set route_setup_floor -0.1
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin 30
+
+# detailed route
+set route_end_iteration 64
+
+# fill, netlist, extraction
+set fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set physical_cells {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1}
+set extraction_rules {slow max fast min typical nom}
+
+# stage figures
+proc arrival_window {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+  if {[regexp "\\($::clock_port \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [list $early $late]
+  }
+  return {}
+}
+
+# Late insertion delay at every register and SRAM clock pin of the main clock, the least
+# and the most, and their spread, by corner.
+proc clock_figures {stage} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach pin [all_registers -clock $::clock_port -edge_triggered -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend pins $pin
+    }
+  }
+  set macro_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach name $::sram_clock_pins {
+        lappend macro_pins [sta::db_to_sta_pin [$inst findITerm $name]]
+      }
+    }
+  }
+  set figures {}
+  foreach corner $::corners {
+    set low 1e9
+    set high -1e9
+    foreach group {registers srams} members [list $pins $macro_pins] {
+      set times {}
+      foreach pin $members {
+        set window [arrival_window $pin $corner]
+        if {$window eq ""} {
+          error "$stage: [get_full_name $pin] has no arrival of $::clock_port at $corner"
+        }
+        lappend times [lindex $window 1]
+      }
+      set group_low [tcl::mathfunc::min {*}$times]
+      set group_high [tcl::mathfunc::max {*}$times]
+      dict set figures ${group}_insertion_min_${corner}_ns [format %.3f $group_low]
+      dict set figures ${group}_insertion_max_${corner}_ns [format %.3f $group_high]
+      set low [expr {min($low, $group_low)}]
+      set high [expr {max($high, $group_high)}]
+    }
+    dict set figures clock_skew_${corner}_ns [format %.3f [expr {$high - $low}]]
+  }
+  return $figures
+}
+
+proc timing_figures {} {
+  set figures {}
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    dict set figures setup_slack_${corner}_ns [format %.3f [expr {1e9 * [sta::worst_slack_scene $scene max]}]]
+    dict set figures setup_tns_${corner}_ns [format %.3f [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}]]
+    dict set figures hold_slack_${corner}_ns [format %.3f [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+    dict set figures hold_tns_${corner}_ns [format %.3f [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+  return $figures
+}
+
+# standard-cell area without taps, fill and decap, and the share of it in hold buffers
+proc area_figures {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set area 0.0
+  set hold_count 0
+  set hold_area 0.0
+  set clock_count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || $name eq $::tap_master || [string match *__decap_* $name] || [string match *__fill_* $name]} {
+      continue
+    }
+    set size [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    incr cells
+    set area [expr {$area + $size}]
+    if {[string match $::hold_prefix* [$inst getName]]} {
+      incr hold_count
+      set hold_area [expr {$hold_area + $size}]
+    }
+    if {[string match clock_* [$inst getName]] || [string match clkbuf_* [$inst getName]] || [string match clkinv_* [$inst getName]]} {
+      incr clock_count
+    }
+  }
+  return [list cells $cells cell_area_um2 [format %.1f $area] clock_cells $clock_count hold_buffers $hold_count \
+    hold_area_um2 [format %.1f $hold_area] hold_area_share [format %.4f [expr {$hold_area / $area}]]]
+}
+
+proc write_figures {stage figures} {
+  set record [open $::env(FLOW_DIR)/$stage.rpt w]
+  foreach {key value} $figures {
+    puts $record "$key $value"
+    puts [format "%s %-34s %s" [regsub {^[0-9_]+} $stage {}] $key $value]
+  }
+  close $record
+}
