@@ -329,7 +329,9 @@ detailed_placement
 # trees below the clock gates first, then below the taps
 # The tap trees are built second so that they see the delay behind each gate and bring the
 # gates in early by it. Wider clusters below the gates save a level on the 128 capture
-# registers behind each thermometer gate, whose branches set the latency of the tree.
+# registers behind each thermometer gate, whose branches set the latency of the tree. The
+# tree builder resizes the cells of the
+# first trees to any buffer or inverter unless the plain ones are barred while it runs.
 set tree_cells [concat $clock_buffers $clock_inverters]
 set gated_nets {}
 foreach net [dict values $taps] {
@@ -340,11 +342,44 @@ foreach net [dict values $taps] {
     }
   }
 }
+set barred [get_lib_cells $tree_barred_cells]
+set_dont_use $barred
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_cells -max_skew $tree_max_skew -max_slew $tree_max_slew \
   -sink_clustering_size $gated_cluster_size
-set tree_nets [lmap net [dict values $taps] { $net getName }]
+set tree_nets {}
+set sram_nets {}
+dict for {region net} $taps {
+  if {[string match *_sram $region]} {
+    lappend sram_nets [$net getName]
+  } else {
+    lappend tree_nets [$net getName]
+  }
+}
 lappend tree_nets [[[$block findBTerm $test_clock_port] getNet] getName]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_cells -max_skew $tree_max_skew -max_slew $tree_max_slew
+clock_tree_synthesis -clk_nets $sram_nets -buf_list $tree_cells -max_skew $tree_max_skew -max_slew $tree_max_slew
+unset_dont_use $barred
+set_dont_use $dont_use_cells
+
+# a clock buffer at each SRAM clock pin
+# The tree builder drives pins on the far edge of a macro over wires of up to a millimetre,
+# whose edges come out too slow after routing. Every SRAM pin gets a buffer beside it, so
+# that all of them keep one delay more, which the balancing below takes up.
+set pin_master [$db findMaster $sram_pin_cell]
+foreach iterm $sram_clocks {
+  set box [$iterm getBBox]
+  set point [clear_point [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set name clock_sram_pin_[incr sram_pin_index]
+  set cell [odb::dbInst_create $block $pin_master $name]
+  $cell setLocation [expr {round([lindex $point 0] * $dbu)}] [expr {round([lindex $point 1] * $dbu)}]
+  $cell setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$cell findITerm A] connect [$iterm getNet]
+  [$cell findITerm X] connect $net
+  move_loads [list $iterm] $net
+  lappend designed_buffers $cell
+}
 
 # register and SRAM clock pins below a net, through clock cells and gates
 proc tree_sinks {top} {

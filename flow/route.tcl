@@ -37,7 +37,7 @@ if {$stage eq "global"} {
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -verbose
+  global_route -congestion_iterations $route_congestion_iterations -verbose
   estimate_parasitics -global_routing
   read_sdc $::env(FLOW_SDC)
   puts "global before repair: [timing_figures]"
@@ -76,18 +76,25 @@ if {$stage eq "global"} {
   check_placement
 
   # final routes, and the gcell edges that they overfill
-  # The router writes its congestion report only where edges overflow.
+  # The router reports every edge that it counts as congested, some with no more routes
+  # than tracks. Only edges with more routes than tracks count as overflow.
   file delete $out/5_1_global_congestion.rpt
-  global_route -congestion_report_file $out/5_1_global_congestion.rpt
-  set antenna_nets [check_antennas -report_file $out/5_1_global_antenna.rpt]
-  estimate_parasitics -global_routing
+  global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $out/5_1_global_congestion.rpt
   set overflow 0
+  set congested 0
   if {[file exists $out/5_1_global_congestion.rpt]} {
     set congestion [open $out/5_1_global_congestion.rpt]
-    set overflow [regexp -all -line {^violation type: } [read $congestion]]
+    foreach {line capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $congestion]] {
+      incr congested
+      if {$usage > $capacity} {
+        incr overflow
+      }
+    }
     close $congestion
   }
-  set figures [concat [area_figures] [list overflow_markers $overflow antenna_nets $antenna_nets] \
+  set antenna_nets [check_antennas -report_file $out/5_1_global_antenna.rpt]
+  estimate_parasitics -global_routing
+  set figures [concat [area_figures] [list overflow_edges $overflow congested_edges $congested antenna_nets $antenna_nets] \
     [timing_figures] [clock_figures route]]
   write_figures 5_1_global $figures
 

@@ -9,7 +9,11 @@ set sram_clock_pins {clk0 clk1}
 set clock_gate_output GCLK
 set capture_ports {ip_*}
 set tree_max_skew 0.15
-set tree_max_slew 0.45
+# 0.22 ns at the slow corner keeps every register clock pin under 150 ps at the typical
+# one, where 0.25 left a hundred just over.
+set tree_max_slew 0.22
+set sram_pin_cell sky130_fd_sc_hd__clkbuf_8
+set tree_barred_cells {*/sky130_fd_sc_hd__buf_* */sky130_fd_sc_hd__inv_* */sky130_fd_sc_hd__bufbuf_* */sky130_fd_sc_hd__bufinv_*}
 set gated_cluster_size 40
 # The west capture registers take the interpolator buses with a minimum input delay of 0
 # from the mean arrival. Aiming them this much before the other branches spares hold buffers.
@@ -33,6 +37,7 @@ set hold_barred_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkinv_* *
 # At 0.45, 0.35, 0.2 and 0.1 the first trial overflowed on met2 in the west band and beside
 # the bank 1 row, with every layer under a third used. Less taken off met2 cleared it.
 set layer_adjustments {met1 0.3 met2 0.1 met3 0.1 met4 0.0}
+set route_congestion_iterations 100
 set route_timing_repair 1
 set route_setup_floor -0.1
 set antenna_diode sky130_fd_sc_hd__diode_2
