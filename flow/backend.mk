@@ -64,11 +64,11 @@ $(FLOW_DIR)/views.sdc: $(FLOW_SDC)
 
 $(VIEW_DIR)/$(TOP)_%.lib: flow/finish.tcl $(backend_scripts) $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/views.sdc
 	@mkdir -p $(@D)
-	$(call run_stage,flow/finish.tcl,FLOW_VIEW=$(call view_role,$*) FLOW_VIEW_FILE=$@ FLOW_VIEW_SDC=$(FLOW_DIR)/views.sdc,$(@:.lib=.log))
+	$(call run_stage,flow/finish.tcl,FLOW_VIEW=$(call view_role,$*) FLOW_VIEW_FILE=$@ FLOW_VIEW_SDC=$(FLOW_DIR)/views.sdc,$(FLOW_DIR)/view_$*.log)
 
 $(VIEW_DIR)/$(TOP).lef: flow/finish.tcl $(backend_scripts) $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(@D)
-	$(call run_stage,flow/finish.tcl,FLOW_VIEW=lef FLOW_VIEW_FILE=$@,$(@:.lef=.lef.log))
+	$(call run_stage,flow/finish.tcl,FLOW_VIEW=lef FLOW_VIEW_FILE=$@,$(FLOW_DIR)/view_lef.log)
 
 $(VIEW_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(@D)
