@@ -165,6 +165,7 @@ package tdc_model_pkg;
 
     // a waiting switch is taken this many edges after the edge that takes the last count
     int        idle_delay = 1;
+    bit        verbose;
 
     function new(int stops = MAX_STOP);
       set_stops(stops);
@@ -270,6 +271,8 @@ package tdc_model_pkg;
 
     // interrupt status
     function void irq_event(int bit_index);
+      if (verbose)
+        $display("MODEL irq event %0d cycle %0d", bit_index, cycle);
       irq_event_edge[bit_index] = cycle;
       if (cycle >= w1c_low[bit_index] && cycle <= w1c_high[bit_index])
         irq_unsure[bit_index] = 1;
@@ -345,6 +348,8 @@ package tdc_model_pkg;
         REG_CD_WINDOW: cd_window_reg = data[23:0];
         REG_IRQ_ENABLE: irq_enable = data[4:0];
         REG_IRQ_STATUS: begin
+          if (verbose)
+            $display("MODEL irq clear %b cycle %0d", data[4:0], cycle);
           for (int b = 0; b < 5; b++)
             if (data[b]) begin
               w1c_low[b] = cycle - 2;
@@ -529,6 +534,8 @@ package tdc_model_pkg;
 
     function void capture(int k, int bin, bit cd);
       int slot = int'(cycle % QUEUE_DELAY);
+      if (verbose)
+        $display("MODEL capture cycle %0d channel %0d bin %0d set %0d window %0d..%0d", cycle, k, bin, acc_set, window_first, window_last);
       pipe_valid[slot][k] = 1;
       pipe_cd[slot][k] = cd;
       pipe_bin[slot][k] = bin[10:0];
@@ -554,6 +561,8 @@ package tdc_model_pkg;
           switch_due = 1;
           due_edge = cycle;
         end
+        if (verbose)
+          $display("MODEL close cycle %0d sweeps %0d of %0d due %0d busy %0d", cycle, sweep_count, sweeps_effective(), switch_due, other_busy);
       end
 
       // set switch, due or for a stop
@@ -574,6 +583,8 @@ package tdc_model_pkg;
       end
 
       // trigger
+      if (verbose && trig)
+        $display("MODEL trigger cycle %0d running %0d stopping %0d armed %0d open %0d", cycle, running, stopping, armed, window_open);
       if (trig && running && !stopping && init_done) begin
         if (armed || window_open)
           trig_ignored = sat_add(trig_ignored, 16'hFFFF);
@@ -600,6 +611,8 @@ package tdc_model_pkg;
         window_offset = offset_reg;
         window_shift = shift_reg;
         window_last = cycle + window_length(offset_reg, shift_reg) - 1;
+        if (verbose)
+          $display("MODEL window %0d..%0d", window_first, window_last);
         start_time = {cycle[23:0], 16'h0000} - {24'h0, lookup(n_stop, code7)};
       end
 
@@ -624,6 +637,8 @@ package tdc_model_pkg;
               int code7 = (code > 127) ? 127 : code;
               bit [39:0] stop_time = {cycle[23:0], 16'h0000} - {24'h0, lookup(k, code7)};
               bit [39:0] flight = stop_time - start_time - {8'h0, window_offset};
+              if (verbose)
+                $display("MODEL stop cycle %0d channel %0d code %0d flight %h", cycle, k, code, flight);
               if ({24'h0, flight} < (64'd1 << (11 + window_shift)))
                 capture(k, int'(flight >> window_shift), 0);
             end
@@ -634,6 +649,8 @@ package tdc_model_pkg;
     function void do_switch();
       spectrum_t s;
       bit partial = sweep_count < sweeps_effective();
+      if (verbose)
+        $display("MODEL switch cycle %0d sweeps %0d waited %0d stopping %0d", cycle, sweep_count, switch_waited, stopping);
       s.header = {mode_cd, switch_waited, partial, spectrum_seq[4:0], sweep_count[23:0]};
       s.set = acc_set;
       s.switch_edge = cycle;
