@@ -1,0 +1,288 @@
+Verification
+============
+
+Asmara-TDC is verified at its ports by one self-checking testbench and a reference model. Both are
+written from the interface specification alone, without reference to the RTL, so that a
+misreading of the specification in the RTL shows as a mismatch rather than being copied into the
+checks. The model predicts every count of every spectrum, every header word, every register read
+and every status counter. The bench drives the ports, gives the model the same samples on the same
+edges, and compares what the block returns.
+
+Reference model
+---------------
+
+The model is a SystemVerilog class (``model/tdc_model_pkg.sv``) that is stepped once on every
+``tdc_clk`` edge with the inputs sampled on that edge. It holds the sweep controller (arming,
+start, window, close, set switch and deferral, stopping and restart, code-density windows), both
+halves of every correction table with the table gap and the swap, and both sets of bank memory.
+
+Hits are modelled cycle by cycle from capture to the bank. A hit that passes the range check is
+written into its queue eight edges after its capture, each stop channel has four 16-entry queues,
+and each bank grants one hit a cycle round robin from its pointer, as the specification states.
+Drops in flight-time mode and refusals in code-density mode therefore follow exactly, and so does
+the edge on which the last hit of each set leaves its queue. A count enters the model's bank
+memory when its hit enters a queue, since the order inside a bank is free and only the final count
+is defined. The readout takes each count from the model and clears it, as the block does.
+
+Where the specification leaves timing open, the bench either keeps its stimulus away from the
+uncertain edges or accepts each outcome that the specification allows:
+
+* A register write is handled 3 to 5 ``tdc_clk`` edges after its access phase starts. The model
+  applies it on the fourth, and the bench sends no trigger or start hit near writes whose edge
+  matters (starting and stopping acquisition, ``CMD``).
+* A register read passes if each bit equals the model's value on some edge between the start of
+  the access phase and ``pready``. Bits that the ports cannot settle are not compared:
+  ``READOUT_BUSY`` within 24 edges of a change, ``MODE`` while stopped, ``INIT_DONE`` during
+  initialization, and interrupt bits that were cleared and set within the same few edges.
+* A table access must complete with ``pslverr`` if the gap was closed on every edge that can handle
+  it, and must be performed if the gap was open on all of them.
+* A waiting switch is taken once the other set is idle, which the block can see an edge later than
+  the bench. The model takes it on the edge after the last count, and the bench opens no window
+  within six edges of a readout's end or while fewer than 25 words of it remain.
+* A spectrum must not report ``LATE_DRAIN`` if its last hit left its queue by eight edges after the
+  switch, because a hit granted then is written within 16 cycles of its capture. It must report it
+  if the last hit left sixteen or more edges after the switch. Between the two either is accepted.
+
+Testbench
+---------
+
+The top module ``asmara_tdc_tb`` instantiates the block as ``dut`` without parameters, beside the
+bench module ``tdc_bench``. The bench drives all ten stop channels and reads ``N_STOP`` from the
+``ID`` register, so the same bench serves every stop count. ``tdc_clk`` runs at ``+period_ns``
+(10 ns by default). ``pclk`` runs at twice that period with a drift of 0.07% to 0.35% and a phase
+offset, both set by ``+seed``, so that the two clocks take every relative phase within a run.
+Stimulus is generated on each edge by one process per clock, random from a seeded generator of the
+bench's own, or from schedules that a test writes for given edges. All APB transfers run in one
+process. A watchdog ends a run after 4 ms of simulated time.
+
+.. list-table:: Checks made in every run
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Readout stream
+     - Every header and count equals the model. ``rd_data``, ``rd_last`` and ``rd_valid`` hold
+       while ``rd_ready`` is low, ``rd_last`` marks bin 2047 only, and the stream does not pause
+       while ``rd_ready`` stays high.
+   * - Latency
+     - With no late drain and a switch at a window's close, the header is valid within 20 cycles
+       of the switch. No count is read before every hit of its set has left its queue.
+   * - APB
+     - ``pready`` comes 4 to 8 ``pclk`` cycles after the access phase starts. Register accesses
+       never get ``pslverr``, table accesses get it exactly as the gap requires, and a failed read
+       returns 0.
+   * - Edges
+     - ``pready``, ``pslverr``, ``prdata`` and ``irq`` change only on ``pclk`` edges or when
+       ``presetn`` falls. ``rd_*`` change only on ``tdc_clk`` edges or when ``rst_n`` falls.
+       ``scan_out`` stays low.
+   * - Interrupt
+     - ``irq`` equals the enabled ``IRQ_STATUS`` bits once the model's value has been stable for
+       six ``pclk`` cycles.
+   * - Resets
+     - ``rd_valid`` is low while ``rst_n`` is low and until initialization ends. The APB outputs
+       and ``irq`` are low while ``presetn`` is low.
+
+Runs
+----
+
+The sign-off harness runs the twelve entries below, each ending with ``BENCH PASS`` or
+``BENCH FAIL``. Cycles are ``tdc_clk`` edges, and times are for the simulator built with
+``verilator --binary --timing`` on this machine, 11.9 s in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - What it checks
+     - Covers
+     - Cycles
+     - Time
+   * - ``+test=workload``
+     - Every stop channel hits every cycle. Two spectra with in-range spans of 256 and 512 cycles
+       give the throughput as the slope of their totals, and a third uses uniform codes.
+       Counters and drops against the model.
+     - throughput
+     - 12,563
+     - 0.56 s
+   * - ``+test=registers``
+     - Reset values, read and write, read-only registers, ``CMD``, unlisted addresses, ``SHIFT``
+       saturation, ``irq``, default tables, ignored and close-edge triggers, ``CLEAR_COUNTERS``,
+       ``ABANDON`` in each state, table accesses during initialization, ``ACQ_EN`` set during
+       initialization.
+     - R8, R10, R12, case 5
+     - 15,431
+     - 0.75 s
+   * - ``+test=bank``
+     - Same-bin hits reaching bank 0 at spacings 1 to 6 with other bins of the bank between them,
+       whole batches on one bin, and 120 sweeps in which a tenth of the hits fall on one bin.
+     - R1
+     - 9,497
+     - 0.41 s
+   * - ``+test=drain``
+     - An uncontended hit in the last cycle of a window at ``SHIFT`` 5 and 13 on every channel
+       gives no late drain. Contended flight-time and code-density sweeps whose last hit leaves
+       its queue 10 to 15 edges after the close, and one beyond, with spectra N and N + 2 of each
+       set checked.
+     - R2, latency
+     - 40,292
+     - 1.68 s
+   * - ``+test=density``
+     - Code density at 0.5 and 1.0 hits a channel a cycle from a source with odd taps 1.4 times
+       wider, with ``CD_SOURCE`` 0 and 1, and one pulse source on every channel and the start.
+       Full thermometers, code 0 and ``CD_WINDOW`` 0.
+     - R3, R8, case 2
+     - 21,227
+     - 1.00 s
+   * - ``+test=tables``
+     - Shadow loads and read-back, swaps, then table writes and separately swaps handled on each
+       edge from ten before a window's close to six after it, with stops on both channels of a
+       pair in the window's last three cycles.
+     - R4
+     - 7,354
+     - 0.29 s
+   * - ``+test=modes``
+     - Mode writes while running, armed, with a window open, while stopping and with a switch
+       deferred. A stop part-way through a spectrum followed by code density. A deferred switch
+       with the reader stalled and no further trigger, then with further sweeps. A stop with
+       only an armed sweep, and triggers while stopped.
+     - R11, case 3, case 4
+     - 19,801
+     - 0.82 s
+   * - ``+test=resets``
+     - ``presetn`` alone in mid-traffic with a transfer in flight and ``rst_n`` alone during a
+       readout, each followed by an access in the first ``pclk`` cycle after it ends.
+       ``presetn`` falling in 44 steps across a held write of 0x55 to ``OFFSET``, and ``rst_n``
+       falling in 36 steps across a read.
+     - R5, case 1
+     - 14,379
+     - 0.55 s
+   * - ``+test=reset_sweep``
+     - Resets of 120 ns, ``presetn`` alone, ``rst_n`` alone and both together, stepped in 8.3 ns
+       steps across a register read, a register write and a table write, from a random state
+       with traffic running, each followed by an access in the first cycle after it. Test mode
+       entered and left with both resets asserted, then a sweep.
+     - R5, R13
+     - 26,330
+     - 1.08 s
+   * - ``+test=random +seed=1`` to ``+seed=3``
+     - Six segments each of random flight-time and code-density configurations with random
+       hits, bubbles, thermometer noise without strobes, trigger and start noise, a stalling
+       reader, deferred switches, table loads and swaps in the gap, abandons, interrupt writes
+       and counter clears.
+     - all
+     - 34,742 to 38,599
+     - 1.44 to 1.69 s
+
+Review findings and cases
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Covered by
+   * - R1 bank forwarding
+     - ``bank``, with the model's counts
+   * - R2 readout before the last hit
+     - ``drain``, last hit leaving its queue at close + 10 to close + 15, and the header and
+       first-count checks in every run
+   * - R3 code-dependent drops
+     - ``density``, counts against the model and the odd-to-even admission ratio of each channel
+       within four standard deviations of 1
+   * - R4 table accesses at the close
+     - ``tables``, with table port traffic that makes the RTL's own port assertions fire if they
+       can
+   * - R5 reset crossings
+     - ``resets`` and ``reset_sweep``
+   * - R6, R7, R14 floorplan
+     - none in the bench
+   * - R8 code 128
+     - ``registers`` and ``density``
+   * - R9 odd stop counts
+     - the bench built at ``N_STOP`` 4, 5 and 10 (below)
+   * - R10 abandon
+     - ``registers``
+   * - R11 mode changes
+     - ``modes``
+   * - R12 default tables
+     - ``registers``, a sweep before any table load
+   * - R13 leaving test mode
+     - ``reset_sweep``, test mode entered and left with both resets asserted
+   * - Case 1, resets across a transfer
+     - ``resets``
+   * - Case 2, one pulse source
+     - ``density``
+   * - Case 3, stop part-way, then code density
+     - ``modes``
+   * - Case 4, deferred switch with the reader stalled
+     - ``modes``
+   * - Case 5, table writes around initialization
+     - ``registers``
+
+Measured figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Run
+   * - ``hits_per_cycle``
+     - 4.00 (6,144 more counts over 6 sweeps of 256 more cycles)
+     - ``workload``, also at ``N_STOP`` 4 and 5
+   * - ``pready`` after the access phase starts
+     - 5 to 7 ``pclk`` cycles
+     - every run
+   * - Header after a switch at a close, no late drain
+     - at most 19 cycles
+     - ``registers``, ``drain``, ``resets``, ``reset_sweep``
+   * - RTL lines reached
+     - 730 of 732 (99.7%), the simulator's line coverage over the twelve runs
+     - all
+
+Other stop counts
+-----------------
+
+``tests/sized/run.sh`` builds the bench around the block at each stop count in ``SIZES`` (4 and 5
+and 10 by default) through the wrapper ``tests/sized/asmara_tdc_sized_tb.sv``, with ``-GN_STOP`` on
+the wrapper's parameter, and runs every test. It exits non-zero on any failure. The wrapper
+``tests/cases/sized_crossed_channels_tb.sv`` swaps the thermometers of stops 0 and 1 and must fail
+(``WRAPPER=tests/cases/sized_crossed_channels_tb.sv SIZES=10 tests/sized/run.sh``). The bank
+spacings that one cycle's batch can produce are limited to ``N_STOP`` - 1, so at ``N_STOP`` 4 the
+``bank`` test reaches spacings 1 to 3.
+
+Not covered
+-----------
+
+* Saturation at 2\ :sup:`32` - 1 cannot be reached at the ports in a run of this length, nor can
+  that of the 16-bit counters (65,535 drops or ignored triggers) or of the header's sweep count.
+* The coarse count wraps after 2\ :sup:`24` cycles, beyond every run.
+* The SRAM port checks are assertions in the RTL. The bench only provokes them, with traffic
+  during readout and clear and table accesses near the close.
+* The scan chains are shifted in the scan simulation, not in this bench.
+
+Known misses
+------------
+
+``+test=modes`` fails on the current RTL. When acquisition is stopped during a flight-time window
+and ``ACQ_EN`` is set again with ``CD_MODE`` while stopping, ``RUNNING`` rises in code-density
+mode an edge or two after the window closes. Stops captured in that window's last four cycles are
+then counted in the finished flight-time spectrum at code-density bins. The run is listed in
+``tb/pending`` until the RTL is corrected.
+
+Running
+-------
+
+.. code-block:: sh
+
+   files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+   cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+   verilator --binary --timing -j 3 --top asmara_tdc_tb --timescale 1ns/1ps -Wno-fatal \
+     -DFUNCTIONAL -DUNIT_DELAY= -v $cells/primitives.v -v $cells/sky130_fd_sc_hd.v \
+     -Mdir build/tb/rtl -o sim model/tdc_model_pkg.sv tb/models/*.v $files \
+     tb/tdc_bench.sv tb/asmara_tdc_tb.sv
+   build/tb/rtl/sim +test=workload +period_ns=10
+
+``+verbose`` prints the model's windows, captures, switches and interrupt events, each APB
+transfer and each readout's header and end, which is the quickest way to place a mismatch.
