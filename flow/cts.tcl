@@ -468,16 +468,30 @@ routed_estimate
 
 # sizes of the last cells of each branch
 # The pads come in steps of about a third of a nanosecond. The sizes of the branch's last
-# inverter and of the pad ahead of it close the rest of the gap.
+# inverter and of the pad ahead of it close the rest of the gap, as far as their edges stay
+# within the slew limit.
+proc output_slew {cells} {
+  set slew 0.0
+  foreach cell $cells {
+    foreach iterm [[[$cell getFirstOutput] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [sta::db_to_sta_pin $iterm]
+        set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+    }
+  }
+  return $slew
+}
+
 proc closest_size {cells choices measure aim} {
-  set best {}
+  set best [lindex $choices 0]
   set best_gap 1e9
   foreach choice $choices {
     foreach cell $cells master $choice {
       $cell swapMaster [$::db findMaster $master]
     }
     set gap [expr {abs([{*}$measure] - $aim)}]
-    if {$gap < $best_gap} {
+    if {$gap < $best_gap && [output_slew $cells] <= $::branch_max_slew} {
       set best_gap $gap
       set best $choice
     }
@@ -518,6 +532,20 @@ foreach inst $designed_buffers {
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+
+# slew and load
+# The functional constraints hold the scan controls constant, and a constant net is left
+# unrepaired, while sign-off judges slew on it too. The case analysis is lifted for the
+# design repair and then put back.
+foreach {port value} $functional_case {
+  unset_case_analysis [get_ports $port]
+}
+repair_design -slew_margin $repair_slew_margin
+foreach {port value} $functional_case {
+  set_case_analysis $value [get_ports $port]
+}
+detailed_placement
+estimate_parasitics -placement
 
 # setup at both corners, then hold with plain buffers
 repair_timing -setup -setup_margin $setup_margin

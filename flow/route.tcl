@@ -42,9 +42,18 @@ if {$stage eq "global"} {
   read_sdc $::env(FLOW_SDC)
   puts "global before repair: [timing_figures]"
 
-  # setup and hold on global routes
+  # slew, load, setup and hold on global routes
+  # The scan controls' case analysis is lifted for the design repair, as at the tree.
   if {$route_timing_repair} {
     global_route -start_incremental
+    foreach {port value} $functional_case {
+      unset_case_analysis [get_ports $port]
+    }
+    repair_design -slew_margin $repair_slew_margin
+    foreach {port value} $functional_case {
+      set_case_analysis $value [get_ports $port]
+    }
+    detailed_placement
     repair_timing -setup -setup_margin $setup_margin
     detailed_placement
     set barred [get_lib_cells $hold_barred_cells]
@@ -65,6 +74,35 @@ if {$stage eq "global"} {
     }
     unset_dont_use $barred
     set_dont_use $dont_use_cells
+
+    # port buffers
+    # The design repair leaves the buffers at the ports as they are. Where one of them gives
+    # its output port too slow an edge, it takes the next size up. The margin is wider than
+    # the repair's, since extraction found a port wire a fifth slower than its estimate.
+    foreach {port value} $functional_case {
+      unset_case_analysis [get_ports $port]
+    }
+    set slew_aim [expr {$port_slew_limit * (1 - $port_slew_margin / 100.0)}]
+    foreach port [all_outputs] {
+      set driver [[[$block findBTerm [get_full_name $port]] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set cell [$driver getInst]
+      foreach master $port_buffer_cells {
+        set slew [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
+        if {$slew <= $slew_aim || [lsearch $port_buffer_cells [[$cell getMaster] getName]] < 0} {
+          break
+        }
+        if {[lsearch $port_buffer_cells $master] > [lsearch $port_buffer_cells [[$cell getMaster] getName]]} {
+          $cell swapMaster [[ord::get_db] findMaster $master]
+          puts [format "global %s drives %s with a %.3f ns edge, now as %s" [$cell getName] [get_full_name $port] $slew $master]
+        }
+      }
+    }
+    foreach {port value} $functional_case {
+      set_case_analysis $value [get_ports $port]
+    }
     detailed_placement
     global_route -end_incremental
   }

@@ -21,8 +21,14 @@ set west_lead 0.25
 set pad_cell sky130_fd_sc_hd__clkbuf_16
 set pad_delay 0.3
 set tap_driver_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
+set branch_max_slew 0.4
 
 # timing repair after the tree
+# A tenth of the slew limit in hand covers the wires that extraction finds longer.
+set repair_slew_margin 10
+set port_slew_limit 0.5
+set port_slew_margin 20
+set port_buffer_cells {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8}
 set setup_margin 0.05
 set hold_margin 0.0
 # The router pads hold paths that meet their check narrowly, against coupling that the
