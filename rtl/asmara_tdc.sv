@@ -250,11 +250,36 @@ module asmara_tdc #(
     .start_time (start_time)
   );
 
+  // capture-cycle mode for the later stages
+  // The mode changes when RUNNING rises, which can come while stops of the last window are
+  // still in the pipeline. Each stage therefore takes the mode that held when its hits were
+  // captured: flight_calc decides at E8 (six cycles on), the hit buffer at E9 (seven).
+  logic [6:0] cd_mode_history;
+  logic [5:0] cd_source_history;
+  logic       flight_cd_mode;
+  logic       flight_cd_source;
+  logic       buffer_cd_mode;
+
+  always_ff @(posedge tdc_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cd_mode_history <= '0;
+      cd_source_history <= '0;
+    end
+    else begin
+      cd_mode_history <= {cd_mode_history[5:0], cd_mode};
+      cd_source_history <= {cd_source_history[4:0], cd_source};
+    end
+  end
+
+  assign flight_cd_mode = cd_mode_history[5];
+  assign flight_cd_source = cd_source_history[5];
+  assign buffer_cd_mode = cd_mode_history[6];
+
   for (genvar k = 0; k < N_STOP; k++) begin : g_flight
     logic [3:0] cd_channel;
 
     if (k == 0) begin : g_source
-      assign cd_channel = cd_source ? 4'(START) : 4'd0;
+      assign cd_channel = flight_cd_source ? 4'(START) : 4'd0;
     end else begin : g_own
       assign cd_channel = 4'(k);
     end
@@ -270,7 +295,7 @@ module asmara_tdc #(
       .start_time (start_time),
       .offset     (offset),
       .shift      (shift),
-      .cd_mode    (cd_mode),
+      .cd_mode    (flight_cd_mode),
       .cd_channel (cd_channel),
       .out_valid  (flight_valid[k]),
       .out_set    (flight_set[k]),
@@ -291,7 +316,7 @@ module asmara_tdc #(
       .clk        (tdc_clk),
       .rst_n      (core_rst_n),
       .scan_en    (scan_en),
-      .cd_mode    (cd_mode),
+      .cd_mode    (buffer_cd_mode),
       .in_valid   (flight_valid[k]),
       .in_set     (flight_set[k]),
       .in_bin     (flight_bin[k]),
