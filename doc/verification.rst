@@ -87,7 +87,7 @@ Runs
 
 The sign-off harness runs the twelve entries below, each ending with ``BENCH PASS`` or
 ``BENCH FAIL``. Cycles are ``tdc_clk`` edges, and times are for the simulator built with
-``verilator --binary --timing`` on this machine, 11.9 s in all.
+``verilator --binary --timing`` on this machine, 17.0 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -103,21 +103,21 @@ The sign-off harness runs the twelve entries below, each ending with ``BENCH PAS
        Counters and drops against the model.
      - throughput
      - 12,563
-     - 0.56 s
+     - 0.85 s
    * - ``+test=registers``
      - Reset values, read and write, read-only registers, ``CMD``, unlisted addresses, ``SHIFT``
        saturation, ``irq``, default tables, ignored and close-edge triggers, ``CLEAR_COUNTERS``,
        ``ABANDON`` in each state, table accesses during initialization, ``ACQ_EN`` set during
-       initialization.
+       initialization, triggers and hits during initialization.
      - R8, R10, R12, case 5
-     - 15,431
-     - 0.75 s
+     - 15,443
+     - 0.96 s
    * - ``+test=bank``
      - Same-bin hits reaching bank 0 at spacings 1 to 6 with other bins of the bank between them,
        whole batches on one bin, and 120 sweeps in which a tenth of the hits fall on one bin.
      - R1
      - 9,497
-     - 0.41 s
+     - 0.62 s
    * - ``+test=drain``
      - An uncontended hit in the last cycle of a window at ``SHIFT`` 5 and 13 on every channel
        gives no late drain. Contended flight-time and code-density sweeps whose last hit leaves
@@ -125,29 +125,29 @@ The sign-off harness runs the twelve entries below, each ending with ``BENCH PAS
        set checked.
      - R2, latency
      - 40,292
-     - 1.68 s
+     - 2.58 s
    * - ``+test=density``
      - Code density at 0.5 and 1.0 hits a channel a cycle from a source with odd taps 1.4 times
        wider, with ``CD_SOURCE`` 0 and 1, and one pulse source on every channel and the start.
        Full thermometers, code 0 and ``CD_WINDOW`` 0.
      - R3, R8, case 2
      - 21,227
-     - 1.00 s
+     - 1.30 s
    * - ``+test=tables``
      - Shadow loads and read-back, swaps, then table writes and separately swaps handled on each
        edge from ten before a window's close to six after it, with stops on both channels of a
        pair in the window's last three cycles.
      - R4
      - 7,354
-     - 0.29 s
+     - 0.42 s
    * - ``+test=modes``
      - Mode writes while running, armed, with a window open, while stopping and with a switch
        deferred. A stop part-way through a spectrum followed by code density. A deferred switch
        with the reader stalled and no further trigger, then with further sweeps. A stop with
        only an armed sweep, and triggers while stopped.
      - R11, case 3, case 4
-     - 19,801
-     - 0.82 s
+     - 19,825
+     - 1.18 s
    * - ``+test=resets``
      - ``presetn`` alone in mid-traffic with a transfer in flight and ``rst_n`` alone during a
        readout, each followed by an access in the first ``pclk`` cycle after it ends.
@@ -155,7 +155,7 @@ The sign-off harness runs the twelve entries below, each ending with ``BENCH PAS
        falling in 36 steps across a read.
      - R5, case 1
      - 14,379
-     - 0.55 s
+     - 0.84 s
    * - ``+test=reset_sweep``
      - Resets of 120 ns, ``presetn`` alone, ``rst_n`` alone and both together, stepped in 8.3 ns
        steps across a register read, a register write and a table write, from a random state
@@ -163,15 +163,15 @@ The sign-off harness runs the twelve entries below, each ending with ``BENCH PAS
        entered and left with both resets asserted, then a sweep.
      - R5, R13
      - 26,330
-     - 1.08 s
+     - 1.52 s
    * - ``+test=random +seed=1`` to ``+seed=3``
      - Six segments each of random flight-time and code-density configurations with random
        hits, bubbles, thermometer noise without strobes, trigger and start noise, a stalling
        reader, deferred switches, table loads and swaps in the gap, abandons, interrupt writes
        and counter clears.
      - all
-     - 34,742 to 38,599
-     - 1.44 to 1.69 s
+     - 31,696 to 37,680
+     - 2.04 to 2.45 s
 
 Review findings and cases
 -------------------------
@@ -238,7 +238,7 @@ Measured figures
      - at most 19 cycles
      - ``registers``, ``drain``, ``resets``, ``reset_sweep``
    * - RTL lines reached
-     - 730 of 732 (99.7%), the simulator's line coverage over the twelve runs
+     - 737 of 739 (99.7%), the simulator's line coverage over the twelve runs
      - all
 
 Other stop counts
@@ -260,16 +260,11 @@ Not covered
 * The coarse count wraps after 2\ :sup:`24` cycles, beyond every run.
 * The SRAM port checks are assertions in the RTL. The bench only provokes them, with traffic
   during readout and clear and table accesses near the close.
+* The header's ``SEQ`` wraps after 32 spectra, which take at least 65,568 cycles to stream, so no
+  run reaches the wrap.
+* An ``ABANDON`` handled on the edge of the start hit is left out, since the specification does not
+  say which wins and the bench knows the handling edge only to within three edges.
 * The scan chains are shifted in the scan simulation, not in this bench.
-
-Known misses
-------------
-
-``+test=modes`` fails on the current RTL. When acquisition is stopped during a flight-time window
-and ``ACQ_EN`` is set again with ``CD_MODE`` while stopping, ``RUNNING`` rises in code-density
-mode an edge or two after the window closes. Stops captured in that window's last four cycles are
-then counted in the finished flight-time spectrum at code-density bins. The run is listed in
-``tb/pending`` until the RTL is corrected.
 
 Running
 -------
