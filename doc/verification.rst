@@ -237,9 +237,12 @@ Measured figures
    * - Header after a switch at a close, no late drain
      - at most 19 cycles
      - ``registers``, ``drain``, ``resets``, ``reset_sweep``
-   * - RTL lines reached
-     - 737 of 739 (99.7%), the simulator's line coverage over the twelve runs
+   * - Coverage of the RTL, sign-off check
+     - lines 731 of 731 (100%), branches 278 of 280 (99.3%)
      - all
+   * - Mutants, sign-off check
+     - 27 of 30 over all modules and 19 of 20 in control logic caught
+     - all but ``modes``, on the RTL before its mode fix
 
 Other stop counts
 -----------------
@@ -263,7 +266,10 @@ Not covered
 * The header's ``SEQ`` wraps after 32 spectra, which take at least 65,568 cycles to stream, so no
   run reaches the wrap.
 * An ``ABANDON`` handled on the edge of the start hit is left out, since the specification does not
-  say which wins and the bench knows the handling edge only to within three edges.
+  say which wins and the bench knows the handling edge only to within three edges. One surviving
+  mutant lives there. The other survivors sit in the carry logic of the flight calculators, whose
+  upper bits a run of this length leaves at zero, and in an encoder's valid flag without reset,
+  which no port shows.
 * The scan chains are shifted in the scan simulation, not in this bench.
 
 Running
