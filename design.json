@@ -50,18 +50,30 @@
   "bench": {
     "top": "asmara_tdc_tb",
     "files": [
-      "model/*.sv",
+      "model/tdc_model_pkg.sv",
+      "tb/tdc_bench.sv",
       "tb/asmara_tdc_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      ""
+      "+test=workload",
+      "+test=registers",
+      "+test=bank",
+      "+test=drain",
+      "+test=density",
+      "+test=tables",
+      "+test=modes",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/*.sv",
+  "model": "model/tdc_model_pkg.sv",
   "macros": [
     "sky130_sram_1kbyte_1rw1r_32x256_8",
     "sky130_sram_2kbyte_1rw1r_32x512_8"

@@ -342,12 +342,14 @@ Clearing ``CTRL.ACQ_EN`` stops acquisition in this order. An armed sweep is ende
 counted. An open window is allowed to close and its sweep is counted. If the accumulating set then
 holds at least one sweep, a switch is taken as soon as the other set is idle, and that spectrum is
 streamed with ``PARTIAL`` set and its sweep count. ``PARTIAL`` marks a switch taken by the stop
-with no switch due from ``SWEEPS``. ``STATUS.RUNNING`` falls after that switch, or at
+with no switch due from ``SWEEPS``, and such a switch never sets ``DEFERRED``, even when it waits for
+the other set. ``STATUS.RUNNING`` falls after that switch, or at
 once if the set holds no sweep. Setting ``ACQ_EN`` again while stopping takes effect when
 ``RUNNING`` has fallen.
 
 The mode in ``CTRL.CD_MODE`` and ``CTRL.CD_SOURCE`` is taken when ``RUNNING`` rises and holds
-until it falls. ``STATUS.MODE`` shows the mode in force. Each spectrum therefore holds one mode, and
+until it falls. ``STATUS.MODE`` shows the mode in force, and while stopped
+the mode of the last run. Each spectrum therefore holds one mode, and
 a mode change never mixes flight-time and code-density counts.
 
 Registers
@@ -452,6 +454,9 @@ writes to them and to read-only fields are ignored without error. Counters satur
      - default
      - shadow half of table ``t``, word ``w`` (0 to 127)
 
+``STATUS.READOUT_BUSY`` is set from the switch edge until the finished set is idle, and
+``STATUS.ACC_SET`` names the accumulating set.
+
 ``IRQ_STATUS`` bits are set by events: ``SPECTRUM_DONE`` when the last count of a spectrum is
 taken, ``LATE_DRAIN`` and ``DEFERRED`` as described above, ``DROP`` when any drop or refusal is
 counted, and ``INIT_DONE`` when initialization ends. ``irq`` is high while any enabled bit is set.
@@ -463,9 +468,9 @@ APB transfers
 -------------
 
 The block is an APB slave with wait states. Every transfer is handed from ``pclk`` to ``tdc_clk``
-and back by a handshake, so ``pready`` rises 4 to 6 ``pclk`` cycles after the access phase starts when the bus was idle for
-at least two cycles before, and up to 10 ``pclk`` cycles after it for a transfer that follows
-another directly, because the next request waits for the previous acknowledge to fall.
+and back by a handshake, so ``pready`` is sampled high on the 4th to 8th ``pclk`` edge after the
+edge that starts the access phase. A transfer that follows another directly can take up to the
+10th, because its request waits for the previous acknowledge to fall.
 ``prdata`` and ``pslverr`` are valid in the cycle of ``pready``. ``pready``, ``prdata`` and
 ``pslverr`` change only on ``pclk`` edges. Transfers complete in the order they were issued, and a
 write is performed in the ``tdc_clk`` domain before its ``pready``. A register read returns the

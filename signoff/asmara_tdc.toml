@@ -12,14 +12,28 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef = "build/flow/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [files]
 synth = "build/synth/asmara_tdc.v"
-def = "build/flow/3_place.def"
+def = "build/flow/6_final.def"
+gds = "build/flow/final.gds"
+
+# the workload run marks its steady state
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# the SRAM address and mask pins carry 0.04 ns, which no cell meets; the SDC's transition limit holds them
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the macro view limits these inputs to 0.04 ns of transition, below what any drive cell reaches"
 # budgets that the specification sets beyond the limits
 [[timing.port]]
 name = "rd_ready"
