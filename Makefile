@@ -28,6 +28,7 @@ FUNC_SDC = constraints/func.sdc
 -include flow/flow.mk
 -include flow/backend.mk
 -include ci.mk
+-include signoff.mk
 include tools/tools.mk
 -include tools/equiv.mk
 -include scripts/checks.mk

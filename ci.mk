@@ -1,7 +1,7 @@
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 PENDING = signoff/pending
-CI_STAGE ?= 3_place
+CI_STAGE ?= 6_final
 CI_RECORD = $(FLOW_DIR)/$(CI_STAGE).rpt
 CI_DEF = $(FLOW_DIR)/$(CI_STAGE).def
 
@@ -14,7 +14,7 @@ ci: ci-bench ci-flow ci-early
 ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-ci-flow: synth place check-floorplan check-floorplan-case slack-gate slack-gate-case
+ci-flow: synth finish check-floorplan check-floorplan-case slack-gate slack-gate-case
 	tclsh scripts/banned_cells.tcl $(FLOW_DIR)/$(CI_STAGE).v $(BANNED_LIST) $(FLOW_DIR)/$(CI_STAGE).banned.rpt
 	$(MAKE) equiv NETLIST=$(FLOW_DIR)/$(CI_STAGE).v
 	$(MAKE) equiv-case
@@ -25,6 +25,7 @@ ci-early: $(CI_DEF)
 slack-gate: $(CI_RECORD)
 	tclsh scripts/slack_gate.tcl $(CI_STAGE) $(CI_RECORD) $(PENDING)
 
-# the gate must refuse a negative slack that the pending list does not name
+# the gate must refuse a negative slack and a router violation that the pending list does not name
 slack-gate-case:
 	! tclsh scripts/slack_gate.tcl case tests/cases/slack_gate_negative.rpt $(PENDING)
+	! tclsh scripts/slack_gate.tcl case tests/cases/slack_gate_violations.rpt $(PENDING)

@@ -1,5 +1,6 @@
 # usage: tclsh scripts/slack_gate.tcl STAGE RECORD PENDING
-# a negative slack or total in the stage record must stand in the pending list as flow_STAGE_FIGURE
+# a negative slack or total, or a router violation, antenna net or overflow, in the stage record
+# must stand in the pending list as flow_STAGE_FIGURE
 lassign $argv stage record pending
 
 if {![file readable $record]} {
@@ -27,7 +28,7 @@ close $channel
 set checked 0
 set misses 0
 foreach line $lines {
-    if {![regexp {^(\S*(slack|tns)\S*)\s+(\S+)$} $line -> figure -> value]} {
+    if {![regexp {^(\S*(slack|tns|violations|antenna_nets|overflow)\S*)\s+(\S+)$} $line -> figure kind value]} {
         continue
     }
     if {![string is double -strict $value]} {
@@ -35,7 +36,7 @@ foreach line $lines {
         exit 2
     }
     incr checked
-    if {$value >= 0} {
+    if {$kind in {slack tns} ? $value >= 0 : $value == 0} {
         continue
     }
     set key flow_${stage}_$figure
@@ -52,7 +53,7 @@ if {$checked == 0} {
     exit 2
 }
 if {$misses > 0} {
-    puts "slack_gate: $stage FAIL, $misses negative figures not in $pending"
+    puts "slack_gate: $stage FAIL, $misses figures out of bounds and not in $pending"
     exit 1
 }
 puts "slack_gate: $stage PASS, $checked figures"
