@@ -443,33 +443,34 @@ dict for {region mean} $means {
   set target [expr {max($target, $mean + $lead)}]
 }
 set pad_master [$db findMaster $pad_cell]
-dict for {region mean} $means {
+dict for {region net} $taps {
   set lead [expr {[string match west_* $region] ? $west_lead : 0.0}]
-  set count [expr {max(0, int(floor(($target - $lead - $mean) / $pad_delay + 0.25)))}]
-  puts [format "cts balance %-12s %.3f ns, %d pads" $region $mean $count]
-  for {set i 0} {$i < $count} {incr i} {
-    set driver [[dict get $taps $region] getFirstDriverInst]
+  set mean [dict get $means $region]
+  set count 0
+  while {$target - $lead - $mean > $pad_delay / 2} {
+    set driver [$net getFirstDriverInst]
     set input [$driver getFirstInput]
-    set net [$input getNet]
-    set name clock_${region}_pad[incr pad_index($region)]
+    set name clock_${region}_pad[incr count]
     set pad [odb::dbInst_create $block $pad_master $name]
     $pad setLocation {*}[$driver getLocation]
     $pad setPlacementStatus PLACED
     set between [odb::dbNet_create $block ${name}_clock]
     $between setSigType CLOCK
+    [$pad findITerm A] connect [$input getNet]
     $input disconnect
     $input connect $between
-    [$pad findITerm A] connect $net
     [$pad findITerm X] connect $between
     lappend designed_buffers $pad
+    set mean [region_arrival $net]
   }
+  puts [format "cts balance %-12s %.3f ns, %d pads, %.3f ns" $region [dict get $means $region] $count $mean]
 }
 routed_estimate
 
 # sizes of the last cells of each branch
 # The pads come in steps of about a third of a nanosecond. The sizes of the branch's last
-# inverter and of the pad ahead of it close the rest of the gap, as far as their edges stay
-# within the slew limit.
+# inverter and of its pads close the rest of the gap, as far as their edges stay within
+# the slew limit.
 proc output_slew {cells} {
   set slew 0.0
   foreach cell $cells {
@@ -504,21 +505,25 @@ proc closest_size {cells choices measure aim} {
 
 dict for {region net} $taps {
   set driver [$net getFirstDriverInst]
-  set cells [list $driver]
-  set choices [lmap master $tap_driver_cells { list $master }]
+  set pads {}
   set feeder [[[$driver getFirstInput] getNet] getFirstDriverInst]
-  if {[string match clock_${region}_pad* [$feeder getName]]} {
-    lappend cells $feeder
-    set choices {}
-    foreach master $tap_driver_cells {
-      foreach pad $clock_buffers {
-        lappend choices [list $master $pad]
+  while {[string match clock_${region}_pad* [$feeder getName]]} {
+    lappend pads $feeder
+    set feeder [[[$feeder getFirstInput] getNet] getFirstDriverInst]
+  }
+  set choices {}
+  foreach master $tap_driver_cells {
+    if {[llength $pads]} {
+      foreach pad [lreverse $clock_buffers] {
+        lappend choices [list $master {*}[lrepeat [llength $pads] $pad]]
       }
+    } else {
+      lappend choices [list $master]
     }
   }
   set lead [expr {[string match west_* $region] ? $west_lead : 0.0}]
-  set best [closest_size $cells $choices [list region_arrival $net] [expr {$target - $lead}]]
-  puts [format "cts balance %-12s %.3f ns by %s" $region [region_arrival $net] $best]
+  set best [closest_size [list $driver {*}$pads] $choices [list region_arrival $net] [expr {$target - $lead}]]
+  puts [format "cts balance %-12s %.3f ns by %s" $region [region_arrival $net] [lsort -unique $best]]
 }
 detailed_placement
 
