@@ -240,10 +240,18 @@ proc takes_capture {inst} {
   }
   return 0
 }
+# The west band is cut into west_parts branches from south to north, the table column into
+# two halves, and the bank array into the central band and the bank rows.
+proc west_part {y} {
+  lassign $::core_box core_x1 core_y1 core_x2 core_y2
+  set part [expr {int(($y - $core_y1) / ($core_y2 - $core_y1) * $::west_parts)}]
+  return west_[expr {min(max($part, 0), $::west_parts - 1)}]
+}
+
 proc region_of {x y} {
   set half [expr {$y >= [lindex $::centre 1] ? "north" : "south"}]
   if {$x < $::table_x1} {
-    return west_$half
+    return [west_part $y]
   } elseif {$x < $::bank_x1 - $::macro_halo} {
     return table_$half
   } elseif {$y > $::central_low + $::macro_halo && $y < $::central_high - $::macro_halo} {
@@ -266,7 +274,7 @@ set regions {}
 foreach iterm $sinks {
   lassign [inst_centre [$iterm getInst]] x y
   if {[takes_capture [$iterm getInst]]} {
-    set region west_[expr {$y >= [lindex $centre 1] ? "north" : "south"}]
+    set region [west_part $y]
   } else {
     set region [region_of $x $y]
   }
@@ -276,7 +284,8 @@ foreach iterm $sinks {
 # branches from the centre
 # Each region gets a chain of clock inverters from the centre to the middle of its sinks,
 # even in number with the trunk's. The west band and the table column turn at the trunk's
-# row, so their chains run back beside it.
+# row, so their chains run back beside it. The first cell of each chain stands a little way
+# along it, since nine of them on the centre crowded the hit buffer rows there.
 set taps {}
 dict for {region iterms} $regions {
   set x_sum 0.0
@@ -292,7 +301,13 @@ dict for {region iterms} $regions {
   } else {
     set path [list $centre [list [lindex $centre 0] [lindex $tap 1]] $tap]
   }
-  set net [buffer_chain $centre_net [path_points $path $trunk_spacing [expr {[llength $trunk_points] % 2}]] $branch_cell clock_$region]
+  set points [path_points $path $trunk_spacing [expr {[llength $trunk_points] % 2}]]
+  lassign [lindex $points 0] x0 y0
+  lassign [lindex $points 1] x1 y1
+  set length [expr {hypot($x1 - $x0, $y1 - $y0)}]
+  set share [expr {$length > 0 ? min(0.5, $branch_start_offset / $length) : 0}]
+  lset points 0 [clear_point [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+  set net [buffer_chain $centre_net $points $branch_cell clock_$region]
   move_loads $iterms $net
   dict set taps $region $net
   puts "cts branch $region [llength $iterms] sinks, tap at [format {%.0f %.0f} {*}$tap]"
@@ -305,8 +320,8 @@ dict for {region iterms} $regions {
 set sram_regions {}
 foreach iterm $sram_clocks {
   set box [$iterm getBBox]
-  set region [region_of [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  dict lappend sram_regions [string map {west table} $region] $iterm
+  set x [expr {max($table_x1, ([$box xMin] + [$box xMax]) / 2.0 / $dbu)}]
+  dict lappend sram_regions [region_of $x [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] $iterm
 }
 dict for {region iterms} $sram_regions {
   set driver [[dict get $taps $region] getFirstDriverInst]

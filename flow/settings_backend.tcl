@@ -4,10 +4,12 @@ set test_clock_port pclk
 set trunk_cell sky130_fd_sc_hd__clkinv_16
 set branch_cell sky130_fd_sc_hd__clkinv_16
 set trunk_spacing 2000.0
+set branch_start_offset 60.0
 set macro_clearance 12.0
 set sram_clock_pins {clk0 clk1}
 set clock_gate_output GCLK
 set capture_ports {ip_*}
+set west_parts 4
 set tree_max_skew 0.15
 # 0.22 ns at the slow corner keeps every register clock pin under 150 ps at the typical
 # one, where 0.25 left a hundred just over.
