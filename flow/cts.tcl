@@ -396,9 +396,10 @@ foreach iterm $sram_clocks {
   lappend designed_buffers $cell
 }
 
-# register and SRAM clock pins below a net, through clock cells and gates
-proc tree_sinks {top} {
+# register and SRAM clock pins below a net, and the clock cells on the way
+proc tree_walk {top} {
   set sinks {}
+  set cells {}
   set nets [list $top]
   while {[llength $nets]} {
     set net [lindex $nets end]
@@ -410,6 +411,7 @@ proc tree_sinks {top} {
       set inst [$iterm getInst]
       set gate_output [$inst findITerm $::clock_gate_output]
       if {[[$inst getMaster] getName] in $::tree_cells} {
+        lappend cells $inst
         lappend nets [[$inst getFirstOutput] getNet]
       } elseif {$gate_output ne "NULL"} {
         lappend nets [$gate_output getNet]
@@ -418,7 +420,20 @@ proc tree_sinks {top} {
       }
     }
   }
-  return $sinks
+  return [dict create sinks $sinks cells $cells]
+}
+
+proc output_slew {cells} {
+  set slew 0.0
+  foreach cell $cells {
+    foreach iterm [[[$cell getFirstOutput] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [sta::db_to_sta_pin $iterm]
+        set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+    }
+  }
+  return $slew
 }
 
 proc pin_arrival {iterm} {
@@ -427,7 +442,7 @@ proc pin_arrival {iterm} {
 }
 
 proc region_arrival {net} {
-  set sinks [tree_sinks $net]
+  set sinks [dict get [tree_walk $net] sinks]
   expr {[tcl::mathop::+ {*}[lmap iterm $sinks { pin_arrival $iterm }]] / [llength $sinks]}
 }
 
@@ -443,6 +458,52 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 routed_estimate
+
+# edges inside the trees
+# The tree builder aims its slew at the register pins alone, and a cell inside a tree can
+# leave too slow an edge on its own load. Such a cell takes the next size up of its kind,
+# and where even the largest is too slow, a copy beside it takes over the half of its loads
+# that lies farther along the wider side of their spread.
+set split 0
+foreach net [dict values $taps] {
+  foreach cell [dict get [tree_walk $net] cells] {
+    set kind [expr {[string match *clkinv* [[$cell getMaster] getName]] ? $clock_inverters : $clock_buffers}]
+    set size [lsearch $kind [[$cell getMaster] getName]]
+    while {[output_slew [list $cell]] > $branch_max_slew && $size < [llength $kind] - 1} {
+      $cell swapMaster [$db findMaster [lindex $kind [incr size]]]
+    }
+    if {[output_slew [list $cell]] <= $branch_max_slew} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$cell getFirstOutput] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list $iterm {*}[inst_centre [$iterm getInst]]]
+      }
+    }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set far [lrange [lsort -real -index $axis $loads] [expr {[llength $loads] / 2}] end]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / [llength $far]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / [llength $far]}]
+    set name [$cell getName]_split
+    set copy [odb::dbInst_create $block [$cell getMaster] $name]
+    lassign [clear_point $x $y] x y
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    set half [odb::dbNet_create $block ${name}_clock]
+    $half setSigType CLOCK
+    [$copy getFirstInput] connect [[$cell getFirstInput] getNet]
+    [$copy getFirstOutput] connect $half
+    move_loads [lmap load $far { lindex $load 0 }] $half
+    incr split
+  }
+}
+if {$split} {
+  puts "cts $split tree cells split"
+  routed_estimate
+}
 
 # pads at the taps
 # The tree builder balances each tap's tree on its own, so the branches to small regions
@@ -486,19 +547,6 @@ routed_estimate
 # The pads come in steps of about a third of a nanosecond. The sizes of the branch's last
 # inverter and of its pads close the rest of the gap, as far as their edges stay within
 # the slew limit.
-proc output_slew {cells} {
-  set slew 0.0
-  foreach cell $cells {
-    foreach iterm [[[$cell getFirstOutput] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        set pin [sta::db_to_sta_pin $iterm]
-        set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      }
-    }
-  }
-  return $slew
-}
-
 proc closest_size {cells choices measure aim} {
   set best [lindex $choices 0]
   set best_gap 1e9

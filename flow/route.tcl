@@ -76,27 +76,42 @@ if {$stage eq "global"} {
     set_dont_use $dont_use_cells
 
     # port buffers
-    # The design repair leaves the buffers at the ports as they are. Where one of them gives
-    # its output port too slow an edge, it takes the next size up. The margin is wider than
-    # the repair's, since extraction found a port wire a fifth slower than its estimate.
+    # The design repair leaves the buffers at the ports and the nets into them as they are.
+    # Where a port or its buffer's input gets too slow an edge, its driver takes the next
+    # size up.
+    proc next_size {master} {
+      if {![regexp {^(.*)_(\d+)$} $master -> stem size]} {
+        return {}
+      }
+      set larger {}
+      foreach library [[ord::get_db] getLibs] {
+        foreach other [$library getMasters] {
+          if {[regexp "^${stem}_(\\d+)\$" [$other getName] -> other_size] && $other_size > $size
+              && [$other getName] ni $::dont_use_cells} {
+            lappend larger [list $other_size [$other getName]]
+          }
+        }
+      }
+      return [lindex [lsort -integer -index 0 $larger] 0 1]
+    }
     foreach {port value} $functional_case {
       unset_case_analysis [get_ports $port]
     }
-    set slew_aim [expr {$port_slew_limit * (1 - $port_slew_margin / 100.0)}]
+    set slew_aim [expr {$port_slew_limit * (1 - $repair_slew_margin / 100.0)}]
     foreach port [all_outputs] {
-      set driver [[[$block findBTerm [get_full_name $port]] getNet] getFirstOutput]
+      set buffer_net [[$block findBTerm [get_full_name $port]] getNet]
+      set driver [$buffer_net getFirstOutput]
       if {$driver eq "NULL"} {
         continue
       }
-      set cell [$driver getInst]
-      foreach master $port_buffer_cells {
-        set slew [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
-        if {$slew <= $slew_aim || [lsearch $port_buffer_cells [[$cell getMaster] getName]] < 0} {
-          break
-        }
-        if {[lsearch $port_buffer_cells $master] > [lsearch $port_buffer_cells [[$cell getMaster] getName]]} {
+      set input [[$driver getInst] getFirstInput]
+      foreach {pin net} [list $port $buffer_net [sta::db_to_sta_pin $input] [$input getNet]] {
+        set cell [[$net getFirstOutput] getInst]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        while {$slew > $slew_aim && [set master [next_size [[$cell getMaster] getName]]] ne ""} {
           $cell swapMaster [[ord::get_db] findMaster $master]
-          puts [format "global %s drives %s with a %.3f ns edge, now as %s" [$cell getName] [get_full_name $port] $slew $master]
+          puts [format "global %s gave %s a %.3f ns edge, now as %s" [$cell getName] [get_full_name $pin] $slew $master]
+          set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
         }
       }
     }
@@ -111,6 +126,18 @@ if {$stage eq "global"} {
   # The SRAM views that the design was read with give every input pin a gate area, so
   # nets into the macros are checked too.
   repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+
+  # The diodes load their nets, which the design repair looks at once more.
+  global_route -start_incremental
+  foreach {port value} $functional_case {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design -slew_margin $repair_slew_margin
+  foreach {port value} $functional_case {
+    set_case_analysis $value [get_ports $port]
+  }
+  detailed_placement
+  global_route -end_incremental
   check_placement
 
   # final routes, and the gcell edges that they overfill

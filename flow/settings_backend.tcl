@@ -26,8 +26,9 @@ set tap_driver_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky13
 set branch_max_slew 0.4
 
 # timing repair after the tree
-# A tenth of the slew limit in hand covers the wires that extraction finds longer.
-set repair_slew_margin 10
+# A fifth of the slew limit in hand covers the wires that extraction finds longer, some by
+# as much as that.
+set repair_slew_margin 20
 set setup_margin 0.05
 set hold_margin 0.0
 # The router pads hold paths that meet their check narrowly, against coupling that the
@@ -47,8 +48,6 @@ set route_congestion_iterations 100
 set route_timing_repair 1
 set route_setup_floor -0.1
 set port_slew_limit 0.5
-set port_slew_margin 20
-set port_buffer_cells {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30
 
