@@ -376,7 +376,7 @@ check routing_layers [expr {$low_layer eq "met1" && $high_layer eq "met4" && [ll
     && [[$tech findLayer [lindex [split $clock_layers -] 1]] getRoutingLevel] <= $highest}] \
   "signals on $signal_layers, clocks on $clock_layers, [llength $layers] pins on other layers[examples $layers]"
 
-# scan chains from each scan_in through buffers and lockup latches
+# scan chains from each scan_in through buffers, lockup latches and the scan_en gate at the output
 proc is_scan_flop {inst} {
   set master [$inst getMaster]
   return [expr {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"}]
@@ -391,7 +391,9 @@ proc passes {iterm} {
     }
   }
   set pin [[$iterm getMTerm] getName]
-  return [expr {$inputs == 1 || ([string match *__dlx* [$master getName]] && $pin eq "D")}]
+  set latch_data [expr {[string match *__dlx* [$master getName]] && $pin eq "D"}]
+  set output_gate [expr {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"}]
+  return [expr {$inputs == 1 || $latch_data || $output_gate}]
 }
 proc chain_step {net} {
   set found {}

@@ -13,6 +13,9 @@ CHECK_CHAINS ?= $(CHECK_FLOW)/scan_chains.txt
 # layout of the last stage, and its parasitics if the flow extracted them
 CLOCK_LAYOUT ?= $(lastword $(wildcard $(CHECK_FLOW)/3_place.def $(CHECK_FLOW)/4_cts.def $(CHECK_FLOW)/5_*.def $(CHECK_FLOW)/6_final.def))
 CLOCK_SPEF ?= $(wildcard $(CHECK_FLOW)/6_final.spef)
+CLOCK_SPEF_ss_100C_1v60 ?= $(wildcard $(CHECK_FLOW)/6_final.slow.spef)
+CLOCK_SPEF_tt_025C_1v80 ?= $(wildcard $(CHECK_FLOW)/6_final.typical.spef)
+CLOCK_SPEF_ff_n40C_1v95 ?= $(wildcard $(CHECK_FLOW)/6_final.fast.spef)
 CLOCK_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_MODES ?= func shift
 CLOCK_CASE ?=
