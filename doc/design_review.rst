@@ -22,7 +22,7 @@ named by their plusargs and listed in the verification plan.
      - Forward from every write that a read cannot see (write register, SRAM input latch, and the
        write latched with the read), with a registered one-hot select. A read latched with a write
        of its own address is not issued.
-     - bench ``test=forward``; bank unit test (spacings 1 to 6, a tenth of hits on one bin); SRAM
+     - bench ``test=bank``; bank unit test (spacings 1 to 6, a tenth of hits on one bin); SRAM
        wrapper assertion
    * - R2
      - The readout starts at close + 16 while the last hit of the finished set is still past its
@@ -44,27 +44,27 @@ named by their plusargs and listed in the verification plan.
      - serious
      - The table gap begins four cycles after the close. Writes outside it complete with
        ``pslverr``, swaps wait for it. An assertion flags port 0 carrying a write and a lookup.
-     - bench ``test=table``; table assertion
+     - bench ``test=tables``; table assertion
    * - R5
      - The other domain's reset reached each bridge half asynchronously, so a write could be left
        half done and APB outputs could change between ``pclk`` edges.
      - serious
      - Each half takes the other's reset through a reset synchronizer on its own edges. A started
        write completes.
-     - bench ``test=reset_apb``, ``test=reset_min``
+     - bench ``test=resets``, ``test=reset_sweep``
    * - R6
      - The planned outline could not hold the macro row and the table column with halos and the
        wires between them.
      - serious
      - 30 um halos, gaps sized from the crossing wires, and an outline of at least about
        2.15 x 2.8 mm.
-     - floorplan check in CI; placed run record
+     - floorplan check in CI (``make check-floorplan``); first placement record
    * - R7
      - 56% utilization needs about 1.0 mm\ :sup:`2` of cells, about twice what the units give.
      - serious
      - Cells counted by unit at the first synthesis, ``N_STOP`` set from the count, and the
        utilization reached reported against 56% with its cause. No logic is added for size.
-     - first synthesis record; floorplan check
+     - first synthesis record; utilization in the floorplan check
    * - R8
      - Code 128 had no code-density bin.
      - minor
@@ -74,40 +74,41 @@ named by their plusargs and listed in the verification plan.
      - An odd ``N_STOP`` left one stop without a table.
      - minor
      - The odd stop uses port 1 of the start's table.
-     - bench built at ``N_STOP`` = 4, 5 and 10
+     - bench built at ``N_STOP`` = 4, 5 and 10 (``tests/sized/run.sh``)
    * - R10
      - A start that never comes held the sweep armed until ``rst_n``.
      - minor
      - ``CMD.ABANDON`` ends the armed sweep and counts it.
-     - bench ``test=control``
+     - bench ``test=registers``
    * - R11
      - Code-density mode could change in mid-sweep.
      - minor
      - The mode is taken when acquisition starts, and the header shows it.
-     - bench ``test=control``
+     - bench ``test=modes``
    * - R12
      - Tables held unknown values after reset.
      - minor
      - Both halves are written with a linear default during initialization.
-     - four-state simulation with a sweep before any table load
+     - bench ``test=registers`` (a sweep before any table load); four-state simulation
+       (``make xprop``)
    * - R13
      - Leaving test mode could give one domain a short reset from scan data in a reset
        synchronizer.
      - minor
      - Test mode is entered and left with both resets asserted.
-     - scan shift simulation
+     - bench ``test=reset_sweep``; scan shift simulation (``make scan-sim``)
    * - R14
      - Port 1 of each SRAM also has address pins on the lower edge.
      - minor
      - Scripts take each pin's edge from the LEF.
-     - floorplan check in CI
+     - floorplan check in CI (``make check-floorplan``)
    * - S1
      - A reset of one domain clears the bridge's held address and data while the other half is
        performing the write, so a wrong word is written.
      - serious
      - Held address, data, direction and read data have no reset and change only when a new
        transfer is loaded. The handshake is four-phase, so a reset makes no false request.
-     - bench ``test=reset_apb``
+     - bench ``test=resets``
    * - S2
      - With one pulse source on every channel, start and stop 0 hit in the same cycle, so stop 0
        is counted only near clock edges and its code-density spectrum depends on the code.
@@ -120,17 +121,17 @@ named by their plusargs and listed in the verification plan.
      - serious
      - A stop lets an open sweep close, switches and streams the partial spectrum, and only then
        reports acquisition stopped. The mode is taken when acquisition starts.
-     - bench ``test=control``
+     - bench ``test=modes``
    * - S4
      - A deferred switch waited for a window's close, so with no further trigger the last spectrum
        was never streamed.
      - serious
      - A deferred switch is taken as soon as the other set is idle and no window is open.
-     - bench ``test=control``
+     - bench ``test=modes``
    * - S5
      - Table writes between reset and the first sweep were undefined and could be overwritten by
        initialization.
      - minor
      - The gap is open once initialization is complete with no sweep armed or open. Table accesses
        during initialization complete with ``pslverr``, and ``STATUS.INIT_DONE`` shows the end.
-     - bench ``test=table``
+     - bench ``test=registers``

@@ -130,3 +130,13 @@ reason = "resets through their synchronizers"
 scheme = "qualified"
 from = ["u_bridge_tdc.held_error", "u_bridge_tdc.held_rdata", "u_bridge_pclk.held_addr", "u_bridge_pclk.held_wdata", "u_bridge_pclk.held_write"]
 reason = "words held under the request and acknowledge handshake"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to the other"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "penable"]
+reason = "registers are word aligned, so the byte offset is unused; a transfer is taken in its setup phase and pready comes at least four cycles later, always in the access phase"
