@@ -27,9 +27,11 @@ is defined. The readout takes each count from the model and clears it, as the bl
 Where the specification leaves timing open, the bench either keeps its stimulus away from the
 uncertain edges or accepts each outcome that the specification allows:
 
-* A register write is handled 3 to 5 ``tdc_clk`` edges after its access phase starts. The model
-  applies it on the fourth, and the bench sends no trigger or start hit near writes whose edge
-  matters (starting and stopping acquisition, ``CMD``).
+* A register write is handled on the second ``tdc_clk`` edge after its access phase starts in
+  every run so far, which is three to four cycles after its setup phase. The model applies it on
+  the fourth edge, and the bench sends no trigger or start hit near writes whose edge matters
+  (starting and stopping acquisition, ``CMD``). The one exception is the ``ABANDON`` test in
+  ``registers``, which dates the handling edge from the ports.
 * A register read passes if each bit equals the model's value on some edge between the start of
   the access phase and ``pready``. Bits that the ports cannot settle are not compared:
   ``READOUT_BUSY`` within 24 edges of a change, ``MODE`` while stopped, ``INIT_DONE`` during
@@ -87,7 +89,7 @@ Runs
 
 The sign-off harness runs the twelve entries below, each ending with ``BENCH PASS`` or
 ``BENCH FAIL``. Cycles are ``tdc_clk`` edges, and times are for the simulator built with
-``verilator --binary --timing`` on this machine, 17.0 s in all.
+``verilator --binary --timing`` on this machine, 16.0 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -103,21 +105,22 @@ The sign-off harness runs the twelve entries below, each ending with ``BENCH PAS
        Counters and drops against the model.
      - throughput
      - 12,563
-     - 0.85 s
+     - 0.61 s
    * - ``+test=registers``
      - Reset values, read and write, read-only registers, ``CMD``, unlisted addresses, ``SHIFT``
        saturation, ``irq``, default tables, ignored and close-edge triggers, ``CLEAR_COUNTERS``,
-       ``ABANDON`` in each state, table accesses during initialization, ``ACQ_EN`` set during
-       initialization, triggers and hits during initialization.
+       ``ABANDON`` in each state, and 16 times with the start on the edge that handles it (below).
+       Table accesses during initialization, ``ACQ_EN`` set during initialization, triggers and
+       hits during initialization.
      - R8, R10, R12, case 5
-     - 15,443
-     - 0.96 s
+     - 19,611
+     - 0.79 s
    * - ``+test=bank``
      - Same-bin hits reaching bank 0 at spacings 1 to 6 with other bins of the bank between them,
        whole batches on one bin, and 120 sweeps in which a tenth of the hits fall on one bin.
      - R1
      - 9,497
-     - 0.62 s
+     - 0.47 s
    * - ``+test=drain``
      - An uncontended hit in the last cycle of a window at ``SHIFT`` 5 and 13 on every channel
        gives no late drain. Contended flight-time and code-density sweeps whose last hit leaves
@@ -125,21 +128,22 @@ The sign-off harness runs the twelve entries below, each ending with ``BENCH PAS
        set checked.
      - R2, latency
      - 40,292
-     - 2.58 s
+     - 1.68 s
    * - ``+test=density``
      - Code density at 0.5 and 1.0 hits a channel a cycle from a source with odd taps 1.4 times
        wider, with ``CD_SOURCE`` 0 and 1, and one pulse source on every channel and the start.
        Full thermometers, code 0 and ``CD_WINDOW`` 0.
      - R3, R8, case 2
      - 21,227
-     - 1.30 s
+     - 1.12 s
    * - ``+test=tables``
      - Shadow loads and read-back, swaps, then table writes and separately swaps handled on each
        edge from ten before a window's close to six after it, with stops on both channels of a
-       pair in the window's last three cycles.
-     - R4
-     - 7,354
-     - 0.42 s
+       pair in the window's last three cycles. Eleven wide windows with every stop channel
+       hitting every cycle (below).
+     - R4, flight arithmetic
+     - 61,704
+     - 3.36 s
    * - ``+test=modes``
      - Mode writes while running, armed, with a window open, while stopping and with a switch
        deferred. A stop part-way through a spectrum followed by code density. A deferred switch
@@ -147,7 +151,7 @@ The sign-off harness runs the twelve entries below, each ending with ``BENCH PAS
        only an armed sweep, and triggers while stopped.
      - R11, case 3, case 4
      - 19,825
-     - 1.18 s
+     - 0.89 s
    * - ``+test=resets``
      - ``presetn`` alone in mid-traffic with a transfer in flight and ``rst_n`` alone during a
        readout, each followed by an access in the first ``pclk`` cycle after it ends.
@@ -155,7 +159,7 @@ The sign-off harness runs the twelve entries below, each ending with ``BENCH PAS
        falling in 36 steps across a read.
      - R5, case 1
      - 14,379
-     - 0.84 s
+     - 0.59 s
    * - ``+test=reset_sweep``
      - Resets of 120 ns, ``presetn`` alone, ``rst_n`` alone and both together, stepped in 8.3 ns
        steps across a register read, a register write and a table write, from a random state
@@ -163,7 +167,7 @@ The sign-off harness runs the twelve entries below, each ending with ``BENCH PAS
        entered and left with both resets asserted, then a sweep.
      - R5, R13
      - 26,330
-     - 1.52 s
+     - 1.19 s
    * - ``+test=random +seed=1`` to ``+seed=3``
      - Six segments each of random flight-time and code-density configurations with random
        hits, bubbles, thermometer noise without strobes, trigger and start noise, a stalling
@@ -171,7 +175,53 @@ The sign-off harness runs the twelve entries below, each ending with ``BENCH PAS
        and counter clears.
      - all
      - 31,696 to 37,680
-     - 2.04 to 2.45 s
+     - 1.63 to 1.89 s
+
+Abandon on the start's edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A start sampled on the edge that handles ``CMD.ABANDON`` opens the window, and the command then has
+no effect. The ports do not show the handling edge, so ``registers`` sends ``ABANDON`` and
+``CLEAR_COUNTERS`` in one write of ``CMD`` while a trigger is sampled on every edge from the arming
+trigger to a known last edge inside the window. The start comes on the second edge after the access
+phase starts, the earliest that has handled a write. ``ABANDONED`` must then read 0, and
+``TRIG_IGNORED`` counts the triggers from the handling edge to the last one, which dates the
+handling edge. It must lie on or after the start's edge and within five edges of the access phase,
+and the sweep must be counted at its close. An abandoned sweep would read 1 in ``ABANDONED`` and be
+armed again by the next trigger. Of the 16 sweeps, at least one must be handled on the start's edge
+itself, and all 16 are at ``N_STOP`` 4, 5 and 10.
+
+Wide windows
+~~~~~~~~~~~~
+
+The other runs keep offsets below 2\ :sup:`18` and flight times below a few hundred cycles. The
+subtraction of ``OFFSET`` from the flight time then never meets a set offset bit above bit 17, and
+few hits fall on a coarse count with many low zero bits, through which the table value's borrow
+runs when the hit time is formed. ``tables`` therefore ends with eleven windows in one spectrum.
+In window ``q``, for ``q`` from 16 to 26, ``OFFSET`` is 2\ :sup:`q` and ``SHIFT`` is ``q`` - 7,
+so the range is sixteen times the offset. Every stop channel hits every cycle with uniform codes.
+Stops before the offset borrow through bit ``q`` and all bits above it, and stops after it reach
+the top of the range.
+
+The last window's range is thirty-two times its offset, so more than 2\ :sup:`14` consecutive
+edges are in range whatever the table values. Whatever the coarse count's start, one of its stops
+is captured at a coarse count with fourteen low zero bits, and a nonzero table value borrows
+through all of them. The windows take 19 to 33,794 cycles, 51,205 in all. Once a bin spans a
+cycle or more, one bank takes all the hits of a cycle and most of them are dropped, which the
+model predicts hit by hit through ``DROP_COUNT``.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The wide windows in ``tables`` catch the two mutants in the carry logic of the flight calculators
+that earlier runs left alive, and the abandon test in ``registers`` catches the one in the abandon
+logic. The one survivor of the sign-off mutant check is at ``rtl/therm_encoder.sv`` line 106, the
+valid flag of encoder ``g_encoder[9]`` with its reset removed. No legal stimulus shows it. ``rst_n``
+clears every ``tdc_clk`` register, the hit capture ahead of the encoder among them, so the encoder's
+input valid is low throughout a reset and the flag loads 0 on the first edge of it. The interface
+requires ``rst_n`` to stay low for at least 12 ``tdc_clk`` cycles with the clock running, so the
+flag is 0 at every release, as it would be with its reset. Only a reset without clock edges could
+show the difference, and the interface allows none. The bench therefore adds nothing for it.
 
 Review findings and cases
 -------------------------
@@ -201,7 +251,7 @@ Review findings and cases
    * - R9 odd stop counts
      - the bench built at ``N_STOP`` 4, 5 and 10 (below)
    * - R10 abandon
-     - ``registers``
+     - ``registers``, in each state and with the start on the edge that handles it
    * - R11 mode changes
      - ``modes``
    * - R12 default tables
@@ -241,8 +291,8 @@ Measured figures
      - lines 731 of 731 (100%), branches 278 of 280 (99.3%)
      - all
    * - Mutants, sign-off check
-     - 27 of 30 over all modules and 19 of 20 in control logic caught
-     - all but ``modes``, on the RTL before its mode fix
+     - 29 of 30 over all modules and 20 of 20 in control logic caught, 2 more proved equivalent
+     - all
 
 Other stop counts
 -----------------
@@ -265,11 +315,12 @@ Not covered
   during readout and clear and table accesses near the close.
 * The header's ``SEQ`` wraps after 32 spectra, which take at least 65,568 cycles to stream, so no
   run reaches the wrap.
-* An ``ABANDON`` handled on the edge of the start hit is left out, since the specification does not
-  say which wins and the bench knows the handling edge only to within three edges. One surviving
-  mutant lives there. The other survivors sit in the carry logic of the flight calculators, whose
-  upper bits a run of this length leaves at zero, and in an encoder's valid flag without reset,
-  which no port shows.
+* Offsets of 2\ :sup:`27` and above and ranges above 2\ :sup:`31` are not run, since each such
+  window adds 2\ :sup:`15` cycles or more to a run. The subtraction of ``OFFSET`` therefore never
+  meets a set offset bit above bit 26, no in-range result reaches 2\ :sup:`31`, and the coarse
+  count's upper bits stay near its start.
+* The valid flag of an encoder without its reset is the one mutant that survives, and no port
+  shows it, as Mutant survivors above explains.
 * The scan chains are shifted in the scan simulation, not in this bench.
 
 Running
