@@ -328,8 +328,8 @@ The gap is open when initialization is complete, no sweep is armed or open, and 
 cycles have passed since the last window closed, so that no lookup of that window is left. An
 access at any other time completes with ``pslverr`` and is not performed, and a read then returns
 0. The outcome is set by the gap's state on the ``tdc_clk`` edge that handles the access, which the
-bridge reaches 3 to 4 ``tdc_clk`` cycles after the access phase starts after an idle bus, and up to
-8 cycles after it for a transfer that follows another directly. The gap closes on the edge after
+bridge reaches on the second or third ``tdc_clk`` edge after the ``pclk`` edge that starts the access
+phase when the bus was idle, and up to the eighth for a transfer that follows another directly. The gap closes on the edge after
 the one that samples the arming trigger. An access handled on the edge on which the active half
 flips goes to the shadow half as it is after the flip. ``CMD.TABLE_SWAP`` sets
 ``STATUS.SWAP_PENDING``, and the active half flips on the first edge with the gap open, so every
