@@ -12,7 +12,7 @@ ci: ci-bench ci-flow ci-early
 	@echo "ci: bench, flow and early sign-off passed"
 
 ci-bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
 ci-flow: synth finish check-floorplan check-floorplan-case slack-gate slack-gate-case
 	tclsh scripts/banned_cells.tcl $(FLOW_DIR)/$(CI_STAGE).v $(BANNED_LIST) $(FLOW_DIR)/$(CI_STAGE).banned.rpt
@@ -20,7 +20,7 @@ ci-flow: synth finish check-floorplan check-floorplan-case slack-gate slack-gate
 	$(MAKE) equiv-case
 
 ci-early: $(CI_DEF)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_DEF) -j 8
 
 slack-gate: $(CI_RECORD)
 	tclsh scripts/slack_gate.tcl $(CI_STAGE) $(CI_RECORD) $(PENDING)
