@@ -81,3 +81,9 @@ $(VIEW_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 $(VIEW_DIR)/$(TOP).%: $(FLOW_DIR)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@
+
+# picture of the final layout for the readme
+FINAL_PICTURE ?= runs/asmara_tdc_final.png
+final-picture: $(FINAL_PICTURE)
+$(FINAL_PICTURE): flow/picture.py $(FLOW_DIR)/6_final.odb
+	$(flow_env) FLOW_PICTURE=$@ FLOW_PICTURE_DEF=$(FLOW_DIR)/6_final.def QT_QPA_PLATFORM=offscreen $(PYTHON) flow/picture.py

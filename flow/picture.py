@@ -18,10 +18,10 @@ options.lefdef_config.lef_files = lef_files
 options.lefdef_config.produce_routing = False
 options.lefdef_config.produce_special_routing = False
 placed = db.Layout()
-placed.read(os.environ["FLOW_DIR"] + "/3_place.def", options)
+placed.read(os.environ.get("FLOW_PICTURE_DEF", os.environ["FLOW_DIR"] + "/3_place.def"), options)
 design = placed.top_cell()
 
-# one box a cell, taps left out since they cover every row alike
+# one box a cell, taps, fill and decap left out since they cover every row alike
 picture = db.Layout()
 top = picture.create_cell("placement")
 cells = picture.layer(1, 0)
@@ -29,7 +29,7 @@ macros = picture.layer(2, 0)
 die = picture.layer(3, 0)
 for inst in design.each_inst():
     name = inst.cell.name
-    if name not in masters or "tapvpwrvgnd" in name:
+    if name not in masters or any(part in name for part in ("tapvpwrvgnd", "__fill", "__decap")):
         continue
     kind, width, height = masters[name]
     box = db.DBox(0, 0, width, height).transformed(inst.dcplx_trans)
