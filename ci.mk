@@ -5,7 +5,7 @@ CI_STAGE ?= 6_final
 CI_RECORD = $(FLOW_DIR)/$(CI_STAGE).rpt
 CI_DEF = $(FLOW_DIR)/$(CI_STAGE).def
 
-.PHONY: ci ci-bench ci-flow ci-early slack-gate slack-gate-case
+.PHONY: ci ci-bench ci-flow ci-early slack-gate slack-gate-case banned-case
 
 # what every landing must pass
 ci: ci-bench ci-flow ci-early
@@ -14,7 +14,7 @@ ci: ci-bench ci-flow ci-early
 ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
-ci-flow: synth finish check-floorplan check-floorplan-case slack-gate slack-gate-case
+ci-flow: synth finish check-floorplan check-floorplan-case slack-gate slack-gate-case banned-case
 	tclsh scripts/banned_cells.tcl $(FLOW_DIR)/$(CI_STAGE).v $(BANNED_LIST) $(FLOW_DIR)/$(CI_STAGE).banned.rpt
 	$(MAKE) equiv NETLIST=$(FLOW_DIR)/$(CI_STAGE).v
 	$(MAKE) equiv-case
@@ -29,3 +29,7 @@ slack-gate: $(CI_RECORD)
 slack-gate-case:
 	! tclsh scripts/slack_gate.tcl case tests/cases/slack_gate_negative.rpt $(PENDING)
 	! tclsh scripts/slack_gate.tcl case tests/cases/slack_gate_violations.rpt $(PENDING)
+
+# the banned-cell report must reject a netlist that holds a banned cell (exit 1, not a read error)
+banned-case: $(BANNED_LIST)
+	tclsh scripts/banned_cells.tcl tests/cases/banned_cell_netlist.v $(BANNED_LIST) build/celllist/banned_case.rpt; test $$? -eq 1

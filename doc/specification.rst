@@ -294,3 +294,11 @@ Timing budgets
 Timing exceptions are limited to the clock-domain crossings, which keep a bounded maximum delay with
 the hold check removed, the asynchronous reset inputs, which keep a bound too, and case analysis of
 ``scan_en`` and ``test_mode`` in each mode. Each has its reason beside it in the constraints.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``ccda2cd``, with ``N_STOP = 10``. The outline at freeze is a die of
+2,357.84 x 3,061.84 um and a core of 2,337.72 x 3,040.96 um. Utilization by the plan's definition is
+21.2% at the floorplan and 25.6% after placement. After the freeze an RTL change needs a reason from
+a report, a review or a failing test, and its run record names it.

@@ -37,6 +37,9 @@ with a 10% derate, so figures through the macros are estimates.
 
 ## Status
 
+The RTL is frozen at commit `ccda2cd` (`N_STOP` = 10), with a die of 2,357.84 x 3,061.84 um, a
+core of 2,337.72 x 3,040.96 um and 25.6% utilization by the plan's definition after placement.
+
 Open at this commit:
 
 * Sign-off gave SIGNOFF FAIL on its first whole run: the structure check needed the lockup latches
