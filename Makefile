@@ -27,6 +27,7 @@ FUNC_SDC = constraints/func.sdc
 
 -include flow/flow.mk
 -include flow/backend.mk
+-include flow/eco.mk
 -include ci.mk
 -include signoff.mk
 include tools/tools.mk

@@ -1,0 +1,22 @@
+ECO_SIGNOFF ?= build/signoff/$(TOP)
+
+.PHONY: eco eco-gds
+
+eco: $(FLOW_DIR)/7_eco.odb
+eco-gds: $(FLOW_DIR)/7_eco.gds
+
+# slew repair on the final layout, with sign-off's parasitics where sign-off read this layout
+eco_outputs = $(addprefix $(FLOW_DIR)/7_eco.,def v slow.spef typical.spef fast.spef)
+
+$(FLOW_DIR)/7_eco.odb: flow/eco.tcl flow/settings_eco.tcl $(backend_scripts) $(FLOW_DIR)/6_final.odb \
+    $(wildcard $(ECO_SIGNOFF)/parasitics/*.spef)
+	$(call run_stage,flow/eco.tcl,FLOW_ECO_SIGNOFF=$(ECO_SIGNOFF),$(FLOW_DIR)/7_eco.log)
+	grep '^eco ' $(FLOW_DIR)/7_eco.log
+
+$(eco_outputs): $(FLOW_DIR)/7_eco.odb ;
+
+$(FLOW_DIR)/7_eco.gds: flow/gds.py $(FLOW_DIR)/7_eco.def
+	FLOW_DEF=$(FLOW_DIR)/7_eco.def FLOW_GDS=$@ FLOW_LAYER_TECH=$(FLOW_PLATFORM)/sky130hd.lyt \
+	  FLOW_TECH_LEF=$(FLOW_PLATFORM)/lef/sky130_fd_sc_hd.tlef FLOW_SC_LEF=$(FLOW_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	  FLOW_MACRO_LEFS="$(FLOW_MACRO_LEFS)" FLOW_GDS_FILES="$(FLOW_CELL_GDS) $(FLOW_MACRO_GDS)" \
+	  $(PYTHON) flow/gds.py > $(FLOW_DIR)/7_eco.gds.log 2>&1 || { tail -20 $(FLOW_DIR)/7_eco.gds.log; exit 1; }
