@@ -1,7 +1,7 @@
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 PENDING = signoff/pending
-CI_STAGE ?= 6_final
+CI_STAGE ?= 7_eco
 CI_RECORD = $(FLOW_DIR)/$(CI_STAGE).rpt
 CI_DEF = $(FLOW_DIR)/$(CI_STAGE).def
 
@@ -14,7 +14,7 @@ ci: ci-bench ci-flow ci-early
 ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
-ci-flow: synth finish check-floorplan check-floorplan-case slack-gate slack-gate-case banned-case
+ci-flow: synth eco check-floorplan check-floorplan-case slack-gate slack-gate-case banned-case
 	tclsh scripts/banned_cells.tcl $(FLOW_DIR)/$(CI_STAGE).v $(BANNED_LIST) $(FLOW_DIR)/$(CI_STAGE).banned.rpt
 	$(MAKE) equiv NETLIST=$(FLOW_DIR)/$(CI_STAGE).v
 	$(MAKE) equiv-case

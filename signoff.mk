@@ -1,9 +1,9 @@
-SIGNOFF_FINAL_NETLIST = $(FLOW_DIR)/6_final.v
+SIGNOFF_STAGE = 7_eco
 
 .PHONY: signoff signoff-checks
 
-# the whole sign-off: rebuild to gds, the sign-off command, then the project's own checks
-signoff: synth $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final.gds
+# the whole sign-off: rebuild to gds, ECO included, the sign-off command, then the project's own checks
+signoff: synth $(FLOW_DIR)/$(SIGNOFF_STAGE).odb $(FLOW_DIR)/$(SIGNOFF_STAGE).gds
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) -k signoff-checks || status=1; \
@@ -11,5 +11,5 @@ signoff: synth $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/final.gds
 
 # checks that the sign-off command does not make
 signoff-checks: checks check-floorplan
-	tclsh scripts/banned_cells.tcl $(SIGNOFF_FINAL_NETLIST) $(BANNED_LIST) $(FLOW_DIR)/6_final.banned.rpt
-	tclsh scripts/slack_gate.tcl 6_final $(FLOW_DIR)/6_final.rpt $(PENDING)
+	tclsh scripts/banned_cells.tcl $(FLOW_DIR)/$(SIGNOFF_STAGE).v $(BANNED_LIST) $(FLOW_DIR)/$(SIGNOFF_STAGE).banned.rpt
+	tclsh scripts/slack_gate.tcl $(SIGNOFF_STAGE) $(FLOW_DIR)/$(SIGNOFF_STAGE).rpt $(PENDING)

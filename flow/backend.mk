@@ -18,7 +18,7 @@ cts: $(FLOW_DIR)/4_cts.odb
 global-route: $(FLOW_DIR)/5_1_global.odb
 route: $(FLOW_DIR)/5_route.odb
 finish: $(FLOW_DIR)/6_final.odb
-gds: $(FLOW_DIR)/final.gds
+gds: $(FLOW_DIR)/6_final.gds
 
 # clock tree and timing repair
 $(FLOW_DIR)/4_cts.odb: flow/cts.tcl $(backend_scripts) $(FLOW_DIR)/3_place.odb $(CELL_LIST)
@@ -43,17 +43,20 @@ $(FLOW_DIR)/6_final.odb: flow/finish.tcl $(backend_scripts) $(FLOW_DIR)/5_route.
 
 $(final_outputs): $(FLOW_DIR)/6_final.odb ;
 
-$(FLOW_DIR)/final.gds: flow/gds.py $(FLOW_DIR)/6_final.def
+$(FLOW_DIR)/6_final.gds: flow/gds.py $(FLOW_DIR)/6_final.def
 	FLOW_DEF=$(FLOW_DIR)/6_final.def FLOW_GDS=$@ FLOW_LAYER_TECH=$(FLOW_PLATFORM)/sky130hd.lyt \
 	  FLOW_TECH_LEF=$(FLOW_PLATFORM)/lef/sky130_fd_sc_hd.tlef FLOW_SC_LEF=$(FLOW_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
 	  FLOW_MACRO_LEFS="$(FLOW_MACRO_LEFS)" FLOW_GDS_FILES="$(FLOW_CELL_GDS) $(FLOW_MACRO_GDS)" \
-	  $(PYTHON) flow/gds.py > $(FLOW_DIR)/final.gds.log 2>&1 || { tail -20 $(FLOW_DIR)/final.gds.log; exit 1; }
+	  $(PYTHON) flow/gds.py > $(FLOW_DIR)/6_final.gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_final.gds.log; exit 1; }
 
 # hand-off views
 # The timing views are written from the functional constraints without their drivers, since
 # a driver on the clock port would be counted into every arc of the model.
 view_corners = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 view_role = $(if $(filter ss_%,$(1)),slow,$(if $(filter ff_%,$(1)),fast,typical))
+# views come from the last stage of the layout, after the ECO
+HANDOFF_STAGE ?= 7_eco
+HANDOFF_GDS ?= $(FLOW_DIR)/7_eco.gds
 view_files = $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).sdc \
   $(view_corners:%=$(VIEW_DIR)/$(TOP)_%.lib) $(view_corners:%=$(VIEW_DIR)/$(TOP)_%.spef)
 
@@ -62,21 +65,25 @@ views: $(view_files)
 $(FLOW_DIR)/views.sdc: $(FLOW_SDC)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
-$(VIEW_DIR)/$(TOP)_%.lib: flow/finish.tcl $(backend_scripts) $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/views.sdc
+$(VIEW_DIR)/$(TOP)_%.lib: flow/finish.tcl $(backend_scripts) $(FLOW_DIR)/$(HANDOFF_STAGE).odb $(FLOW_DIR)/views.sdc
 	@mkdir -p $(@D)
-	$(call run_stage,flow/finish.tcl,FLOW_VIEW=$(call view_role,$*) FLOW_VIEW_FILE=$@ FLOW_VIEW_SDC=$(FLOW_DIR)/views.sdc,$(FLOW_DIR)/view_$*.log)
+	$(call run_stage,flow/finish.tcl,FLOW_VIEW=$(call view_role,$*) FLOW_VIEW_STAGE=$(HANDOFF_STAGE) FLOW_VIEW_FILE=$@ FLOW_VIEW_SDC=$(FLOW_DIR)/views.sdc,$(FLOW_DIR)/view_$*.log)
 
-$(VIEW_DIR)/$(TOP).lef: flow/finish.tcl $(backend_scripts) $(FLOW_DIR)/6_final.odb
+$(VIEW_DIR)/$(TOP).lef: flow/finish.tcl $(backend_scripts) $(FLOW_DIR)/$(HANDOFF_STAGE).odb
 	@mkdir -p $(@D)
-	$(call run_stage,flow/finish.tcl,FLOW_VIEW=lef FLOW_VIEW_FILE=$@,$(FLOW_DIR)/view_lef.log)
+	$(call run_stage,flow/finish.tcl,FLOW_VIEW=lef FLOW_VIEW_STAGE=$(HANDOFF_STAGE) FLOW_VIEW_FILE=$@,$(FLOW_DIR)/view_lef.log)
 
-$(VIEW_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/6_final.odb
+$(VIEW_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/$(HANDOFF_STAGE).odb
 	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/6_final.$(call view_role,$*).spef $@
+	cp $(FLOW_DIR)/$(HANDOFF_STAGE).$(call view_role,$*).spef $@
 
-$(VIEW_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+$(VIEW_DIR)/$(TOP).gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(VIEW_DIR)/$(TOP).v: $(FLOW_DIR)/$(HANDOFF_STAGE).odb
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/$(HANDOFF_STAGE).v $@
 
 $(VIEW_DIR)/$(TOP).%: $(FLOW_DIR)/6_final.%
 	@mkdir -p $(@D)
@@ -85,5 +92,5 @@ $(VIEW_DIR)/$(TOP).%: $(FLOW_DIR)/6_final.%
 # picture of the final layout for the readme
 FINAL_PICTURE ?= runs/asmara_tdc_final.png
 final-picture: $(FINAL_PICTURE)
-$(FINAL_PICTURE): flow/picture.py $(FLOW_DIR)/6_final.odb
-	$(flow_env) FLOW_PICTURE=$@ FLOW_PICTURE_DEF=$(FLOW_DIR)/6_final.def QT_QPA_PLATFORM=offscreen $(PYTHON) flow/picture.py
+$(FINAL_PICTURE): flow/picture.py $(FLOW_DIR)/$(HANDOFF_STAGE).odb
+	$(flow_env) FLOW_PICTURE=$@ FLOW_PICTURE_DEF=$(FLOW_DIR)/$(HANDOFF_STAGE).def QT_QPA_PLATFORM=offscreen $(PYTHON) flow/picture.py

@@ -1,4 +1,4 @@
-ECO_SIGNOFF ?= build/signoff/$(TOP)
+ECO_SIGNOFF ?= build/signoff/pre_eco
 
 .PHONY: eco eco-gds
 
@@ -8,8 +8,12 @@ eco-gds: $(FLOW_DIR)/7_eco.gds
 # slew repair on the final layout, with sign-off's parasitics where sign-off read this layout
 eco_outputs = $(addprefix $(FLOW_DIR)/7_eco.,def v slow.spef typical.spef fast.spef)
 
+# sign-off's own extraction of the routed layout, which the ECO repairs against
+$(ECO_SIGNOFF)/report.json: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def
+	$(SIGNOFF) run signoff/$(TOP).toml -D stage=6_final --only parasitics -j 8 --out $(ECO_SIGNOFF)
+
 $(FLOW_DIR)/7_eco.odb: flow/eco.tcl flow/settings_eco.tcl $(backend_scripts) $(FLOW_DIR)/6_final.odb \
-    $(wildcard $(ECO_SIGNOFF)/parasitics/*.spef)
+    $(ECO_SIGNOFF)/report.json
 	$(call run_stage,flow/eco.tcl,FLOW_ECO_SIGNOFF=$(ECO_SIGNOFF),$(FLOW_DIR)/7_eco.log)
 	grep '^eco ' $(FLOW_DIR)/7_eco.log
 

@@ -66,20 +66,20 @@ if {![info exists ::env(FLOW_VIEW)]} {
     [timing_figures] [clock_figures final]]
   write_figures 6_final $figures
 } elseif {$::env(FLOW_VIEW) eq "lef"} {
-  read_db $out/6_final.odb
+  read_db $out/$::env(FLOW_VIEW_STAGE).odb
   write_abstract_lef -bloat_occupied_layers $::env(FLOW_VIEW_FILE)
 } else {
   # timing view of one corner
   # Each corner is written in a session of its own, since a timing model written with several
   # corners loaded takes the slow corner's clock-to-output at the fast one too.
   set corner $::env(FLOW_VIEW)
-  read_db $out/6_final.odb
+  read_db $out/$::env(FLOW_VIEW_STAGE).odb
   define_corners $corner
   read_liberty -corner $corner $::env(FLOW_LIB_[string toupper $corner])
   foreach macro_library $::env(FLOW_MACRO_LIBS) {
     read_liberty -corner $corner $macro_library
   }
-  read_spef -corner $corner $out/6_final.$corner.spef
+  read_spef -corner $corner $out/$::env(FLOW_VIEW_STAGE).$corner.spef
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_VIEW_SDC)
   write_timing_model -corner $corner -library_name [file rootname [file tail $::env(FLOW_VIEW_FILE)]] \

@@ -1,6 +1,10 @@
 include = "signoff/asmara_tdc.limits.toml"
 design = "design.json"
 
+# layout stage that is signed off; the ECO reads the parasitics of 6_final
+[vars]
+stage = "7_eco"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -21,8 +25,8 @@ lef = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [files]
 synth = "build/synth/asmara_tdc.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/final.gds"
+def = "build/flow/$stage.def"
+gds = "build/flow/$stage.gds"
 
 # the workload run marks its steady state
 [power]
