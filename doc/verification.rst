@@ -112,7 +112,7 @@ The sign-off harness runs the twelve entries below, each ending with ``BENCH PAS
        ``ABANDON`` in each state, and 16 times with the start on the edge that handles it (below).
        Table accesses during initialization, ``ACQ_EN`` set during initialization, triggers and
        hits during initialization.
-     - R8, R10, R12, case 5
+     - R8, R10, R12, S5
      - 19,611
      - 0.79 s
    * - ``+test=bank``
@@ -133,7 +133,7 @@ The sign-off harness runs the twelve entries below, each ending with ``BENCH PAS
      - Code density at 0.5 and 1.0 hits a channel a cycle from a source with odd taps 1.4 times
        wider, with ``CD_SOURCE`` 0 and 1, and one pulse source on every channel and the start.
        Full thermometers, code 0 and ``CD_WINDOW`` 0.
-     - R3, R8, case 2
+     - R3, R8, S2
      - 21,227
      - 1.12 s
    * - ``+test=tables``
@@ -149,7 +149,7 @@ The sign-off harness runs the twelve entries below, each ending with ``BENCH PAS
        deferred. A stop part-way through a spectrum followed by code density. A deferred switch
        with the reader stalled and no further trigger, then with further sweeps. A stop with
        only an armed sweep, and triggers while stopped.
-     - R11, case 3, case 4
+     - R11, S3, S4
      - 19,825
      - 0.89 s
    * - ``+test=resets``
@@ -157,7 +157,7 @@ The sign-off harness runs the twelve entries below, each ending with ``BENCH PAS
        readout, each followed by an access in the first ``pclk`` cycle after it ends.
        ``presetn`` falling in 44 steps across a held write of 0x55 to ``OFFSET``, and ``rst_n``
        falling in 36 steps across a read.
-     - R5, case 1
+     - R5, S1
      - 14,379
      - 0.59 s
    * - ``+test=reset_sweep``
@@ -223,8 +223,8 @@ requires ``rst_n`` to stay low for at least 12 ``tdc_clk`` cycles with the clock
 flag is 0 at every release, as it would be with its reset. Only a reset without clock edges could
 show the difference, and the interface allows none. The bench therefore adds nothing for it.
 
-Review findings and cases
--------------------------
+Review findings
+---------------
 
 .. list-table::
    :header-rows: 1
@@ -258,15 +258,15 @@ Review findings and cases
      - ``registers``, a sweep before any table load
    * - R13 leaving test mode
      - ``reset_sweep``, test mode entered and left with both resets asserted
-   * - Case 1, resets across a transfer
+   * - S1, resets across a transfer
      - ``resets``
-   * - Case 2, one pulse source
+   * - S2, one pulse source
      - ``density``
-   * - Case 3, stop part-way, then code density
+   * - S3, stop part-way, then code density
      - ``modes``
-   * - Case 4, deferred switch with the reader stalled
+   * - S4, deferred switch with the reader stalled
      - ``modes``
-   * - Case 5, table writes around initialization
+   * - S5, table writes around initialization
      - ``registers``
 
 Measured figures
