@@ -60,7 +60,21 @@ HANDOFF_GDS ?= $(FLOW_DIR)/7_eco.gds
 view_files = $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).sdc \
   $(view_corners:%=$(VIEW_DIR)/$(TOP)_%.lib) $(view_corners:%=$(VIEW_DIR)/$(TOP)_%.spef)
 
+view_files += $(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_DIR)/$(TOP)_shift.sdc $(VIEW_DIR)/dont_use.txt $(VIEW_DIR)/$(TOP).banned.rpt
+
 views: $(view_files)
+
+# constraints by mode, the cell list and the banned-cell report on the hand-off netlist
+$(VIEW_DIR)/$(TOP)_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/dont_use.txt: $(CELL_LIST)
+	@mkdir -p $(@D)
+	cp build/celllist/dont_use.txt $@
+
+$(VIEW_DIR)/$(TOP).banned.rpt: $(VIEW_DIR)/$(TOP).v $(BANNED_LIST)
+	tclsh scripts/banned_cells.tcl $< $(BANNED_LIST) $@
 
 $(FLOW_DIR)/views.sdc: $(FLOW_SDC)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
