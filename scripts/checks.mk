@@ -6,16 +6,16 @@ CHECK_LEFS ?= $(CHECK_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(CHECK_PLATFORM)/lef/s
 CHECK_MODELS ?= $(wildcard tb/models/*.v)
 
 # netlist of the last stage that the flow has written
-check_stage = $(if $(wildcard $(CHECK_FLOW)/6_final.*),6_final,3_place)
+check_stage = $(if $(wildcard $(CHECK_FLOW)/7_eco.*),7_eco,$(if $(wildcard $(CHECK_FLOW)/6_final.*),6_final,3_place))
 CHECK_NETLIST ?= $(firstword $(wildcard $(CHECK_FLOW)/$(check_stage).v) $(CHECKS_DIR)/netlist/$(check_stage).v)
 CHECK_CHAINS ?= $(CHECK_FLOW)/scan_chains.txt
 
 # layout of the last stage, and its parasitics if the flow extracted them
-CLOCK_LAYOUT ?= $(lastword $(wildcard $(CHECK_FLOW)/3_place.def $(CHECK_FLOW)/4_cts.def $(CHECK_FLOW)/5_*.def $(CHECK_FLOW)/6_final.def))
-CLOCK_SPEF ?= $(wildcard $(CHECK_FLOW)/6_final.spef)
-CLOCK_SPEF_ss_100C_1v60 ?= $(wildcard $(CHECK_FLOW)/6_final.slow.spef)
-CLOCK_SPEF_tt_025C_1v80 ?= $(wildcard $(CHECK_FLOW)/6_final.typical.spef)
-CLOCK_SPEF_ff_n40C_1v95 ?= $(wildcard $(CHECK_FLOW)/6_final.fast.spef)
+CLOCK_LAYOUT ?= $(lastword $(wildcard $(CHECK_FLOW)/3_place.def $(CHECK_FLOW)/4_cts.def $(CHECK_FLOW)/5_*.def $(CHECK_FLOW)/6_final.def $(CHECK_FLOW)/7_eco.def))
+CLOCK_SPEF ?= $(wildcard $(CHECK_FLOW)/$(check_stage).spef)
+CLOCK_SPEF_ss_100C_1v60 ?= $(wildcard $(CHECK_FLOW)/$(check_stage).slow.spef)
+CLOCK_SPEF_tt_025C_1v80 ?= $(wildcard $(CHECK_FLOW)/$(check_stage).typical.spef)
+CLOCK_SPEF_ff_n40C_1v95 ?= $(wildcard $(CHECK_FLOW)/$(check_stage).fast.spef)
 CLOCK_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_MODES ?= func shift
 CLOCK_CASE ?=
