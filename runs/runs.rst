@@ -69,3 +69,23 @@ parasitics. Records of the runs are beside this table.
      - 0
      - 730,835
      - ``first_signoff.rst``
+   * - Slew ECO
+     - ``50e4cd1``
+     - GDS after ECO
+     - +0.825
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 730,858
+     - ``eco_slew.rst``
+   * - Second whole sign-off
+     - ``50e4cd1``
+     - sign-off, SIGNOFF PASS
+     - +0.799
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 730,858
+     - ``signoff_pass.rst``
