@@ -12,41 +12,48 @@ restricted cell list at 100 MHz (ss, 1.60 V, 100 C), with 14 SRAM macros.
 
 ## Targets and results
 
-Figures are from the first whole sign-off run (commit `4a70aa4`, record in
-`runs/first_signoff.rst`) unless a row names another run. Timing rests on the SRAMs' typical view
-with a 10% derate, so figures through the macros are estimates.
+The design is signed off: the sign-off command gave SIGNOFF PASS on the ECO layout of commit
+`50e4cd1` (record in `runs/signoff_pass.rst`, figures in `runs/signoff.csv`), and the project's
+own checks passed on the same layout. Timing and power through the SRAMs rest on their typical view
+with a 10% derate, so those figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner | 100 MHz at ss, 1.60 V, 100 C | met: setup slack +0.799 ns | sign-off, both modes |
-| Hold, slow and fast corners | no violation | +0.251 ns (ss), +0.023 ns (ff) | sign-off |
-| Input budgets | interpolators 3.5 ns, trigger 4 ns, APB 8 ns | met | sign-off sdc and slack |
-| Output budget | readout 5 ns | met | sign-off sdc and slack |
+| Clock, slow corner | 100 MHz at ss, 1.60 V, 100 C with 5% OCV | setup slack +0.799 ns | sign-off slack, both modes |
+| Hold, slow and fast corners | no violation | +0.251 ns (ss), +0.023 ns (ff) | sign-off slack |
+| Port budgets | interpolators 3.5 ns, trigger 4 ns, APB 8 ns, readout 5 ns | met | sign-off sdc, slack |
 | Clock insertion delay | at most 4.0 ns to every flop and SRAM clock pin | 3.655 ns | `make clock-latency` |
-| Clock skew | within 0.6 ns | 0.471 ns (ss) | `make clock-latency` |
+| Clock skew | within 0.6 ns | 0.471 ns (ss), 0.159 ns (ff) | `make clock-latency` |
 | Banned cells | none in the final netlist | none | banned-cell report |
 | Hold buffers | under 2% of cell area | 1.17% | `make hold-buffers` |
 | Static IR drop | under 2% per rail | 0.04% | sign-off ir |
-| Scan chains | 16, balanced within 5% | 16 of 795 to 797 flops (0.3%) | `make check-floorplan`, `make scan-sim` |
+| Scan chains | 16, balanced within 5% | 16 of 795 to 797 flops | `make scan-sim`, `make check-floorplan` |
 | Throughput | four hits per cycle sustained | 4.00 | bench `test=workload` |
-| Latency | 16 cycles, uncontended | 14 by construction, header within 19 cycles of a switch | bench |
-| Size | about 80,000 instances, `N_STOP` 4 to 10 | `N_STOP` = 10: 40,047 synthesized cells, 64,638 placed cells and 36,440 taps | sign-off size, `runs/first_synthesis.rst` |
-| Utilization | 56% at the start | 21% at the floorplan, 26% after placement: the macro arrangement sets the outline | `runs/first_placement.rst` |
+| Latency | within 16 cycles, uncontended | 14 cycles to the SRAM write; header within 19 cycles of a switch | bench |
+| Size | about 80,000 instances, `N_STOP` 4 to 10 | `N_STOP` = 10: 40,047 synthesized cells, 64,641 placed cells and 36,440 taps | `runs/first_synthesis.rst` |
 | Outline | about 1.3:1, west side long | 2,357.84 x 3,061.84 um (1.30) | sign-off placement |
-| DRC and LVS | clean | clean | sign-off drc, lvs |
+| Utilization | 56% at the start | 21% at the floorplan, 26% after placement | `runs/first_placement.rst` |
+| DRC, LVS, antennas | clean | clean | sign-off drc, lvs, antenna |
+| Coverage and mutants | 90% of lines and branches | 100% and 99.3%; mutants 29 of 30 and 20 of 20 | sign-off coverage, mutants |
 
 ## Status
 
 The RTL is frozen at commit `ccda2cd` (`N_STOP` = 10), with a die of 2,357.84 x 3,061.84 um, a
 core of 2,337.72 x 3,040.96 um and 25.6% utilization by the plan's definition after placement.
 
-Open at this commit:
+Closed: every sign-off check in both modes, and the project's scan shift simulation, four-state
+simulation, clock insertion and skew, hold-buffer, floorplan and scan, and banned-cell checks.
 
-* Sign-off gave SIGNOFF FAIL on its first whole run: the structure check needed the lockup latches
-  and unread APB inputs listed (done since), two nets were 12 and 16 ps over the 0.5 ns slew limit
-  at the slow corner, and the figures were not yet recorded.
-* Utilization stays well below the 56% target, because the logic is about half of what the plan
-  assumed and the fourteen macros set the outline.
+Open or short of the plan:
+
+* Utilization is 26% after placement against the 56% target. The fourteen macros and their channels
+  set the outline, and the logic is about half of what the plan assumed.
+* Hold at the fast corner has 23 ps of margin on the interpolator inputs.
+* One mutant survives (an encoder valid register without reset, which the clock running through
+  every reset clears anyway), as `doc/verification.rst` explains.
+* The shift mode times the two clocks as asynchronous, so the lockup latches are held by
+  construction and not by a hold check. Density rules and the inside of the SRAM macros are not
+  checked.
 
 ## Build and test
 
