@@ -89,3 +89,13 @@ parasitics. Records of the runs are beside this table.
      - 0
      - 730,858
      - ``signoff_pass.rst``
+   * - Clean ``make signoff``
+     - ``6be2a9e``
+     - sign-off, SIGNOFF PASS
+     - +0.799
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 730,858
+     - ``signoff_pass.rst``

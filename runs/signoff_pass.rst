@@ -56,3 +56,12 @@ What was not checked: the density rules of the DRC deck (not asked for), the ins
 macros, which DRC and LVS take as the kit's black boxes, and glitch power. Timing and power through
 the SRAMs rest on their typical view and are estimates. The shift mode times the two clocks as
 asynchronous, so the lockup latches between them are held by construction, not by a hold check.
+
+Clean rebuild
+-------------
+
+``make signoff`` was then run on a clean checkout of commit ``6be2a9e``. It rebuilt synthesis, the
+layout, sign-off's extraction of ``6_final``, the ECO and the GDS, and gave
+``SIGNOFF PASS asmara_tdc: 30 passed``, the record check now comparing the figures with
+``runs/signoff.csv``. The project's own checks gave the same figures as above and the make target
+exited 0.

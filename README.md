@@ -12,9 +12,10 @@ restricted cell list at 100 MHz (ss, 1.60 V, 100 C), with 14 SRAM macros.
 
 ## Targets and results
 
-The design is signed off: the sign-off command gave SIGNOFF PASS on the ECO layout of commit
-`50e4cd1` (record in `runs/signoff_pass.rst`, figures in `runs/signoff.csv`), and the project's
-own checks passed on the same layout. Timing and power through the SRAMs rest on their typical view
+The design is signed off: `make signoff` on a clean checkout of commit `6be2a9e` rebuilt the
+design to GDS, ECO included, and gave SIGNOFF PASS (30 checks) with every one of the project's own
+checks passing. The figures below are from that run and equal those of the first passing run on
+commit `50e4cd1` (record in `runs/signoff_pass.rst`, figures in `runs/signoff.csv`). Timing and power through the SRAMs rest on their typical view
 with a 10% derate, so those figures are estimates.
 
 | Target | Specification | Measured | Run |
