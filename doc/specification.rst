@@ -126,18 +126,19 @@ Histogram bank
 ~~~~~~~~~~~~~~
 
 Port 1 of the accumulating set's SRAM carries the read and port 0 the write of each
-read-modify-write. A read latched on edge E12 sees none of the writes latched on E12, E13 and E14
-(the one latched with it, the one in the SRAM's input latch and the one in the write register). The
-add stage therefore selects the newest value of the bin from the SRAM data and those three writes,
-newest first. The set and address compares are made one stage earlier and registered as a one-hot
-select, so the E14 stage holds only a 4-way select and a 32-bit saturating add. A read that would
-be latched on the same edge as a write of the same address is not issued, because the macro does not
-define its result, and the forwarded value is used instead. The SRAM wrapper's simulation model
-reports such an access as an error.
+read-modify-write. A read latched on edge E12 sees none of the writes of the three hits ahead of
+it: the one in the write register, the one in the SRAM's input latch and the one latched with the
+read. A hit entering the repeater register with the same set and bin as the valid hit already there
+is merged into that hit, which then adds two, and the entering hit becomes a bubble. The hit just
+ahead therefore never holds the same bin, and the add stage selects the newest value of the bin
+from the SRAM data of either set, the write two hits back or the write three hits back. The set
+and address compares are made at the repeater input and registered as a one-hot select, so the E14
+stage holds only a 4-way select and a 32-bit saturating add. A read is not issued when a forwarded
+value is selected, so a read and a write of one address are never latched on one edge, which the
+macro does not define. The SRAM wrapper's simulation model reports such an access as an error.
 
-A hit that meets a hit of the same set and bin before that hit's add is merged into it, and the
-merged hit adds two. The other set's ports serve the readout (port 1) and its clear (port 0), so
-no port is ever requested by two units in one cycle, which an assertion in the bank checks.
+The other set's ports serve the readout (port 1) and its clear (port 0), so no port is ever
+requested by two units in one cycle, which an assertion in the bank checks.
 
 Memories
 --------
@@ -173,6 +174,14 @@ clock buffers from the pin to the die's centre, then balanced branches to the we
 band and the bank rows. All SRAM clock pins are sinks of the same tree as the flops. Insertion delay
 is at most 4.0 ns at the slow corner to every flop and SRAM clock pin, with skew within 0.6 ns.
 ``pclk`` enters on the south edge and clocks only the ``pclk`` half of the APB bridge.
+
+As built, two ``clkinv_16`` carry the trunk along the open channel row to the centre, and even
+chains of clock inverters branch to twelve regions: four parts of the west band, two halves of the
+table column, the central band and the four bank rows. Each region is padded with clock buffers
+against its measured arrival. The 28 SRAM clock pins are taken off before the tree builder runs and
+hung on branches of their own, with a ``clkbuf_8`` beside each pin, and balanced onto the
+registers. The west band is aimed 0.25 ns early. Insertion is 3.19 to 3.66 ns at the slow corner
+with 0.47 ns of skew.
 
 Clock gates (``sky130_fd_sc_hd__sdlclkp`` with its test enable tied to ``scan_en``) sit on the
 thermometer capture registers, enabled by the strobe, and on the hit-buffer rows, one level deep.
