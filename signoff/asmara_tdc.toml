@@ -144,8 +144,3 @@ reason = "lockup latches where a scan chain passes from one clock to the other"
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "penable"]
 reason = "registers are word aligned, so the byte offset is unused; a transfer is taken in its setup phase and pready comes at least four cycles later, always in the access phase"
-
-# outline at the RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max = 7220000.0
