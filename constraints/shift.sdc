@@ -71,13 +71,14 @@ set_max_delay -ignore_clock_latency 20.0 -from [get_ports {rst_n presetn}]
 # reset inputs have no launching clock, so hold does not apply
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
-# crossings between tdc_clk and pclk
-# a chain passes between the domains only through a lockup latch, which holds the launching domain's bit
-# until its clock falls; half the shift period bounds the crossing, and the bridge's own crossings with it
-set_max_delay -ignore_clock_latency 20.0 -from [get_clocks tdc_clk] -to [get_clocks pclk]
-# the same bound from pclk back to tdc_clk
-set_max_delay -ignore_clock_latency 20.0 -from [get_clocks pclk] -to [get_clocks tdc_clk]
-# the latch keeps the bit for half a period, so hold across the domains needs no check; the bounds above stay
-set_false_path -hold -from [get_clocks tdc_clk] -to [get_clocks pclk]
-# likewise no hold check from pclk back to tdc_clk
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks tdc_clk]
+# tdc_clk and pclk
+# The tester drives both clocks in phase during shift, so they are timed as related here, and
+# setup and hold are checked through every lockup latch where a chain changes clock.
+
+# bridge crossings
+# The bridge's request, acknowledge and held words reach the other clock's registers and tables
+# only under its handshake, which never completes in shift, and no scan flop takes its D input
+# then. Their hold checks stay off as in the functional mode, and setup is timed at the shift period.
+set_false_path -hold -from [get_cells {u_bridge_pclk.req* u_bridge_pclk.held_*}] -to [get_clocks tdc_clk]
+# likewise from the tdc_clk half and the interrupt level back to pclk
+set_false_path -hold -from [get_cells {u_bridge_tdc.ack* u_bridge_tdc.held_* u_regfile.irq_pending*}] -to [get_clocks pclk]
