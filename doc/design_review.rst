@@ -135,3 +135,78 @@ named by their plusargs and listed in the verification plan.
      - The gap is open once initialization is complete with no sweep armed or open. Table accesses
        during initialization complete with ``pslverr``, and ``STATUS.INIT_DONE`` shows the end.
      - bench ``test=registers``
+
+Floorplan review
+----------------
+
+The floorplan of bank rows with a central band replaced the table column before it was built.
+It was reviewed as the plan was, against the requirements, the specification and the kit's views
+only, with the cases worked through as arithmetic: tracks in each channel and gap, the west
+band's capacity, clock insertion to the farthest SRAM clock pin, and the wires and stages of a
+hit from the west edge to the farthest bank. The findings below were then taken into the
+floorplan, and the arrangements that followed are recorded in the run of each step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Channels were sized only by the pins that face them. Every wire between the central band
+       and the rows must cross a bank row in the west band or a gap beside a narrow SRAM edge, and
+       with 30 um gaps rows 1 to 3 need 264 to 365 vertical tracks against about 246.
+     - serious
+     - The gaps are sized from the global route's crossing counts. The shared 30 um halos of
+       steps A2 and A3 were dropped, and the west band and both gaps in each bank row are 90 um.
+     - global route without overflow (runs/floorplan_arrangements.rst); CI slack gate on
+       overflow
+   * - F2
+     - With 5 ns of output delay, the readout registers fail if their clock arrives later than
+       about 3.4 to 3.6 ns at the slow corner.
+     - serious
+     - The readout outputs are timed at every corner in sign-off, counted from the mean clock
+       arrival as the port budgets are.
+     - sign-off slack, func mode, ``rd_*`` outputs
+   * - F3
+     - The specification gave the arrangement's outline beside the frozen design's older outline
+       and utilization, so only one of them could be checked.
+     - serious
+     - The freeze section gives the synthesized cell area, and the outline is derived once in the
+       floorplan section. The old outline stays in its run records only.
+     - floorplan check (``make check-floorplan``)
+   * - F4
+     - A3 is bound by the height of its rows, not by their width, and the 56% outline used
+       macros with halos counted without overlap.
+     - minor
+     - The figures were corrected. With overlaps counted once, 56% gives a core of about
+       1,964 x 2,553 um, still narrower than the rows and shorter than their 2,610 um.
+     - floorplan record (``1_floorplan.rpt``)
+   * - F5
+     - Port 1's address pins lie on three edges, and with set 1 on the core edge (A3) its east
+       pins could be reached only through the die margin.
+     - minor
+     - Set 1 keeps its halo to the core edge, and scripts take each pin's edge from the LEF.
+     - floorplan check (keep-out and halos); detailed route without violations
+   * - F6
+     - The die centre, where the clock trunk ends, fell inside the second central table, and the
+       60 um gap between the central tables overflowed.
+     - minor
+     - The central tables stand 200 um apart, and the trunk ends at the nearest open point.
+     - global route without overflow; ``make clock-latency``
+   * - F7
+     - The register-to-register budget of 8.6 ns left out the 5% derate on the clock paths below
+       the common trunk.
+     - minor
+     - The budget is 8.44 ns.
+     - sign-off slack
+   * - F8
+     - The SRAM top-edge rule on the 6.9 um grid does not set the phase of the pins to the
+       routing tracks.
+     - minor
+     - None. The rule aligns the macros to the global router's 6.9 um tiles, where it was seen to
+       matter, and pin access is left to the router.
+     - detailed route without violations

@@ -204,52 +204,124 @@ clock gates are enabled by ``scan_en``. Test mode is entered and left with both 
 Floorplan
 ---------
 
-The outline is a rectangle with the west and east sides long. Utilization is the standard-cell area
-with taps, without fill, over the core area outside the macros and their 30 um halos. The outline is
-the larger of the one that 56% gives and the smallest that holds the macro arrangement below.
+The outline is a rectangle of 1.3:1 with the west and east sides long. Utilization is the
+standard-cell area with taps, without fill, over the core area outside the macros and their 30 um
+halos, where two halos that overlap count once. The outline is the larger of the one that 56%
+gives and the smallest that holds the macro arrangement below at 1.3:1.
 
-At ``N_STOP = 10`` the arrangement binds. Six table SRAMs of 397.5 um with their halos and gaps stack
-to about 3,039 um, and the west band, the table column, the table-to-bank gap and two bank SRAMs
-side by side take about 2,290 um. The outline is 2,357.84 x 3,061.84 um (core 2,337.72 x 3,040.96
-um, ratio 1.30), and utilization is 21% at the floorplan and 26% after placement, against the 56%
-target, because the design holds about 0.47 mm\ :sup:`2` of synthesized cells where the plan
-assumed 1.0 mm\ :sup:`2`.
+At ``N_STOP = 10`` the design holds about 466,000 um\ :sup:`2` of synthesized cells and fourteen
+SRAMs. At 56% the cells need about 0.86 mm\ :sup:`2` outside the macros and halos. Counted without
+overlap these cover 4.31 mm\ :sup:`2`, which gives a core of about 1,995 x 2,593 um and a die of
+about 5.26 mm\ :sup:`2`, the specification's goal of 5.30 mm\ :sup:`2`. The arrangement binds
+instead, as derived below, and the die is 2,206.96 x 2,866.00 um (6.325 mm\ :sup:`2`), with the
+synthesized cells and taps at 26.1% at the floorplan.
+
+Arrangement
+~~~~~~~~~~~
+
+Every SRAM edge carries connected pins. The two long edges carry the ports (the lower edge 72 to
+74 pins of port 0 and part of port 1's address, the upper edge 34 or 35 pins of port 1, in N
+orientation), and each needs a channel with logic rows. The short edges are narrow. They carry
+at most ten address, select, write-enable and clock pins, whose wires run in the gap beside the
+edge to the channels at its ends. Macros therefore stand in rows, side by side across their short
+edges, and the rows are separated by channels along their long edges. SRAMs block met1 to met4,
+so every wire between the central band and the rows must cross a bank row in the west band or in
+a gap beside a narrow edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
      - Contents
-     - Size
    * - West band
-     - Capture registers and encoders, one band per channel in pin order, and the north-south wires
-       between the bands and the table column
-     - 140 um wide
-   * - Table column
-     - The table SRAMs stacked north to south beside their channels' bands, with lookup, time join
-       and flight logic in the gaps between them
-     - 480 um plus halos
-   * - Table-to-bank gap
-     - North-south wires of the flight results to the hit buffers (about 290)
-     - 233 um
-   * - Bank array
-     - Eight bank SRAMs in four rows, bank 0 at the north to bank 3 at the south, set 0 west and set 1
-       east, with a channel along both long edges of each row
-     - 74 um between sets
+     - Capture registers and encoders, one band per channel in pin order, and the north-south
+       wires of the rows beside it, 90 um wide beyond the table halos
+   * - Bank rows 0 to 3
+     - From north to south, each row holds at its west end the table of a channel pair (stops 8 and
+       9, 6 and 7, 2 and 3, 0 and 1) beside that pair's pin bands, then the bank's set 0 and set 1
+       SRAMs, 100 um and 90 um apart. Rows 0 and 1 are north of the central band, rows 2 and 3
+       south of it
+   * - Row channels
+     - Along both long edges of every row: lookup, time join and flight logic at the tables, and
+       each bank's read-modify-write logic at its SRAMs
    * - Central band
-     - Between bank rows 1 and 2: hit buffers, crossbar, sweep controller, registers and readout,
-       with ``rd_*`` on the east edge
-     - 895 um
+     - Between rows 1 and 2: the tables of stops 4 and 5 and of the start at the west, 200 um
+       apart, then the hit buffers, crossbar, sweep controller, registers and readout, with
+       ``rd_*`` on the east edge at the band's height
    * - South edge
      - APB bridge, ``sweep_trig``, ``rst_n`` and the scan ports
-     -
+
+All macros are in N orientation. A channel's logic depth is the tracks that its pins need at half
+the horizontal track capacity of met1 and met3 (2.2 tracks per um), and at least 14 um, so that
+a row takes a tap. The facing long edges of two rows carry at most 35 + 74 = 109 pins, so a
+channel between rows is 60 um of halos and 49 um of rows. The top channel holds port 1 (35 pins,
+46 um with its halo) and the bottom channel port 0 (74 pins, 64 um). The central band holds the
+central tables with 49 um of rows above and below them, at least 616 um between the bank rows,
+and takes all height that the outline leaves (840 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Height
+     - um
+   * - Top channel
+     - 46
+   * - Bank rows 0, 1, 2 and 3
+     - 4 x 416.54
+   * - Channels between rows 0 and 1, and 2 and 3
+     - 2 x 109.4
+   * - Central band, at least
+     - 615.5
+   * - Bottom channel
+     - 63.5
+   * - Rows and channels
+     - 2,610
+
+The gaps were sized from the global route. Wires that cross a bank row were counted at about 900
+(917 across row 2 with 60 um gaps), which needs about 1,000 vertical tracks at the gcell capacity
+of met2 and met4 (3.26 per um, less the met4 straps). The row's width is then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Width
+     - um
+   * - West band and table halo
+     - 90 + 30
+   * - Table
+     - 479.78
+   * - Gap beside the tables
+     - 100
+   * - Set 0, gap between the sets, set 1
+     - 683.1 + 90 + 683.1
+   * - East halo
+     - 30
+   * - Bank row
+     - 2,186.5
+
+At 1.3:1 the core is 2,186.84 x 2,845.12 um, and the height above the 2,610 um of rows and
+channels goes to the central band.
+
+Three arrangements were judged at placement and global route before this one was routed
+(runs/floorplan_arrangements.rst). The first put the macros of each row 60 um or 30 um apart
+with a 60 um west band (dies of 5.339 to 5.764 mm\ :sup:`2`) and overflowed where wires cross
+the rows. The second widened the gap between the sets to 120 um (6.099 mm\ :sup:`2`) and
+overflowed beside the central tables and then in the west band and the gap beside the tables.
+The third is the one above. The 56% outline is narrower than a bank row even with shared halos
+and no crossing width (1,964 um with overlapping halos counted once, against 1,996 um), and its
+core is shorter than the 2,610 um of rows and channels.
+
+Pins and macros
+~~~~~~~~~~~~~~~
 
 Interpolator pins are grouped on the west edge in one band per channel, stop 9 to stop 5, the
-start, then stop 4 to stop 0 from north to south. ``tdc_clk`` enters at the middle of the west edge
-beside the start band. Macros are placed by script from queries on the placement grid, in N
-orientation, with each SRAM's top edge 0.1 to 1.5 um above a multiple of 6.9 um so that its pins
-meet the routing grid. Channels get soft placement blockages 40 um deep at their mouths. Signals
-route on met1 to met4.
+start, then stop 4 to stop 0 from north to south, about 260 um each. ``tdc_clk`` enters at the
+middle of the west edge beside the start band. Macros are placed by script from queries on the
+placement grid, with each SRAM's top edge 0.1 to 1.5 um above a multiple of 6.9 um, the global
+router's tile, where edges further into a tile left the channel short of tracks. Where a gap meets
+a channel, soft placement blockages keep the turn free of cells for the gap's width and 40 um on
+either side, and the line of the gaps beside the row tables is kept free of cells across the
+central band. Signals route on met1 to met4.
 
 Power grid
 ----------
@@ -270,8 +342,9 @@ Timing budgets
      - Figure
      - Derivation
    * - Register to register at ss
-     - about 8.6 ns of data delay
-     - 10 ns less 0.3 ns setup uncertainty, up to 0.6 ns skew and the 5% late derate
+     - about 8.44 ns of data delay
+     - 10 ns less 0.3 ns setup uncertainty and up to 0.6 ns skew, over the 5% late derate, less
+       5% of the 2.4 ns of each clock path below the common trunk
    * - SRAM read stage
      - about 2.7 ns after the data
      - data at 5.6 ns, a buffer at the pin for its 27.6 fF limit, setup of the capturing register
@@ -307,7 +380,7 @@ the hold check removed, the asynchronous reset inputs, which keep a bound too, a
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``ccda2cd``, with ``N_STOP = 10``. The outline at freeze is a die of
-2,357.84 x 3,061.84 um and a core of 2,337.72 x 3,040.96 um. Utilization by the plan's definition is
-21.2% at the floorplan and 25.6% after placement. After the freeze an RTL change needs a reason from
-a report, a review or a failing test, and its run record names it.
+The RTL is frozen at commit ``ccda2cd``, with ``N_STOP = 10``. At the freeze the design holds
+40,047 synthesized cells of 466,337 um\ :sup:`2` and fourteen SRAMs. The outline is derived from
+them in the floorplan section. After the freeze an RTL change needs a reason from a report, a
+review or a failing test, and its run record names it.

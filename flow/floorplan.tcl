@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] macro_area.tcl]
 set_thread_count $thread_count
 set out $::env(FLOW_DIR)
 
@@ -122,7 +123,7 @@ foreach bank_set {0 1} {
   set bank${bank_set}_pins [edge_pins $set_macros [lindex $bank_orientation $bank_set]]
 }
 
-# channel widths from the pins and wires that cross them
+# channel widths from the pins that face them
 set horizontal_capacity 0.0
 foreach pitch $horizontal_track_pitches {
   set horizontal_capacity [expr {$horizontal_capacity + $track_usage / $pitch}]
@@ -132,39 +133,89 @@ foreach pitch $vertical_track_pitches {
   set vertical_capacity [expr {$vertical_capacity + $track_usage / $pitch}]
 }
 
-# A channel's rows hold the logic at its pins and must be long enough for a tap, so a
-# channel to the core edge with no pins puts the macro flush with the edge. Through wires
-# may also use the halos, since these keep out cells only.
-proc channel_width {pins wires capacity sides} {
+# A channel holds the logic at its pins in rows at least as deep as its pins need tracks,
+# and never shallower than a row that takes a tap. Narrow edges carry a few address and
+# control pins, whose wires run in the gap to the channels at its ends, so neighbours face
+# each other across halos alone.
+proc channel_width {pins capacity sides} {
   global macro_halo min_row_length
-  if {$pins == 0 && $wires == 0 && $sides == 1} {
-    return 0.0
+  set rows [expr {max($min_row_length, $pins / $capacity)}]
+  return [expr {$sides * $macro_halo + $rows}]
+}
+proc side_gap {pins_a pins_b capacity} {
+  global macro_halo narrow_edge_pins shared_halo
+  if {$pins_a <= $narrow_edge_pins && $pins_b <= $narrow_edge_pins} {
+    return [expr {$shared_halo ? $macro_halo : 2 * $macro_halo}]
   }
-  set rows [expr {$pins / $capacity}]
-  if {$rows < $min_row_length} {
-    set rows $min_row_length
-  }
-  set width [expr {$sides * $macro_halo + $rows}]
-  return [expr {max($width, ($pins + $wires) / $capacity)}]
+  return [channel_width [expr {$pins_a + $pins_b}] $capacity 2]
 }
 
-set table_pair_gap [channel_width [expr {[dict get $table_pins S] + [dict get $table_pins N]}] 0 $horizontal_capacity 2]
-set table_top_gap [channel_width [dict get $table_pins N] 0 $horizontal_capacity 1]
-set table_bottom_gap [channel_width [dict get $table_pins S] 0 $horizontal_capacity 1]
-set table_bank_gap [channel_width [expr {[dict get $table_pins E] + [dict get $bank0_pins W]}] $table_bank_wires $vertical_capacity 2]
-set set_gap [channel_width [expr {[dict get $bank0_pins E] + [dict get $bank1_pins W]}] $set_gap_wires $vertical_capacity 2]
-set east_gap [channel_width [dict get $bank1_pins E] 0 $vertical_capacity 1]
-set row_north_pins [expr {[dict get $bank0_pins N] + [dict get $bank1_pins N]}]
-set row_south_pins [expr {[dict get $bank0_pins S] + [dict get $bank1_pins S]}]
-set bank_top_gap [channel_width $row_north_pins 0 $horizontal_capacity 1]
-set bank_row_gap [channel_width [expr {$row_north_pins + $row_south_pins}] 0 $horizontal_capacity 2]
-set bank_bottom_gap [channel_width $row_south_pins 0 $horizontal_capacity 1]
+set table_bank_gap [expr {max($table_bank_gap_min, [side_gap [dict get $table_pins E] [dict get $bank0_pins W] $vertical_capacity])}]
+set set_gap [expr {max($set_gap_min, [side_gap [dict get $bank0_pins E] [dict get $bank1_pins W] $vertical_capacity])}]
+set table_gap [side_gap [dict get $table_pins E] [dict get $table_pins W] $vertical_capacity]
+if {$east_flush && [dict get $bank1_pins E] <= $narrow_edge_pins} {
+  set east_gap 0.0
+} else {
+  set east_gap [channel_width [dict get $bank1_pins E] $vertical_capacity 1]
+  if {[dict get $bank1_pins E] <= $narrow_edge_pins} {
+    set east_gap $macro_halo
+  }
+}
+set north_pins [expr {max([dict get $table_pins N], [dict get $bank0_pins N], [dict get $bank1_pins N])}]
+set south_pins [expr {max([dict get $table_pins S], [dict get $bank0_pins S], [dict get $bank1_pins S])}]
+set top_gap [channel_width $north_pins $horizontal_capacity 1]
+set row_gap [channel_width [expr {$north_pins + $south_pins}] $horizontal_capacity 2]
+set bottom_gap [channel_width $south_pins $horizontal_capacity 1]
+
+# tables by the position of their channels' bands, north to south
+# The two northmost stand in bank rows 0 and 1 and the two southmost in rows 2 and 3, west of
+# the banks. The rest stand side by side in the central band between rows 1 and 2, the
+# start's table furthest east, since its times go to every flight calculator.
+set stops {}
+for {set stop [expr {$stop_count - 1}]} {$stop >= 0} {incr stop -1} {
+  lappend stops $stop
+}
+set channels [linsert $stops [expr {$stop_count - $stop_count / 2}] start]
+set ordered {}
+foreach entry $tables {
+  lassign $entry index inst
+  if {$index == $table_count - 1} {
+    set served [list start]
+    if {$stop_count % 2} {
+      lappend served [expr {$stop_count - 1}]
+    }
+  } else {
+    set served [list [expr {2 * $index}] [expr {2 * $index + 1}]]
+  }
+  set position 0.0
+  foreach channel $served {
+    set position [expr {$position + [lsearch -exact $channels $channel] / double([llength $served])}]
+  }
+  lappend ordered [list $position [expr {$index == $table_count - 1}] $inst]
+}
+set ordered [lmap entry [lsort -real -index 0 [lsort -integer -index 1 $ordered]] {lindex $entry 2}]
+set row_tables [concat [lrange $ordered 0 1] [lrange $ordered end-1 end]]
+set central_tables [lrange $ordered 2 end-2]
+
+# central band
+# Between bank rows 1 and 2 the central tables have logic rows above and below them, and
+# with no central table the band is a channel like the others.
+if {[llength $central_tables]} {
+  set central_band [expr {2 * $macro_halo + $table_height \
+    + [channel_width [expr {$south_pins + [dict get $table_pins N]}] $horizontal_capacity 2] \
+    + [channel_width [expr {[dict get $table_pins S] + $north_pins}] $horizontal_capacity 0]}]
+} else {
+  set central_band $row_gap
+}
 
 # smallest core that holds the arrangement
-set arrangement_width [expr {$west_band_width + $table_width + $table_bank_gap + 2 * $bank_width + $set_gap + $east_gap}]
-set column_height [expr {$table_count * $table_height + ($table_count - 1) * $table_pair_gap + $table_top_gap + $table_bottom_gap}]
-set array_height [expr {4 * $bank_height + 3 * $bank_row_gap + $bank_top_gap + $bank_bottom_gap}]
-set arrangement_height [expr {max($column_height, $array_height)}]
+set band_x [snap [expr {$west_band_width + $macro_halo}] $site_width up]
+set set0_offset [snap [expr {$band_x + $table_width + $table_bank_gap}] $site_width up]
+set set1_offset [snap [expr {$set0_offset + $bank_width + $set_gap}] $site_width up]
+set central_width [expr {$band_x + [llength $central_tables] * $table_width \
+  + max(0, [llength $central_tables] - 1) * $table_gap + $macro_halo}]
+set arrangement_width [expr {max($set1_offset + $bank_width + $east_gap, $central_width)}]
+set arrangement_height [expr {$top_gap + 4 * $bank_height + 2 * $row_gap + $central_band + $bottom_gap}]
 
 # core from the synthesized cell area
 set synthesized_area 0.0
@@ -184,8 +235,10 @@ set utilization_width [expr {sqrt(($needed_free_area + $blocked_area) / $aspect_
 set core_width [expr {max($utilization_width, $arrangement_width, $arrangement_height / $aspect_ratio)}]
 if {$utilization_width >= $core_width} {
   set outline_bound utilization
+} elseif {$arrangement_width >= $arrangement_height / $aspect_ratio} {
+  set outline_bound arrangement_width
 } else {
-  set outline_bound arrangement
+  set outline_bound arrangement_height
 }
 set core_x [snap $core_margin $site_width up]
 set core_y [snap $core_margin $row_height up]
@@ -230,58 +283,20 @@ proc place_sram {inst x y orientation} {
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
-# interpolator bands from stop N-1 in the north to stop 0, start in the middle
-set stops {}
-for {set stop [expr {$stop_count - 1}]} {$stop >= 0} {incr stop -1} {
-  lappend stops $stop
+# bank rows, bank 0 north to bank 3 south, set 0 west and set 1 east
+# The spare height goes to the central band. A row's table stands at the west end with its
+# top edge level with the banks', where the tile rule holds for both.
+set column_x [expr {$core_x + $band_x}]
+set set0_x [expr {$core_x + $set0_offset}]
+set set1_x [expr {$core_x + $set1_offset}]
+if {$east_flush} {
+  set set1_x [expr {$core_x + [snap [expr {$core_width - $bank_width}] $site_width down]}]
 }
-set channels [linsert $stops [expr {$stop_count - $stop_count / 2}] start]
-set band_top [expr {$die_height - $pin_corner_keepout}]
-set band_height [expr {($die_height - 2 * $pin_corner_keepout) / [llength $channels]}]
-proc band_centre {channel} {
-  global channels band_top band_height
-  return [expr {$band_top - ([lsearch -exact $channels $channel] + 0.5) * $band_height}]
-}
-
-# table column, each table beside the bands of its channels
-set column {}
-foreach entry $tables {
-  lassign $entry index inst
-  if {$index == $table_count - 1} {
-    set served [list start]
-    if {$stop_count % 2} {
-      lappend served [expr {$stop_count - 1}]
-    }
-  } else {
-    set served [list [expr {2 * $index}] [expr {2 * $index + 1}]]
-  }
-  set centre 0.0
-  foreach channel $served {
-    set centre [expr {$centre + [band_centre $channel] / [llength $served]}]
-  }
-  lappend column [list $centre $index $inst]
-}
-set column [lsort -real -decreasing -index 0 $column]
-set spare [expr {($core_height - $column_height) / $table_count}]
-set table_x [expr {$core_x + [snap $west_band_width $site_width up]}]
-set top [expr {$core_top - $table_top_gap - $spare / 2}]
-set table_boxes {}
-foreach entry $column {
-  set inst [lindex $entry 2]
-  set y [sram_y [expr {$top - $table_height}] $table_height]
-  place_sram $inst $table_x $y $table_orientation
-  lappend table_boxes [list $table_x $y [expr {$table_x + $table_width}] [expr {$y + $table_height}]]
-  set top [expr {$top - $table_height - $table_pair_gap - $spare}]
-}
-
-# bank array, bank 0 north to bank 3 south, set 0 west and set 1 east
-set set1_x [expr {$core_x + [snap [expr {$core_width - $east_gap - $bank_width}] $site_width down]}]
-set set0_x [expr {$core_x + [snap [expr {$set1_x - $core_x - $set_gap - $bank_width}] $site_width down]}]
 set row_y [list \
-  [expr {$core_top - $bank_top_gap - $bank_height}] \
-  [expr {$core_top - $bank_top_gap - 2 * $bank_height - $bank_row_gap}] \
-  [expr {$core_y + $bank_bottom_gap + $bank_height + $bank_row_gap}] \
-  [expr {$core_y + $bank_bottom_gap}]]
+  [expr {$core_top - $top_gap - $bank_height}] \
+  [expr {$core_top - $top_gap - 2 * $bank_height - $row_gap}] \
+  [expr {$core_y + $bottom_gap + $bank_height + $row_gap}] \
+  [expr {$core_y + $bottom_gap}]]
 set bank_rows {}
 foreach nominal $row_y {
   lappend bank_rows [sram_y $nominal $bank_height]
@@ -291,8 +306,26 @@ foreach entry $banks {
   set x [expr {$set ? $set1_x : $set0_x}]
   place_sram $inst $x [lindex $bank_rows $index] [lindex $bank_orientation $set]
 }
+foreach inst $row_tables y $bank_rows {
+  set y [sram_y [expr {$y + $bank_height - $table_height}] $table_height]
+  place_sram $inst $column_x $y $table_orientation
+}
 set central_bottom [expr {[lindex $bank_rows 2] + $bank_height}]
 set central_top [lindex $bank_rows 1]
+
+# central tables west to east, halfway up the band
+set central_gap [expr {max($table_gap, $central_table_gap_min)}]
+set central_span [expr {[llength $central_tables] * $table_width + ([llength $central_tables] - 1) * $central_gap}]
+if {$central_tables_side eq "east"} {
+  set x [expr {$core_x + [snap [expr {$core_width - $east_gap - $central_span}] $site_width down]}]
+} else {
+  set x $column_x
+}
+set y [sram_y [expr {($central_bottom + $central_top - $table_height) / 2}] $table_height]
+foreach inst $central_tables {
+  place_sram $inst $x $y $table_orientation
+  set x [expr {$core_x + [snap [expr {$x - $core_x + $table_width + $central_gap}] $site_width up]}]
+}
 
 # rows, taps and ties
 tapcell -distance $tap_distance -tapcell_master $tap_master \
@@ -308,30 +341,38 @@ proc mouth {x1 y1 x2 y2} {
     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
   $blockage setSoft
 }
+# Where a gap between neighbours meets a channel, the gap's wires turn along the channel.
+# Cells are kept off the channel for the gap's width and a mouth's depth on each side.
 set depth $channel_mouth_depth
-set table_right [expr {$table_x + $table_width}]
-foreach upper [lrange $table_boxes 0 end-1] lower [lrange $table_boxes 1 end] {
-  set y1 [expr {[lindex $lower 3] + $macro_halo}]
-  set y2 [expr {[lindex $upper 1] - $macro_halo}]
-  mouth $table_x $y1 [expr {$table_x + $depth}] $y2
-  mouth [expr {$table_right - $depth}] $y1 $table_right $y2
+set gaps {}
+foreach inst $row_tables {
+  lappend gaps [list $inst $table_bank_gap]
 }
-set array_left $set0_x
-set array_right [expr {$set1_x + $bank_width}]
-foreach upper {0 2} {
-  set y1 [expr {[lindex $bank_rows [expr {$upper + 1}]] + $bank_height + $macro_halo}]
-  set y2 [expr {[lindex $bank_rows $upper] - $macro_halo}]
-  mouth $array_left $y1 [expr {$array_left + $depth}] $y2
-  mouth [expr {$array_right - $depth}] $y1 $array_right $y2
-}
-set gap_left [expr {$set0_x + $bank_width + $macro_halo}]
-set gap_right [expr {$set1_x - $macro_halo}]
-if {$gap_right > $gap_left} {
-  foreach y $bank_rows {
-    mouth $gap_left $y $gap_right [expr {$y + $depth}]
-    mouth $gap_left [expr {$y + $bank_height - $depth}] $gap_right [expr {$y + $bank_height}]
+foreach entry $banks {
+  if {[lindex $entry 1] == 0} {
+    lappend gaps [list [lindex $entry 2] $set_gap]
   }
 }
+foreach entry $gaps {
+  lassign $entry inst width
+  set box [$inst getBBox]
+  set x [expr {[$box xMax] / double($dbu)}]
+  set y1 [expr {[$box yMin] / double($dbu)}]
+  set y2 [expr {[$box yMax] / double($dbu)}]
+  set x1 [expr {$x - $depth}]
+  set x2 [expr {$x + $width + $depth}]
+  foreach {low high} [list [expr {$y2 + $macro_halo}] [expr {$y2 + $macro_halo + $depth}] \
+      [expr {$y1 - $macro_halo - $depth}] [expr {$y1 - $macro_halo}]] {
+    mouth $x1 [expr {max($low, $core_y)}] $x2 [expr {min($high, $core_top)}]
+  }
+}
+
+# The gaps beside the row tables line up from row 0 to row 3, and between rows 1 and 2 they
+# run on past the central tables. Wires between the rows north and south of the band take
+# that way, so it is kept free of cells across the band.
+set column_right [expr {$column_x + $table_width}]
+mouth $column_right [expr {$central_bottom + $macro_halo}] [expr {$column_right + $table_bank_gap}] \
+  [expr {$central_top - $macro_halo}]
 
 # pins
 proc port_names {bases} {
@@ -344,6 +385,13 @@ proc port_names {bases} {
     }
   }
   return $names
+}
+
+set band_top [expr {$die_height - $pin_corner_keepout}]
+set band_height [expr {($die_height - 2 * $pin_corner_keepout) / [llength $channels]}]
+proc band_centre {channel} {
+  global channels band_top band_height
+  return [expr {$band_top - ([lsearch -exact $channels $channel] + 0.5) * $band_height}]
 }
 
 set pin_pitch [expr {2 * [lindex $horizontal_track_pitches end]}]
@@ -406,18 +454,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set blocked_area 0.0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x1 [expr {max($core_x, [$box xMin] / double($dbu) - $macro_halo)}]
-  set y1 [expr {max($core_y, [$box yMin] / double($dbu) - $macro_halo)}]
-  set x2 [expr {min($core_right, [$box xMax] / double($dbu) + $macro_halo)}]
-  set y2 [expr {min($core_top, [$box yMax] / double($dbu) + $macro_halo)}]
-  set blocked_area [expr {$blocked_area + ($x2 - $x1) * ($y2 - $y1)}]
-}
+set blocked_area [macro_blocked_area $block $macro_halo]
 set free_area [expr {$core_width * $core_height - $blocked_area}]
 set utilization [expr {($cell_area + $tap_area) / $free_area}]
 
@@ -434,14 +471,20 @@ foreach {key value} [list \
   cell_area_um2 [format %.1f $cell_area] \
   tap_area_um2 [format %.1f $tap_area] \
   free_core_area_um2 [format %.1f $free_area] \
-  table_bank_gap_um [format %.1f [expr {$set0_x - $table_right}]] \
+  west_band_um [format %.1f [expr {$column_x - $core_x - $macro_halo}]] \
+  table_bank_gap_um [format %.1f [expr {$set0_x - $column_x - $table_width}]] \
   set_gap_um [format %.1f [expr {$set1_x - $set0_x - $bank_width}]] \
+  east_gap_um [format %.1f [expr {$core_right - $set1_x - $bank_width}]] \
+  top_gap_um [format %.1f $top_gap] \
+  row_gap_um [format %.1f $row_gap] \
+  bottom_gap_um [format %.1f $bottom_gap] \
+  central_tables [llength $central_tables] \
   central_band_um [format %.1f [expr {$central_top - $central_bottom}]]] {
   puts $record "$key $value"
   puts [format "floorplan %-22s %s" $key $value]
 }
 close $record
-if {$outline_bound eq "arrangement"} {
+if {$outline_bound ne "utilization"} {
   puts [format "floorplan: the macro arrangement sets the outline, so the synthesized cells fill %.1f%% against %.0f%%" \
     [expr {100 * ($synthesized_area + $tap_area) / $free_area}] [expr {100 * $utilization_target}]]
 }

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] macro_area.tcl]
 set_thread_count $thread_count
 set out $::env(FLOW_DIR)
 
@@ -29,22 +30,14 @@ set dbu [$block getDbUnitsPerMicron]
 
 # cells and free core area, outside the macros and their halos
 set core [$block getCoreArea]
-set halo [expr {round($macro_halo * $dbu)}]
-set free_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    continue
   }
-  set box [$inst getBBox]
-  set x1 [expr {max([$core xMin], [$box xMin] - $halo)}]
-  set y1 [expr {max([$core yMin], [$box yMin] - $halo)}]
-  set x2 [expr {min([$core xMax], [$box xMax] + $halo)}]
-  set y2 [expr {min([$core yMax], [$box yMax] + $halo)}]
-  set free_area [expr {$free_area - ($x2 - $x1) * ($y2 - $y1) / double($dbu * $dbu)}]
 }
+set free_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu) - [macro_blocked_area $block $macro_halo]}]
 set density [expr {min($place_density_max, max($place_density, $cell_area / $free_area + $place_density_margin))}]
 
 set_placement_padding -masters $tie_master -left 1 -right 1
@@ -59,7 +52,8 @@ if {[file exists flow/scan_stitch.tcl]} {
   set scan_stitched 0
 }
 
-global_placement -timing_driven -routability_driven -density $density
+global_placement -timing_driven -routability_driven -density $density \
+  -keep_resize_below_overflow $placement_repair_overflow
 estimate_parasitics -placement
 
 # The functional constraints hold the scan controls constant, and a constant net gets no

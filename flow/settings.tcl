@@ -32,12 +32,26 @@ set macro_orientations {N FN FS S}
 set table_orientation N
 set bank_orientation {N N}
 set min_row_length 14.0
-# The west band holds every channel's capture registers and encoder, and the north-south
-# wires between the bands and the table column. At 100 um its vertical tracks overflowed
-# in global routing, at 140 um they did not.
-set west_band_width 140.0
-set table_bank_wires 290
-set set_gap_wires 0
+# The west band holds every channel's capture registers and encoder, about 90,000 um2 with
+# scan, and the north-south wires of the rows beside it. At 60 um its vertical tracks beside
+# bank row 2 overflowed in global routing by about 5%, so it is 90 um.
+set west_band_width 90.0
+# Narrow SRAM edges carry at most ten connected pins (address, select, write enable and
+# clock), so neighbours face each other across halos with no rows between them.
+set narrow_edge_pins 16
+set shared_halo 0
+set east_flush 0
+# Wires between the central band and the rows cross each bank row in the west band and the
+# gaps beside the narrow edges. With 60 um gaps the global route counted 917 nets across row 2
+# on 837 tracks. With 120 um between the sets, the gap beside the tables still overflowed and
+# the one between the sets did not. At 90 um each, the gap beside the tables was one or two
+# tracks short at the top of row 2, so it is 100 um.
+set table_bank_gap_min 100.0
+set set_gap_min 90.0
+# The central tables' narrow edges face each other, and the gap between them also carries the
+# wires from their port edges to the logic east of them, which overflowed at 60 um.
+set central_table_gap_min 200.0
+set central_tables_side west
 set track_usage 0.5
 set horizontal_track_pitches {0.34 0.68}
 set vertical_track_pitches {0.46 0.92}
@@ -77,8 +91,17 @@ set place_density_max 0.85
 set place_utilization_max 0.70
 set setup_margin 0.0
 set functional_case {scan_en 0 test_mode 0}
+# Timing-driven placement buffered and sized on its rough places at 30% and 18% overflow, 29%
+# of the cell area, of which the repairs on the final places took back 14,000 buffers. Left to
+# the repairs after placement, the cells took 2.5% less area and the tree 0.3 ns less delay.
+set placement_repair_overflow 0
 set scan_enable_fanout_max 32
 
 # scan
 set scan_chain_count 16
 set scan_balance 0.05
+
+# a trial run may override any of the above from a file of its own
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

@@ -161,3 +161,8 @@ proc write_figures {stage figures} {
   }
   close $record
 }
+
+# a trial run's own file overrides these too
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

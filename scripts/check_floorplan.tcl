@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow macro_area.tcl]
 
 read_lef $::env(FLOW_TECH_LEF)
 read_lef $::env(FLOW_SC_LEF)
@@ -73,15 +74,7 @@ foreach inst [$block getInsts] {
 }
 check placed [expr {$unplaced == 0}] "$unplaced instances without a place"
 set halo [expr {round($macro_halo * $dbu)}]
-set blocked 0.0
-foreach inst $macros {
-  set box [$inst getBBox]
-  set x1 [expr {max([$core xMin], [$box xMin] - $halo)}]
-  set y1 [expr {max([$core yMin], [$box yMin] - $halo)}]
-  set x2 [expr {min([$core xMax], [$box xMax] + $halo)}]
-  set y2 [expr {min([$core yMax], [$box yMax] + $halo)}]
-  set blocked [expr {$blocked + [um [expr {$x2 - $x1}]] * [um [expr {$y2 - $y1}]]}]
-}
+set blocked [macro_blocked_area $block $macro_halo]
 set free [expr {[um [$core dx]] * [um [$core dy]] - $blocked}]
 set utilization [expr {$cell_area / $free}]
 check utilization_placed [expr {$utilization <= $place_utilization_max}] \
@@ -178,17 +171,14 @@ check keepout [expr {[llength $intruders] == 0}] \
   "[llength $intruders] cells within $macro_halo um of a macro[examples $intruders]"
 
 # macro arrangement
+# Bank rows 0 to 3 run north to south with set 0 west of set 1, and every table stands west of
+# the banks in a bank row or in the central band between rows 1 and 2.
 set arrangement {}
-set table_x [lsort -unique [lmap entry $tables {[[lindex $entry 1] getBBox] xMin}]]
-set bank_west [tcl::mathfunc::min {*}[lmap entry $banks {[[lindex $entry 2] getBBox] xMin}]]
-set table_east [tcl::mathfunc::max {*}[lmap entry $tables {[[lindex $entry 1] getBBox] xMax}]]
-if {[llength $table_x] != 1 || $table_east >= $bank_west} {
-  lappend arrangement "tables not in one column west of the banks"
-}
 foreach entry $banks {
   lassign $entry index set inst
   dict set bank_box $index $set [$inst getBBox]
 }
+set bank_west [tcl::mathfunc::min {*}[lmap entry $banks {[[lindex $entry 2] getBBox] xMin}]]
 for {set index 0} {$index < 4} {incr index} {
   if {![dict exists $bank_box $index 0] || ![dict exists $bank_box $index 1]} {
     lappend arrangement "bank $index lacks a set"
@@ -203,8 +193,26 @@ for {set index 0} {$index < 4} {incr index} {
     lappend arrangement "bank $index is not south of bank [expr {$index - 1}]"
   }
 }
+if {[dict exists $bank_box 1 0] && [dict exists $bank_box 2 0]} {
+  set central_low [[dict get $bank_box 2 0] yMax]
+  set central_high [[dict get $bank_box 1 0] yMin]
+  foreach entry $tables {
+    set box [[lindex $entry 1] getBBox]
+    set in_row 0
+    foreach index {0 1 2 3} {
+      set row [dict get $bank_box $index 0]
+      if {[$box yMin] >= [$row yMin] && [$box yMax] <= [$row yMax] && [$box xMax] < $bank_west} {
+        set in_row 1
+      }
+    }
+    set in_band [expr {[$box yMin] > $central_low && [$box yMax] < $central_high}]
+    if {!$in_row && !$in_band} {
+      lappend arrangement "table [lindex $entry 0] neither west of the banks in a row nor in the central band"
+    }
+  }
+}
 check macro_arrangement [expr {[llength $arrangement] == 0}] \
-  "tables in a column west of the banks, bank 0 to 3 north to south, set 0 west of set 1[examples $arrangement]"
+  "bank 0 to 3 north to south, set 0 west of set 1, tables west of the banks in their rows or in the central band[examples $arrangement]"
 set soft 0
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
