@@ -161,9 +161,10 @@ floorplan, and the arrangements that followed are recorded in the run of each st
        with 30 um gaps rows 1 to 3 need 264 to 365 vertical tracks against about 246.
      - serious
      - The gaps are sized from the global route's crossing counts. The shared 30 um halos of
-       steps A2 and A3 were dropped, and the west band and both gaps in each bank row are 90 um.
-     - global route without overflow (runs/floorplan_arrangements.rst); CI slack gate on
-       overflow
+       steps A2 and A3 were dropped. The west band is 90 um, the gap beside the row tables 120 um
+       and the gap between the sets 90 um.
+     - run record "Floorplan arrangements for the 56% outline"; the global-route stage, which
+       stops on an overflow that the pending list does not name
    * - F2
      - With 5 ns of output delay, the readout registers fail if their clock arrives later than
        about 3.4 to 3.6 ns at the slow corner.
@@ -195,7 +196,8 @@ floorplan, and the arrangements that followed are recorded in the run of each st
      - The die centre, where the clock trunk ends, fell inside the second central table, and the
        60 um gap between the central tables overflowed.
      - minor
-     - The central tables stand 200 um apart, and the trunk ends at the nearest open point.
+     - The central tables stand below the set 0 and set 1 SRAMs, 290 um apart, so the lines of
+       the gaps run on through the band, and the trunk ends at the nearest open point.
      - global route without overflow; ``make clock-latency``
    * - F7
      - The register-to-register budget of 8.6 ns left out the 5% derate on the clock paths below

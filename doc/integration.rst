@@ -30,20 +30,26 @@ layout.
 Placement
 ---------
 
-The block is 2,357.84 x 3,061.84 um with the west and east sides long. The west edge abuts the
+The block is 2,226.74 x 2,890.48 um with the west and east sides long. The west edge abuts the
 interpolator macros, with each channel's 129 pins in its own band in the order stop 9 to stop 5,
 start, stop 4 to stop 0 from north to south, and ``tdc_clk`` at the middle beside the start band. The
-readout port is at the middle of the east edge. APB, ``sweep_trig``, both resets and the scan ports
-are on the south edge.
+readout port is on the east edge at the height of the central band. APB, ``sweep_trig``, both
+resets and the scan ports are on the south edge.
 
 Clocks
 ------
 
-``tdc_clk`` reaches every flop and SRAM clock pin 3.19 to 3.66 ns after the pin at the slow corner,
-1.80 to 2.05 ns at the typical corner and 1.23 to 1.39 ns at the fast corner. The interpolators'
-capture clocks are matched to this insertion delay. The west capture registers are clocked at the
-early side of that window. ``pclk`` is asynchronous to ``tdc_clk`` and clocks only the APB side of
-the bridge.
+``tdc_clk`` reaches every flop and SRAM clock pin 3.13 to 3.59 ns after the pin at the slow corner,
+1.76 to 2.03 ns at the typical corner and 1.19 to 1.38 ns at the fast corner. The interpolators'
+capture clocks are matched to this insertion delay. ``pclk`` is asynchronous to ``tdc_clk`` and
+clocks only the APB side of the bridge.
+
+The interpolator inputs are timed from the mean clock arrival at the block's registers, 1.18 ns
+after the pin at the fast corner, with a minimum input delay of 0. In sign-off their worst hold
+slack there is +39 ps beyond the 50 ps hold uncertainty (stop 8's bit 47 at the typical corner
+has +99 ps, and the slow corner +255 ps). An interpolator's outputs must therefore not change
+earlier than 39 ps before that mean arrival, so at the fast corner its capture clock plus its
+shortest clock-to-output may lead the block's insertion delay by at most 39 ps.
 
 Constraints
 -----------

@@ -213,8 +213,8 @@ At ``N_STOP = 10`` the design holds about 466,000 um\ :sup:`2` of synthesized ce
 SRAMs. At 56% the cells need about 0.86 mm\ :sup:`2` outside the macros and halos. Counted without
 overlap these cover 4.31 mm\ :sup:`2`, which gives a core of about 1,995 x 2,593 um and a die of
 about 5.26 mm\ :sup:`2`, the specification's goal of 5.30 mm\ :sup:`2`. The arrangement binds
-instead, as derived below, and the die is 2,206.96 x 2,866.00 um (6.325 mm\ :sup:`2`), with the
-synthesized cells and taps at 26.1% at the floorplan.
+instead, as derived below, and the die is 2,226.74 x 2,890.48 um (6.436 mm\ :sup:`2`), with the
+synthesized cells and taps at 24.7% at the floorplan.
 
 Arrangement
 ~~~~~~~~~~~
@@ -239,15 +239,16 @@ a gap beside a narrow edge.
    * - Bank rows 0 to 3
      - From north to south, each row holds at its west end the table of a channel pair (stops 8 and
        9, 6 and 7, 2 and 3, 0 and 1) beside that pair's pin bands, then the bank's set 0 and set 1
-       SRAMs, 100 um and 90 um apart. Rows 0 and 1 are north of the central band, rows 2 and 3
+       SRAMs, 120 um and 90 um apart. Rows 0 and 1 are north of the central band, rows 2 and 3
        south of it
    * - Row channels
      - Along both long edges of every row: lookup, time join and flight logic at the tables, and
        each bank's read-modify-write logic at its SRAMs
    * - Central band
-     - Between rows 1 and 2: the tables of stops 4 and 5 and of the start at the west, 200 um
-       apart, then the hit buffers, crossbar, sweep controller, registers and readout, with
-       ``rd_*`` on the east edge at the band's height
+     - Between rows 1 and 2: the tables of stops 4 and 5 and of the start, below the set 0 and
+       set 1 SRAMs, with the flight logic at the band's west end and the hit buffers, crossbar,
+       sweep controller, registers and readout around the tables, and ``rd_*`` on the east edge
+       at the band's height
    * - South edge
      - APB bridge, ``sweep_trig``, ``rst_n`` and the scan ports
 
@@ -257,7 +258,7 @@ a row takes a tap. The facing long edges of two rows carry at most 35 + 74 = 109
 channel between rows is 60 um of halos and 49 um of rows. The top channel holds port 1 (35 pins,
 46 um with its halo) and the bottom channel port 0 (74 pins, 64 um). The central band holds the
 central tables with 49 um of rows above and below them, at least 616 um between the bank rows,
-and takes all height that the outline leaves (840 um).
+and takes all height that the outline leaves (854 um).
 
 .. list-table::
    :header-rows: 1
@@ -291,25 +292,27 @@ of met2 and met4 (3.26 per um, less the met4 straps). The row's width is then:
    * - Table
      - 479.78
    * - Gap beside the tables
-     - 100
+     - 120
    * - Set 0, gap between the sets, set 1
      - 683.1 + 90 + 683.1
    * - East halo
      - 30
    * - Bank row
-     - 2,186.5
+     - 2,206.3
 
-At 1.3:1 the core is 2,186.84 x 2,845.12 um, and the height above the 2,610 um of rows and
-channels goes to the central band.
+At 1.3:1 the core is 2,206.62 x 2,869.60 um, and the height above the 2,610 um of rows and
+channels goes to the central band. Each central table stands below a column of bank SRAMs, so
+the lines of the gaps run straight through the band from row 0 to row 3.
 
 Three arrangements were judged at placement and global route before this one was routed
-(runs/floorplan_arrangements.rst). The first put the macros of each row 60 um or 30 um apart
+(run record "Floorplan arrangements for the 56% outline"). The first put the macros of each row 60 um or 30 um apart
 with a 60 um west band (dies of 5.339 to 5.764 mm\ :sup:`2`) and overflowed where wires cross
 the rows. The second widened the gap between the sets to 120 um (6.099 mm\ :sup:`2`) and
 overflowed beside the central tables and then in the west band and the gap beside the tables.
-The third is the one above. The 56% outline is narrower than a bank row even with shared halos
-and no crossing width (1,964 um with overlapping halos counted once, against 1,996 um), and its
-core is shorter than the 2,610 um of rows and channels.
+The third widened the west band and the gap beside the tables, moved the central tables below
+the bank columns and is the one above. The 56% outline is narrower than a bank row even with
+shared halos and no crossing width (a core of about 1,964 um with overlapping halos counted
+once, against 1,996 um), and its core is shorter than the 2,610 um of rows and channels.
 
 Pins and macros
 ~~~~~~~~~~~~~~~
@@ -320,8 +323,7 @@ middle of the west edge beside the start band. Macros are placed by script from 
 placement grid, with each SRAM's top edge 0.1 to 1.5 um above a multiple of 6.9 um, the global
 router's tile, where edges further into a tile left the channel short of tracks. Where a gap meets
 a channel, soft placement blockages keep the turn free of cells for the gap's width and 40 um on
-either side, and the line of the gaps beside the row tables is kept free of cells across the
-central band. Signals route on met1 to met4.
+either side. Signals route on met1 to met4.
 
 Power grid
 ----------

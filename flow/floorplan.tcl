@@ -152,7 +152,6 @@ proc side_gap {pins_a pins_b capacity} {
 
 set table_bank_gap [expr {max($table_bank_gap_min, [side_gap [dict get $table_pins E] [dict get $bank0_pins W] $vertical_capacity])}]
 set set_gap [expr {max($set_gap_min, [side_gap [dict get $bank0_pins E] [dict get $bank1_pins W] $vertical_capacity])}]
-set table_gap [side_gap [dict get $table_pins E] [dict get $table_pins W] $vertical_capacity]
 if {$east_flush && [dict get $bank1_pins E] <= $narrow_edge_pins} {
   set east_gap 0.0
 } else {
@@ -212,9 +211,7 @@ if {[llength $central_tables]} {
 set band_x [snap [expr {$west_band_width + $macro_halo}] $site_width up]
 set set0_offset [snap [expr {$band_x + $table_width + $table_bank_gap}] $site_width up]
 set set1_offset [snap [expr {$set0_offset + $bank_width + $set_gap}] $site_width up]
-set central_width [expr {$band_x + [llength $central_tables] * $table_width \
-  + max(0, [llength $central_tables] - 1) * $table_gap + $macro_halo}]
-set arrangement_width [expr {max($set1_offset + $bank_width + $east_gap, $central_width)}]
+set arrangement_width [expr {$set1_offset + $bank_width + $east_gap}]
 set arrangement_height [expr {$top_gap + 4 * $bank_height + 2 * $row_gap + $central_band + $bottom_gap}]
 
 # core from the synthesized cell area
@@ -313,18 +310,17 @@ foreach inst $row_tables y $bank_rows {
 set central_bottom [expr {[lindex $bank_rows 2] + $bank_height}]
 set central_top [lindex $bank_rows 1]
 
-# central tables west to east, halfway up the band
-set central_gap [expr {max($table_gap, $central_table_gap_min)}]
-set central_span [expr {[llength $central_tables] * $table_width + ([llength $central_tables] - 1) * $central_gap}]
-if {$central_tables_side eq "east"} {
-  set x [expr {$core_x + [snap [expr {$core_width - $east_gap - $central_span}] $site_width down]}]
-} else {
-  set x $column_x
-}
+# central tables, halfway up the band
+# Each stands below a column of bank SRAMs, set 0's first, so that the lines of the gaps beside
+# the narrow edges run on straight through the band, and the band's west end beside the west
+# band is left to the flight logic that meets there.
 set y [sram_y [expr {($central_bottom + $central_top - $table_height) / 2}] $table_height]
-foreach inst $central_tables {
+foreach inst $central_tables x [list $set0_x $set1_x] {
+  if {$x eq ""} {
+    error "only two central tables fit below the bank columns"
+  }
+  set x [expr {$core_x + [snap [expr {$x - $core_x + ($bank_width - $table_width) / 2}] $site_width]}]
   place_sram $inst $x $y $table_orientation
-  set x [expr {$core_x + [snap [expr {$x - $core_x + $table_width + $central_gap}] $site_width up]}]
 }
 
 # rows, taps and ties
@@ -366,13 +362,6 @@ foreach entry $gaps {
     mouth $x1 [expr {max($low, $core_y)}] $x2 [expr {min($high, $core_top)}]
   }
 }
-
-# The gaps beside the row tables line up from row 0 to row 3, and between rows 1 and 2 they
-# run on past the central tables. Wires between the rows north and south of the band take
-# that way, so it is kept free of cells across the band.
-set column_right [expr {$column_x + $table_width}]
-mouth $column_right [expr {$central_bottom + $macro_halo}] [expr {$column_right + $table_bank_gap}] \
-  [expr {$central_top - $macro_halo}]
 
 # pins
 proc port_names {bases} {

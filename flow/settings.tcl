@@ -44,14 +44,10 @@ set east_flush 0
 # Wires between the central band and the rows cross each bank row in the west band and the
 # gaps beside the narrow edges. With 60 um gaps the global route counted 917 nets across row 2
 # on 837 tracks. With 120 um between the sets, the gap beside the tables still overflowed and
-# the one between the sets did not. At 90 um each, the gap beside the tables was one or two
-# tracks short at the top of row 2, so it is 100 um.
-set table_bank_gap_min 100.0
+# the one between the sets did not. At 90 and 100 um the gap beside the tables was still one or
+# two tracks short at the ends of row 2, so it is 120 um.
+set table_bank_gap_min 120.0
 set set_gap_min 90.0
-# The central tables' narrow edges face each other, and the gap between them also carries the
-# wires from their port edges to the logic east of them, which overflowed at 60 um.
-set central_table_gap_min 200.0
-set central_tables_side west
 set track_usage 0.5
 set horizontal_track_pitches {0.34 0.68}
 set vertical_track_pitches {0.46 0.92}

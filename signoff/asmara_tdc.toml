@@ -4,6 +4,7 @@ design = "design.json"
 # layout stage that is signed off; the ECO reads the parasitics of 6_final
 [vars]
 stage = "7_eco"
+flow = "build/flow"
 
 [[mode]]
 name = "func"
@@ -16,17 +17,17 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
-lef = "build/flow/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$flow/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-lef = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [files]
 synth = "build/synth/asmara_tdc.v"
-def = "build/flow/$stage.def"
-gds = "build/flow/$stage.gds"
+def = "$flow/$stage.def"
+gds = "$flow/$stage.gds"
 
 # the workload run marks its steady state
 [power]
