@@ -10,7 +10,7 @@ eco_outputs = $(addprefix $(FLOW_DIR)/7_eco.,def v slow.spef typical.spef fast.s
 
 # sign-off's own extraction of the routed layout, which the ECO repairs against
 $(ECO_SIGNOFF)/report.json: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def
-	$(SIGNOFF) run signoff/$(TOP).toml -D stage=6_final --only parasitics -j 8 --out $(ECO_SIGNOFF)
+	$(SIGNOFF) run signoff/$(TOP).toml -D stage=6_final -D flow=$(FLOW_DIR) --only parasitics -j 8 --out $(ECO_SIGNOFF)
 
 $(FLOW_DIR)/7_eco.odb: flow/eco.tcl flow/settings_eco.tcl $(backend_scripts) $(FLOW_DIR)/6_final.odb \
     $(ECO_SIGNOFF)/report.json
