@@ -44,7 +44,7 @@ Clocks
 capture clocks are matched to this insertion delay. ``pclk`` is asynchronous to ``tdc_clk`` and
 clocks only the APB side of the bridge.
 
-The interpolator inputs are timed from the mean clock arrival at the block's registers, 1.18 ns
+The interpolator inputs are timed from the mean clock arrival at the block's registers, 1.30 ns
 after the pin at the fast corner, with a minimum input delay of 0. In sign-off their worst hold
 slack there is +39 ps beyond the 50 ps hold uncertainty (stop 8's bit 47 at the typical corner
 has +99 ps, and the slow corner +255 ps). An interpolator's outputs must therefore not change

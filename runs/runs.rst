@@ -4,7 +4,7 @@ Runs
 Each row is a run that decided something. Slack is at the slow corner (ss_100C_1v60) for setup and at
 the fast corner (ff_n40C_1v95) for hold, in ns. Area is the standard-cell area without taps, fill and
 macros. Figures up to global routing use the flow's own wire estimates, later ones extracted
-parasitics. Records of the runs are beside this table.
+parasitics. Each run's record is beside this table, under the title that the last column gives.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ parasitics. Records of the runs are beside this table.
      -
      -
      - 388,498
-     - ``first_synthesis.rst``
+     - First synthesis and the stop-channel count
    * - Synthesis, ``N_STOP = 10``
      - ``41443a4``
      - synthesis
@@ -38,7 +38,7 @@ parasitics. Records of the runs are beside this table.
      -
      -
      - 466,337
-     - ``first_synthesis.rst``
+     - First synthesis and the stop-channel count
    * - First placement
      - ``e03b40b``
      - placement
@@ -48,7 +48,7 @@ parasitics. Records of the runs are beside this table.
      -
      -
      - 670,350
-     - ``first_placement.rst``
+     - First placement at full size
    * - First routed layout
      - ``4a70aa4``
      - GDS
@@ -58,7 +58,7 @@ parasitics. Records of the runs are beside this table.
      - 0
      - 0
      - 730,835
-     - ``first_signoff.rst``
+     - First routed layout and whole sign-off
    * - First whole sign-off
      - ``4a70aa4``
      - sign-off, SIGNOFF FAIL
@@ -68,7 +68,7 @@ parasitics. Records of the runs are beside this table.
      - 0
      - 0
      - 730,835
-     - ``first_signoff.rst``
+     - First routed layout and whole sign-off
    * - Slew ECO
      - ``50e4cd1``
      - GDS after ECO
@@ -78,7 +78,7 @@ parasitics. Records of the runs are beside this table.
      - 0
      - 0
      - 730,858
-     - ``eco_slew.rst``
+     - Slew ECO on the routed layout
    * - Second whole sign-off
      - ``50e4cd1``
      - sign-off, SIGNOFF PASS
@@ -88,7 +88,7 @@ parasitics. Records of the runs are beside this table.
      - 0
      - 0
      - 730,858
-     - ``signoff_pass.rst``
+     - Passing sign-off
    * - Clean ``make signoff``
      - ``6be2a9e``
      - sign-off, SIGNOFF PASS
@@ -98,4 +98,74 @@ parasitics. Records of the runs are beside this table.
      - 0
      - 0
      - 730,858
-     - ``signoff_pass.rst``
+     - Passing sign-off
+   * - Rows floorplan A1, 60 um gaps
+     - before ``2d11393``
+     - final global route
+     - +0.782 (placement)
+     -
+     -
+     - 917 nets on 837 tracks
+     -
+     - 732,979
+     - Floorplan arrangements for the 56% outline
+   * - Rows floorplan A3, 30 um gaps
+     - before ``2d11393``
+     - global route of the tree step
+     - +0.257 (placement)
+     -
+     -
+     - 1,766 nets on 1,172 tracks
+     -
+     - 743,965
+     - Floorplan arrangements for the 56% outline
+   * - Rows floorplan B, 120 um between the sets (c2)
+     - before ``2d11393``
+     - global route
+     - -2.580
+     - -73.745
+     - +0.029
+     - 90
+     -
+     - 767,540
+     - Floorplan arrangements for the 56% outline
+   * - Rows floorplan C (k1)
+     - before ``2aeed5a``
+     - global route
+     - +0.597
+     - 0
+     - +0.045
+     - 1
+     -
+     - 738,709
+     - Floorplan arrangements for the 56% outline
+   * - Rows floorplan C, routed (k3)
+     - ``2aeed5a``
+     - GDS after ECO
+     - +0.639
+     - 0
+     - +0.049
+     - 1
+     - 0
+     - 738,867
+     - Sign-off of the rows floorplan
+   * - Sign-off of the rows floorplan
+     - ``2aeed5a``
+     - sign-off, SIGNOFF FAIL (record)
+     - +0.675
+     - 0
+     - +0.031
+     - 1
+     - 0
+     - 738,865
+     - Sign-off of the rows floorplan
+   * - Recorded sign-off of the rows floorplan
+     - ``159e879``
+     - sign-off, SIGNOFF OPEN (die area)
+     - +0.675
+     - 0
+     - +0.031
+     - 1
+     - 0
+     - 738,867
+     - Sign-off of the rows floorplan

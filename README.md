@@ -12,49 +12,56 @@ restricted cell list at 100 MHz (ss, 1.60 V, 100 C), with 14 SRAM macros.
 
 ## Targets and results
 
-The design is signed off: `make signoff` on a clean checkout of commit `6be2a9e` rebuilt the
-design to GDS, ECO included, and gave SIGNOFF PASS (30 checks) with every one of the project's own
-checks passing. The figures below are from that run and equal those of the first passing run on
-commit `50e4cd1` (record in `runs/signoff_pass.rst`, figures in `runs/signoff.csv`). Timing and power through the SRAMs rest on their typical view
-with a 10% derate, so those figures are estimates.
+The design closes every sign-off check in both modes at every corner except the die-area goal,
+which stays open: the layout of commit `2aeed5a` gave SIGNOFF OPEN with only that goal open once
+its figures were recorded, and every one of the project's own checks passed (run record
+"Sign-off of the rows floorplan" in `runs/`). Timing and power through the SRAMs rest on their
+typical view with a 10% derate, so those figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner | 100 MHz at ss, 1.60 V, 100 C with 5% OCV | setup slack +0.799 ns | sign-off slack, both modes |
-| Hold, slow and fast corners | no violation | +0.251 ns (ss), +0.023 ns (ff) | sign-off slack |
+| Clock, slow corner | 100 MHz at ss, 1.60 V, 100 C with 5% OCV | setup slack +0.675 ns | sign-off slack, both modes |
+| Hold, slow and fast corners | no violation | +0.255 ns (ss), +0.031 ns (ff) | sign-off slack |
 | Port budgets | interpolators 3.5 ns, trigger 4 ns, APB 8 ns, readout 5 ns | met | sign-off sdc, slack |
-| Clock insertion delay | at most 4.0 ns to every flop and SRAM clock pin | 3.655 ns | `make clock-latency` |
-| Clock skew | within 0.6 ns | 0.471 ns (ss), 0.159 ns (ff) | `make clock-latency` |
+| Clock insertion delay | at most 4.0 ns to every flop and SRAM clock pin | 3.594 ns | `make clock-latency` |
+| Clock skew | within 0.6 ns | 0.461 ns (ss), 0.182 ns (ff) | `make clock-latency` |
 | Banned cells | none in the final netlist | none | banned-cell report |
-| Hold buffers | under 2% of cell area | 1.17% | `make hold-buffers` |
+| Hold buffers | under 2% of cell area | 1.00% | `make hold-buffers` |
 | Static IR drop | under 2% per rail | 0.04% | sign-off ir |
-| Scan chains | 16, balanced within 5% | 16 of 795 to 797 flops | `make scan-sim`, `make check-floorplan` |
+| Scan chains | 16, balanced within 5% | 16 of 795 to 796 flops | `make scan-sim`, `make check-floorplan` |
 | Throughput | four hits per cycle sustained | 4.00 | bench `test=workload` |
 | Latency | within 16 cycles, uncontended | 14 cycles to the SRAM write; header within 19 cycles of a switch | bench |
-| Size | about 80,000 instances, `N_STOP` 4 to 10 | `N_STOP` = 10: 40,047 synthesized cells, 64,641 placed cells and 36,440 taps | `runs/first_synthesis.rst` |
-| Outline | about 1.3:1, west side long | 2,357.84 x 3,061.84 um (1.30) | sign-off placement |
-| Utilization | 56% at the start | 21% at the floorplan, 26% after placement | `runs/first_placement.rst` |
+| Size | about 80,000 instances, `N_STOP` 4 to 10 | `N_STOP` = 10: 40,047 synthesized cells, 61,219 placed cells and 26,729 taps | sign-off size |
+| Outline | about 1.3:1, west side long, die at most 5.30 mm2 | 2,226.74 x 2,890.48 um (1.30), 6.436 mm2: open | sign-off goals |
+| Utilization | 56% at the start | 24.7% at the floorplan, 35.0% after placement | `make check-floorplan` |
 | DRC, LVS, antennas | clean | clean | sign-off drc, lvs, antenna |
 | Coverage and mutants | 90% of lines and branches | 100% and 99.3%; mutants 29 of 30 and 20 of 20 | sign-off coverage, mutants |
 
 ## Status
 
-The RTL is frozen at commit `ccda2cd` (`N_STOP` = 10), with a die of 2,357.84 x 3,061.84 um, a
-core of 2,337.72 x 3,040.96 um and 25.6% utilization by the plan's definition after placement.
+The RTL is frozen at commit `ccda2cd` (`N_STOP` = 10). The floorplan puts the macros in four bank
+rows with a central band between rows 1 and 2, each row holding a channel pair's table at its west
+end and the bank's two SRAMs. The die is 2,226.74 x 2,890.48 um.
 
 Closed: every sign-off check in both modes, and the project's scan shift simulation, four-state
-simulation, clock insertion and skew, hold-buffer, floorplan and scan, and banned-cell checks.
+simulation, clock insertion and skew, hold-buffer, floorplan and scan, and banned-cell checks. The
+shift mode times `tdc_clk` and `pclk` as related, so the lockup latches are checked for setup and
+hold at every corner.
 
 Open or short of the plan:
 
-* Utilization is 26% after placement against the 56% target. The fourteen macros and their channels
-  set the outline, and the logic is about half of what the plan assumed.
-* Hold at the fast corner has 23 ps of margin on the interpolator inputs.
+* The die is 6.436 mm2 against the goal of 5.30 mm2, and the synthesized cells fill 24.7% of the
+  free core against 56%. A bank row sets the width: two bank SRAMs, a table, the west band and
+  the gaps that carry about 900 wires across the row, which the SRAMs block on met1 to met4.
+  Three arrangements were tried (run record "Floorplan arrangements for the 56% outline"), and
+  the goal stands in `signoff/pending` with its figure.
+* The final global route leaves one gcell edge one track over its adjusted capacity, which the
+  pending list names. Detailed routing leaves no violation.
+* Hold at the fast corner has 39 ps of margin on the interpolator inputs, which the integration
+  notes turn into a limit on the interpolators' clocks.
 * One mutant survives (an encoder valid register without reset, which the clock running through
-  every reset clears anyway), as `doc/verification.rst` explains.
-* The shift mode times the two clocks as asynchronous, so the lockup latches are held by
-  construction and not by a hold check. Density rules and the inside of the SRAM macros are not
-  checked.
+  every reset clears anyway), as the verification plan explains.
+* Density rules and the inside of the SRAM macros are not checked.
 
 ## Build and test
 
@@ -72,7 +79,7 @@ hold-buffer area, floorplan and scan targets, banned cells). The design is one f
 timing across a hierarchy does not apply.
 
 The project needs the `signoff` command, which judges what the flow builds, and the synthesis,
-layout, simulation and equivalence tools named in `tools/README.rst`, with OpenROAD, Yosys,
+layout, simulation and equivalence tools named in the tool notes in `tools/`, with OpenROAD, Yosys,
 Verilator, KLayout, Magic and Netgen and the sky130A kit under `$PDK_ROOT`. `make views` writes the
 hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC) under `build/views`.
 
