@@ -169,3 +169,13 @@ parasitics. Each run's record is beside this table, under the title that the las
      - 0
      - 738,867
      - Sign-off of the rows floorplan
+   * - Clean ``make signoff``, rows floorplan
+     - ``07dfc6d``
+     - sign-off, SIGNOFF OPEN (die area)
+     - +0.675
+     - 0
+     - +0.031
+     - 1
+     - 0
+     - 738,867
+     - Sign-off of the rows floorplan

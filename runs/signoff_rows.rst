@@ -83,3 +83,21 @@ buffers, and the whole sign-off was run with ``--record`` to renew ``runs/signof
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF OPEN asmara_tdc (not signed off): 28 passed; open: goals; not applicable: frozen,
     rebuilt, levels, faults, record
+
+Clean checkout
+--------------
+
+``make signoff`` on a clean checkout of commit ``07dfc6d`` rebuilt synthesis, the layout, the ECO
+and the GDS. The layout's DEF equals the recorded run's byte for byte. The verdict::
+
+    PASS  drc          3 of 3 items passed, 850 s
+    OPEN  goals        1 of 2 items passed, 0 s
+            fail die_area_um2: 6.4363e+06 (at most 5.3e+06) [open: 6.44 mm2 against 5.30 mm2; ...]
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN asmara_tdc (not signed off): 29 passed; open: goals; not applicable: frozen,
+    rebuilt, levels, faults
+
+The project's own checks passed in the same run: scan shift simulation through all 16 chains
+(1,052 shift cycles, no bit wrong), four-state simulation of the RTL and the netlist, clock
+insertion and skew at every corner and mode, hold buffers at 1.00% of the cell area, the
+floorplan check (18 of 18), the banned-cell report and the slack gate.

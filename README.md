@@ -13,10 +13,11 @@ restricted cell list at 100 MHz (ss, 1.60 V, 100 C), with 14 SRAM macros.
 ## Targets and results
 
 The design closes every sign-off check in both modes at every corner except the die-area goal,
-which stays open: the layout of commit `2aeed5a` gave SIGNOFF OPEN with only that goal open once
-its figures were recorded, and every one of the project's own checks passed (run record
-"Sign-off of the rows floorplan" in `runs/`). Timing and power through the SRAMs rest on their
-typical view with a 10% derate, so those figures are estimates.
+which stays open. `make signoff` on a clean checkout of commit `07dfc6d` rebuilt the design from
+the RTL to GDS, ECO included, and gave SIGNOFF OPEN with 29 checks passed and only that goal open,
+and every one of the project's own checks passed. The figures below are from that run (run record
+"Sign-off of the rows floorplan" in `runs/`, figures in `runs/signoff.csv`). Timing and power
+through the SRAMs rest on their typical view with a 10% derate, so those figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
