@@ -33,6 +33,7 @@ FUNC_SDC = constraints/func.sdc
 include tools/tools.mk
 -include tools/equiv.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk
 
 .PHONY: celllist banned-report sram-libs synth synth-units
 

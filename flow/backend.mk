@@ -57,17 +57,26 @@ view_role = $(if $(filter ss_%,$(1)),slow,$(if $(filter ff_%,$(1)),fast,typical)
 # views come from the last stage of the layout, after the ECO
 HANDOFF_STAGE ?= 7_eco
 HANDOFF_GDS ?= $(FLOW_DIR)/7_eco.gds
-view_files = $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).sdc \
+view_files = $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v \
   $(view_corners:%=$(VIEW_DIR)/$(TOP)_%.lib) $(view_corners:%=$(VIEW_DIR)/$(TOP)_%.spef)
 
 view_files += $(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_DIR)/$(TOP)_shift.sdc $(VIEW_DIR)/dont_use.txt $(VIEW_DIR)/$(TOP).banned.rpt
 
 views: $(view_files)
 
-# constraints by mode, the cell list and the banned-cell report on the hand-off netlist
-$(VIEW_DIR)/$(TOP)_%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# sign-off's extraction of the hand-off layout, which the parasitics, the timing views and the
+# constraints' reference pins all take, so that they time as sign-off does
+VIEW_SIGNOFF ?= build/signoff/views
+view_spef = $(VIEW_SIGNOFF)/parasitics/$(1).spef
+
+$(VIEW_SIGNOFF)/report.json: $(FLOW_DIR)/$(HANDOFF_STAGE).def
+	$(SIGNOFF) run signoff/$(TOP).toml -D stage=$(HANDOFF_STAGE) -D flow=$(FLOW_DIR) --only parasitics -j 8 --out $(VIEW_SIGNOFF)
+
+# constraints by mode, with the port delays' reference pins written out, the cell list and the
+# banned-cell report on the hand-off netlist
+$(VIEW_DIR)/$(TOP)_%.sdc: constraints/%.sdc scripts/handoff_sdc.tcl $(FLOW_DIR)/$(HANDOFF_STAGE).def \
+    $(VIEW_SIGNOFF)/report.json $(SRAM_LIBS)
+	@$(call handoff_sdc,$*,$@)
 
 $(VIEW_DIR)/dont_use.txt: $(CELL_LIST)
 	@mkdir -p $(@D)
@@ -79,17 +88,18 @@ $(VIEW_DIR)/$(TOP).banned.rpt: $(VIEW_DIR)/$(TOP).v $(BANNED_LIST)
 $(FLOW_DIR)/views.sdc: $(FLOW_SDC)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
-$(VIEW_DIR)/$(TOP)_%.lib: flow/finish.tcl $(backend_scripts) $(FLOW_DIR)/$(HANDOFF_STAGE).odb $(FLOW_DIR)/views.sdc
+$(VIEW_DIR)/$(TOP)_%.lib: flow/finish.tcl $(backend_scripts) $(FLOW_DIR)/$(HANDOFF_STAGE).odb $(FLOW_DIR)/views.sdc \
+    $(VIEW_SIGNOFF)/report.json
 	@mkdir -p $(@D)
-	$(call run_stage,flow/finish.tcl,FLOW_VIEW=$(call view_role,$*) FLOW_VIEW_STAGE=$(HANDOFF_STAGE) FLOW_VIEW_FILE=$@ FLOW_VIEW_SDC=$(FLOW_DIR)/views.sdc,$(FLOW_DIR)/view_$*.log)
+	$(call run_stage,flow/finish.tcl,FLOW_VIEW=$(call view_role,$*) FLOW_VIEW_STAGE=$(HANDOFF_STAGE) FLOW_VIEW_FILE=$@ FLOW_VIEW_SDC=$(FLOW_DIR)/views.sdc FLOW_VIEW_SPEF=$(call view_spef,$*),$(FLOW_DIR)/view_$*.log)
 
 $(VIEW_DIR)/$(TOP).lef: flow/finish.tcl $(backend_scripts) $(FLOW_DIR)/$(HANDOFF_STAGE).odb
 	@mkdir -p $(@D)
 	$(call run_stage,flow/finish.tcl,FLOW_VIEW=lef FLOW_VIEW_STAGE=$(HANDOFF_STAGE) FLOW_VIEW_FILE=$@,$(FLOW_DIR)/view_lef.log)
 
-$(VIEW_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/$(HANDOFF_STAGE).odb
+$(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_SIGNOFF)/report.json
 	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/$(HANDOFF_STAGE).$(call view_role,$*).spef $@
+	cp $(call view_spef,$*) $@
 
 $(VIEW_DIR)/$(TOP).gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)

@@ -79,7 +79,7 @@ if {![info exists ::env(FLOW_VIEW)]} {
   foreach macro_library $::env(FLOW_MACRO_LIBS) {
     read_liberty -corner $corner $macro_library
   }
-  read_spef -corner $corner $out/$::env(FLOW_VIEW_STAGE).$corner.spef
+  read_spef -corner $corner $::env(FLOW_VIEW_SPEF)
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_VIEW_SDC)
   write_timing_model -corner $corner -library_name [file rootname [file tail $::env(FLOW_VIEW_FILE)]] \
