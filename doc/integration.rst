@@ -3,7 +3,7 @@ Integration notes
 
 Asmara-TDC is handed to chip integration as one hard block with its layout, abstract, timing views
 and constraints. ``make views`` writes the set below under ``build/views`` from the last stage of the
-layout.
+layout, the one that sign-off reads.
 
 .. list-table::
    :header-rows: 1
@@ -13,65 +13,250 @@ layout.
    * - ``asmara_tdc.gds``
      - Layout with the kit's cells and SRAM macros merged
    * - ``asmara_tdc.lef``
-     - Abstract: outline, pins on met2 and met3, obstructions on met1 to met4, supply pins on met5
+     - Abstract: outline, signal pins on met2 and met3, obstructions on met1 to met4, supply pins
+       on met5
    * - ``asmara_tdc.v``
      - Netlist of the signed-off layout, scan stitched
    * - ``asmara_tdc_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``, ``_ff_n40C_1v95.lib``
-     - Timing models, one corner each, in the functional mode
-   * - ``asmara_tdc_*.spef``
-     - Parasitics at the matching corner
+     - Timing models in the functional mode, each written in a session of its own
+   * - ``asmara_tdc_ss_100C_1v60.spef``, ``_tt_025C_1v80.spef``, ``_ff_n40C_1v95.spef``
+     - Parasitics of sign-off's extraction at each corner
    * - ``asmara_tdc_func.sdc``, ``asmara_tdc_shift.sdc``
-     - Constraints by mode, as signed off
-   * - ``asmara_tdc.sdc``
-     - Functional constraints as the layout tool wrote them
+     - Constraints by mode, as signed off, with every port delay resolved to a plain command
    * - ``dont_use.txt``, ``asmara_tdc.banned.rpt``
-     - The restricted cell list and the banned-cell report of the netlist
+     - The restricted cell list, as the cell-list script writes it from the installed Liberty,
+       and the banned-cell report of the hand-off netlist
 
-Placement
----------
+The mode constraints stand alone: they name each port delay's clock and the register clock pin
+that it counts from, and source nothing. A fresh STA session that reads only the kit's Liberty,
+the SRAM views, the netlist, a corner's SPEF and a mode's SDC gives sign-off's worst slack
+within 2 ps (``make handoff-sta``, run record "Hand-off constraints and timing views").
 
-The block is 2,226.74 x 2,890.48 um with the west and east sides long. The west edge abuts the
-interpolator macros, with each channel's 129 pins in its own band in the order stop 9 to stop 5,
-start, stop 4 to stop 0 from north to south, and ``tdc_clk`` at the middle beside the start band. The
-readout port is on the east edge at the height of the central band. APB, ``sweep_trig``, both
-resets and the scan ports are on the south edge.
+Outline and pins
+----------------
+
+The block is 2,226.74 x 2,890.48 um with the west and east sides long, and its origin at the
+south-west corner. The LEF gives the position of every pin. Signal pins lie on met3 on the west
+and east edges and on met2 on the south edge. No pin is on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Side
+     - Layer
+     - Position (um)
+   * - ``ip_stop_therm``, ``ip_stop_hit``, ``ip_start_therm``, ``ip_start_hit``
+     - west
+     - met3
+     - bands by channel, below
+   * - ``tdc_clk``
+     - west
+     - met3
+     - y 1,445.3, inside the start band
+   * - ``rd_valid``, ``rd_ready``, ``rd_last``
+     - east
+     - met3
+     - y 1,130.5, 1,131.9 and 1,134.6
+   * - ``rd_data[31:0]``
+     - east
+     - met3
+     - y 1,145.5 to 1,617.4
+   * - APB (``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``prdata``,
+       ``pready``, ``pslverr``, ``irq``), ``sweep_trig``, ``rst_n``
+     - south
+     - met2
+     - x 742.7 to 1,484.2
+   * - ``test_mode``, ``scan_en``
+     - south
+     - met2
+     - x 694.8 and 1,772.2
+   * - ``scan_in[15:0]``
+     - south
+     - met2
+     - x 20.5 to 2,206.4
+   * - ``scan_out[15:0]``
+     - south
+     - met2
+     - x 1,103.3 to 1,120.8
+
+Each interpolator channel's 129 pins lie in its own band on the west edge, at a pitch of about
+2 um. In every band bit 127 is at the north end and bit 0 at the south end, with the hit strobe
+between bits 64 and 63, in the middle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Band, y (um)
+     - Hit strobe, y (um)
+   * - stop 9
+     - 2,612.2 to 2,869.3
+     - 2,740.7
+   * - stop 8
+     - 2,353.1 to 2,610.2
+     - 2,481.7
+   * - stop 7
+     - 2,094.1 to 2,351.1
+     - 2,222.6
+   * - stop 6
+     - 1,835.0 to 2,092.0
+     - 1,963.5
+   * - stop 5
+     - 1,575.9 to 1,832.9
+     - 1,704.4
+   * - start
+     - 1,316.8 to 1,573.9
+     - 1,446.7
+   * - stop 4
+     - 1,057.7 to 1,314.8
+     - 1,186.3
+   * - stop 3
+     - 798.7 to 1,055.7
+     - 927.2
+   * - stop 2
+     - 539.6 to 796.6
+     - 668.1
+   * - stop 1
+     - 279.8 to 537.5
+     - 409.0
+   * - stop 0
+     - 20.7 to 278.5
+     - 149.3
 
 Clocks
 ------
 
-``tdc_clk`` reaches every flop and SRAM clock pin 3.13 to 3.59 ns after the pin at the slow corner,
-1.76 to 2.03 ns at the typical corner and 1.19 to 1.38 ns at the fast corner. The interpolators'
-capture clocks are matched to this insertion delay. ``pclk`` is asynchronous to ``tdc_clk`` and
-clocks only the APB side of the bridge.
+``tdc_clk`` reaches every flop and SRAM clock pin within the figures below, measured on the routed
+layout with extracted parasitics (``make clock-latency``). ``pclk`` clocks only the APB side of
+the bridge and is asynchronous to ``tdc_clk`` in the functional mode. In the shift mode the tester
+drives both clocks in phase at 25 MHz and they are timed as related.
 
-The interpolator inputs are timed from the mean clock arrival at the block's registers, 1.30 ns
-after the pin at the fast corner, with a minimum input delay of 0. In sign-off their worst hold
-slack there is +39 ps beyond the 50 ps hold uncertainty (stop 8's bit 47 at the typical corner
-has +99 ps, and the slow corner +255 ps). An interpolator's outputs must therefore not change
-earlier than 39 ps before that mean arrival, so at the fast corner its capture clock plus its
-shortest clock-to-output may lead the block's insertion delay by at most 39 ps.
+.. list-table::
+   :header-rows: 1
 
-Constraints
------------
+   * - Corner
+     - ``tdc_clk`` insertion (ns)
+     - Skew (ns)
+     - Mean ``tdc_clk`` arrival (ns)
+     - Mean ``pclk`` arrival (ns)
+   * - ss_100C_1v60
+     - 3.13 to 3.59
+     - 0.46
+     - 3.33
+     - 1.33
+   * - tt_025C_1v80
+     - 1.76 to 2.03
+     - 0.27
+     - 1.91
+     - 0.75
+   * - ff_n40C_1v95
+     - 1.19 to 1.38
+     - 0.18
+     - 1.30
+     - 0.51
 
-The functional constraints count port delays from the mean clock arrival at the block's registers,
-through the ``at_mean_arrival`` helper of the sign-off installation (``/opt/signoff/sdc.tcl``), so
-the helper must be on the integrator's path or the delays replaced by the figures it gives. The
-budgets are the specification's: interpolator inputs 3.5 ns, ``sweep_trig`` 4 ns, APB inputs and
-outputs 8 ns, readout outputs and ``rd_ready`` 5 ns. The resets and the crossings between
-``tdc_clk`` and ``pclk`` carry bounded maximum delays with the hold check removed.
+The interpolators' capture clocks are matched to the block's insertion delay. Their outputs are
+timed from the mean ``tdc_clk`` arrival with a minimum input delay of 0, and in sign-off their
+worst hold slack is +39 ps at the fast corner beyond the 50 ps hold uncertainty, +99 ps at the
+typical corner and +255 ps at the slow corner. An interpolator's outputs must therefore not
+change earlier than 39 ps before the block's mean arrival: at the fast corner its capture clock
+plus its shortest clock-to-output may lead the block's insertion delay by at most 39 ps.
 
-Power
------
+Port budgets
+------------
 
-The supplies are ``VPWR`` and ``VGND`` on met5 straps of 1.6 um at a 27.2 um pitch, with block pins
-on every strap. The SRAM macros draw 3 mW for each 512x32 and 2 mW for each 256x32 instance. The
-static drop inside the block was 0.04% on the sign-off workload with the supply ideal at every
-met5 pin, so most of the 2% budget is left to the levels above.
+Every port delay counts from the mean clock arrival at the block's registers in the given clock,
+so an integrator who matches a clock's insertion at the chip level keeps the budget as stated.
+Minimum delays are 0 throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional mode (ns)
+     - Shift mode (ns)
+   * - ``ip_*``
+     - ``tdc_clk``
+     - input 3.5
+     - input 3.5
+   * - ``sweep_trig``
+     - ``tdc_clk``
+     - input 4
+     - input 4
+   * - ``rd_data``, ``rd_valid``, ``rd_last``
+     - ``tdc_clk``
+     - output 5
+     - output 5
+   * - ``rd_ready``
+     - ``tdc_clk``
+     - input 5
+     - input 5
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
+     - ``pclk``
+     - input 8 of 20
+     - input 8 of 40
+   * - ``prdata``, ``pready``, ``pslverr``, ``irq``
+     - ``pclk``
+     - output 8 of 20
+     - output 8 of 40
+   * - ``scan_in``, ``scan_en``
+     - ``tdc_clk``
+     - input 2.5
+     - input 10 of 40
+   * - ``scan_out``
+     - ``tdc_clk``
+     - output 2.5
+     - output 10 of 40
+   * - ``rst_n``, ``presetn``
+     - none
+     - at most 10 ns to every flop, no hold check
+     - at most 20 ns to every flop, no hold check
+
+The drivers of the inputs are taken as ``sky130_fd_sc_hd__buf_2`` and those of the clocks as
+``sky130_fd_sc_hd__clkbuf_8``, and every output drives 10 fF.
 
 Resets and test
 ---------------
 
-Each reset must be held low for at least 120 ns, and for 12 ``tdc_clk`` and 6 ``pclk`` cycles, with
-both clocks running. Test mode is entered and left with both resets asserted. ``scan_out`` is low
-outside shift.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length, both clocks running
+     - Clears
+   * - ``rst_n``
+     - 120 ns, and 12 ``tdc_clk`` and 6 ``pclk`` cycles
+     - every ``tdc_clk`` register, both sets and both table halves, then initializes (512 cycles)
+   * - ``presetn``
+     - 120 ns, and 12 ``tdc_clk`` and 6 ``pclk`` cycles
+     - the APB side of the bridge
+
+Test mode is entered and left with both resets asserted, in this order:
+
+1. Assert ``rst_n`` and ``presetn``.
+2. Raise ``test_mode``, then raise ``scan_en`` and shift with both clocks in phase at 25 MHz.
+3. Lower ``scan_en`` for each capture cycle, and raise it again to shift out.
+4. Lower ``scan_en``, then ``test_mode``, with both resets still asserted.
+5. Release the resets after their minimum length.
+
+``scan_out`` is low outside shift.
+
+Power
+-----
+
+The supplies are ``VPWR`` and ``VGND`` on met5 straps of 1.6 um at a 27.2 um pitch, with 106 block
+pin shapes on ``VPWR`` and 107 on ``VGND``, one on every strap. The SRAM macros are taken to draw
+3 mW for each 512x32 and 2 mW for each 256x32 instance. The block drew 181 mW on the sign-off
+workload, of which 104 mW are the SRAM macros' figures. With the supply ideal at every met5 pin
+the static drop inside the block was 0.04% (0.77 mV), so 1.96% of the 2% budget per rail is left
+to the levels above.
+
+What was not checked
+--------------------
+
+* Density rules of the layout, which sign-off's DRC leaves out.
+* The inside of the SRAM macros, which DRC and LVS take as black boxes.
+* Slow and fast timing through the SRAMs, and their power, rest on the macros' typical view with
+  a 10% derate and on the stated power figures, so those figures are estimates.
