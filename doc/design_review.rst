@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan,
-and the plan was fixed as shown. A second set of cases, found by reading the plan, was taken into
-the specification later (S1 to S5). Each row names the test or run that covers it. Bench runs are
-named by their plusargs and listed in the verification plan.
+The plan was reviewed against the requirements alone before design work, and each finding below
+was fixed as shown. A second set of cases, found by reading the plan, was taken into the
+specification later (S1 to S5). Each row names the test or run that covers it. Bench runs are
+named by their plusargs and listed in the verification document.
 
 .. list-table::
    :header-rows: 1
@@ -53,18 +53,19 @@ named by their plusargs and listed in the verification plan.
        write completes.
      - bench ``test=resets``, ``test=reset_sweep``
    * - R6
-     - The planned outline could not hold the macro row and the table column with halos and the
-       wires between them.
+     - The planned outline could not hold the macros with their halos and the wires between them.
      - serious
-     - 30 um halos, gaps sized from the crossing wires, and an outline of at least about
-       2.15 x 2.8 mm.
-     - floorplan check in CI (``make check-floorplan``); first placement record
+     - 30 um halos, gaps sized from the crossing wires, and an outline derived from the macro
+       arrangement (specification, Floorplan).
+     - floorplan check in CI (``make check-floorplan``); run record "Floorplan arrangements for
+       the 56% outline"
    * - R7
      - 56% utilization needs about 1.0 mm\ :sup:`2` of cells, about twice what the units give.
      - serious
      - Cells counted by unit at the first synthesis, ``N_STOP`` set from the count, and the
        utilization reached reported against 56% with its cause. No logic is added for size.
-     - first synthesis record; utilization in the floorplan check
+     - run record "First synthesis and the stop-channel count"; utilization in the floorplan
+       check
    * - R8
      - Code 128 had no code-density bin.
      - minor
@@ -139,12 +140,12 @@ named by their plusargs and listed in the verification plan.
 Floorplan review
 ----------------
 
-The floorplan of bank rows with a central band replaced the table column before it was built.
-It was reviewed as the plan was, against the requirements, the specification and the kit's views
-only, with the cases worked through as arithmetic: tracks in each channel and gap, the west
-band's capacity, clock insertion to the farthest SRAM clock pin, and the wires and stages of a
-hit from the west edge to the farthest bank. The findings below were then taken into the
-floorplan, and the arrangements that followed are recorded in the run of each step.
+The floorplan of bank rows with a central band was reviewed before it was built, in the same way
+as the plan, against the requirements, the specification and the kit's views only. The cases were
+worked through as arithmetic: tracks in each channel and gap, the west band's capacity, clock
+insertion to the farthest SRAM clock pin, and the wires and stages of a hit from the west edge to
+the farthest bank. The findings below were taken into the floorplan, and the arrangements that
+followed are recorded in the run record "Floorplan arrangements for the 56% outline".
 
 .. list-table::
    :header-rows: 1
@@ -171,13 +172,14 @@ floorplan, and the arrangements that followed are recorded in the run of each st
      - serious
      - The readout outputs are timed at every corner in sign-off, counted from the mean clock
        arrival as the port budgets are.
-     - sign-off slack, func mode, ``rd_*`` outputs
+     - sign-off slack, func mode, ``rd_*`` outputs (run record "Sign-off of the rows
+       floorplan")
    * - F3
      - The specification gave the arrangement's outline beside the frozen design's older outline
        and utilization, so only one of them could be checked.
      - serious
-     - The freeze section gives the synthesized cell area, and the outline is derived once in the
-       floorplan section. The old outline stays in its run records only.
+     - The freeze section gives the synthesized cells, and the outline is derived once from their
+       area in the floorplan section. The old outline stays in its run records only.
      - floorplan check (``make check-floorplan``)
    * - F4
      - A3 is bound by the height of its rows, not by their width, and the 56% outline used
@@ -185,7 +187,7 @@ floorplan, and the arrangements that followed are recorded in the run of each st
      - minor
      - The figures were corrected. With overlaps counted once, 56% gives a core of about
        1,964 x 2,553 um, still narrower than the rows and shorter than their 2,610 um.
-     - floorplan record (``1_floorplan.rpt``)
+     - the floorplan report of the flow; specification, Floorplan
    * - F5
      - Port 1's address pins lie on three edges, and with set 1 on the core edge (A3) its east
        pins could be reached only through the die margin.
@@ -198,13 +200,15 @@ floorplan, and the arrangements that followed are recorded in the run of each st
      - minor
      - The central tables stand below the set 0 and set 1 SRAMs, 290 um apart, so the lines of
        the gaps run on through the band, and the trunk ends at the nearest open point.
-     - global route without overflow; ``make clock-latency``
+     - global route, with one gcell edge left one track over above the first central table, and
+       detailed route without violations (run record "Floorplan arrangements for the 56%
+       outline"); ``make clock-latency``
    * - F7
      - The register-to-register budget of 8.6 ns left out the 5% derate on the clock paths below
        the common trunk.
      - minor
      - The budget is 8.44 ns.
-     - sign-off slack
+     - sign-off slack (run record "Sign-off of the rows floorplan")
    * - F8
      - The SRAM top-edge rule on the 6.9 um grid does not set the phase of the pins to the
        routing tracks.

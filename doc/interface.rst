@@ -248,11 +248,11 @@ Readout stream
 ~~~~~~~~~~~~~~
 
 A spectrum is 2,049 words: one header and 2,048 counts in bin order, with ``rd_last`` on the last
-count. The set becomes idle, and ``IRQ_STATUS.SPECTRUM_DONE`` is set, on the edge after the one
-that transfers the last count. A word is transferred on each edge where ``rd_valid`` and ``rd_ready`` are high. While
-``rd_valid`` is high and ``rd_ready`` low, ``rd_data`` and ``rd_last`` hold. The stream runs at one
-word a cycle while ``rd_ready`` stays high. A count is cleared in memory after it is read, so the
-set is idle once the last count has been taken.
+count. The set becomes idle, and ``IRQ_STATUS.SPECTRUM_DONE`` is set, on the edge after the one that
+transfers the last count. A word is transferred on each edge where ``rd_valid`` and ``rd_ready`` are
+high. While ``rd_valid`` is high and ``rd_ready`` low, ``rd_data`` and ``rd_last`` hold. The stream
+runs at one word a cycle while ``rd_ready`` stays high. A count is cleared in memory after it is
+read, so the set is idle once the last count has been taken.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -324,16 +324,16 @@ After ``rst_n`` both halves of every table are written with the linear default
 ``{code7 << 9, code7 << 9}`` at word ``code7``, and half 0 is active.
 
 Table accesses over APB reach the shadow half and are performed only while the table gap is open.
-The gap is open when initialization is complete, no sweep is armed or open, and at least four
-cycles have passed since the last window closed, so that no lookup of that window is left. An
-access at any other time completes with ``pslverr`` and is not performed, and a read then returns
-0. The outcome is set by the gap's state on the ``tdc_clk`` edge that handles the access, which the
-bridge reaches on the second or third ``tdc_clk`` edge after the ``pclk`` edge that starts the access
-phase when the bus was idle, and up to the eighth for a transfer that follows another directly. The gap closes on the edge after
-the one that samples the arming trigger. An access handled on the edge on which the active half
-flips goes to the shadow half as it is after the flip. ``CMD.TABLE_SWAP`` sets
-``STATUS.SWAP_PENDING``, and the active half flips on the first edge with the gap open, so every
-hit of one sweep is corrected by one half.
+The gap is open when initialization is complete, no sweep is armed or open, and at least four cycles
+have passed since the last window closed, so that no lookup of that window is left. An access at any
+other time completes with ``pslverr`` and is not performed, and a read then returns 0. The outcome
+is set by the gap's state on the ``tdc_clk`` edge that handles the access, which the bridge reaches
+on the second or third ``tdc_clk`` edge after the ``pclk`` edge that starts the access phase when
+the bus was idle, and up to the eighth for a transfer that follows another directly. The gap closes
+on the edge after the one that samples the arming trigger. An access handled on the edge on which
+the active half flips goes to the shadow half as it is after the flip. ``CMD.TABLE_SWAP`` sets
+``STATUS.SWAP_PENDING``, and the active half flips on the first edge with the gap open, so every hit
+of one sweep is corrected by one half.
 
 Stopping and modes
 ~~~~~~~~~~~~~~~~~~

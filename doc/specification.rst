@@ -12,7 +12,7 @@ APB on the south edge.
 
 The block is one flat level, ``asmara_tdc``, on sky130hd with the restricted cell list, closed at
 100 MHz at the slow corner (ss, 1.60 V, 100 C). Behaviour at the ports and registers is specified in
-the Asmara-TDC interface document. This document is the implementation plan.
+the Asmara-TDC interface document. This document describes the implementation and its results.
 
 Units
 -----
@@ -169,19 +169,19 @@ Clocks and resets
 -----------------
 
 ``tdc_clk`` enters at the middle of the west edge, beside the start channel's pin band, because the
-interpolators' capture clocks are matched to the block's insertion delay. Its tree is a trunk of
-clock buffers from the pin to the die's centre, then balanced branches to the west band, the central
-band and the bank rows. All SRAM clock pins are sinks of the same tree as the flops. Insertion delay
-is at most 4.0 ns at the slow corner to every flop and SRAM clock pin, with skew within 0.6 ns.
-``pclk`` enters on the south edge and clocks only the ``pclk`` half of the APB bridge.
+interpolators' capture clocks are matched to the block's insertion delay. Insertion delay is at most
+4.0 ns at the slow corner to every flop and SRAM clock pin, with skew within 0.6 ns. ``pclk``
+enters on the south edge and clocks only the ``pclk`` half of the APB bridge.
 
-As built, two ``clkinv_16`` carry the trunk along the open channel row to the centre, and even
-chains of clock inverters branch to twelve regions: four parts of the west band, two halves of the
-table column, the central band and the four bank rows. Each region is padded with clock buffers
-against its measured arrival. The 28 SRAM clock pins are taken off before the tree builder runs and
-hung on branches of their own, with a ``clkbuf_8`` beside each pin, and balanced onto the
-registers. The west band is aimed 0.25 ns early. Insertion is 3.19 to 3.66 ns at the slow corner
-with 0.47 ns of skew.
+The ``tdc_clk`` tree starts with a trunk of ``clkinv_16`` inverters from the west pin along an open
+row to the die's centre. From there, even chains of clock inverters branch to eleven regions: four
+parts of the west band (``west_0`` to ``west_3``), the north and south halves of the strip of tables
+and flight logic west of the bank SRAMs (``table_north`` and ``table_south``), the central band
+(``central``) and the four bank rows (``bank_0`` to ``bank_3``). Each region is padded with clock
+buffers against its measured arrival. The 28 SRAM clock pins are taken off before the tree builder
+runs and hung on branches of their own, with a ``clkbuf_8`` beside each pin, and these branches are
+balanced onto the registers. The west band is aimed 0.25 ns early to spare hold buffers on the
+interpolator inputs. The insertion and skew of the built tree are given under Results.
 
 Clock gates (``sky130_fd_sc_hd__sdlclkp`` with its test enable tied to ``scan_en``) sit on the
 thermometer capture registers, enabled by the strobe, and on the hit-buffer rows, one level deep.
@@ -209,12 +209,14 @@ standard-cell area with taps, without fill, over the core area outside the macro
 halos, where two halos that overlap count once. The outline is the larger of the one that 56%
 gives and the smallest that holds the macro arrangement below at 1.3:1.
 
-At ``N_STOP = 10`` the design holds about 466,000 um\ :sup:`2` of synthesized cells and fourteen
-SRAMs. At 56% the cells need about 0.86 mm\ :sup:`2` outside the macros and halos. Counted without
-overlap these cover 4.31 mm\ :sup:`2`, which gives a core of about 1,995 x 2,593 um and a die of
-about 5.26 mm\ :sup:`2`, the specification's goal of 5.30 mm\ :sup:`2`. The arrangement binds
-instead, as derived below, and the die is 2,226.74 x 2,890.48 um (6.436 mm\ :sup:`2`), with the
-synthesized cells and taps at 24.7% at the floorplan.
+At ``N_STOP = 10`` the design holds about 466,000 um\ :sup:`2` of synthesized cells (run record
+"First synthesis and the stop-channel count") and fourteen SRAMs. At 56% the cells need about
+0.86 mm\ :sup:`2` outside the macros and halos. The macros with their full halos cover
+4.31 mm\ :sup:`2`, which gives a core of about 1,995 x 2,593 um and a die of about
+5.26 mm\ :sup:`2`, within the goal of 5.30 mm\ :sup:`2`. The arrangement binds instead, as derived
+below, and gives a die of 2,226.74 x 2,890.48 um (6.436 mm\ :sup:`2`). The synthesized cells and
+taps then fill 24.7% of the free core at the floorplan (run record "Floorplan arrangements for the
+56% outline"), and the die-area goal stays open.
 
 Arrangement
 ~~~~~~~~~~~
@@ -258,7 +260,7 @@ a row takes a tap. The facing long edges of two rows carry at most 35 + 74 = 109
 channel between rows is 60 um of halos and 49 um of rows. The top channel holds port 1 (35 pins,
 46 um with its halo) and the bottom channel port 0 (74 pins, 64 um). The central band holds the
 central tables with 49 um of rows above and below them, at least 616 um between the bank rows,
-and takes all height that the outline leaves (854 um).
+and takes all height that the outline leaves.
 
 .. list-table::
    :header-rows: 1
@@ -279,8 +281,9 @@ and takes all height that the outline leaves (854 um).
      - 2,610
 
 The gaps were sized from the global route. Wires that cross a bank row were counted at about 900
-(917 across row 2 with 60 um gaps), which needs about 1,000 vertical tracks at the gcell capacity
-of met2 and met4 (3.26 per um, less the met4 straps). The row's width is then:
+(917 across row 2 with 60 um gaps, in the run record "Floorplan arrangements for the 56% outline"),
+which needs about 1,000 vertical tracks at the gcell capacity of met2 and met4 (3.26 per um, less
+the met4 straps). The row's width is then:
 
 .. list-table::
    :header-rows: 1
@@ -304,15 +307,15 @@ At 1.3:1 the core is 2,206.62 x 2,869.60 um, and the height above the 2,610 um o
 channels goes to the central band. Each central table stands below a column of bank SRAMs, so
 the lines of the gaps run straight through the band from row 0 to row 3.
 
-Three arrangements were judged at placement and global route before this one was routed
-(run record "Floorplan arrangements for the 56% outline"). The first put the macros of each row 60 um or 30 um apart
-with a 60 um west band (dies of 5.339 to 5.764 mm\ :sup:`2`) and overflowed where wires cross
-the rows. The second widened the gap between the sets to 120 um (6.099 mm\ :sup:`2`) and
-overflowed beside the central tables and then in the west band and the gap beside the tables.
-The third widened the west band and the gap beside the tables, moved the central tables below
-the bank columns and is the one above. The 56% outline is narrower than a bank row even with
-shared halos and no crossing width (a core of about 1,964 um with overlapping halos counted
-once, against 1,996 um), and its core is shorter than the 2,610 um of rows and channels.
+Three arrangements were judged at placement and global route before this one was routed (run record
+"Floorplan arrangements for the 56% outline"). The first put the macros of each row 60 um or 30 um
+apart with a 60 um west band (dies of 5.339 to 5.764 mm\ :sup:`2`) and overflowed where wires cross
+the rows. The second widened the gap between the sets to 120 um (6.099 mm\ :sup:`2`) and overflowed
+beside the central tables and then in the west band and the gap beside the tables. The third widened
+the west band and the gap beside the tables, moved the central tables below the bank columns and is
+the one above. The 56% outline is narrower than a bank row even with shared halos and no crossing
+width (a core of about 1,964 um with overlapping halos counted once, against 1,996 um), and its core
+is shorter than the 2,610 um of rows and channels.
 
 Pins and macros
 ~~~~~~~~~~~~~~~
@@ -375,14 +378,52 @@ Timing budgets
      - 10 ns of 40 ns in shift, 2.5 ns in functional mode
      - a quarter period on each side for the tester's skew and the pads
 
-Timing exceptions are limited to the clock-domain crossings, which keep a bounded maximum delay with
-the hold check removed, the asynchronous reset inputs, which keep a bound too, and case analysis of
-``scan_en`` and ``test_mode`` in each mode. Each has its reason beside it in the constraints.
+Hold repair must keep its buffers under 2% of the cell area.
+
+Timing exceptions are limited to the clock-domain crossings, the asynchronous reset inputs and case
+analysis of ``scan_en`` and ``test_mode`` in each mode. Each has its reason beside it in the
+constraints. In functional mode the crossings between ``tdc_clk`` and ``pclk`` keep a bounded maximum
+delay with the hold check removed, and the reset inputs keep a bound too. In shift mode the tester
+drives both clocks in phase at 25 MHz, so they are timed as related, and setup and hold are checked
+through the lockup latches where a chain changes clock. Only the bridge's handshake crossings keep
+their hold checks off in shift mode, because the handshake never completes while shifting.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``ccda2cd``, with ``N_STOP = 10``. At the freeze the design holds
-40,047 synthesized cells of 466,337 um\ :sup:`2` and fourteen SRAMs. The outline is derived from
-them in the floorplan section. After the freeze an RTL change needs a reason from a report, a
-review or a failing test, and its run record names it.
+The RTL is frozen at commit ``ccda2cd``, with ``N_STOP = 10``. At the freeze synthesis gives 40,047
+cells (run record "Sign-off of the rows floorplan") beside the fourteen SRAMs, and the outline is
+derived from their area in the floorplan section. After the freeze an RTL change needs a reason from
+a report, a review or a failing test, and its run record names it.
+
+Results
+-------
+
+The layout described above was signed off from a clean checkout of commit ``07dfc6d`` (run record
+"Sign-off of the rows floorplan"). Every check passed in both modes at every corner except the
+die-area goal, which stays open, so the verdict is SIGNOFF OPEN. Timing and power through the SRAMs
+rest on their typical view with the 10% derate and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - Setup slack, ss
+     - +0.675 ns
+   * - Hold slack, ss, tt and ff
+     - +0.255, +0.099 and +0.031 ns
+   * - Insertion delay, ss, tt and ff
+     - 3.132 to 3.594, 1.762 to 2.028 and 1.194 to 1.376 ns
+   * - Skew, ss, tt and ff
+     - 0.461, 0.266 and 0.182 ns
+   * - Hold buffers
+     - 1.00% of the cell area
+   * - Static IR drop
+     - 0.04%
+   * - Power on the workload
+     - 181 mW
+   * - Placed cells and taps
+     - 61,219 and 26,729
+   * - Scan chains
+     - 16 of 795 to 796 flops

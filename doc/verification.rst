@@ -88,8 +88,8 @@ Runs
 ----
 
 The sign-off harness runs the twelve entries below, each ending with ``BENCH PASS`` or
-``BENCH FAIL``. Cycles are ``tdc_clk`` edges, and times are for the simulator built with
-``verilator --binary --timing`` on this machine, 16.0 s in all.
+``BENCH FAIL``. All twelve passed in the sign-off of the rows floorplan (run record "Sign-off of the
+rows floorplan"), and the cycle counts, in ``tdc_clk`` edges, are from that run.
 
 .. list-table::
    :header-rows: 1
@@ -98,14 +98,12 @@ The sign-off harness runs the twelve entries below, each ending with ``BENCH PAS
      - What it checks
      - Covers
      - Cycles
-     - Time
    * - ``+test=workload``
      - Every stop channel hits every cycle. Two spectra with in-range spans of 256 and 512 cycles
        give the throughput as the slope of their totals, and a third uses uniform codes.
        Counters and drops against the model.
      - throughput
      - 12,563
-     - 0.61 s
    * - ``+test=registers``
      - Reset values, read and write, read-only registers, ``CMD``, unlisted addresses, ``SHIFT``
        saturation, ``irq``, default tables, ignored and close-edge triggers, ``CLEAR_COUNTERS``,
@@ -114,13 +112,11 @@ The sign-off harness runs the twelve entries below, each ending with ``BENCH PAS
        hits during initialization.
      - R8, R10, R12, S5
      - 19,611
-     - 0.79 s
    * - ``+test=bank``
      - Same-bin hits reaching bank 0 at spacings 1 to 6 with other bins of the bank between them,
        whole batches on one bin, and 120 sweeps in which a tenth of the hits fall on one bin.
      - R1
      - 9,497
-     - 0.47 s
    * - ``+test=drain``
      - An uncontended hit in the last cycle of a window at ``SHIFT`` 5 and 13 on every channel
        gives no late drain. Contended flight-time and code-density sweeps whose last hit leaves
@@ -128,14 +124,12 @@ The sign-off harness runs the twelve entries below, each ending with ``BENCH PAS
        set checked.
      - R2, latency
      - 40,292
-     - 1.68 s
    * - ``+test=density``
      - Code density at 0.5 and 1.0 hits a channel a cycle from a source with odd taps 1.4 times
        wider, with ``CD_SOURCE`` 0 and 1, and one pulse source on every channel and the start.
        Full thermometers, code 0 and ``CD_WINDOW`` 0.
      - R3, R8, S2
      - 21,227
-     - 1.12 s
    * - ``+test=tables``
      - Shadow loads and read-back, swaps, then table writes and separately swaps handled on each
        edge from ten before a window's close to six after it, with stops on both channels of a
@@ -143,7 +137,6 @@ The sign-off harness runs the twelve entries below, each ending with ``BENCH PAS
        hitting every cycle (below).
      - R4, flight arithmetic
      - 61,704
-     - 3.36 s
    * - ``+test=modes``
      - Mode writes while running, armed, with a window open, while stopping and with a switch
        deferred. A stop part-way through a spectrum followed by code density. A deferred switch
@@ -151,7 +144,6 @@ The sign-off harness runs the twelve entries below, each ending with ``BENCH PAS
        only an armed sweep, and triggers while stopped.
      - R11, S3, S4
      - 19,825
-     - 0.89 s
    * - ``+test=resets``
      - ``presetn`` alone in mid-traffic with a transfer in flight and ``rst_n`` alone during a
        readout, each followed by an access in the first ``pclk`` cycle after it ends.
@@ -159,7 +151,6 @@ The sign-off harness runs the twelve entries below, each ending with ``BENCH PAS
        falling in 36 steps across a read.
      - R5, S1
      - 14,379
-     - 0.59 s
    * - ``+test=reset_sweep``
      - Resets of 120 ns, ``presetn`` alone, ``rst_n`` alone and both together, stepped in 8.3 ns
        steps across a register read, a register write and a table write, from a random state
@@ -167,7 +158,6 @@ The sign-off harness runs the twelve entries below, each ending with ``BENCH PAS
        entered and left with both resets asserted, then a sweep.
      - R5, R13
      - 26,330
-     - 1.19 s
    * - ``+test=random +seed=1`` to ``+seed=3``
      - Six segments each of random flight-time and code-density configurations with random
        hits, bubbles, thermometer noise without strobes, trigger and start noise, a stalling
@@ -175,7 +165,6 @@ The sign-off harness runs the twelve entries below, each ending with ``BENCH PAS
        and counter clears.
      - all
      - 31,696 to 37,680
-     - 1.63 to 1.89 s
 
 Abandon on the start's edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -215,13 +204,14 @@ Mutant survivors
 
 The wide windows in ``tables`` catch the two mutants in the carry logic of the flight calculators
 that earlier runs left alive, and the abandon test in ``registers`` catches the one in the abandon
-logic. The one survivor of the sign-off mutant check is at ``rtl/therm_encoder.sv`` line 106, the
-valid flag of encoder ``g_encoder[9]`` with its reset removed. No legal stimulus shows it. ``rst_n``
-clears every ``tdc_clk`` register, the hit capture ahead of the encoder among them, so the encoder's
-input valid is low throughout a reset and the flag loads 0 on the first edge of it. The interface
-requires ``rst_n`` to stay low for at least 12 ``tdc_clk`` cycles with the clock running, so the
-flag is 0 at every release, as it would be with its reset. Only a reset without clock edges could
-show the difference, and the interface allows none. The bench therefore adds nothing for it.
+logic. The one survivor of the mutant check in the sign-off of the rows floorplan is at
+``rtl/therm_encoder.sv`` line 106, the valid flag of encoder ``g_encoder[9]`` with its reset
+removed. No legal stimulus shows it. ``rst_n`` clears every ``tdc_clk`` register, the hit capture
+ahead of the encoder among them, so the encoder's input valid is low throughout a reset and the flag
+loads 0 on the first edge of it. The interface requires ``rst_n`` to stay low for at least 12
+``tdc_clk`` cycles with the clock running, so the flag is 0 at every release, as it would be with
+its reset. Only a reset without clock edges could show the difference, and the interface allows
+none. The bench therefore adds nothing for it.
 
 Review findings
 ---------------
@@ -272,6 +262,9 @@ Review findings
 Measured figures
 ----------------
 
+The figures below are from the bench, coverage and mutant checks of the sign-off of the rows
+floorplan (run record "Sign-off of the rows floorplan").
+
 .. list-table::
    :header-rows: 1
 
@@ -280,19 +273,48 @@ Measured figures
      - Run
    * - ``hits_per_cycle``
      - 4.00 (6,144 more counts over 6 sweeps of 256 more cycles)
-     - ``workload``, also at ``N_STOP`` 4 and 5
+     - ``workload``
    * - ``pready`` after the access phase starts
-     - 5 to 7 ``pclk`` cycles
+     - 4 to 7 ``pclk`` cycles
      - every run
    * - Header after a switch at a close, no late drain
      - at most 19 cycles
-     - ``registers``, ``drain``, ``resets``, ``reset_sweep``
-   * - Coverage of the RTL, sign-off check
+     - ``registers``, ``drain``, ``resets``, ``reset_sweep``, ``random +seed=3``
+   * - Coverage of the RTL
      - lines 731 of 731 (100%), branches 278 of 280 (99.3%)
      - all
-   * - Mutants, sign-off check
+   * - Mutants
      - 29 of 30 over all modules and 20 of 20 in control logic caught, 2 more proved equivalent
      - all
+
+Checks outside the bench
+------------------------
+
+The sign-off of the rows floorplan also ran the following checks on the signed-off layout, and
+every one passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it covers
+   * - Scan shift simulation
+     - All 16 chains of the netlist shifted end to end, 1,052 shift cycles with no bit wrong
+   * - Four-state simulation
+     - The RTL and the netlist simulated from unknown initial values (R12)
+   * - Gate-level simulation
+     - The bench tests on the synthesized netlist, from several initial register states
+   * - Equivalence
+     - The layout's netlist against the synthesized netlist and against the RTL
+   * - Timing, functional mode
+     - Setup and hold at every corner, with the crossings between ``tdc_clk`` and ``pclk`` bounded
+       and their hold checks off
+   * - Timing, shift mode
+     - Setup and hold at every corner with ``tdc_clk`` and ``pclk`` timed as related, so the two
+       lockup latches where a chain enters and leaves the ``pclk`` domain are checked. Only the
+       bridge's handshake crossings keep their hold checks off.
+   * - Clock insertion and skew
+     - Every corner and mode, against the limits in the specification
 
 Other stop counts
 -----------------
@@ -321,7 +343,8 @@ Not covered
   count's upper bits stay near its start.
 * The valid flag of an encoder without its reset is the one mutant that survives, and no port
   shows it, as Mutant survivors above explains.
-* The scan chains are shifted in the scan simulation, not in this bench.
+* The scan chains are not shifted in this bench, only in the scan shift simulation listed under
+  Checks outside the bench.
 
 Running
 -------

@@ -101,3 +101,18 @@ The project's own checks passed in the same run: scan shift simulation through a
 (1,052 shift cycles, no bit wrong), four-state simulation of the RTL and the netlist, clock
 insertion and skew at every corner and mode, hold buffers at 1.00% of the cell area, the
 floorplan check (18 of 18), the banned-cell report and the slack gate.
+
+Lines of the project's checks in that run::
+
+    scan-sim PASS: 16 chains, 12733 flops, 795 to 796 stages, 1052 shift cycles, no bit wrong
+    xprop PASS: rtl 38143 samples clean, netlist 38143 samples clean
+    clock-latency ss_100C_1v60 func PASS: insertion 3.132 to 3.594 ns at 12643 flop and 28 SRAM
+      clock pins, skew 0.461 ns, parasitics from 7_eco.slow.spef
+    clock-latency tt_025C_1v80 func PASS: insertion 1.762 to 2.028 ns ..., skew 0.266 ns
+    clock-latency ff_n40C_1v95 func PASS: insertion 1.194 to 1.376 ns ..., skew 0.182 ns
+    hold-buffers PASS: build/flow/7_eco.v has 1777 hold buffers (hold*) of 7360 um2, 1.00% of
+      738867 um2 in 61219 cells, limit under 2.0%
+    check_floorplan: 18 passed, 0 failed
+    slack_gate: 7_eco PASS, 10 figures
+
+The shift mode gave the same insertion and skew as the functional mode at every corner.
