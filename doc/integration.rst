@@ -13,8 +13,8 @@ layout, the one that sign-off reads.
    * - ``asmara_tdc.gds``
      - Layout with the kit's cells and SRAM macros merged
    * - ``asmara_tdc.lef``
-     - Abstract: outline, signal pins on met2 and met3, obstructions on met1 to met4, supply pins
-       on met5
+     - Abstract: outline, signal pins on met2 and met3, supply pins on met5, and obstructions over
+       the whole block on li1 and met1 to met5, which leave only the pins open
    * - ``asmara_tdc.v``
      - Netlist of the signed-off layout, scan stitched
    * - ``asmara_tdc_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``, ``_ff_n40C_1v95.lib``

@@ -179,3 +179,23 @@ parasitics. Each run's record is beside this table, under the title that the las
      - 0
      - 738,867
      - Sign-off of the rows floorplan
+   * - Release 1.0, clean ``make signoff``
+     - ``1488bad``
+     - sign-off, SIGNOFF OPEN (die area)
+     - +0.675
+     - 0
+     - +0.031
+     - 1
+     - 0
+     - 738,867
+     - Release 1.0
+   * - Release 1.0, ``signoff run --release``
+     - ``1488bad``
+     - sign-off, SIGNOFF FAIL (die area)
+     - +0.675
+     - 0
+     - +0.031
+     - 1
+     - 0
+     - 738,867
+     - Release 1.0

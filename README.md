@@ -12,12 +12,12 @@ restricted cell list at 100 MHz (ss, 1.60 V, 100 C), with 14 SRAM macros.
 
 ## Targets and results
 
-The design closes every sign-off check in both modes at every corner except the die-area goal,
-which stays open. `make signoff` on a clean checkout of commit `07dfc6d` rebuilt the design from
-the RTL to GDS, ECO included, and gave SIGNOFF OPEN with 29 checks passed and only that goal open,
-and every one of the project's own checks passed. The figures below are from that run (run record
-"Sign-off of the rows floorplan" in `runs/`, figures in `runs/signoff.csv`). Timing and power
-through the SRAMs rest on their typical view with a 10% derate, so those figures are estimates.
+Release 1.0 is built from commit `1488bad`. `make signoff` on a clean checkout of that commit
+rebuilt the design from the RTL to GDS, ECO included, and gave SIGNOFF OPEN with 29 checks passed
+and only the die-area goal open, and every one of the project's own checks passed. The figures
+below are from that run (run record "Release 1.0" in `runs/`, figures in `runs/signoff.csv`).
+Timing and power through the SRAMs rest on their typical view with a 10% derate, so those figures
+are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,14 +40,16 @@ through the SRAMs rest on their typical view with a 10% derate, so those figures
 
 ## Status
 
-The RTL is frozen at commit `ccda2cd` (`N_STOP` = 10). The floorplan puts the macros in four bank
-rows with a central band between rows 1 and 2, each row holding a channel pair's table at its west
-end and the bank's two SRAMs. The die is 2,226.74 x 2,890.48 um.
+Release 1.0 is not signed off: the die-area goal stays open, so the sign-off command gives SIGNOFF
+OPEN, and its release run, which allows nothing open, fails on that goal alone (run record
+"Release 1.0"). The RTL is frozen at commit `ccda2cd` (`N_STOP` = 10). The floorplan puts the
+macros in four bank rows with a central band between rows 1 and 2, each row holding a channel
+pair's table at its west end and the bank's two SRAMs. The die is 2,226.74 x 2,890.48 um.
 
-Closed: every sign-off check in both modes, and the project's scan shift simulation, four-state
-simulation, clock insertion and skew, hold-buffer, floorplan and scan, and banned-cell checks. The
-shift mode times `tdc_clk` and `pclk` as related, so the lockup latches are checked for setup and
-hold at every corner.
+Closed: every sign-off check in both modes but the die-area goal, and the project's scan shift
+simulation, four-state simulation, clock insertion and skew, hold-buffer, floorplan and scan, and
+banned-cell checks. The shift mode times `tdc_clk` and `pclk` as related, so the lockup latches
+are checked for setup and hold at every corner.
 
 Open or short of the plan:
 
@@ -61,8 +63,15 @@ Open or short of the plan:
 * Hold at the fast corner has 39 ps of margin on the interpolator inputs, which the integration
   notes turn into a limit on the interpolators' clocks.
 * One mutant survives (an encoder valid register without reset, which the clock running through
-  every reset clears anyway), as the verification plan explains.
-* Density rules and the inside of the SRAM macros are not checked.
+  every reset clears anyway), as the verification document explains.
+* Density rules and the inside of the SRAM macros are not checked. The abstract obstructs met5
+  over the whole block apart from the supply pins.
+
+The hand-off views come from `make views` on a clean checkout of the release commit, after
+`make signoff`: GDS with the SRAMs merged, LEF, the netlist, SPEF and Liberty at the slow, typical
+and fast corners from sign-off's extraction, each mode's SDC with its port delays written out, the
+don't-use list and the banned-cell report, all under `build/views`. The integration notes in
+`doc/` are what the chip team reads first.
 
 ## Build and test
 
