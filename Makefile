@@ -34,6 +34,8 @@ include tools/tools.mk
 -include tools/equiv.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
+-include scripts/lef.mk
+-include scripts/traffic.mk
 
 .PHONY: celllist banned-report sram-libs synth synth-units
 
