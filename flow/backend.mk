@@ -93,9 +93,13 @@ $(VIEW_DIR)/$(TOP)_%.lib: flow/finish.tcl $(backend_scripts) $(FLOW_DIR)/$(HANDO
 	@mkdir -p $(@D)
 	$(call run_stage,flow/finish.tcl,FLOW_VIEW=$(call view_role,$*) FLOW_VIEW_STAGE=$(HANDOFF_STAGE) FLOW_VIEW_FILE=$@ FLOW_VIEW_SDC=$(FLOW_DIR)/views.sdc FLOW_VIEW_SPEF=$(call view_spef,$*),$(FLOW_DIR)/view_$*.log)
 
-$(VIEW_DIR)/$(TOP).lef: flow/finish.tcl $(backend_scripts) $(FLOW_DIR)/$(HANDOFF_STAGE).odb
-	@mkdir -p $(@D)
-	$(call run_stage,flow/finish.tcl,FLOW_VIEW=lef FLOW_VIEW_STAGE=$(HANDOFF_STAGE) FLOW_VIEW_FILE=$@,$(FLOW_DIR)/view_lef.log)
+# met1 to met4 are obstructed over the whole block, met5 only on the supply straps
+VIEW_LEF_LOG ?= $(FLOW_DIR)/view_lef.log
+
+$(VIEW_DIR)/$(TOP).lef: flow/finish.tcl flow/abstract_lef.tcl $(backend_scripts) $(FLOW_DIR)/$(HANDOFF_STAGE).odb
+	@mkdir -p $(@D) $(dir $(VIEW_LEF_LOG))
+	$(call run_stage,flow/finish.tcl,FLOW_VIEW=lef FLOW_VIEW_STAGE=$(HANDOFF_STAGE) FLOW_VIEW_FILE=$@,$(VIEW_LEF_LOG))
+	grep '^abstract_lef ' $(VIEW_LEF_LOG)
 
 $(VIEW_DIR)/$(TOP)_%.spef: $(VIEW_SIGNOFF)/report.json
 	@mkdir -p $(@D)

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] settings_backend.tcl]
+source [file join [file dirname [info script]] growth.tcl]
 set_thread_count $thread_count
 set out $::env(FLOW_DIR)
 
@@ -67,7 +68,7 @@ if {![info exists ::env(FLOW_VIEW)]} {
   write_figures 6_final $figures
 } elseif {$::env(FLOW_VIEW) eq "lef"} {
   read_db $out/$::env(FLOW_VIEW_STAGE).odb
-  write_abstract_lef -bloat_occupied_layers $::env(FLOW_VIEW_FILE)
+  source [file join [file dirname [info script]] abstract_lef.tcl]
 } else {
   # timing view of one corner
   # Each corner is written in a session of its own, since a timing model written with several
