@@ -14,7 +14,7 @@ ci: ci-bench ci-flow ci-early
 ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
-ci-flow: synth eco check-floorplan check-floorplan-case slack-gate slack-gate-case banned-case
+ci-flow: synth eco check-floorplan check-floorplan-case slack-gate slack-gate-case banned-case check-abstract-lef-case cut-counts-case
 	tclsh scripts/banned_cells.tcl $(FLOW_DIR)/$(CI_STAGE).v $(BANNED_LIST) $(FLOW_DIR)/$(CI_STAGE).banned.rpt
 	$(MAKE) equiv NETLIST=$(FLOW_DIR)/$(CI_STAGE).v
 	$(MAKE) equiv-case

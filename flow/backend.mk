@@ -5,7 +5,7 @@ FLOW_ESTIMATE_HOOK ?= $(wildcard tools/layout_estimates.tcl)
 FLOW_CELL_GDS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 FLOW_MACRO_GDS ?= $(sram_masters:%=$(SRAM_DIR)/gds/%.gds)
 
-backend_env = $(flow_env) FLOW_CELL_LIST=$(CELL_LIST) FLOW_RCX_DIR=$(FLOW_RCX_DIR) FLOW_PENDING=signoff/pending \
+backend_env = $(flow_env) FLOW_CELL_LIST=$(CELL_LIST) FLOW_RCX_DIR=$(FLOW_RCX_DIR) \
   FLOW_LIB_TYPICAL=$(FLOW_LIB_TYPICAL) $(if $(FLOW_ESTIMATE_HOOK),FLOW_ESTIMATE_HOOK=$(FLOW_ESTIMATE_HOOK))
 backend_scripts = flow/settings.tcl flow/settings_backend.tcl $(FLOW_ESTIMATE_HOOK)
 

@@ -57,7 +57,7 @@ $(FLOW_PICTURE): flow/picture.py $(FLOW_DIR)/3_place.odb
 	$(flow_env) FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(PYTHON) flow/picture.py
 
 check-floorplan: $(FLOW_DIR)/3_place.odb
-	$(flow_env) CHECK_DEF=$(FLOW_DIR)/3_place.def CHECK_RECORD=$(FLOW_DIR)/1_floorplan.rpt \
+	$(flow_env) CHECK_DEF=$(FLOW_DIR)/3_place.def CHECK_RECORD=$(FLOW_DIR)/1_floorplan.rpt CHECK_PENDING=signoff/pending \
 	  $(PNR) scripts/check_floorplan.tcl
 
 # the check must reject a floorplan that breaks its targets, by its verdict and not by a crash

@@ -165,17 +165,8 @@ if {$stage eq "global"} {
 
   # Detailed routing starts only from routes without overflow and near timing closure. A
   # global route that misses is kept under another name for a look.
-  # An overflow that the pending list names, with its cause, may go on to detailed routing.
-  set listed {}
-  if {[file readable $::env(FLOW_PENDING)]} {
-    set pending [open $::env(FLOW_PENDING)]
-    foreach line [split [read $pending] \n] {
-      lappend listed [lindex [split [string trim $line]] 0]
-    }
-    close $pending
-  }
   set setup_slack [dict get $figures setup_slack_[lindex $corners 0]_ns]
-  if {($overflow && "flow_5_1_global_overflow_edges" ni $listed) || $setup_slack < $route_setup_floor} {
+  if {$overflow || $setup_slack < $route_setup_floor} {
     write_db $out/5_1_global_rejected.odb
     error "global route: $overflow overflowing gcell edges, setup slack $setup_slack ns"
   }

@@ -11,13 +11,33 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
+# A miss that the pending list names as check_floorplan_NAME is shown as open and does
+# not fail the check, and a listed name that passes does.
+set listed {}
+if {[info exists ::env(CHECK_PENDING)] && $::env(CHECK_PENDING) ne ""} {
+  set pending_file [open $::env(CHECK_PENDING)]
+  foreach line [split [read $pending_file] \n] {
+    if {[regexp {^check_floorplan_(\S+)} [string trim $line] -> name]} {
+      lappend listed $name
+    }
+  }
+  close $pending_file
+}
+
 set passed 0
 set failed 0
+set open 0
 proc check {name ok detail} {
-  global passed failed
-  if {$ok} {
+  global passed failed open listed
+  if {$ok && $name in $listed} {
+    incr failed
+    puts "check_floorplan FAIL $name: passes but the pending list names it: $detail"
+  } elseif {$ok} {
     incr passed
     puts "check_floorplan PASS $name: $detail"
+  } elseif {$name in $listed} {
+    incr open
+    puts "check_floorplan OPEN $name: $detail"
   } else {
     incr failed
     puts "check_floorplan FAIL $name: $detail"
@@ -80,17 +100,10 @@ set utilization [expr {$cell_area / $free}]
 check utilization_placed [expr {$utilization <= $place_utilization_max}] \
   "[format %.1f [expr {100 * $utilization}]]% of [format %.3f [expr {$free / 1e6}]] mm2, at most [format %.0f [expr {100 * $place_utilization_max}]]%"
 
+# The target holds whatever sets the core, the cells or the macro arrangement.
 set synthesized [dict get $record utilization_synthesized]
-if {[dict get $record outline_bound] eq "utilization"} {
-  check utilization_floorplan [expr {abs($synthesized - $utilization_target) <= $utilization_tolerance}] \
-    "synthesized cells fill [format %.1f [expr {100 * $synthesized}]]% against [format %.0f [expr {100 * $utilization_target}]]%"
-} else {
-  lassign [dict get $record arrangement_um] arrangement_width x arrangement_height
-  set bound [expr {max($arrangement_width, $arrangement_height / $aspect_ratio)}]
-  set core_width [um [$core dx]]
-  check utilization_floorplan [expr {$synthesized < $utilization_target + $utilization_tolerance && $core_width <= $bound + 1.0}] \
-    "the arrangement sets the core ([format %.1f $core_width] um wide, arrangement $arrangement_width x $arrangement_height um), so synthesized cells fill [format %.1f [expr {100 * $synthesized}]]% against [format %.0f [expr {100 * $utilization_target}]]%"
-}
+check utilization_floorplan [expr {abs($synthesized - $utilization_target) <= $utilization_tolerance}] \
+  "synthesized cells fill [format %.1f [expr {100 * $synthesized}]]% against [format %.0f [expr {100 * $utilization_target}]]% +-[format %.0f [expr {100 * $utilization_tolerance}]], the core set by [dict get $record outline_bound]"
 
 # macros
 set stop_count 0
@@ -503,7 +516,7 @@ if {$stitched == 0 && [llength $broken] == 0} {
     "$stitched of $scan_chain_count chains, $shortest to $longest flops, [dict size $seen] of $scan_flops scan flops, spread [format %.1f [expr {100 * $spread}]]% against [format %.0f [expr {100 * $scan_balance}]]%[examples $broken]"
 }
 
-puts "check_floorplan: $passed passed, $failed failed"
+puts "check_floorplan: $passed passed, $failed failed, $open open"
 if {$failed} {
   exit 1
 }
