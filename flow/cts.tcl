@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] settings_backend.tcl]
+source [file join [file dirname [info script]] growth.tcl]
+source [file join [file dirname [info script]] slices.tcl]
 set_thread_count $thread_count
 set out $::env(FLOW_DIR)
 
@@ -273,8 +275,12 @@ proc region_of {x y} {
 set regions {}
 foreach iterm $sinks {
   lassign [inst_centre [$iterm getInst]] x y
+  set group [[$iterm getInst] getGroup]
   if {[takes_capture [$iterm getInst]]} {
     set region [west_part $y]
+  } elseif {$group ne "NULL" && [string match bank_* [$group getName]]} {
+    # a bank's slice straddles its row, and its registers take its own branch
+    set region [$group getName]
   } else {
     set region [region_of $x $y]
   }
@@ -321,7 +327,14 @@ set sram_regions {}
 foreach iterm $sram_clocks {
   set box [$iterm getBBox]
   set x [expr {max($table_x1, ([$box xMin] + [$box xMax]) / 2.0 / $dbu)}]
-  dict lappend sram_regions [region_of $x [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] $iterm
+  set region [region_of $x [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  if {[regexp {g_bank\\?\[(\d+)} [[$iterm getInst] getName] -> index]} {
+    set region bank_$index
+  }
+  if {![dict exists $taps $region]} {
+    set region central
+  }
+  dict lappend sram_regions $region $iterm
 }
 dict for {region iterms} $sram_regions {
   set driver [[dict get $taps $region] getFirstDriverInst]
@@ -339,7 +352,7 @@ dict for {region iterms} $sram_regions {
   puts "cts branch ${region}_sram [llength $iterms] SRAM clock pins"
 }
 global_connect
-detailed_placement
+legalize
 
 # trees below the clock gates first, then below the taps
 # The tap trees are built second so that they see the delay behind each gate and bring the
@@ -450,7 +463,7 @@ proc region_arrival {net} {
 # The branches wind round the macros, which placement estimates leave out, so the balancing
 # below times the tree on global routes.
 proc routed_estimate {} {
-  detailed_placement
+  legalize
   global_route
   estimate_parasitics -global_routing
 }
@@ -588,7 +601,7 @@ dict for {region net} $taps {
   set best [closest_size [list $driver {*}$pads] $choices [list region_arrival $net] [expr {$target - $lead}]]
   puts [format "cts balance %-12s %.3f ns by %s" $region [region_arrival $net] [lsort -unique $best]]
 }
-detailed_placement
+legalize
 
 foreach inst $designed_buffers {
   set_dont_touch [get_cells [$inst getName]]
@@ -612,12 +625,12 @@ repair_design -slew_margin $repair_slew_margin
 foreach {port value} $functional_case {
   set_case_analysis $value [get_ports $port]
 }
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # setup at both corners, then hold with plain buffers
 repair_timing -setup -setup_margin $setup_margin
-detailed_placement
+legalize
 estimate_parasitics -placement
 set barred [get_lib_cells $hold_barred_cells]
 set_dont_use $barred
@@ -634,7 +647,7 @@ foreach inst [$block getInsts] {
 }
 unset_dont_use $barred
 set_dont_use $dont_use_cells
-detailed_placement
+legalize
 check_placement
 estimate_parasitics -placement
 

@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] settings_backend.tcl]
+source [file join [file dirname [info script]] growth.tcl]
 source [file join [file dirname [info script]] settings_eco.tcl]
+source [file join [file dirname [info script]] slices.tcl]
 set_thread_count $thread_count
 set out $::env(FLOW_DIR)
 
@@ -164,7 +166,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
+legalize
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

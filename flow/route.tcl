@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] settings_backend.tcl]
+source [file join [file dirname [info script]] growth.tcl]
+source [file join [file dirname [info script]] slices.tcl]
 set_thread_count $thread_count
 set out $::env(FLOW_DIR)
 set stage $::env(FLOW_ROUTE_STAGE)
@@ -53,9 +55,9 @@ if {$stage eq "global"} {
     foreach {port value} $functional_case {
       set_case_analysis $value [get_ports $port]
     }
-    detailed_placement
+    legalize
     repair_timing -setup -setup_margin $setup_margin
-    detailed_placement
+    legalize
     set barred [get_lib_cells $hold_barred_cells]
     set_dont_use $barred
     set before {}
@@ -118,7 +120,7 @@ if {$stage eq "global"} {
     foreach {port value} $functional_case {
       set_case_analysis $value [get_ports $port]
     }
-    detailed_placement
+    legalize
     global_route -end_incremental
   }
 
@@ -136,7 +138,7 @@ if {$stage eq "global"} {
   foreach {port value} $functional_case {
     set_case_analysis $value [get_ports $port]
   }
-  detailed_placement
+  legalize
   global_route -end_incremental
   check_placement
 

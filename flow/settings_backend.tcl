@@ -149,8 +149,8 @@ proc area_figures {} {
       incr clock_count
     }
   }
-  return [list cells $cells cell_area_um2 [format %.1f $area] clock_cells $clock_count hold_buffers $hold_count \
-    hold_area_um2 [format %.1f $hold_area] hold_area_share [format %.4f [expr {$hold_area / $area}]]]
+  return [concat [list cells $cells cell_area_um2 [format %.1f $area] clock_cells $clock_count hold_buffers $hold_count \
+    hold_area_um2 [format %.1f $hold_area] hold_area_share [format %.4f [expr {$hold_area / $area}]]] [growth_figures]]
 }
 
 proc write_figures {stage figures} {
