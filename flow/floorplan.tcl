@@ -74,43 +74,36 @@ if {[llength $tables] != $table_count || [llength $banks] != 8} {
   error "expected $table_count tables and 8 bank macros for $stop_count stops, found [llength $tables] and [llength $banks]"
 }
 
-# slices
-# Each unit stands beside the macro that it drives, in a placement region of its own: a bank
-# with its queue in every hit buffer and its arbiter around its row, a row table with the
-# flight calculators of its pair at the row's west end, the capture registers and encoders
-# in the west band. The central units, and the slices of the tables in the central band,
-# stand unfenced in that band.
-source [file join [file dirname [info script]] slices.tcl]
-set slice_of [infer_slices $block]
-
-# cell area by slice, with every flop counted as its scan twin
-set slice_area [dict create]
-set central_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
+# connected macro pins on each edge, the most of any instance, edges from the LEF
+proc edge_pins {instances orientation} {
+  set most [dict create N 0 S 0 E 0 W 0]
+  foreach inst $instances {
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set count [dict create N 0 S 0 E 0 W 0]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set box [[lindex [$mterm getMPins] 0] getBBox]
+      if {[$box yMax] >= $height} {
+        set edge N
+      } elseif {[$box yMin] <= 0} {
+        set edge S
+      } elseif {[$box xMin] <= 0} {
+        set edge W
+      } else {
+        set edge E
+      }
+      dict incr count [string map [dict get {N {} FN {E W W E} FS {N S S N} S {N S S N E W W E}} $orientation] $edge]
+    }
+    foreach edge {N S E W} {
+      dict set most $edge [expr {max([dict get $most $edge], [dict get $count $edge])}]
+    }
   }
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[regexp {^(sky130_fd_sc_hd__)(e?df[a-z]+_\d+)$} [$master getName] -> prefix flop]} {
-    set twin [[ord::get_db] findMaster ${prefix}s$flop]
-    set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
-  }
-  set slice [dict get $slice_of [$inst getName]]
-  if {$slice eq "central"} {
-    set central_area [expr {$central_area + $area}]
-  } else {
-    dict set slice_area $slice [expr {([dict exists $slice_area $slice] ? [dict get $slice_area $slice] : 0.0) + $area}]
-  }
-}
-
-# area that a slice's region needs at the planned density, with the tree, repair and hold
-proc region_need {slice} {
-  global slice_area slice_growth slice_density
-  if {![dict exists $slice_area $slice]} {
-    error "no cells belong to slice $slice"
-  }
-  return [expr {[dict get $slice_area $slice] * $slice_growth / $slice_density}]
+  return $most
 }
 
 set table_lef [[ord::get_db] findMaster $table_master]
@@ -119,10 +112,64 @@ set table_width [expr {[$table_lef getWidth] / double($dbu)}]
 set table_height [expr {[$table_lef getHeight] / double($dbu)}]
 set bank_width [expr {[$bank_lef getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_lef getHeight] / double($dbu)}]
+set table_pins [edge_pins [lmap entry $tables {lindex $entry 1}] $table_orientation]
+foreach bank_set {0 1} {
+  set set_macros {}
+  foreach entry $banks {
+    if {[lindex $entry 1] == $bank_set} {
+      lappend set_macros [lindex $entry 2]
+    }
+  }
+  set bank${bank_set}_pins [edge_pins $set_macros [lindex $bank_orientation $bank_set]]
+}
+
+# channel widths from the pins that face them
+set horizontal_capacity 0.0
+foreach pitch $horizontal_track_pitches {
+  set horizontal_capacity [expr {$horizontal_capacity + $track_usage / $pitch}]
+}
+set vertical_capacity 0.0
+foreach pitch $vertical_track_pitches {
+  set vertical_capacity [expr {$vertical_capacity + $track_usage / $pitch}]
+}
+
+# A channel holds the logic at its pins in rows at least as deep as its pins need tracks,
+# and never shallower than a row that takes a tap. Narrow edges carry a few address and
+# control pins, whose wires run in the gap to the channels at its ends, so neighbours face
+# each other across halos alone.
+proc channel_width {pins capacity sides} {
+  global macro_halo min_row_length
+  set rows [expr {max($min_row_length, $pins / $capacity)}]
+  return [expr {$sides * $macro_halo + $rows}]
+}
+proc side_gap {pins_a pins_b capacity} {
+  global macro_halo narrow_edge_pins shared_halo
+  if {$pins_a <= $narrow_edge_pins && $pins_b <= $narrow_edge_pins} {
+    return [expr {$shared_halo ? $macro_halo : 2 * $macro_halo}]
+  }
+  return [channel_width [expr {$pins_a + $pins_b}] $capacity 2]
+}
+
+set table_bank_gap [expr {max($table_bank_gap_min, [side_gap [dict get $table_pins E] [dict get $bank0_pins W] $vertical_capacity])}]
+set set_gap [expr {max($set_gap_min, [side_gap [dict get $bank0_pins E] [dict get $bank1_pins W] $vertical_capacity])}]
+if {$east_flush && [dict get $bank1_pins E] <= $narrow_edge_pins} {
+  set east_gap 0.0
+} else {
+  set east_gap [channel_width [dict get $bank1_pins E] $vertical_capacity 1]
+  if {[dict get $bank1_pins E] <= $narrow_edge_pins} {
+    set east_gap $macro_halo
+  }
+}
+set north_pins [expr {max([dict get $table_pins N], [dict get $bank0_pins N], [dict get $bank1_pins N])}]
+set south_pins [expr {max([dict get $table_pins S], [dict get $bank0_pins S], [dict get $bank1_pins S])}]
+set top_gap [channel_width $north_pins $horizontal_capacity 1]
+set row_gap [channel_width [expr {$north_pins + $south_pins}] $horizontal_capacity 2]
+set bottom_gap [channel_width $south_pins $horizontal_capacity 1]
 
 # tables by the position of their channels' bands, north to south
 # The two northmost stand in bank rows 0 and 1 and the two southmost in rows 2 and 3, west of
-# the banks. The rest stand side by side in the central band between rows 1 and 2.
+# the banks. The rest stand side by side in the central band between rows 1 and 2, the
+# start's table furthest east, since its times go to every flight calculator.
 set stops {}
 for {set stop [expr {$stop_count - 1}]} {$stop >= 0} {incr stop -1} {
   lappend stops $stop
@@ -143,77 +190,29 @@ foreach entry $tables {
   foreach channel $served {
     set position [expr {$position + [lsearch -exact $channels $channel] / double([llength $served])}]
   }
-  lappend ordered [list $position [expr {$index == $table_count - 1}] $index $inst]
+  lappend ordered [list $position [expr {$index == $table_count - 1}] $inst]
 }
-set ordered [lsort -real -index 0 [lsort -integer -index 1 $ordered]]
-set row_table_index [lmap entry [concat [lrange $ordered 0 1] [lrange $ordered end-1 end]] {lindex $entry 2}]
-set row_tables [lmap entry [concat [lrange $ordered 0 1] [lrange $ordered end-1 end]] {lindex $entry 3}]
-set central_tables [lmap entry [lrange $ordered 2 end-2] {lindex $entry 3}]
-
-# strip depths
-# A bank's slice is split between the strip along its row's north edge, where port 1 gives the
-# read data, and the strip along its south edge, where port 0 takes the write. A row table's
-# slice is split the same way between the strips above and below the table.
-proc strip_depth {need width share} {
-  global strip_depth_min
-  return [expr {max($strip_depth_min, $share * $need / $width)}]
-}
-
-proc rows_geometry {core_height} {
-  global slice_area west_band_min slice_density slice_growth macro_halo table_width bank_width \
-    table_bank_gap set_gap east_gap
-  set west_need 0.0
-  foreach slice [dict keys $slice_area] {
-    if {[lindex $slice 0] eq "west"} {
-      set west_need [expr {$west_need + [region_need $slice]}]
-    }
-  }
-  set west [expr {max($west_band_min, $west_need / $core_height)}]
-  set band_x [expr {$west + $macro_halo}]
-  set set0_offset [expr {$band_x + $table_width + $table_bank_gap}]
-  set set1_offset [expr {$set0_offset + $bank_width + $set_gap}]
-  set width [expr {$set1_offset + $bank_width + $east_gap}]
-  return [list $west $band_x $set0_offset $set1_offset $width]
-}
-
-set bank_strip_width [expr {2 * $bank_width + $set_gap + $east_gap + $table_bank_gap / 2}]
-set table_strip_width [expr {$table_width + $macro_halo + $table_bank_gap / 2}]
-set north_depth {}
-set south_depth {}
-for {set row 0} {$row < 4} {incr row} {
-  set bank_need [region_need "bank $row"]
-  set table_need [region_need "table [lindex $row_table_index $row]"]
-  lappend north_depth [expr {max([strip_depth $bank_need $bank_strip_width $bank_north_share], \
-    [strip_depth $table_need $table_strip_width $table_north_share])}]
-  lappend south_depth [expr {max([strip_depth $bank_need $bank_strip_width [expr {1 - $bank_north_share}]], \
-    [strip_depth $table_need $table_strip_width [expr {1 - $table_north_share}]])}]
-}
+set ordered [lmap entry [lsort -real -index 0 [lsort -integer -index 1 $ordered]] {lindex $entry 2}]
+set row_tables [concat [lrange $ordered 0 1] [lrange $ordered end-1 end]]
+set central_tables [lrange $ordered 2 end-2]
 
 # central band
-# The central tables stand halfway up the band with the central units beside them, between
-# the south strip of bank 1 and the north strip of bank 2.
-set central_need [expr {$central_area * $slice_growth / $slice_density}]
-foreach index [lmap entry [lrange $ordered 2 end-2] {lindex $entry 2}] {
-  set central_need [expr {$central_need + [region_need "table $index"]}]
-}
-if {[dict exists $slice_area "control 0"]} {
-  set central_need [expr {$central_need + [region_need "control 0"]}]
+# Between bank rows 1 and 2 the central tables have logic rows above and below them, and
+# with no central table the band is a channel like the others.
+if {[llength $central_tables]} {
+  set central_band [expr {2 * $macro_halo + $table_height \
+    + [channel_width [expr {$south_pins + [dict get $table_pins N]}] $horizontal_capacity 2] \
+    + [channel_width [expr {[dict get $table_pins S] + $north_pins}] $horizontal_capacity 0]}]
+} else {
+  set central_band $row_gap
 }
 
-set top_gap [expr {$macro_halo + [lindex $north_depth 0]}]
-set row_gap_01 [expr {2 * $macro_halo + [lindex $south_depth 0] + [lindex $north_depth 1]}]
-set row_gap_23 [expr {2 * $macro_halo + [lindex $south_depth 2] + [lindex $north_depth 3]}]
-set bottom_gap [expr {$macro_halo + [lindex $south_depth 3]}]
-
-set core_guess [expr {4 * $bank_height + 2000.0}]
-for {set pass 0} {$pass < 4} {incr pass} {
-  lassign [rows_geometry $core_guess] west_band_width band_x set0_offset set1_offset arrangement_width
-  set table_blocks [expr {[llength $central_tables] * ($table_width + 2 * $macro_halo) * ($table_height + 2 * $macro_halo)}]
-  set middle [expr {max($table_height + 2 * $macro_halo, ($central_need + $table_blocks) / ($arrangement_width - $band_x))}]
-  set central_band [expr {2 * $macro_halo + [lindex $south_depth 1] + $middle + [lindex $north_depth 2]}]
-  set arrangement_height [expr {$top_gap + 4 * $bank_height + $row_gap_01 + $central_band + $row_gap_23 + $bottom_gap}]
-  set core_guess $arrangement_height
-}
+# smallest core that holds the arrangement
+set band_x [snap [expr {$west_band_width + $macro_halo}] $site_width up]
+set set0_offset [snap [expr {$band_x + $table_width + $table_bank_gap}] $site_width up]
+set set1_offset [snap [expr {$set0_offset + $bank_width + $set_gap}] $site_width up]
+set arrangement_width [expr {$set1_offset + $bank_width + $east_gap}]
+set arrangement_height [expr {$top_gap + 4 * $bank_height + 2 * $row_gap + $central_band + $bottom_gap}]
 
 # core from the synthesized cell area
 set synthesized_area 0.0
@@ -284,13 +283,16 @@ proc place_sram {inst x y orientation} {
 # bank rows, bank 0 north to bank 3 south, set 0 west and set 1 east
 # The spare height goes to the central band. A row's table stands at the west end with its
 # top edge level with the banks', where the tile rule holds for both.
-set column_x [expr {$core_x + [snap $band_x $site_width up]}]
-set set0_x [expr {$core_x + [snap $set0_offset $site_width up]}]
-set set1_x [expr {$core_x + [snap $set1_offset $site_width up]}]
+set column_x [expr {$core_x + $band_x}]
+set set0_x [expr {$core_x + $set0_offset}]
+set set1_x [expr {$core_x + $set1_offset}]
+if {$east_flush} {
+  set set1_x [expr {$core_x + [snap [expr {$core_width - $bank_width}] $site_width down]}]
+}
 set row_y [list \
   [expr {$core_top - $top_gap - $bank_height}] \
-  [expr {$core_top - $top_gap - 2 * $bank_height - $row_gap_01}] \
-  [expr {$core_y + $bottom_gap + $bank_height + $row_gap_23}] \
+  [expr {$core_top - $top_gap - 2 * $bank_height - $row_gap}] \
+  [expr {$core_y + $bottom_gap + $bank_height + $row_gap}] \
   [expr {$core_y + $bottom_gap}]]
 set bank_rows {}
 foreach nominal $row_y {
@@ -308,10 +310,11 @@ foreach inst $row_tables y $bank_rows {
 set central_bottom [expr {[lindex $bank_rows 2] + $bank_height}]
 set central_top [lindex $bank_rows 1]
 
-# central tables, halfway up the band's middle, below the bank columns
-set middle_bottom [expr {$central_bottom + $macro_halo + [lindex $north_depth 2]}]
-set middle_top [expr {$central_top - $macro_halo - [lindex $south_depth 1]}]
-set y [sram_y [expr {($middle_bottom + $middle_top - $table_height) / 2}] $table_height]
+# central tables, halfway up the band
+# Each stands below a column of bank SRAMs, set 0's first, so that the lines of the gaps beside
+# the narrow edges run on straight through the band, and the band's west end beside the west
+# band is left to the flight logic that meets there.
+set y [sram_y [expr {($central_bottom + $central_top - $table_height) / 2}] $table_height]
 foreach inst $central_tables x [list $set0_x $set1_x] {
   if {$x eq ""} {
     error "only two central tables fit below the bank columns"
@@ -327,123 +330,50 @@ foreach port {HI LO} {
   repair_tie_fanout -separation $tie_separation */$tie_master/$port
 }
 
-# placement regions
-# A region is closed to every cell outside its group. Boxes snap to the nearest row and site
-# edges, so that neighbouring boxes meet and no sliver of rows is left between them.
-proc region_box {region x1 y1 x2 y2} {
-  global dbu core_x core_y site_width row_height
-  set x1 [expr {$core_x + [snap [expr {$x1 - $core_x}] $site_width]}]
-  set x2 [expr {$core_x + [snap [expr {$x2 - $core_x}] $site_width]}]
-  set y1 [expr {$core_y + [snap [expr {$y1 - $core_y}] $row_height]}]
-  set y2 [expr {$core_y + [snap [expr {$y2 - $core_y}] $row_height]}]
-  if {$x2 <= $x1 || $y2 <= $y1} {
-    return 0.0
+# soft blockages at the channel mouths
+proc mouth {x1 y1 x2 y2} {
+  global block dbu
+  set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  $blockage setSoft
+}
+# Where a gap between neighbours meets a channel, the gap's wires turn along the channel.
+# Cells are kept off the channel for the gap's width and a mouth's depth on each side.
+set depth $channel_mouth_depth
+set gaps {}
+foreach inst $row_tables {
+  lappend gaps [list $inst $table_bank_gap]
+}
+foreach entry $banks {
+  if {[lindex $entry 1] == 0} {
+    lappend gaps [list [lindex $entry 2] $set_gap]
   }
-  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
-  return [expr {($x2 - $x1) * ($y2 - $y1)}]
 }
-
-set regions [dict create]
-proc slice_region {slice boxes} {
-  global block regions
-  set name [string map {{ } _} $slice]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
-  set area 0.0
-  foreach box $boxes {
-    set area [expr {$area + [region_box $region {*}$box]}]
-  }
-  set group [odb::dbGroup_create $region $name]
-  dict set regions $slice [list $group $area 0.0 0]
-}
-
-# Strips of neighbouring rows that meet in a channel share it at the middle, should the tile
-# rule have moved a row into the other's strip.
-set west_x [expr {$core_x + $west_band_width}]
-set table_split [expr {$column_x + $table_width + $table_bank_gap / 2}]
-set strips {}
-foreach row {0 1 2 3} {
-  set top [expr {[lindex $bank_rows $row] + $bank_height + $macro_halo}]
-  set bottom [expr {[lindex $bank_rows $row] - $macro_halo}]
-  lappend strips [list $top [expr {$top + [lindex $north_depth $row]}] \
-    [expr {$bottom - [lindex $south_depth $row]}] $bottom]
-}
-foreach {upper lower} {0 1 2 3} {
-  lassign [lindex $strips $upper] upper_top upper_north upper_south upper_bottom
-  lassign [lindex $strips $lower] lower_top lower_north lower_south lower_bottom
-  if {$upper_south < $lower_north} {
-    set middle [expr {($upper_south + $lower_north) / 2}]
-    lset strips $upper 2 $middle
-    lset strips $lower 1 $middle
+foreach entry $gaps {
+  lassign $entry inst width
+  set box [$inst getBBox]
+  set x [expr {[$box xMax] / double($dbu)}]
+  set y1 [expr {[$box yMin] / double($dbu)}]
+  set y2 [expr {[$box yMax] / double($dbu)}]
+  set x1 [expr {$x - $depth}]
+  set x2 [expr {$x + $width + $depth}]
+  foreach {low high} [list [expr {$y2 + $macro_halo}] [expr {$y2 + $macro_halo + $depth}] \
+      [expr {$y1 - $macro_halo - $depth}] [expr {$y1 - $macro_halo}]] {
+    mouth $x1 [expr {max($low, $core_y)}] $x2 [expr {min($high, $core_top)}]
   }
 }
 
-# Each channel's capture registers and encoder stand in the west band beside its own pins.
-set band_top [expr {$die_height - $pin_corner_keepout}]
-set band_height [expr {($die_height - 2 * $pin_corner_keepout) / [llength $channels]}]
-foreach channel $channels {
-  set index [expr {$channel eq "start" ? $stop_count : $channel}]
-  set position [lsearch -exact $channels $channel]
-  set high [expr {min($core_top, $band_top - $position * $band_height)}]
-  set low [expr {max($core_y, $band_top - ($position + 1) * $band_height)}]
-  slice_region "west $index" [list [list $core_x $low $west_x $high]]
-}
-
-foreach row {0 1 2 3} {
-  lassign [lindex $strips $row] top north south bottom
-  slice_region "bank $row" [list [list $table_split $top $core_right $north] [list $table_split $south $core_right $bottom]]
-  slice_region "table [lindex $row_table_index $row]" [list [list $west_x $top $table_split $north] [list $west_x $south $table_split $bottom]]
-}
-
-# The APB bridge and the registers stand between the central tables, above the APB pins, so
-# that only the bus itself crosses the rows to the south edge.
-if {[llength $central_tables] == 2} {
-  set west_table [[lindex $central_tables 0] getBBox]
-  set east_table [[lindex $central_tables 1] getBBox]
-  slice_region "control 0" [list [list [expr {[$west_table xMax] / double($dbu) + $macro_halo}] \
-    [expr {[$west_table yMin] / double($dbu) - $macro_halo}] [expr {[$east_table xMin] / double($dbu) - $macro_halo}] \
-    [expr {[$west_table yMax] / double($dbu) + $macro_halo}]]]
-}
-
-# Across each bank row, the gaps between the macros' halos and the strip at the east end
-# carry the wires that cross the row, and no cell stands there.
-# Taps in those strips have no cell to serve and go.
-set crossings {}
-foreach y $bank_rows {
-  set box [list [expr {round(($column_x - $macro_halo) * $dbu)}] [expr {round(($y - $macro_halo) * $dbu)}] \
-    [expr {round($core_right * $dbu)}] [expr {round(($y + $bank_height + $macro_halo) * $dbu)}]]
-  odb::dbBlockage_create $block {*}$box
-  lappend crossings $box
-}
-set removed_taps 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $tap_master} {
-    continue
-  }
-  set bbox [$inst getBBox]
-  foreach box $crossings {
-    lassign $box x1 y1 x2 y2
-    if {[$bbox xMax] > $x1 && [$bbox xMin] < $x2 && [$bbox yMax] > $y1 && [$bbox yMin] < $y2} {
-      odb::dbInst_destroy $inst
-      incr removed_taps
-      break
-    }
-  }
-}
-puts "floorplan crossing strips took $removed_taps taps"
-
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![dict exists $slice_of [$inst getName]]} {
-    continue
-  }
-  set slice [dict get $slice_of [$inst getName]]
-  if {[dict exists $regions $slice]} {
-    lassign [dict get $regions $slice] group area cells count
-    $group addInst $inst
-    set master [$inst getMaster]
-    set cells [expr {$cells + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    dict set regions $slice [list $group $area $cells [incr count]]
+# The central tables' north edges carry the wires that run along them to the band's ends, and
+# the first global routes overfilled a tile just beyond a table's halo by one track. A lane of
+# soft blockage there keeps the first placement off those tiles.
+foreach inst $central_tables {
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] / double($dbu) - $macro_halo}]
+  set x2 [expr {[$box xMax] / double($dbu) + $macro_halo}]
+  set top [expr {[$box yMax] / double($dbu) + $macro_halo}]
+  set bottom [expr {[$box yMin] / double($dbu) - $macro_halo}]
+  if {$central_table_lane > 0} {
+    mouth $x1 $top $x2 [expr {$top + $central_table_lane}]
   }
 }
 
@@ -460,12 +390,14 @@ proc port_names {bases} {
   return $names
 }
 
+set band_top [expr {$die_height - $pin_corner_keepout}]
+set band_height [expr {($die_height - 2 * $pin_corner_keepout) / [llength $channels]}]
 proc band_centre {channel} {
   global channels band_top band_height
   return [expr {$band_top - ([lsearch -exact $channels $channel] + 0.5) * $band_height}]
 }
 
-set pin_pitch $interpolator_pin_pitch
+set pin_pitch [expr {2 * [lindex $horizontal_track_pitches end]}]
 set middle [expr {$die_height / 2.0}]
 place_pin -pin_name tdc_clk -layer $pin_layer_horizontal -location [list 0 $middle] -force_to_die_boundary
 set taken [list $middle]
@@ -547,23 +479,12 @@ foreach {key value} [list \
   set_gap_um [format %.1f [expr {$set1_x - $set0_x - $bank_width}]] \
   east_gap_um [format %.1f [expr {$core_right - $set1_x - $bank_width}]] \
   top_gap_um [format %.1f $top_gap] \
-  row_gap_01_um [format %.1f $row_gap_01] \
-  row_gap_23_um [format %.1f $row_gap_23] \
+  row_gap_um [format %.1f $row_gap] \
   bottom_gap_um [format %.1f $bottom_gap] \
   central_tables [llength $central_tables] \
   central_band_um [format %.1f [expr {$central_top - $central_bottom}]]] {
   puts $record "$key $value"
   puts [format "floorplan %-22s %s" $key $value]
-}
-foreach {slice entry} $regions {
-  lassign $entry group area cells count
-  set name [string map {{ } _} $slice]
-  set fill [expr {$area > 0 ? $cells / $area : 1.0}]
-  foreach {key value} [list region_${name}_um2 [format %.0f $area] region_${name}_cells $count \
-      region_${name}_fill [format %.3f $fill]] {
-    puts $record "$key $value"
-    puts [format "floorplan %-22s %s" $key $value]
-  }
 }
 close $record
 if {$outline_bound ne "utilization"} {

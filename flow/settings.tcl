@@ -32,46 +32,35 @@ set macro_orientations {N FN FS S}
 set table_orientation N
 set bank_orientation {N N}
 set min_row_length 14.0
-# Neighbouring macros in a row face each other across one shared halo, which carries the
-# wires that cross the row. Each bank's logic lies along its own row, so few wires cross.
-set table_bank_gap 30.0
-set set_gap 90.0
-set east_gap 30.0
-set west_band_min 70.0
-
-# slices
-# Units by the registers' names: each bank's read-modify-write logic, each table's lookup,
-# each channel's capture registers and encoder, and the APB bridge with the registers. The
-# flight calculators, hit buffers, crossbar and control stand unfenced in the central band,
-# where the flight times and the start's timestamp meet.
-set slice_rules {
-  {^g_bank\[(\d+)\]\.}          bank
-  {^g_table\[(\d+)\]\.}         table
-  {^g_capture\[(\d+)\]\.}       west
-  {^g_encoder\[(\d+)\]\.}       west
-  {^u_bridge_pclk()\.}           control
-  {^u_bridge_tdc()\.}            control
-  {^u_regfile()\.}               control
-}
-# Regions are sized for their cells with scan, at this density after the tree, repair and
-# hold add their share.
-set slice_growth 1.08
-set slice_density 0.65
-# Port 1's read registers alone stand north of a bank row; the write side and the queues south.
-set bank_north_share 0.3
-set table_north_share 0.5
-# eight rows, enough for the registers at a long edge's pins
-set strip_depth_min 21.76
+# The west band holds every channel's capture registers and encoder, about 90,000 um2 with
+# scan, and the north-south wires of the rows beside it. At 60 um its vertical tracks beside
+# bank row 2 overflowed in global routing by about 5%, so it is 90 um.
+set west_band_width 90.0
+# Narrow SRAM edges carry at most ten connected pins (address, select, write enable and
+# clock), so neighbours face each other across halos with no rows between them.
+set narrow_edge_pins 16
+set shared_halo 0
+set east_flush 0
+# Wires between the central band and the rows cross each bank row in the west band and the
+# gaps beside the narrow edges. With 60 um gaps the global route counted 917 nets across row 2
+# on 837 tracks. With 120 um between the sets, the gap beside the tables still overflowed and
+# the one between the sets did not. At 90 and 100 um the gap beside the tables was still one or
+# two tracks short at the ends of row 2, so it is 120 um.
+set table_bank_gap_min 120.0
+set set_gap_min 90.0
+set track_usage 0.5
+set horizontal_track_pitches {0.34 0.68}
+set vertical_track_pitches {0.46 0.92}
 # SRAM top edges 0.8 and 1.5 um above a 6.9 um line routed, 2.5 and 3.6 overflowed. A
 # window of 0.1 to 1.5 um is met within seven rows.
 set sram_top_pitch 6.9
 set sram_top_offset 0.8
 set sram_top_tolerance 0.7
+set channel_mouth_depth 40.0
+set central_table_lane 10.88
 
 # floorplan pins
 set pin_corner_keepout 20.0
-# two met3 tracks between interpolator pins
-set interpolator_pin_pitch 1.36
 set readout_pins {rd_data rd_valid rd_last rd_ready}
 set apb_pins {pclk presetn psel penable pwrite paddr pwdata prdata pready pslverr irq sweep_trig rst_n}
 set scan_pins {scan_en test_mode scan_in scan_out}

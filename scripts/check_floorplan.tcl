@@ -226,48 +226,13 @@ if {[dict exists $bank_box 1 0] && [dict exists $bank_box 2 0]} {
 }
 check macro_arrangement [expr {[llength $arrangement] == 0}] \
   "bank 0 to 3 north to south, set 0 west of set 1, tables west of the banks in their rows or in the central band[examples $arrangement]"
-# slices
-# The west band, each bank and each row table has a region of its own, and every member of a
-# group stands inside its region.
-set expected [list bank_0 bank_1 bank_2 bank_3]
-for {set channel 0} {$channel <= $stop_count} {incr channel} {
-  lappend expected west_$channel
-}
-set found {}
-set strays {}
-set members 0
-foreach group [$block getGroups] {
-  set region [$group getRegion]
-  if {$region eq "NULL"} {
-    continue
-  }
-  lappend found [$group getName]
-  set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
-  foreach inst [$group getInsts] {
-    incr members
-    set bbox [$inst getBBox]
-    set inside 0
-    foreach box $boxes {
-      lassign $box x1 y1 x2 y2
-      if {[$bbox xMin] >= $x1 && [$bbox xMax] <= $x2 && [$bbox yMin] >= $y1 && [$bbox yMax] <= $y2} {
-        set inside 1
-        break
-      }
-    }
-    if {!$inside} {
-      lappend strays "[$inst getName] of [$group getName]"
-    }
+set soft 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    incr soft
   }
 }
-set missing {}
-foreach name $expected {
-  if {$name ni $found} {
-    lappend missing $name
-  }
-}
-set table_regions [llength [lsearch -all -glob $found table_*]]
-check slice_regions [expr {[llength $missing] == 0 && $table_regions == 4 && [llength $strays] == 0 && $members > 0}] \
-  "[llength $found] regions ($table_regions of tables), [llength $missing] missing[examples $missing], $members members, [llength $strays] outside their region[examples $strays]"
+check channel_mouths [expr {$soft > 0}] "$soft soft placement blockages"
 
 # interpolator pin bands
 proc pin_box {name} {
