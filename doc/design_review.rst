@@ -200,9 +200,8 @@ followed are recorded in the run record "Floorplan arrangements for the 56% outl
      - minor
      - The central tables stand below the set 0 and set 1 SRAMs, 290 um apart, so the lines of
        the gaps run on through the band, and the trunk ends at the nearest open point.
-     - global route, with one gcell edge left one track over above the first central table, and
-       detailed route without violations (run record "Floorplan arrangements for the 56%
-       outline"); ``make clock-latency``
+     - global route without overflow and detailed route without violations (run r15 of the run
+       record "Floorplan arrangements for the 56% outline"); ``make clock-latency``
    * - F7
      - The register-to-register budget of 8.6 ns left out the 5% derate on the clock paths below
        the common trunk.
@@ -216,3 +215,91 @@ followed are recorded in the run record "Floorplan arrangements for the 56% outl
      - None. The rule aligns the macros to the global router's 6.9 um tiles, where it was seen to
        matter, and pin access is left to the router.
      - detailed route without violations
+
+Slice floorplan review
+----------------------
+
+Arrangement D, with every unit in a placement region beside the macro that it drives, was
+reviewed before it was placed, against the requirements, the specification with the new
+floorplan section and the kit's views only. The cases worked through were the nets crossing each
+bank row against the tracks on met2 and met4 less the grid, each region's capacity at the
+planned density, clock insertion from the west clock pin to the farthest SRAM clock pin, hold at
+the fast corner on the interpolator inputs, and the readout from the farthest bank to the east
+edge. D then missed at global route and the rows arrangement stayed, so several fixes were taken
+only as far as the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan's outline was 5.741 mm\ :sup:`2` at 34% and could not reach 56%: a bank row is at
+       least 2,026 um wide with shared 30 um halos, which gives at least 5.34 mm\ :sup:`2` and at
+       most 43.5% at 1.3:1, and the central band was as wide as the core but held only the
+       central tables and units.
+     - serious
+     - The halos stay at the specification's 30 um. The hit buffers and flight calculators were
+       kept in the central band to fill it, and the die-area goal and the utilization stand in
+       ``signoff/pending`` with this bound as their cause.
+     - runs D1 to d6 (run record "Floorplan arrangements for the 56% outline"); floorplan check
+       (``utilization_floorplan`` open)
+   * - G2
+     - The central tables' read data pins faced the fenced strips of banks 1 and 2, 170 to 267 um
+       from the nearest free site, over the pins' 27.56 fF limit.
+     - serious
+     - From d3 the central band's middle, with about 70 um of free rows above and below the
+       central tables, is open to the central units.
+     - placement of d3 to d6 (sign-off electrical was not run on D); in the rows arrangement,
+       sign-off electrical
+   * - G3
+     - About 500 nets cross the fullest bank row against about 445 usable tracks: flight times to
+       the queues of every bank (130), the start's timestamp and coarse count (61), table
+       maintenance and read-back (106), readout words and each bank's own read data.
+     - serious
+     - The flight calculators and the hit buffers stay in the central band (from d3). Chained
+       read-back words and a bin bus per side were not made. Measured counts were 199 to 672
+       nets a row and the global route still overflowed.
+     - cut counts of d5 and of releases 1.0 and 1.1 (run record "Cut counts")
+   * - G4
+     - The specification put most of port 0's address on the lower edge; seven address bits are on
+       the west short edge, and port 1's address reaches the north, east and south edges.
+     - minor
+     - The pin description was corrected, and scripts take each pin's edge from the LEF.
+     - specification, Floorplan; floorplan check
+   * - G5
+     - The region sizes did not follow the stated formula (118,000 against 124,615 um\ :sup:`2`
+       for a bank), and the listed heights did not add up.
+     - minor
+     - The floorplan script derives every region from the formula and reports its fill; the plan
+       text was replaced by the figures of the runs.
+     - floorplan reports of d3 to d6
+   * - G6
+     - If the readout's 5 ns output delay counted from the ideal clock edge, the readout path would
+       miss by 0.16 ns at ss.
+     - serious if so
+     - None needed: port budgets count from the mean clock arrival at the registers, as the
+       constraints state.
+     - sign-off sdc and slack on the output ports
+   * - G7
+     - The die centre, where the clock trunk would end, lies inside the table of stops 4 and 5.
+     - minor
+     - The trunk ends at the nearest open point, as in the rows arrangement.
+     - ``make clock-latency`` (insertion and skew within limits)
+   * - G8
+     - The 6.9 um tile rule holds only the SRAMs' top edges; the bottom edges with twice as many
+       pins fall 1.0 to 4.1 um into a tile.
+     - minor
+     - None. The rows arrangement routes with the rule as it stands.
+     - global route without overflow and detailed route without violations (run r15)
+   * - G9
+     - Eleven pin bands of about 260 um do not fit on a 2,730 um edge.
+     - minor
+     - The bands are sized from the edge (259 um each at the signed-off outline), and the
+       specification states it.
+     - floorplan check (interpolator bands)
+

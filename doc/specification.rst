@@ -211,20 +211,27 @@ gives and the smallest that holds the macro arrangement below at 1.3:1.
 
 At ``N_STOP = 10`` the design holds about 466,000 um\ :sup:`2` of synthesized cells (run record
 "First synthesis and the stop-channel count") and fourteen SRAMs. At 56% the cells need about
-0.86 mm\ :sup:`2` outside the macros and halos, which with the macros gives a die of about
-5.26 mm\ :sup:`2`, within the goal of 5.30 mm\ :sup:`2`.
+0.86 mm\ :sup:`2` outside the macros and halos. The macros with their full halos cover
+4.31 mm\ :sup:`2`, which gives a core of about 1,995 x 2,593 um and a die of about
+5.26 mm\ :sup:`2`, within the goal of 5.30 mm\ :sup:`2`. The arrangement binds instead, as derived
+below, and gives a die of 2,226.74 x 2,890.48 um (6.436 mm\ :sup:`2`). The synthesized cells and
+taps then fill 24.7% of the free core at the floorplan (run record "Floorplan arrangements for the
+56% outline"), and the die-area goal stays open.
 
 Arrangement
 ~~~~~~~~~~~
 
-The arrangement follows the data flow. Every unit stands in a placement region beside the macro
-that it drives, so that only narrow interfaces cross a macro row. Each SRAM has port 0's data,
-mask and most of its address on the lower long edge and its control on the west short edge, and
-port 1's read data on the upper long edge and its control on the east short edge (N orientation).
-A unit that uses both ports of an SRAM therefore has logic along both long edges. Macros stand in
-rows, side by side across their short edges, and the rows are separated by channels along their
-long edges. SRAMs block met1 to met4, so a wire between two channels crosses a row in the west
-band or in a gap beside a short edge.
+Every SRAM edge carries connected pins. In N orientation the lower long edge carries port 0's
+data in and out, its write mask and one or two address bits, and two to four of port 1's
+address bits; the upper long edge carries port 1's read data, its clock and one or two address
+bits; the west short edge carries the rest of port 0's address, its select and write enable
+(and on the bank SRAM its clock); the east short edge carries the rest of port 1's address and
+its select. Each long edge needs a channel with logic rows, and port 1's address reaches three
+edges. The short edges carry at most ten pins, whose wires run in the gap beside the edge to the
+channels at its ends. Macros therefore stand in rows, side by side across their short
+edges, and the rows are separated by channels along their long edges. SRAMs block met1 to met4,
+so every wire between the central band and the rows must cross a bank row in the west band or in
+a gap beside a narrow edge.
 
 .. list-table::
    :header-rows: 1
@@ -232,57 +239,31 @@ band or in a gap beside a short edge.
    * - Region
      - Contents
    * - West band
-     - Capture registers and encoders of all eleven channels, in pin order, 60 um wide
+     - Capture registers and encoders, one band per channel in pin order, and the north-south
+       wires of the rows beside it, 90 um wide beyond the table halos
    * - Bank rows 0 to 3
      - From north to south, each row holds at its west end the table of a channel pair (stops 8 and
        9, 6 and 7, 2 and 3, 0 and 1) beside that pair's pin bands, then the bank's set 0 and set 1
-       SRAMs. Neighbours face each other across one shared 30 um halo
-   * - Table slice
-     - For each row table, the table's lookup and the flight calculators of its pair, in the strips
-       above and below the table
-   * - Bank slice
-     - For each bank, its read-modify-write logic, its queue in each of the ten hit buffers and
-       its arbiter, in the strip along the row's north edge (port 1, read data) and the strip
-       along its south edge (port 0, write), east of the table slice
+       SRAMs, 120 um and 90 um apart. Rows 0 and 1 are north of the central band, rows 2 and 3
+       south of it
+   * - Row channels
+     - Along both long edges of every row: lookup, time join and flight logic at the tables, and
+       each bank's read-modify-write logic at its SRAMs
    * - Central band
-     - Between rows 1 and 2: the south strip of bank 1 and the north strip of bank 2, and between
-       them the tables of stops 4 and 5 and of the start, below the set 0 and set 1 SRAMs, with
-       the start join, the coarse counter, the admission logic of the hit buffers, the sweep
-       controller, the registers and the readout around them, and ``rd_*`` on the east edge
+     - Between rows 1 and 2: the tables of stops 4 and 5 and of the start, below the set 0 and
+       set 1 SRAMs, with the flight logic at the band's west end and the hit buffers, crossbar,
+       sweep controller, registers and readout around the tables, and ``rd_*`` on the east edge
+       at the band's height
    * - South edge
      - APB bridge, ``sweep_trig``, ``rst_n`` and the scan ports
 
-A slice is a placement region that is closed to other cells. Its units are found from register
-names (``g_bank[k]``, ``g_buffer[c].u_buffer.g_queue[k]``, ``u_crossbar.g_bank[k]``,
-``g_table[t]``, ``g_flight[s]``, ``g_capture``, ``g_encoder``), and a gate that synthesis names by
-number joins the slice of most of its neighbours over nets of up to 16 pins. A slice's region is
-its cells' area with scan flops, times 1.08 for the clock tree, repair and hold buffers, over a
-planned density of 0.65.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Slice
-     - Cells with scan (um\ :sup:`2`)
-     - Region (um\ :sup:`2`)
-   * - Bank, each of four
-     - 75,000
-     - 118,000, of which 30% north of the row and 70% south
-   * - Table with its flight calculators, each of four
-     - 15,000
-     - 41,000, half above and half below the table
-   * - West band
-     - 95,000
-     - 162,000
-   * - Central band, unfenced
-     - 90,000
-     - the band's area beside the central tables
-
-A strip's depth is its region's share over the strip's width (the table slice's 525 um, the
-bank slice's 1,411 um), and the deeper of the table's and the bank's strip sets the channel. A
-channel between two rows holds two strips and two halos. The central band holds the central tables
-with their halos between bank 1's south strip and bank 2's north strip, and takes all height that
-the outline leaves.
+All macros are in N orientation. A channel's logic depth is the tracks that its pins need at half
+the horizontal track capacity of met1 and met3 (2.2 tracks per um), and at least 14 um, so that
+a row takes a tap. The facing long edges of two rows carry at most 35 + 74 = 109 pins, so a
+channel between rows is 60 um of halos and 49 um of rows. The top channel holds port 1 (35 pins,
+46 um with its halo) and the bottom channel port 0 (74 pins, 64 um). The central band holds the
+central tables with 49 um of rows above and below them, at least 616 um between the bank rows,
+and takes all height that the outline leaves.
 
 .. list-table::
    :header-rows: 1
@@ -290,17 +271,22 @@ the outline leaves.
    * - Height
      - um
    * - Top channel
-     - 56
+     - 46
    * - Bank rows 0, 1, 2 and 3
      - 4 x 416.54
    * - Channels between rows 0 and 1, and 2 and 3
-     - 146 and 146
+     - 2 x 109.4
    * - Central band, at least
-     - 584
+     - 615.5
    * - Bottom channel
-     - 90
+     - 63.5
    * - Rows and channels
-     - 2,707
+     - 2,610
+
+The gaps were sized from the global route. Wires that cross a bank row were counted at about 900
+(917 across row 2 with 60 um gaps, in the run record "Floorplan arrangements for the 56% outline"),
+which needs about 1,000 vertical tracks at the gcell capacity of met2 and met4 (3.26 per um, less
+the met4 straps). The row's width is then:
 
 .. list-table::
    :header-rows: 1
@@ -308,40 +294,60 @@ the outline leaves.
    * - Width
      - um
    * - West band and table halo
-     - 60 + 30
+     - 90 + 30
    * - Table
      - 479.78
-   * - Gap beside the table, set 0, gap between the sets, set 1
-     - 30 + 683.1 + 30 + 683.1
+   * - Gap beside the tables
+     - 120
+   * - Set 0, gap between the sets, set 1
+     - 683.1 + 90 + 683.1
    * - East halo
      - 30
    * - Bank row
-     - 2,026
+     - 2,206.3
 
-The height binds. At 1.3:1 the core is 2,082.88 x 2,709.12 um and the die 2,103.00 x
-2,730.00 um (5.741 mm\ :sup:`2`). The synthesized cells and taps fill 34.0% of the free core,
-against 56%, because the central band is as wide as the core but holds only the central tables
-and units.
+At 1.3:1 the core is 2,206.62 x 2,869.60 um, and the height above the 2,610 um of rows and
+channels goes to the central band. Each central table stands below a column of bank SRAMs, so
+the lines of the gaps run straight through the band from row 0 to row 3.
 
-What crosses a row is then the flight times of the channels on one side to the queues of the
-banks on the other, the start's timestamp and the coarse count to the flight calculators, the
-configuration, the table maintenance bus and each table's read-back word, each bank's readout
-word, the crossbar's hit to each bank, and the read data of the row's own bank on its way from
-port 1 to the add-and-forward step. The run record "Cut counts" gives these counts for each row.
+Three arrangements were judged at placement and global route before this one was routed (run record
+"Floorplan arrangements for the 56% outline"). The first put the macros of each row 60 um or 30 um
+apart with a 60 um west band (dies of 5.339 to 5.764 mm\ :sup:`2`) and overflowed where wires cross
+the rows. The second widened the gap between the sets to 120 um (6.099 mm\ :sup:`2`) and overflowed
+beside the central tables and then in the west band and the gap beside the tables. The third widened
+the west band and the gap beside the tables, moved the central tables below the bank columns and is
+the one above. The 56% outline is narrower than a bank row even with shared halos and no crossing
+width (a core of about 1,964 um with overlapping halos counted once, against 1,996 um), and its core
+is shorter than the 2,610 um of rows and channels.
 
-Earlier arrangements (run record "Floorplan arrangements for the 56% outline") kept the bank
-logic and the hit buffers in the central band, so that about 900 wires crossed each bank row,
-and they were judged at gaps of 60, 30, 90 and 120 um.
+A fourth arrangement (D) kept the rows with shared halos and put every unit in a placement region
+beside the macro that it drives: each bank's read-modify-write logic in strips along both long
+edges of its row, each row table's lookup above and below it, each channel's capture registers
+and encoder beside its pins, and the APB bridge with the registers between the central tables.
+It gave a die of 5.63 to 5.87 mm\ :sup:`2` and 32% to 38% at the floorplan, and overflowed in
+the tree step's global route in every run (run records "Floorplan arrangements for the 56%
+outline" and "Cut counts"). What crosses a bank row is narrow already: the APB bus, the table
+maintenance bus, the interpolator inputs of the south channels, the start's thermometer for
+stop 0's code-density path and each bank's own read path, 120 to 523 nets a row in this
+arrangement at under half the tracks. With shared halos the same wires need 0.6 to 0.9 of the
+tracks, and they gather in the gap between the sets.
+
+The 56% outline cannot hold any packing of the fourteen macros with 30 um halos in N orientation
+at 1.3:1: a bank row is at least 2,026 um wide, a core of at least 5.34 mm\ :sup:`2` at 1.3:1 with
+at most 43.5% at the floorplan. The die-area goal and the utilization stay open.
 
 Pins and macros
 ~~~~~~~~~~~~~~~
 
 Interpolator pins are grouped on the west edge in one band per channel, stop 9 to stop 5, the
-start, then stop 4 to stop 0 from north to south, about 260 um each. ``tdc_clk`` enters at the
+start, then stop 4 to stop 0 from north to south, 259 um each at this outline (129 pins at
+about 2 um). ``tdc_clk`` enters at the
 middle of the west edge beside the start band. Macros are placed by script from queries on the
 placement grid, with each SRAM's top edge 0.1 to 1.5 um above a multiple of 6.9 um, the global
-router's tile, where edges further into a tile left the channel short of tracks. Signals route on
-met1 to met4.
+router's tile, where edges further into a tile left the channel short of tracks. Where a gap meets
+a channel, soft placement blockages keep the turn free of cells for the gap's width and 40 um on
+either side. A lane of soft blockage 10.88 um deep runs along each central table's north edge,
+where the first global routes left a tile one track short. Signals route on met1 to met4.
 
 Power grid
 ----------

@@ -188,15 +188,142 @@ k2's global route (run k2dr) ended with no violation and no antenna net::
     route hold_slack_fast_ns                 0.054
     route clock_skew_slow_ns                 0.476
 
-So the flow goes on to detailed routing past an overflow that ``signoff/pending`` names with its
-cause, and k1's arrangement is the one that is signed off.
+Release 1.0 went on to detailed routing past that overflow, which ``signoff/pending`` named.
+The flow no longer reads the pending list and stops on any overflow, and the edge was removed
+for release 1.1 (see the outcome below).
+
+Step D: slices of the data flow
+-------------------------------
+
+Arrangements A, B and C changed only the width of the gaps. D changed where the logic stands.
+Every unit was given a placement region beside the macro that it drives: each bank's
+read-modify-write logic in strips along both long edges of its row, each row table's lookup in
+strips above and below it, each channel's capture registers and encoder in the west band beside
+its own pins, and the APB bridge with the registers between the central tables. Units were found
+from register names; the numbered gates first took the unit of most of their neighbours and
+later (from d4) the unit of the registers that they compute. Regions were sized from the cells
+with scan at a planned density of 0.65 with 8% for the tree, repair and hold. Neighbouring macros
+shared one halo, and the bank rows were closed to cells.
+
+The plan as first written (D1) also put each bank's queue of every hit buffer and the flight
+calculators into the slices. A review of that plan (design review, findings G1 to G9) and a
+count of the nets between the slices of the synthesized netlist changed it before anything was
+placed: the flight calculators need the start's timestamp, the coarse count and the
+configuration, about 106 wires each, so in table slices about 100 more wires would cross every
+row; with the queues in the bank rows every flight time (130 wires) would reach every row. Both
+stayed in the central band (D3 onwards).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Die (um)
+     - Die (mm\ :sup:`2`)
+     - Cells at the floorplan
+     - Cells after placement
+     - Repair buffers (um\ :sup:`2`)
+     - Setup after placement (ns)
+     - Global route
+   * - D1
+     - plan as reviewed, floorplan only
+     - 2,103.00 x 2,730.00
+     - 5.741
+     - 34.0%
+     - 
+     - 
+     - 
+     - not run
+   * - d3
+     - flight calculators and queues central
+     - 2,081.38 x 2,702.80
+     - 5.626
+     - 36.8%
+     - 54.4%
+     - 135,774
+     - +0.571
+     - tree step: 1,271 nets across bank rows 2 and 3 on 1,122 tracks
+   * - d3b
+     - west band per channel, 60 um between the sets
+     - 2,086.44 x 2,708.24
+     - 5.650
+     - 37.7%
+     - 55.7%
+     - 140,931
+     - -2.495
+     - not reached (tree step)
+   * - d4
+     - bridge and registers fenced, 90 um between the sets, rows closed to cells, gates by the registers they compute, only new buffers join a region
+     - 2,116.34 x 2,746.32
+     - 5.812
+     - 33.6%
+     - 51.9%
+     - 173,192
+     - +0.427
+     - tree step: 1,318 nets across the bottom channel on 858 tracks
+   * - d5
+     - outer strips to the core's edge
+     - 2,116.34 x 2,746.32
+     - 5.812
+     - 33.6%
+     - 51.9%
+     - 181,001
+     - +0.167
+     - tree step: 10,876 gcell edges over, most in the west half of bank row 2
+   * - d6
+     - 30% growth allowance
+     - 2,126.92 x 2,759.92
+     - 5.870
+     - 32.4%
+     - 43.6%
+     - 88,062
+     - -4.896
+     - tree step: 2,230 gcell edges over, in the gap between the sets in rows 1 and 2
+
+Runs d3c to d3g, between d3b and d4, found two faults of the flow, not of the arrangement, and are
+left out: a change had dropped the bank and table regions, and the legalization took every cell
+that global placement had left inside a region into that region's group, hit buffer rows
+included. Only new repair and tree buffers join a region now. The tree step's global route
+stops on overflow, so no D run reached the final global route. The overflow counts of d5 and d6
+come from a global route of the placement that was allowed to end congested, 30 iterations.
+
+D missed for three reasons that the cut counts (run record "Cut counts") and the global route
+show. Each bank's logic straddles its row, so its read data and port 1 address cross it; every
+channel's encoder held beside its pins sends the start's thermometer across the two southern
+rows for code-density runs; and the APB bus still runs from the south edge to the registers. With
+shared halos the rows offer a third fewer tracks than C, and the wires gathered in the gap
+between the sets and at the west end of row 2. The regions also left the repair buffers no
+room: repair grew to 33% of the cell area in d5. The die was 5.63 to 5.87 mm\ :sup:`2`, not
+5.30, since the central band must hold the flight calculators, hit buffers and control beside
+the central tables, and the synthesized cells reached 32% to 38% at the floorplan, not 56%.
+
+Arrangements E and F
+--------------------
+
+Two answers to D's limits were worked out on paper and not built. Bank SRAMs in R90 columns,
+with the channels between the columns carrying what now crosses the rows, need five channels
+across a row of four bank SRAMs and come to a core about 2,194 um wide (a die of about
+6.37 mm\ :sup:`2`); they also turn the SRAMs' met4 supply bars horizontal under horizontal met5
+straps. Gaps wide enough for what D's cut counts show crossing between the sets (about 190 um)
+bring D back to about 6.4 mm\ :sup:`2`. Neither reaches 5.30 mm\ :sup:`2`, and neither was
+judged at placement and global route. The two RTL changes that the counts point to, the
+start's code rather than its thermometer for stop 0's code-density path (about 120 wires across
+each southern row) and one chained read-back word for the tables (32 wires), were not made.
 
 Outcome
 -------
 
-The die is 2,226.74 x 2,890.48 um (6.436 mm\ :sup:`2`) against the goal of 5.30 and the 7.22 of
-the column arrangement. The synthesized cells with taps fill 24.7% of the free core at the
-floorplan, and the placed cells 35.0%. What sets the outline is the width of a bank row: two
-bank SRAMs of 683 um and a table of 480 um with their halos, the west band, and 240 um of gaps
-that carry about 900 wires across the row, at 1.3:1. The die-area goal stays in
-``signoff/pending`` with this figure.
+The rows arrangement of C (k1) stays. Its final global route left one horizontal gcell edge,
+above the first central table, one track over the router's capacity. With a lane of soft
+blockage, 10.88 um deep, along each central table's north edge and 10% rather than 20% taken off
+met1, the global route of run r15 had no overflow, and detailed routing ended with no violation
+and no antenna net (setup +0.351 ns, fast-corner hold +0.008 ns before the ECO). Lanes on both
+long edges (r12) left five edges over, and the lane alone (r13) or the adjustment alone (r16)
+one.
+
+The die is 2,226.74 x 2,890.48 um (6.436 mm\ :sup:`2`) against the goal of 5.30. The
+synthesized cells with taps fill 24.7% of the free core at the floorplan, and the placed cells
+35.0%. What sets the outline is the width of a bank row: two bank SRAMs of 683 um and a table of
+480 um with their halos, the west band, and 240 um of gaps that carry the wires across the row,
+at 1.3:1. The die-area goal and the floorplan utilization stay in ``signoff/pending`` with these
+figures.
