@@ -44,10 +44,10 @@ set east_flush 0
 # Wires between the central band and the rows cross each bank row in the west band and the
 # gaps beside the narrow edges. With 60 um gaps the global route counted 917 nets across row 2
 # on 837 tracks. With 120 um between the sets, the gap beside the tables still overflowed and
-# the one between the sets did not. With 10% off met1 and the lanes along the central tables,
-# 90 um beside the tables routes; at 60 um, or with 60 um between the sets, one tile of the
-# west band or of the gap beside the row 2 table stays one track over.
-set table_bank_gap_min 90.0
+# the one between the sets did not. At 90 um beside the tables the layout routed, but the west
+# band's southern clock branch ran 0.56 ns edges at the slow corner, over the 0.5 ns limit, and
+# the skew came within 9 ps of its limit, so it is 120 um.
+set table_bank_gap_min 120.0
 set set_gap_min 90.0
 set track_usage 0.5
 set horizontal_track_pitches {0.34 0.68}
