@@ -283,10 +283,13 @@ and takes all height that the outline leaves.
    * - Rows and channels
      - 2,610
 
-The gaps were sized from the global route. Wires that cross a bank row were counted at about 900
-(917 across row 2 with 60 um gaps, in the run record "Floorplan arrangements for the 56% outline"),
-which needs about 1,000 vertical tracks at the gcell capacity of met2 and met4 (3.26 per um, less
-the met4 straps). The row's width is then:
+The gaps were sized from the global route. At most 523 nets cross a bank row (run record "Cut
+counts"), under half the tracks that the west band and the gaps offer on met2 and met4 (3.26 per
+um, less the met4 straps), but they gather at the ends of the gaps, where with 60 um gaps the
+router's tiles overflowed. With 120 um beside the tables, 90 um between the sets, 10% taken off
+met1 and a lane along each central table's north edge, no tile overflows. At 90 um beside the
+tables the layout also routed, but the west band's southern clock branch then drove edges over
+the slew limit. The row's width is then:
 
 .. list-table::
    :header-rows: 1

@@ -290,8 +290,8 @@ floorplan (run record "Sign-off of the rows floorplan").
 Checks outside the bench
 ------------------------
 
-The sign-off of the rows floorplan also ran the following checks on the signed-off layout, and
-every one passed.
+The sign-off of release 1.1 also ran the following checks on the signed-off layout, and every
+one passed, apart from the floorplan utilization, which stands open in the pending list.
 
 .. list-table::
    :header-rows: 1
@@ -315,6 +315,18 @@ every one passed.
        bridge's handshake crossings keep their hold checks off.
    * - Clock insertion and skew
      - Every corner and mode, against the limits in the specification
+   * - Floorplan and scan targets
+     - Outline, utilization at the floorplan and after placement, macros, halos, keep-outs, pin
+       sides and bands, routing layers and the 16 chains; a miss is open only where the pending
+       list names it, and a listed check that passes fails
+   * - Abstract
+     - The hand-off LEF read back: met1 to met4 obstructed over the block, met5 only on the supply
+       straps, every met5 gap between straps open
+
+Each of the project's layout checks is also run on a bad input and must fail there:
+``make check-floorplan-case`` (a floorplan that misses its targets), ``make slack-gate-case``,
+``make banned-case``, ``make check-abstract-lef-case`` (met5 obstructed over the whole block) and
+``make cut-counts-case`` (a hand-counted layout, then one cell unplaced).
 
 Other stop counts
 -----------------

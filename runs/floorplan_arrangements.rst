@@ -313,17 +313,74 @@ each southern row) and one chained read-back word for the tables (32 wires), wer
 Outcome
 -------
 
-The rows arrangement of C (k1) stays. Its final global route left one horizontal gcell edge,
+The rows arrangement of C stays. Its final global route (k1) left one horizontal gcell edge,
 above the first central table, one track over the router's capacity. With a lane of soft
 blockage, 10.88 um deep, along each central table's north edge and 10% rather than 20% taken off
-met1, the global route of run r15 had no overflow, and detailed routing ended with no violation
-and no antenna net (setup +0.351 ns, fast-corner hold +0.008 ns before the ECO). Lanes on both
-long edges (r12) left five edges over, and the lane alone (r13) or the adjustment alone (r16)
-one.
+met1, the global route had no overflow (r15). Lanes on both long edges (r12) left five edges
+over, and the lane alone (r13) or the adjustment alone (r16) one. The extra met1 tracks then let
+the gap beside the row tables narrow:
 
-The die is 2,226.74 x 2,890.48 um (6.436 mm\ :sup:`2`) against the goal of 5.30. The
-synthesized cells with taps fill 24.7% of the free core at the floorplan, and the placed cells
-35.0%. What sets the outline is the width of a bank row: two bank SRAMs of 683 um and a table of
-480 um with their halos, the west band, and 240 um of gaps that carry the wires across the row,
-at 1.3:1. The die-area goal and the floorplan utilization stay in ``signoff/pending`` with these
-figures.
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Gaps beside the tables and between the sets (um)
+     - Die (mm\ :sup:`2`)
+     - Global route
+     - After detailed route and ECO
+   * - r15
+     - 120, 90
+     - 6.436
+     - no overflow
+     - no violation, setup +0.343 ns, fast hold +0.073 ns, skew 0.527 ns
+   * - r17
+     - 90, 90
+     - 6.266
+     - no overflow
+     - no violation, setup +0.673 ns, fast hold +0.084 ns, skew 0.591 ns, hold buffers 1.78%;
+       sign-off electrical failed on two clock pins
+   * - r18
+     - 100, 90
+     - 6.325
+     - 1 edge over
+     - 
+   * - r19
+     - 60, 90
+     - 6.099
+     - 1 edge over, the west band beside the channel between rows 2 and 3 full along 80 um
+     - 
+   * - r20
+     - 90, 60
+     - 6.099
+     - 1 edge over, at the end of the gap beside row 2's table
+     - 
+   * - r22
+     - 90, 60, channel mouths 60 um deep
+     - 6.099
+     - 1 edge over, in the gap between the sets of row 2
+     - 
+   * - r23
+     - 75, 75
+     - 6.099
+     - 1 edge over, beside the central tables
+     - 
+
+Run r17 was taken through sign-off on a clean checkout. Every check passed but two items of
+``electrical``: the west band's southern clock branch drove 0.563 ns and 0.502 ns edges at the
+slow corner, over the 0.5 ns limit::
+
+    FAIL  electrical   17 of 19 items passed
+    slew/func/ss_100C_1v60  2 pins over; worst clock_west_0_1/A 0.5634 ns (at most 0.5),
+                            clock_west_0_0/Y 0.5019 ns (at most 0.5)
+
+Its clock skew at the slow corner was 0.591 ns, 9 ps inside the limit, against 0.528 ns in r15,
+and its hold buffers took 1.78% of the cell area against 1.21%. With the branch cells 1,500 um
+rather than 2,000 um apart (r17b) the edges were short enough, but the extra stages raised the
+skew at the slow corner to 0.760 ns. The gap beside the tables went back to 120 um, and r15's
+arrangement is signed off: a die of 2,226.74 x 2,890.48 um (6.436 mm\ :sup:`2`) against the goal
+of 5.30, with the synthesized cells and taps filling 24.7% of the free core at the floorplan
+and the placed cells 35.0%. What sets the outline is the width of a bank row: two bank SRAMs of
+683 um and a table of 480 um with their halos, the west band, and 240 um of gaps that carry the
+wires across the row, at 1.3:1. At 6.1 mm\ :sup:`2` every trial left one tile over, in a
+different place each time. The die-area goal and the floorplan utilization stay in
+``signoff/pending`` with these figures.
