@@ -13,8 +13,10 @@ layout, the one that sign-off reads.
    * - ``asmara_tdc.gds``
      - Layout with the kit's cells and SRAM macros merged
    * - ``asmara_tdc.lef``
-     - Abstract: outline, signal pins on met2 and met3, supply pins on met5, and obstructions over
-       the whole block on li1 and met1 to met5, which leave only the pins open
+     - Abstract: outline, signal pins on met2 and met3, supply pins on met5, obstructions over the
+       whole block on li1 and met1 to met4, which leave only the pins open, and on met5 only the
+       supply straps, which the supply pins cover, so that met5 between the straps is open to
+       the chip
    * - ``asmara_tdc.v``
      - Netlist of the signed-off layout, scan stitched
    * - ``asmara_tdc_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``, ``_ff_n40C_1v95.lib``
@@ -57,11 +59,11 @@ and east edges and on met2 on the south edge. No pin is on the north edge.
    * - ``rd_valid``, ``rd_ready``, ``rd_last``
      - east
      - met3
-     - y 1,130.5, 1,131.9 and 1,134.6
+     - y 1,508.6, 1,520.8 and 1,509.9
    * - ``rd_data[31:0]``
      - east
      - met3
-     - y 1,145.5 to 1,617.4
+     - y 1,197.1 to 1,665.0
    * - APB (``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``prdata``,
        ``pready``, ``pslverr``, ``irq``), ``sweep_trig``, ``rst_n``
      - south
@@ -70,15 +72,15 @@ and east edges and on met2 on the south edge. No pin is on the north edge.
    * - ``test_mode``, ``scan_en``
      - south
      - met2
-     - x 694.8 and 1,772.2
+     - x 694.8 and 2,154.9
    * - ``scan_in[15:0]``
      - south
      - met2
-     - x 20.5 to 2,206.4
+     - x 20.5 to 2,155.8
    * - ``scan_out[15:0]``
      - south
      - met2
-     - x 1,103.3 to 1,120.8
+     - x 1,107.0 to 1,127.2
 
 Each interpolator channel's 129 pins lie in its own band on the west edge, at a pitch of about
 2 um. In every band bit 127 is at the north end and bit 0 at the south end, with the hit strobe
@@ -141,27 +143,28 @@ drives both clocks in phase at 25 MHz and they are timed as related.
      - Mean ``tdc_clk`` arrival (ns)
      - Mean ``pclk`` arrival (ns)
    * - ss_100C_1v60
-     - 3.13 to 3.59
-     - 0.46
-     - 3.33
-     - 1.33
+     - 3.27 to 3.79
+     - 0.53
+     - 3.57
+     - 1.38
    * - tt_025C_1v80
-     - 1.76 to 2.03
-     - 0.27
-     - 1.91
-     - 0.75
+     - 1.85 to 2.15
+     - 0.30
+     - 2.04
+     - 0.77
    * - ff_n40C_1v95
-     - 1.19 to 1.38
-     - 0.18
-     - 1.30
-     - 0.51
+     - 1.25 to 1.46
+     - 0.21
+     - 1.39
+     - 0.52
 
 The interpolators' capture clocks are matched to the block's insertion delay. Their outputs are
-timed from the mean ``tdc_clk`` arrival with a minimum input delay of 0, and in sign-off their
-worst hold slack is +39 ps at the fast corner beyond the 50 ps hold uncertainty, +99 ps at the
-typical corner and +255 ps at the slow corner. An interpolator's outputs must therefore not
-change earlier than 39 ps before the block's mean arrival: at the fast corner its capture clock
-plus its shortest clock-to-output may lead the block's insertion delay by at most 39 ps.
+timed from the mean ``tdc_clk`` arrival with a minimum input delay of 0. Timed from the hand-off
+views, their worst hold slack is +64 ps at the fast corner beyond the 50 ps hold uncertainty,
++142 ps at the typical corner and +340 ps at the slow corner (sign-off's worst hold at the fast
+corner, +63 ps, is on the same inputs). An interpolator's outputs must therefore not change
+earlier than 64 ps before the block's mean arrival: at the fast corner its capture clock plus
+its shortest clock-to-output may lead the block's insertion delay by at most 64 ps.
 
 Port budgets
 ------------
@@ -246,9 +249,10 @@ Test mode is entered and left with both resets asserted, in this order:
 Power
 -----
 
-The supplies are ``VPWR`` and ``VGND`` on met5 straps of 1.6 um at a 27.2 um pitch, with 106 block
-pin shapes on ``VPWR`` and 107 on ``VGND``, one on every strap. The SRAM macros are taken to draw
-3 mW for each 512x32 and 2 mW for each 256x32 instance. The block drew 181 mW on the sign-off
+The supplies are ``VPWR`` and ``VGND`` on met5 straps of 1.6 um at a 27.2 um pitch, with 105 block
+pin shapes on ``VPWR`` and 106 on ``VGND``, one on every strap. The abstract obstructs met5 only
+on the straps, and 12 um of met5 between neighbouring straps is open to the chip. The SRAM macros are taken to draw
+3 mW for each 512x32 and 2 mW for each 256x32 instance. The block drew 182 mW on the sign-off
 workload, of which 104 mW are the SRAM macros' figures. With the supply ideal at every met5 pin
 the static drop inside the block was 0.04% (0.77 mV), so 1.96% of the 2% budget per rail is left
 to the levels above.

@@ -423,9 +423,10 @@ a report, a review or a failing test, and its run record names it.
 Results
 -------
 
-The layout described above was signed off from a clean checkout of commit ``07dfc6d`` (run record
-"Sign-off of the rows floorplan"). Every check passed in both modes at every corner except the
-die-area goal, which stays open, so the verdict is SIGNOFF OPEN. Timing and power through the SRAMs
+The layout described above was signed off from a clean checkout of commit ``783184d`` (run record
+"Release 1.1"). Every check passed in both modes at every corner except the die-area goal, which
+stays open, so the verdict is SIGNOFF OPEN, and the utilization at the floorplan stays open in the
+project's floorplan check. Timing and power through the SRAMs
 rest on their typical view with the 10% derate and are estimates.
 
 .. list-table::
@@ -434,20 +435,20 @@ rest on their typical view with the 10% derate and are estimates.
    * - Figure
      - Result
    * - Setup slack, ss
-     - +0.675 ns
+     - +0.443 ns
    * - Hold slack, ss, tt and ff
-     - +0.255, +0.099 and +0.031 ns
+     - +0.343, +0.140 and +0.063 ns
    * - Insertion delay, ss, tt and ff
-     - 3.132 to 3.594, 1.762 to 2.028 and 1.194 to 1.376 ns
+     - 3.267 to 3.794, 1.848 to 2.150 and 1.249 to 1.460 ns
    * - Skew, ss, tt and ff
-     - 0.461, 0.266 and 0.182 ns
+     - 0.528, 0.302 and 0.211 ns
    * - Hold buffers
-     - 1.00% of the cell area
+     - 1.21% of the cell area
    * - Static IR drop
      - 0.04%
    * - Power on the workload
-     - 181 mW
+     - 182 mW
    * - Placed cells and taps
-     - 61,219 and 26,729
+     - 61,308 and 26,729
    * - Scan chains
      - 16 of 795 to 796 flops

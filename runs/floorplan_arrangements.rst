@@ -373,7 +373,8 @@ slow corner, over the 0.5 ns limit::
     slew/func/ss_100C_1v60  2 pins over; worst clock_west_0_1/A 0.5634 ns (at most 0.5),
                             clock_west_0_0/Y 0.5019 ns (at most 0.5)
 
-Its clock skew at the slow corner was 0.591 ns, 9 ps inside the limit, against 0.528 ns in r15,
+Its clock skew at the slow corner was 0.591 ns in the project's measure, 9 ps inside the limit
+(sign-off's own figure was 0.610 ns), against 0.528 ns in r15,
 and its hold buffers took 1.78% of the cell area against 1.21%. With the branch cells 1,500 um
 rather than 2,000 um apart (r17b) the edges were short enough, but the extra stages raised the
 skew at the slow corner to 0.760 ns. The gap beside the tables went back to 120 um, and r15's

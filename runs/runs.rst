@@ -199,3 +199,83 @@ parasitics. Each run's record is beside this table, under the title that the las
      - 0
      - 738,867
      - Release 1.0
+   * - Arrangement D, first placement (d3)
+     - ``9d09ebb``
+     - tree step's global route, overflow
+     - +0.571
+     - 0
+     - +0.046
+     - failed
+     - 
+     - 699,089
+     - Floorplan arrangements for the 56% outline
+   * - Arrangement D, outer strips to the core edge (d5)
+     - ``9d09ebb``
+     - tree step's global route, overflow
+     - +0.167
+     - 0
+     - +0.047
+     - 10,876 edges
+     - 
+     - 731,744
+     - Floorplan arrangements for the 56% outline; Cut counts
+   * - Rows, met1 adjustment and central table lanes (r15)
+     - ``4352244``
+     - ECO
+     - +0.343
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 740,617
+     - Floorplan arrangements for the 56% outline
+   * - Rows, 90 um beside the tables (r17)
+     - ``a3045d5``
+     - ECO
+     - +0.673
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 750,220
+     - Floorplan arrangements for the 56% outline
+   * - Clean ``make signoff`` of r17
+     - ``a3045d5``
+     - sign-off, SIGNOFF FAIL (clock slew, die area)
+     - +0.648
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 750,220
+     - Floorplan arrangements for the 56% outline
+   * - Clean ``make signoff`` of r15, recorded
+     - ``4352244``
+     - sign-off, SIGNOFF OPEN (die area)
+     - +0.443
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 740,617
+     - Release 1.1
+   * - Release 1.1, clean ``make signoff``
+     - ``783184d``
+     - sign-off, SIGNOFF OPEN (die area)
+     - +0.443
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 740,617
+     - Release 1.1
+   * - Release 1.1, ``signoff run --release``
+     - ``783184d``
+     - sign-off, SIGNOFF FAIL (die area)
+     - +0.443
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 740,617
+     - Release 1.1

@@ -12,60 +12,63 @@ restricted cell list at 100 MHz (ss, 1.60 V, 100 C), with 14 SRAM macros.
 
 ## Targets and results
 
-Release 1.0 is built from commit `1488bad`. `make signoff` on a clean checkout of that commit
+Release 1.1 is built from commit `783184d`. `make signoff` on a clean checkout of that commit
 rebuilt the design from the RTL to GDS, ECO included, and gave SIGNOFF OPEN with 29 checks passed
-and only the die-area goal open, and every one of the project's own checks passed. The figures
-below are from that run (run record "Release 1.0" in `runs/`, figures in `runs/signoff.csv`).
-Timing and power through the SRAMs rest on their typical view with a 10% derate, so those figures
-are estimates.
+and only the die-area goal open, and the project's own checks passed apart from the utilization
+at the floorplan, which the pending list names. The figures below are from that run (run record
+"Release 1.1" in `runs/`, figures in `runs/signoff.csv`). Timing and power through the SRAMs rest
+on their typical view with a 10% derate, so those figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner | 100 MHz at ss, 1.60 V, 100 C with 5% OCV | setup slack +0.675 ns | sign-off slack, both modes |
-| Hold, slow and fast corners | no violation | +0.255 ns (ss), +0.031 ns (ff) | sign-off slack |
+| Clock, slow corner | 100 MHz at ss, 1.60 V, 100 C with 5% OCV | setup slack +0.443 ns | sign-off slack, both modes |
+| Hold, slow and fast corners | no violation | +0.343 ns (ss), +0.063 ns (ff) | sign-off slack |
 | Port budgets | interpolators 3.5 ns, trigger 4 ns, APB 8 ns, readout 5 ns | met | sign-off sdc, slack |
-| Clock insertion delay | at most 4.0 ns to every flop and SRAM clock pin | 3.594 ns | `make clock-latency` |
-| Clock skew | within 0.6 ns | 0.461 ns (ss), 0.182 ns (ff) | `make clock-latency` |
+| Clock insertion delay | at most 4.0 ns to every flop and SRAM clock pin | 3.794 ns | `make clock-latency` |
+| Clock skew | within 0.6 ns | 0.528 ns (ss), 0.211 ns (ff) | `make clock-latency` |
 | Banned cells | none in the final netlist | none | banned-cell report |
-| Hold buffers | under 2% of cell area | 1.00% | `make hold-buffers` |
+| Hold buffers | under 2% of cell area | 1.21% | `make hold-buffers` |
 | Static IR drop | under 2% per rail | 0.04% | sign-off ir |
 | Scan chains | 16, balanced within 5% | 16 of 795 to 796 flops | `make scan-sim`, `make check-floorplan` |
 | Throughput | four hits per cycle sustained | 4.00 | bench `test=workload` |
 | Latency | within 16 cycles, uncontended | 14 cycles to the SRAM write; header within 19 cycles of a switch | bench |
-| Size | about 80,000 instances, `N_STOP` 4 to 10 | `N_STOP` = 10: 40,047 synthesized cells, 61,219 placed cells and 26,729 taps | sign-off size |
+| Size | about 80,000 instances, `N_STOP` 4 to 10 | `N_STOP` = 10: 40,047 synthesized cells, 61,308 placed cells and 26,729 taps | sign-off size |
 | Outline | about 1.3:1, west side long, die at most 5.30 mm2 | 2,226.74 x 2,890.48 um (1.30), 6.436 mm2: open | sign-off goals |
-| Utilization | 56% at the start | 24.7% at the floorplan, 35.0% after placement | `make check-floorplan` |
+| Utilization | 56% +-2 at the start | 24.7% at the floorplan: open; 35.0% after placement | `make check-floorplan` |
+| Routing | signals on met1 to met4, no overflow | met1 to met4, no overflow, no router violation | flow, sign-off routing |
 | DRC, LVS, antennas | clean | clean | sign-off drc, lvs, antenna |
 | Coverage and mutants | 90% of lines and branches | 100% and 99.3%; mutants 29 of 30 and 20 of 20 | sign-off coverage, mutants |
 
 ## Status
 
-Release 1.0 is not signed off: the die-area goal stays open, so the sign-off command gives SIGNOFF
+Release 1.1 is not signed off: the die-area goal stays open, so the sign-off command gives SIGNOFF
 OPEN, and its release run, which allows nothing open, fails on that goal alone (run record
-"Release 1.0"). The RTL is frozen at commit `ccda2cd` (`N_STOP` = 10). The floorplan puts the
+"Release 1.1"). The RTL is frozen at commit `ccda2cd` (`N_STOP` = 10). The floorplan puts the
 macros in four bank rows with a central band between rows 1 and 2, each row holding a channel
 pair's table at its west end and the bank's two SRAMs. The die is 2,226.74 x 2,890.48 um.
 
 Closed: every sign-off check in both modes but the die-area goal, and the project's scan shift
-simulation, four-state simulation, clock insertion and skew, hold-buffer, floorplan and scan, and
-banned-cell checks. The shift mode times `tdc_clk` and `pclk` as related, so the lockup latches
-are checked for setup and hold at every corner.
+simulation, four-state simulation, clock insertion and skew, hold-buffer, scan, and banned-cell
+checks, and every floorplan target but the utilization. The final global route has no overflow,
+and the flow stops on any. The abstract obstructs met1 to met4 over the block and met5 only on
+the supply straps.
 
 Open or short of the plan:
 
 * The die is 6.436 mm2 against the goal of 5.30 mm2, and the synthesized cells fill 24.7% of the
-  free core against 56%. A bank row sets the width: two bank SRAMs, a table, the west band and
-  the gaps that carry about 900 wires across the row, which the SRAMs block on met1 to met4.
-  Three arrangements were tried (run record "Floorplan arrangements for the 56% outline"), and
-  the goal stands in `signoff/pending` with its figure.
-* The final global route leaves one gcell edge one track over its adjusted capacity, which the
-  pending list names. Detailed routing leaves no violation.
-* Hold at the fast corner has 39 ps of margin on the interpolator inputs, which the integration
+  free core at the floorplan against 56% +-2. Both stand in `signoff/pending` with their figures.
+  A bank row sets the width: two bank SRAMs, a table, the west band and 240 um of gaps that carry
+  the wires across the row. With 30 um halos no packing of the fourteen macros fits 5.34 mm2 or
+  less at 1.3:1. A slice arrangement, with every unit in a placement region beside its macro,
+  gave dies of 5.63 to 5.87 mm2 but overflowed in the global route in every run; a 90 um gap
+  beside the tables (6.266 mm2) routed but failed the clock slew limit on two pins. Two further
+  arrangements were worked out on paper only, and the two RTL changes that the cut counts point
+  to were not made (run records "Floorplan arrangements for the 56% outline" and "Cut counts").
+* Hold at the fast corner has 64 ps of margin on the interpolator inputs, which the integration
   notes turn into a limit on the interpolators' clocks.
 * One mutant survives (an encoder valid register without reset, which the clock running through
   every reset clears anyway), as the verification document explains.
-* Density rules and the inside of the SRAM macros are not checked. The abstract obstructs met5
-  over the whole block apart from the supply pins.
+* Density rules and the inside of the SRAM macros are not checked.
 
 The hand-off views come from `make views` on a clean checkout of the release commit, after
 `make signoff`: GDS with the SRAMs merged, LEF, the netlist, SPEF and Liberty at the slow, typical
@@ -81,7 +84,9 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off command's lock, design and bench checks, the flow at full size, the floorplan
 and scan check, the banned-cell report, the slack gate against `signoff/pending`, the equivalence
-proof of the flow's last netlist against the RTL, and an early sign-off run on the flow's DEF.
+proof of the flow's last netlist against the RTL, an early sign-off run on the flow's DEF, and
+the bad cases of the project's layout checks (floorplan, slack gate, banned cells, the abstract's
+read-back and the cut counts).
 
 `make signoff` rebuilds the design from the RTL to GDS and runs the whole sign-off and the
 project's own checks (scan shift simulation, four-state simulation, clock insertion delay and skew,
