@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] settings_backend.tcl]
 source [file join [file dirname [info script]] growth.tcl]
-source [file join [file dirname [info script]] slices.tcl]
 set_thread_count $thread_count
 set out $::env(FLOW_DIR)
 
@@ -275,12 +274,8 @@ proc region_of {x y} {
 set regions {}
 foreach iterm $sinks {
   lassign [inst_centre [$iterm getInst]] x y
-  set group [[$iterm getInst] getGroup]
   if {[takes_capture [$iterm getInst]]} {
     set region [west_part $y]
-  } elseif {$group ne "NULL" && [string match bank_* [$group getName]]} {
-    # a bank's slice straddles its row, and its registers take its own branch
-    set region [$group getName]
   } else {
     set region [region_of $x $y]
   }
@@ -327,14 +322,7 @@ set sram_regions {}
 foreach iterm $sram_clocks {
   set box [$iterm getBBox]
   set x [expr {max($table_x1, ([$box xMin] + [$box xMax]) / 2.0 / $dbu)}]
-  set region [region_of $x [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  if {[regexp {g_bank\\?\[(\d+)} [[$iterm getInst] getName] -> index]} {
-    set region bank_$index
-  }
-  if {![dict exists $taps $region]} {
-    set region central
-  }
-  dict lappend sram_regions $region $iterm
+  dict lappend sram_regions [region_of $x [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] $iterm
 }
 dict for {region iterms} $sram_regions {
   set driver [[dict get $taps $region] getFirstDriverInst]
@@ -352,7 +340,7 @@ dict for {region iterms} $sram_regions {
   puts "cts branch ${region}_sram [llength $iterms] SRAM clock pins"
 }
 global_connect
-legalize
+detailed_placement
 
 # trees below the clock gates first, then below the taps
 # The tap trees are built second so that they see the delay behind each gate and bring the
@@ -463,7 +451,7 @@ proc region_arrival {net} {
 # The branches wind round the macros, which placement estimates leave out, so the balancing
 # below times the tree on global routes.
 proc routed_estimate {} {
-  legalize
+  detailed_placement
   global_route
   estimate_parasitics -global_routing
 }
@@ -601,7 +589,7 @@ dict for {region net} $taps {
   set best [closest_size [list $driver {*}$pads] $choices [list region_arrival $net] [expr {$target - $lead}]]
   puts [format "cts balance %-12s %.3f ns by %s" $region [region_arrival $net] [lsort -unique $best]]
 }
-legalize
+detailed_placement
 
 foreach inst $designed_buffers {
   set_dont_touch [get_cells [$inst getName]]
@@ -625,12 +613,12 @@ repair_design -slew_margin $repair_slew_margin
 foreach {port value} $functional_case {
   set_case_analysis $value [get_ports $port]
 }
-legalize
+detailed_placement
 estimate_parasitics -placement
 
 # setup at both corners, then hold with plain buffers
 repair_timing -setup -setup_margin $setup_margin
-legalize
+detailed_placement
 estimate_parasitics -placement
 set barred [get_lib_cells $hold_barred_cells]
 set_dont_use $barred
@@ -647,7 +635,7 @@ foreach inst [$block getInsts] {
 }
 unset_dont_use $barred
 set_dont_use $dont_use_cells
-legalize
+detailed_placement
 check_placement
 estimate_parasitics -placement
 

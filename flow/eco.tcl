@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] settings_backend.tcl]
 source [file join [file dirname [info script]] growth.tcl]
 source [file join [file dirname [info script]] settings_eco.tcl]
-source [file join [file dirname [info script]] slices.tcl]
 set_thread_count $thread_count
 set out $::env(FLOW_DIR)
 
@@ -166,7 +165,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
 }
-legalize
+detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] macro_area.tcl]
 source [file join [file dirname [info script]] growth.tcl]
-source [file join [file dirname [info script]] slices.tcl]
 set_thread_count $thread_count
 set out $::env(FLOW_DIR)
 
@@ -42,29 +41,6 @@ foreach inst [$block getInsts] {
 set free_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu) - [macro_blocked_area $block $macro_halo]}]
 set density [expr {min($place_density_max, max($place_density, $cell_area / $free_area + $place_density_margin))}]
 
-# The fullest region sets the target density, since its cells can go nowhere else.
-set fullest 0.0
-foreach group [$block getGroups] {
-  set region [$group getRegion]
-  if {$region eq "NULL"} {
-    continue
-  }
-  set region_area 0.0
-  foreach box [$region getBoundaries] {
-    set region_area [expr {$region_area + [$box getDX] * double([$box getDY]) / ($dbu * $dbu)}]
-  }
-  set group_area 0.0
-  foreach inst [$group getInsts] {
-    set master [$inst getMaster]
-    set group_area [expr {$group_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  }
-  set fill [expr {$group_area / $region_area}]
-  puts [format "place region %-10s %.3f of %.0f um2" [$group getName] $fill $region_area]
-  set fullest [expr {max($fullest, $fill)}]
-}
-set density [expr {min($place_density_max, max($density, $fullest + $place_density_margin))}]
-puts [format "place density %.3f" $density]
-
 set_placement_padding -masters $tie_master -left 1 -right 1
 
 # Scan chains are stitched by location, so the cells get a first placement by wire
@@ -92,7 +68,7 @@ repair_design
 foreach {port value} $functional_case {
   set_case_analysis $value [get_ports $port]
 }
-legalize
+detailed_placement
 
 foreach {port value} $functional_case {
   set loads [llength [[[$block findBTerm $port] getNet] getITerms]]
@@ -105,7 +81,7 @@ foreach {port value} $functional_case {
 # setup at the slow and fast corners
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-legalize
+detailed_placement
 check_placement
 foreach net [list $power_net $ground_net] {
   check_power_grid -net $net

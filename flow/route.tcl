@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] settings_backend.tcl]
 source [file join [file dirname [info script]] growth.tcl]
-source [file join [file dirname [info script]] slices.tcl]
 set_thread_count $thread_count
 set out $::env(FLOW_DIR)
 set stage $::env(FLOW_ROUTE_STAGE)
@@ -55,9 +54,9 @@ if {$stage eq "global"} {
     foreach {port value} $functional_case {
       set_case_analysis $value [get_ports $port]
     }
-    legalize
+    detailed_placement
     repair_timing -setup -setup_margin $setup_margin
-    legalize
+    detailed_placement
     set barred [get_lib_cells $hold_barred_cells]
     set_dont_use $barred
     set before {}
@@ -120,7 +119,7 @@ if {$stage eq "global"} {
     foreach {port value} $functional_case {
       set_case_analysis $value [get_ports $port]
     }
-    legalize
+    detailed_placement
     global_route -end_incremental
   }
 
@@ -138,7 +137,7 @@ if {$stage eq "global"} {
   foreach {port value} $functional_case {
     set_case_analysis $value [get_ports $port]
   }
-  legalize
+  detailed_placement
   global_route -end_incremental
   check_placement
 

@@ -7,7 +7,9 @@ overflow, and an abstract that leaves met5 open between the supply straps. The c
 this record and the README's release status changes no file that the build reads. Both runs
 below were made on a clean checkout of ``783184d``, one after the other, and the hand-off views
 were then built from the same checkout. Its layout's DEF equals, byte for byte, that of the clean
-checkout of ``4352244`` whose figures ``runs/signoff.csv`` records.
+checkout of ``4352244`` whose figures ``runs/signoff.csv`` records. A later commit took the
+placement regions of arrangement D out of the flow's scripts; the flow then builds the same DEF,
+byte for byte.
 
 The specification's outline was not reached. Arrangement D, with every unit in a placement
 region beside its macro, gave dies of 5.63 to 5.87 mm\ :sup:`2` and overflowed in every run, a
