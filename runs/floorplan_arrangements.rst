@@ -297,18 +297,57 @@ room: repair grew to 33% of the cell area in d5. The die was 5.63 to 5.87 mm\ :s
 5.30, since the central band must hold the flight calculators, hit buffers and control beside
 the central tables, and the synthesized cells reached 32% to 38% at the floorplan, not 56%.
 
-Arrangements E and F
---------------------
+Step E: D with its limits answered
+----------------------------------
 
-Two answers to D's limits were worked out on paper and not built. Bank SRAMs in R90 columns,
-with the channels between the columns carrying what now crosses the rows, need five channels
-across a row of four bank SRAMs and come to a core about 2,194 um wide (a die of about
-6.37 mm\ :sup:`2`); they also turn the SRAMs' met4 supply bars horizontal under horizontal met5
-straps. Gaps wide enough for what D's cut counts show crossing between the sets (about 190 um)
-bring D back to about 6.4 mm\ :sup:`2`. Neither reaches 5.30 mm\ :sup:`2`, and neither was
-judged at placement and global route. The two RTL changes that the counts point to, the
-start's code rather than its thermometer for stop 0's code-density path (about 120 wires across
-each southern row) and one chained read-back word for the tables (32 wires), were not made.
+E kept D's slices and answered what limited it: the gap between the sets, where D's wires
+gathered, the room for repair buffers, and the start's thermometer, which crossed the two southern
+rows at their west end for stop 0's code-density path. The last needed an RTL change, which was
+tried on a copy of the design and not kept: the start's own encoder coded its hits and stop 0's
+pipeline took the code (8 bits and a strobe) rather than the thermometer (128 bits), with the
+select delayed to the codes' capture cycle. The locked bench passed on it, and the copy was
+synthesized and placed; coverage, mutants and the equivalence proof were not run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change from d5
+     - Die (mm\ :sup:`2`)
+     - Setup after placement (ns)
+     - Tree step's global route
+   * - e1
+     - 150 um between the sets, 30% growth allowance
+     - 5.881
+     - -13.149
+     - 17% of the die over capacity, up to 404% at the west end of row 2
+   * - e2
+     - the RTL change
+     - 5.812
+     - +0.362
+     - 2,297 gcell edges over (against d5's 10,876), in the gaps between the sets of rows 1 and 2
+   * - e3
+     - the RTL change, 150 um between the sets
+     - 6.148
+     - 
+     - 9% of the die over capacity, up to 201% beside the first central table
+
+The RTL change cleared the west end of row 2, and what remained crossed the rows in the gaps
+between the sets and beside the central tables. With the same change the rows arrangement at
+60 um beside the tables (r25, 6.099 mm\ :sup:`2`) still left one edge over and lost 0.42 ns of
+setup at global route, so the change was not kept. E gave no outline that routes below the rows
+arrangement's.
+
+Arrangement F
+-------------
+
+F, with the bank SRAMs rotated into R90 columns so that the channels between the columns carry
+what now crosses the rows, was worked out on paper and not built. Five channels across a row of
+four bank SRAMs come to a core about 2,194 um wide (a die of about 6.37 mm\ :sup:`2`), and the
+rotation turns the SRAMs' met4 supply bars horizontal under the horizontal met5 straps, which the
+power grid does not join. Macros along the north, east and south edges with the logic in the
+middle need an east column of stacked bank SRAMs with a channel between each pair, about
+3,400 um of height, and were not pursued.
 
 Outcome
 -------

@@ -14,8 +14,9 @@ byte for byte.
 The specification's outline was not reached. Arrangement D, with every unit in a placement
 region beside its macro, gave dies of 5.63 to 5.87 mm\ :sup:`2` and overflowed in every run, a
 gap of 90 um beside the tables (6.266 mm\ :sup:`2`) routed but failed sign-off on two clock pins'
-edges, and arrangements E and F were worked out on paper only (run records "Floorplan
-arrangements for the 56% outline" and "Cut counts"). The die stays at 6.436 mm\ :sup:`2`.
+edges, arrangement E (D with its limits answered and a trial RTL change for the code-density
+path) overflowed at 5.81 to 6.15 mm\ :sup:`2`, and arrangement F was worked out on paper only
+(run records "Floorplan arrangements for the 56% outline" and "Cut counts"). The die stays at 6.436 mm\ :sup:`2`.
 
 ``make signoff``
 ----------------

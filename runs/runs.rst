@@ -279,3 +279,13 @@ parasitics. Each run's record is beside this table, under the title that the las
      - 0
      - 740,617
      - Release 1.1
+   * - Arrangement E, D with the trial RTL change (e2)
+     - ``9d09ebb`` with the change on a copy
+     - tree step's global route, overflow
+     - +0.362
+     - 0
+     - 
+     - 2,297 edges
+     - 
+     - 
+     - Floorplan arrangements for the 56% outline

@@ -61,9 +61,11 @@ Open or short of the plan:
   the wires across the row. With 30 um halos no packing of the fourteen macros fits 5.34 mm2 or
   less at 1.3:1. A slice arrangement, with every unit in a placement region beside its macro,
   gave dies of 5.63 to 5.87 mm2 but overflowed in the global route in every run; a 90 um gap
-  beside the tables (6.266 mm2) routed but failed the clock slew limit on two pins. Two further
-  arrangements were worked out on paper only, and the two RTL changes that the cut counts point
-  to were not made (run records "Floorplan arrangements for the 56% outline" and "Cut counts").
+  beside the tables (6.266 mm2) routed but failed the clock slew limit on two pins. The slice
+  arrangement with its limits answered, including a trial RTL change that sends stop 0's
+  code-density path the start's code rather than its thermometer, still overflowed at 5.81 to
+  6.15 mm2 and the change was not kept; an arrangement of R90 bank columns was worked out on
+  paper only (run records "Floorplan arrangements for the 56% outline" and "Cut counts").
 * Hold at the fast corner has 64 ps of margin on the interpolator inputs, which the integration
   notes turn into a limit on the interpolators' clocks.
 * One mutant survives (an encoder valid register without reset, which the clock running through
