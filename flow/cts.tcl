@@ -322,7 +322,12 @@ set sram_regions {}
 foreach iterm $sram_clocks {
   set box [$iterm getBBox]
   set x [expr {max($table_x1, ([$box xMin] + [$box xMax]) / 2.0 / $dbu)}]
-  dict lappend sram_regions [region_of $x [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] $iterm
+  set region [region_of $x [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  # a region without registers, such as a row of upright SRAMs, hangs on the central band
+  if {![dict exists $taps $region]} {
+    set region central
+  }
+  dict lappend sram_regions $region $iterm
 }
 dict for {region iterms} $sram_regions {
   set driver [[dict get $taps $region] getFirstDriverInst]

@@ -214,6 +214,26 @@ set set1_offset [snap [expr {$set0_offset + $bank_width + $set_gap}] $site_width
 set arrangement_width [expr {$set1_offset + $bank_width + $east_gap}]
 set arrangement_height [expr {$top_gap + 4 * $bank_height + 2 * $row_gap + $central_band + $bottom_gap}]
 
+# Columns: the bank SRAMs stand upright, banks 0 and 1 north and banks 2 and 3 south of a
+# central band, each bank's two sets facing across the channel that takes their port 0 data.
+# Every channel opens onto the band, so no wire crosses a macro. The tables stand in the band
+# in two rows of three, their port 0 edges facing across a middle channel.
+if {$arrangement eq "columns"} {
+  set column_offsets {}
+  set x [snap [expr {$west_band_width + $macro_halo}] $site_width up]
+  foreach gap [list $column_write_gap $column_read_gap $column_write_gap {}] {
+    lappend column_offsets $x
+    if {$gap ne ""} {
+      set x [snap [expr {$x + $bank_height + $gap}] $site_width up]
+    }
+  }
+  set table_middle [channel_width [expr {2 * [dict get $table_pins S]}] $horizontal_capacity 2]
+  set arrangement_width [expr {max([lindex $column_offsets end] + $bank_height + $column_east_gap, \
+    $band_x + 3 * $table_width + 2 * $column_table_gap + $macro_halo)}]
+  set arrangement_height [expr {4 * $macro_halo + 2 * $bank_width + 2 * ($table_height + $macro_halo) \
+    + $table_middle + 2 * $min_row_length}]
+}
+
 # core from the synthesized cell area
 set synthesized_area 0.0
 foreach inst [$block getInsts] {
@@ -274,53 +294,95 @@ proc sram_y {nominal height} {
 
 proc place_sram {inst x y orientation} {
   global dbu macro_halo
-  set odb_orientation [dict get {N R0 FN MY FS MX S R180} $orientation]
+  set odb_orientation [dict get {N R0 FN MY FS MX S R180 R90 R90 R270 R270 MXR90 MXR90 MYR90 MYR90} $orientation]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $odb_orientation -exact
   set halo [expr {round($macro_halo * $dbu)}]
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
-# bank rows, bank 0 north to bank 3 south, set 0 west and set 1 east
-# The spare height goes to the central band. A row's table stands at the west end with its
-# top edge level with the banks', where the tile rule holds for both.
-set column_x [expr {$core_x + $band_x}]
-set set0_x [expr {$core_x + $set0_offset}]
-set set1_x [expr {$core_x + $set1_offset}]
-if {$east_flush} {
-  set set1_x [expr {$core_x + [snap [expr {$core_width - $bank_width}] $site_width down]}]
-}
-set row_y [list \
-  [expr {$core_top - $top_gap - $bank_height}] \
-  [expr {$core_top - $top_gap - 2 * $bank_height - $row_gap}] \
-  [expr {$core_y + $bottom_gap + $bank_height + $row_gap}] \
-  [expr {$core_y + $bottom_gap}]]
-set bank_rows {}
-foreach nominal $row_y {
-  lappend bank_rows [sram_y $nominal $bank_height]
-}
-foreach entry $banks {
-  lassign $entry index set inst
-  set x [expr {$set ? $set1_x : $set0_x}]
-  place_sram $inst $x [lindex $bank_rows $index] [lindex $bank_orientation $set]
-}
-foreach inst $row_tables y $bank_rows {
-  set y [sram_y [expr {$y + $bank_height - $table_height}] $table_height]
-  place_sram $inst $column_x $y $table_orientation
-}
-set central_bottom [expr {[lindex $bank_rows 2] + $bank_height}]
-set central_top [lindex $bank_rows 1]
-
-# central tables, halfway up the band
-# Each stands below a column of bank SRAMs, set 0's first, so that the lines of the gaps beside
-# the narrow edges run on straight through the band, and the band's west end beside the west
-# band is left to the flight logic that meets there.
-set y [sram_y [expr {($central_bottom + $central_top - $table_height) / 2}] $table_height]
-foreach inst $central_tables x [list $set0_x $set1_x] {
-  if {$x eq ""} {
-    error "only two central tables fit below the bank columns"
+if {$arrangement eq "rows"} {
+  # bank rows, bank 0 north to bank 3 south, set 0 west and set 1 east
+  # The spare height goes to the central band. A row's table stands at the west end with its
+  # top edge level with the banks', where the tile rule holds for both.
+  set column_x [expr {$core_x + $band_x}]
+  set set0_x [expr {$core_x + $set0_offset}]
+  set set1_x [expr {$core_x + $set1_offset}]
+  if {$east_flush} {
+    set set1_x [expr {$core_x + [snap [expr {$core_width - $bank_width}] $site_width down]}]
   }
-  set x [expr {$core_x + [snap [expr {$x - $core_x + ($bank_width - $table_width) / 2}] $site_width]}]
-  place_sram $inst $x $y $table_orientation
+  set row_y [list \
+    [expr {$core_top - $top_gap - $bank_height}] \
+    [expr {$core_top - $top_gap - 2 * $bank_height - $row_gap}] \
+    [expr {$core_y + $bottom_gap + $bank_height + $row_gap}] \
+    [expr {$core_y + $bottom_gap}]]
+  set bank_rows {}
+  foreach nominal $row_y {
+    lappend bank_rows [sram_y $nominal $bank_height]
+  }
+  foreach entry $banks {
+    lassign $entry index set inst
+    set x [expr {$set ? $set1_x : $set0_x}]
+    place_sram $inst $x [lindex $bank_rows $index] [lindex $bank_orientation $set]
+  }
+  foreach inst $row_tables y $bank_rows {
+    set y [sram_y [expr {$y + $bank_height - $table_height}] $table_height]
+    place_sram $inst $column_x $y $table_orientation
+  }
+  set central_bottom [expr {[lindex $bank_rows 2] + $bank_height}]
+  set central_top [lindex $bank_rows 1]
+
+  # central tables, halfway up the band
+  # Each stands below a column of bank SRAMs, set 0's first, so that the lines of the gaps beside
+  # the narrow edges run on straight through the band, and the band's west end beside the west
+  # band is left to the flight logic that meets there.
+  set y [sram_y [expr {($central_bottom + $central_top - $table_height) / 2}] $table_height]
+  foreach inst $central_tables x [list $set0_x $set1_x] {
+    if {$x eq ""} {
+      error "only two central tables fit below the bank columns"
+    }
+    set x [expr {$core_x + [snap [expr {$x - $core_x + ($bank_width - $table_width) / 2}] $site_width]}]
+    place_sram $inst $x $y $table_orientation
+  }
+} else {
+  # bank columns
+  # Port 0's data faces the channel between a bank's sets and its address and select face the
+  # band. Each SRAM stands a halo from the core's edge, since its far edge carries port 1's
+  # address.
+  # The rows between the two halves are a whole number of met5 pitches, within a tenth of a
+  # micron, so that the straps lie on the same ring sides of every upright SRAM.
+  set south_y [expr {$core_y + [snap $macro_halo $row_height up]}]
+  set rows_apart [expr {int(floor(($core_top - $macro_halo - $bank_width - $south_y) / $row_height + 1e-6))}]
+  while {abs(fmod($rows_apart * $row_height + $met5_strap_pitch / 2, $met5_strap_pitch) - $met5_strap_pitch / 2) > 0.1} {
+    incr rows_apart -1
+  }
+  set north_y [expr {$south_y + $rows_apart * $row_height}]
+  foreach entry $banks {
+    lassign $entry index set inst
+    set north [expr {$index < 2}]
+    set x [expr {$core_x + [lindex $column_offsets [expr {2 * ($index % 2) + $set}]]}]
+    set orientation [lindex [lindex $column_orientations [expr {!$north}]] $set]
+    place_sram $inst $x [expr {$north ? $north_y : $south_y}] $orientation
+  }
+  set central_bottom [expr {$south_y + $bank_width}]
+  set central_top $north_y
+
+  # tables in the band, north channels' tables in the upper row
+  set middle [expr {($central_bottom + $central_top) / 2}]
+  set upper_y [expr {$core_y + [snap [expr {$middle + $table_middle / 2 - $core_y}] $row_height up]}]
+  set lower_y [expr {$core_y + [snap [expr {$middle - $table_middle / 2 - $table_height - $core_y}] $row_height down]}]
+  # With the tables at the band's west end, the west band and the middle channel between the
+  # table rows overflowed in the tree step's global route. At its east end the logic meets the
+  # west band along the whole band.
+  foreach inst $ordered slot {0 1 2 0 1 2} row {0 0 0 1 1 1} {
+    set x [expr {$core_x + [snap [expr {$band_x + $slot * ($table_width + $column_table_gap)}] $site_width up]}]
+    if {$column_tables_east} {
+      set x [expr {$core_x + [snap [expr {$core_width - $column_east_gap - (3 - $slot) * $table_width \
+        - (2 - $slot) * $column_table_gap}] $site_width down]}]
+    }
+    place_sram $inst $x [expr {$row ? $lower_y : $upper_y}] [expr {$row ? "FS" : "N"}]
+  }
+  set row_tables {}
+  set central_tables $ordered
 }
 
 # rows, taps and ties
@@ -337,43 +399,86 @@ proc mouth {x1 y1 x2 y2} {
     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
   $blockage setSoft
 }
-# Where a gap between neighbours meets a channel, the gap's wires turn along the channel.
-# Cells are kept off the channel for the gap's width and a mouth's depth on each side.
-set depth $channel_mouth_depth
-set gaps {}
-foreach inst $row_tables {
-  lappend gaps [list $inst $table_bank_gap]
-}
-foreach entry $banks {
-  if {[lindex $entry 1] == 0} {
-    lappend gaps [list [lindex $entry 2] $set_gap]
+if {$arrangement eq "rows"} {
+  # Where a gap between neighbours meets a channel, the gap's wires turn along the channel.
+  # Cells are kept off the channel for the gap's width and a mouth's depth on each side.
+  set depth $channel_mouth_depth
+  set gaps {}
+  foreach inst $row_tables {
+    lappend gaps [list $inst $table_bank_gap]
   }
-}
-foreach entry $gaps {
-  lassign $entry inst width
-  set box [$inst getBBox]
-  set x [expr {[$box xMax] / double($dbu)}]
-  set y1 [expr {[$box yMin] / double($dbu)}]
-  set y2 [expr {[$box yMax] / double($dbu)}]
-  set x1 [expr {$x - $depth}]
-  set x2 [expr {$x + $width + $depth}]
-  foreach {low high} [list [expr {$y2 + $macro_halo}] [expr {$y2 + $macro_halo + $depth}] \
-      [expr {$y1 - $macro_halo - $depth}] [expr {$y1 - $macro_halo}]] {
-    mouth $x1 [expr {max($low, $core_y)}] $x2 [expr {min($high, $core_top)}]
+  foreach entry $banks {
+    if {[lindex $entry 1] == 0} {
+      lappend gaps [list [lindex $entry 2] $set_gap]
+    }
   }
-}
+  foreach entry $gaps {
+    lassign $entry inst width
+    set box [$inst getBBox]
+    set x [expr {[$box xMax] / double($dbu)}]
+    set y1 [expr {[$box yMin] / double($dbu)}]
+    set y2 [expr {[$box yMax] / double($dbu)}]
+    set x1 [expr {$x - $depth}]
+    set x2 [expr {$x + $width + $depth}]
+    foreach {low high} [list [expr {$y2 + $macro_halo}] [expr {$y2 + $macro_halo + $depth}] \
+        [expr {$y1 - $macro_halo - $depth}] [expr {$y1 - $macro_halo}]] {
+      mouth $x1 [expr {max($low, $core_y)}] $x2 [expr {min($high, $core_top)}]
+    }
+  }
 
-# The central tables' north edges carry the wires that run along them to the band's ends, and
-# the first global routes overfilled a tile just beyond a table's halo by one track. A lane of
-# soft blockage there keeps the first placement off those tiles.
-foreach inst $central_tables {
-  set box [$inst getBBox]
-  set x1 [expr {[$box xMin] / double($dbu) - $macro_halo}]
-  set x2 [expr {[$box xMax] / double($dbu) + $macro_halo}]
-  set top [expr {[$box yMax] / double($dbu) + $macro_halo}]
-  set bottom [expr {[$box yMin] / double($dbu) - $macro_halo}]
-  if {$central_table_lane > 0} {
-    mouth $x1 $top $x2 [expr {$top + $central_table_lane}]
+  # The central tables' north edges carry the wires that run along them to the band's ends, and
+  # the first global routes overfilled a tile just beyond a table's halo by one track. A lane of
+  # soft blockage there keeps the first placement off those tiles.
+  foreach inst $central_tables {
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] / double($dbu) - $macro_halo}]
+    set x2 [expr {[$box xMax] / double($dbu) + $macro_halo}]
+    set top [expr {[$box yMax] / double($dbu) + $macro_halo}]
+    set bottom [expr {[$box yMin] / double($dbu) - $macro_halo}]
+    if {$central_table_lane > 0} {
+      mouth $x1 $top $x2 [expr {$top + $central_table_lane}]
+    }
+  }
+} else {
+  # The channels between the columns and the strip beyond their far ends carry wires only.
+  # Cells placed there in the first run had to reach the band along the channel, and the
+  # foot of a channel overflowed.
+  if {$column_channels_closed} {
+    foreach left [lrange $column_offsets 0 end-1] right [lrange $column_offsets 1 end] {
+      foreach {y1 y2} [list $north_y $core_top $core_y [expr {$south_y + $bank_width}]] {
+        odb::dbBlockage_create $block [expr {round(($core_x + $left + $bank_height) * $dbu)}] [expr {round($y1 * $dbu)}] \
+          [expr {round(($core_x + $right) * $dbu)}] [expr {round($y2 * $dbu)}]
+      }
+    }
+    foreach {y1 y2} [list [expr {$north_y + $bank_width}] $core_top $core_y $south_y] {
+      if {$y2 > $y1} {
+        odb::dbBlockage_create $block [expr {round(($core_x + [lindex $column_offsets 0]) * $dbu)}] \
+          [expr {round($y1 * $dbu)}] [expr {round($core_right * $dbu)}] [expr {round($y2 * $dbu)}]
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $tap_master} {
+        continue
+      }
+      set box [$inst getBBox]
+      foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {![$blockage isSoft] && [$box xMax] > [$area xMin] && [$box xMin] < [$area xMax] \
+            && [$box yMax] > [$area yMin] && [$box yMin] < [$area yMax]} {
+          odb::dbInst_destroy $inst
+          break
+        }
+      }
+    }
+  }
+
+  # Where a channel between columns opens onto the band, its wires turn along the band.
+  set depth $channel_mouth_depth
+  foreach left [lrange $column_offsets 0 end-1] right [lrange $column_offsets 1 end] {
+    set x1 [expr {$core_x + $left + $bank_height - $depth}]
+    set x2 [expr {$core_x + $right + $depth}]
+    mouth $x1 [expr {$north_y - $macro_halo - $depth}] $x2 [expr {$north_y - $macro_halo}]
+    mouth $x1 [expr {$central_bottom + $macro_halo}] $x2 [expr {$central_bottom + $macro_halo + $depth}]
   }
 }
 
@@ -461,8 +566,28 @@ set blocked_area [macro_blocked_area $block $macro_halo]
 set free_area [expr {$core_width * $core_height - $blocked_area}]
 set utilization [expr {($cell_area + $tap_area) / $free_area}]
 
+if {$arrangement eq "rows"} {
+  set arrangement_record [list \
+    west_band_um [format %.1f [expr {$column_x - $core_x - $macro_halo}]] \
+    table_bank_gap_um [format %.1f [expr {$set0_x - $column_x - $table_width}]] \
+    set_gap_um [format %.1f [expr {$set1_x - $set0_x - $bank_width}]] \
+    east_gap_um [format %.1f [expr {$core_right - $set1_x - $bank_width}]] \
+    top_gap_um [format %.1f $top_gap] \
+    row_gap_um [format %.1f $row_gap] \
+    bottom_gap_um [format %.1f $bottom_gap] \
+    central_tables [llength $central_tables]]
+} else {
+  set arrangement_record [list \
+    west_band_um [format %.1f $west_band_width] \
+    column_write_gap_um [format %.1f $column_write_gap] \
+    column_read_gap_um [format %.1f $column_read_gap] \
+    east_gap_um [format %.1f [expr {$core_right - $core_x - [lindex $column_offsets end] - $bank_height}]] \
+    table_middle_um [format %.1f [expr {$upper_y - $lower_y - $table_height}]] \
+    central_tables [llength $central_tables]]
+}
 set record [open $out/1_floorplan.rpt w]
-foreach {key value} [list \
+foreach {key value} [concat [list \
+  arrangement $arrangement \
   die_um [format "%.2f x %.2f" $die_width $die_height] \
   core_um [format "%.2f x %.2f" $core_width $core_height] \
   arrangement_um "[format %.1f $arrangement_width] x [format %.1f $arrangement_height]" \
@@ -473,16 +598,9 @@ foreach {key value} [list \
   synthesized_area_um2 [format %.1f $synthesized_area] \
   cell_area_um2 [format %.1f $cell_area] \
   tap_area_um2 [format %.1f $tap_area] \
-  free_core_area_um2 [format %.1f $free_area] \
-  west_band_um [format %.1f [expr {$column_x - $core_x - $macro_halo}]] \
-  table_bank_gap_um [format %.1f [expr {$set0_x - $column_x - $table_width}]] \
-  set_gap_um [format %.1f [expr {$set1_x - $set0_x - $bank_width}]] \
-  east_gap_um [format %.1f [expr {$core_right - $set1_x - $bank_width}]] \
-  top_gap_um [format %.1f $top_gap] \
-  row_gap_um [format %.1f $row_gap] \
-  bottom_gap_um [format %.1f $bottom_gap] \
-  central_tables [llength $central_tables] \
-  central_band_um [format %.1f [expr {$central_top - $central_bottom}]]] {
+  free_core_area_um2 [format %.1f $free_area]] \
+  $arrangement_record \
+  [list central_band_um [format %.1f [expr {$central_top - $central_bottom}]]]] {
   puts $record "$key $value"
   puts [format "floorplan %-22s %s" $key $value]
 }

@@ -32,7 +32,10 @@ for inst in design.each_inst():
     if name not in masters or any(part in name for part in ("tapvpwrvgnd", "__fill", "__decap")):
         continue
     kind, width, height = masters[name]
-    box = db.DBox(0, 0, width, height).transformed(inst.dcplx_trans)
+    # a placement names the lower left corner of the turned outline
+    trans = inst.dcplx_trans
+    turned = db.DBox(0, 0, width, height).transformed(db.DCplxTrans(1, trans.angle, trans.is_mirror(), 0, 0))
+    box = turned.moved(trans.disp - turned.p1)
     top.shapes(macros if kind == "BLOCK" else cells).insert(box)
 top.shapes(die).insert(design.dbbox())
 

@@ -59,6 +59,16 @@ set sram_top_offset 0.8
 set sram_top_tolerance 0.7
 set channel_mouth_depth 40.0
 set central_table_lane 10.88
+# Rows is the signed-off arrangement. Columns, with the bank SRAMs upright and every channel
+# opening onto the central band, was judged at placement and global route.
+set arrangement rows
+set column_orientations {{R90 MXR90} {MYR90 R270}}
+set column_write_gap 90.0
+set column_read_gap 60.0
+set column_east_gap 30.0
+set column_table_gap 60.0
+set column_channels_closed 0
+set column_tables_east 0
 
 # floorplan pins
 set pin_corner_keepout 20.0
