@@ -34,7 +34,9 @@ set centre [list [expr {($core_x1 + $core_x2) / 2}] [expr {($core_y1 + $core_y2)
 # macro outlines, table column and bank rows
 set macro_boxes {}
 set table_x1 1e9
+set table_boxes {}
 set bank_x1 1e9
+set bank_y1 1e9
 set bank_rows {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -48,9 +50,11 @@ foreach inst [$block getInsts] {
     [expr {$x2 + $macro_clearance}] [expr {$y2 + $macro_clearance}]]
   if {[$master getName] eq $table_master} {
     set table_x1 [expr {min($table_x1, $x1)}]
+    lappend table_boxes [list $x1 $y1 $x2 $y2]
   } elseif {[$master getName] eq $bank_master} {
     regexp $bank_index_pattern [$inst getName] -> row
     set bank_x1 [expr {min($bank_x1, $x1)}]
+    set bank_y1 [expr {min($bank_y1, $y1)}]
     if {[dict exists $bank_rows $row]} {
       lassign [dict get $bank_rows $row] low high
       dict set bank_rows $row [list [expr {min($low, $y1)}] [expr {max($high, $y2)}]]
@@ -60,6 +64,8 @@ foreach inst [$block getInsts] {
   }
 }
 set row_count [dict size $bank_rows]
+set upper_low [tcl::mathfunc::min {*}[lmap box $table_boxes { expr {[lindex $box 1] > [lindex $centre 1] ? [lindex $box 1] : 1e9} }]]
+set lower_high [tcl::mathfunc::max {*}[lmap box $table_boxes { expr {[lindex $box 3] < [lindex $centre 1] ? [lindex $box 3] : -1e9} }]]
 set central_low [lindex [dict get $bank_rows [expr {$row_count / 2}]] 1]
 set central_high [lindex [dict get $bank_rows [expr {$row_count / 2 - 1}]] 0]
 
@@ -251,6 +257,22 @@ proc west_part {y} {
 
 proc region_of {x y} {
   set half [expr {$y >= [lindex $::centre 1] ? "north" : "south"}]
+  # In the columns arrangement the logic between the west band and the tables is cut like the
+  # west band but without its lead, the strip below the south columns is a region of its own,
+  # and the central band is cut into the strips above, between and below the table rows, each
+  # in a west and an east half.
+  if {$::arrangement eq "columns"} {
+    if {$::column_bottom_region && $y < $::bank_y1 && $x >= $::core_x1 + $::west_band_width} {
+      return bottom
+    } elseif {$x < $::core_x1 + $::west_band_width} {
+      return [west_part $y]
+    } elseif {$x < $::table_x1 - $::macro_halo} {
+      return [string map {west_ logic_} [west_part $y]]
+    }
+    set strip [expr {$y > $::upper_low ? "north" : ($y < $::lower_high ? "south" : "middle")}]
+    set side [expr {$x < ($::table_x1 + $::core_x2) / 2 ? "west" : "east"}]
+    return central_${strip}_$side
+  }
   if {$x < $::table_x1} {
     return [west_part $y]
   } elseif {$x < $::bank_x1 - $::macro_halo} {
@@ -323,9 +345,9 @@ foreach iterm $sram_clocks {
   set box [$iterm getBBox]
   set x [expr {max($table_x1, ([$box xMin] + [$box xMax]) / 2.0 / $dbu)}]
   set region [region_of $x [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  # a region without registers, such as a row of upright SRAMs, hangs on the central band
+  # a region without registers, such as a row of upright SRAMs, hangs on the nearest branch
   if {![dict exists $taps $region]} {
-    set region central
+    set region [region_of $x [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu < [lindex $centre 1] ? $lower_high - 1 : $upper_low + 1}]]
   }
   dict lappend sram_regions $region $iterm
 }

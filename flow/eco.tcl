@@ -52,7 +52,11 @@ read_sdc $::env(FLOW_SDC)
 # repair leaves alone, are counted apart, and the pins that missed before the repair are
 # followed by name.
 proc find_pin {name} {
-  return [get_pins [string map {[ \\[ ] \\]} $name]]
+  set escaped [string map {[ \\[ ] \\]} $name]
+  if {[string first / $name] < 0} {
+    return [get_ports $escaped]
+  }
+  return [get_pins $escaped]
 }
 
 proc slew_figures {watched} {

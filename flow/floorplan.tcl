@@ -192,6 +192,7 @@ foreach entry $tables {
   }
   lappend ordered [list $position [expr {$index == $table_count - 1}] $inst]
 }
+set positions $ordered
 set ordered [lmap entry [lsort -real -index 0 [lsort -integer -index 1 $ordered]] {lindex $entry 2}]
 set row_tables [concat [lrange $ordered 0 1] [lrange $ordered end-1 end]]
 set central_tables [lrange $ordered 2 end-2]
@@ -350,7 +351,7 @@ if {$arrangement eq "rows"} {
   # address.
   # The rows between the two halves are a whole number of met5 pitches, within a tenth of a
   # micron, so that the straps lie on the same ring sides of every upright SRAM.
-  set south_y [expr {$core_y + [snap $macro_halo $row_height up]}]
+  set south_y [expr {$core_y + [snap $column_bottom_gap $row_height up]}]
   set rows_apart [expr {int(floor(($core_top - $macro_halo - $bank_width - $south_y) / $row_height + 1e-6))}]
   while {abs(fmod($rows_apart * $row_height + $met5_strap_pitch / 2, $met5_strap_pitch) - $met5_strap_pitch / 2) > 0.1} {
     incr rows_apart -1
@@ -373,16 +374,18 @@ if {$arrangement eq "rows"} {
   # With the tables at the band's west end, the west band and the middle channel between the
   # table rows overflowed in the tree step's global route. At its east end the logic meets the
   # west band along the whole band.
-  foreach inst $ordered slot {0 1 2 0 1 2} row {0 0 0 1 1 1} {
+  # The start's band lies between those of stops 5 and 4, so its table takes the upper row.
+  set column_tables [lmap entry [lsort -real -index 0 [lsort -integer -decreasing -index 1 $positions]] {lindex $entry 2}]
+  foreach inst $column_tables slot {0 1 2 0 1 2} row {0 0 0 1 1 1} {
     set x [expr {$core_x + [snap [expr {$band_x + $slot * ($table_width + $column_table_gap)}] $site_width up]}]
     if {$column_tables_east} {
       set x [expr {$core_x + [snap [expr {$core_width - $column_east_gap - (3 - $slot) * $table_width \
         - (2 - $slot) * $column_table_gap}] $site_width down]}]
     }
-    place_sram $inst $x [expr {$row ? $lower_y : $upper_y}] [expr {$row ? "FS" : "N"}]
+    place_sram $inst $x [sram_y [expr {$row ? $lower_y : $upper_y}] $table_height] [expr {$row ? "FS" : "N"}]
   }
   set row_tables {}
-  set central_tables $ordered
+  set central_tables $column_tables
 }
 
 # rows, taps and ties
@@ -440,7 +443,7 @@ if {$arrangement eq "rows"} {
     }
   }
 } else {
-  # The channels between the columns and the strip beyond their far ends carry wires only.
+  # The channels between the columns and the strip above the north columns carry wires only.
   # Cells placed there in the first run had to reach the band along the channel, and the
   # foot of a channel overflowed.
   if {$column_channels_closed} {
@@ -450,7 +453,7 @@ if {$arrangement eq "rows"} {
           [expr {round(($core_x + $right) * $dbu)}] [expr {round($y2 * $dbu)}]
       }
     }
-    foreach {y1 y2} [list [expr {$north_y + $bank_width}] $core_top $core_y $south_y] {
+    foreach {y1 y2} [list [expr {$north_y + $bank_width}] $core_top] {
       if {$y2 > $y1} {
         odb::dbBlockage_create $block [expr {round(($core_x + [lindex $column_offsets 0]) * $dbu)}] \
           [expr {round($y1 * $dbu)}] [expr {round($core_right * $dbu)}] [expr {round($y2 * $dbu)}]
@@ -479,6 +482,9 @@ if {$arrangement eq "rows"} {
     set x2 [expr {$core_x + $right + $depth}]
     mouth $x1 [expr {$north_y - $macro_halo - $depth}] $x2 [expr {$north_y - $macro_halo}]
     mouth $x1 [expr {$central_bottom + $macro_halo}] $x2 [expr {$central_bottom + $macro_halo + $depth}]
+    if {$south_y - $macro_halo > $core_y} {
+      mouth $x1 $core_y $x2 [expr {$south_y - $macro_halo}]
+    }
   }
 }
 
@@ -541,9 +547,16 @@ foreach channel $channels {
 
 set_io_pin_constraint -pin_names [port_names $readout_pins] \
   -region right:[format %.2f $central_bottom]-[format %.2f $central_top]
-set_io_pin_constraint -pin_names [port_names $apb_pins] \
-  -region bottom:[format %.2f [expr {$die_width / 3}]]-[format %.2f [expr {2 * $die_width / 3}]]
-set_io_pin_constraint -pin_names [port_names $scan_pins] -region bottom:*
+# In the columns arrangement the south columns cover the south edge but for the west band's
+# end, where the APB and scan ports then stand.
+if {$arrangement eq "columns" && $column_south_ports_west} {
+  set region bottom:[format %.2f [expr {$core_x + $pin_corner_keepout}]]-[format %.2f [expr {$core_x + $band_x}]]
+  set_io_pin_constraint -pin_names [concat [port_names $apb_pins] [port_names $scan_pins]] -region $region
+} else {
+  set_io_pin_constraint -pin_names [port_names $apb_pins] \
+    -region bottom:[format %.2f [expr {$die_width / 3}]]-[format %.2f [expr {2 * $die_width / 3}]]
+  set_io_pin_constraint -pin_names [port_names $scan_pins] -region bottom:*
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -corner_avoidance $pin_corner_keepout -exclude left:*
 

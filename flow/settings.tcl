@@ -63,12 +63,19 @@ set central_table_lane 10.88
 # opening onto the central band, was judged at placement and global route.
 set arrangement rows
 set column_orientations {{R90 MXR90} {MYR90 R270}}
+# An upright bank SRAM's lower power ring side lies 4.76 to 6.5 um above its lower edge. The
+# columns arrangement takes a met5 pitch of 27.56 um, which puts the upper ground side 24.5
+# pitches above it.
+set upright_power_side 5.63
 set column_write_gap 90.0
 set column_read_gap 60.0
 set column_east_gap 30.0
 set column_table_gap 60.0
 set column_channels_closed 0
 set column_tables_east 0
+# the APB bridge and the south pins' buffers stand below the south columns
+set column_bottom_gap 63.5
+set column_south_ports_west 0
 
 # floorplan pins
 set pin_corner_keepout 20.0

@@ -10,6 +10,7 @@ set sram_clock_pins {clk0 clk1}
 set clock_gate_output GCLK
 set capture_ports {ip_*}
 set west_parts 4
+set column_bottom_region 1
 set tree_max_skew 0.15
 # 0.22 ns at the slow corner keeps every register clock pin under 150 ps at the typical
 # one, where 0.25 left a hundred just over.

@@ -130,7 +130,7 @@ check macro_count [expr {[llength $tables] == $stop_count / 2 + 1 && [llength $b
 set row [lindex [$block getRows] 0]
 set site_width [[$row getSite] getWidth]
 set row_height [[$row getSite] getHeight]
-set allowed [lmap orientation $macro_orientations {dict get {N R0 FN MY FS MX S R180} $orientation}]
+set allowed [lmap orientation $macro_orientations {dict get {N R0 FN MY FS MX S R180 R90 R90 R270 R270 MXR90 MXR90 MYR90 MYR90} $orientation}]
 set bad_orientation {}
 set off_grid {}
 set outside {}
@@ -152,8 +152,9 @@ foreach inst $macros {
   if {$inst_halo eq "NULL" || min([$inst_halo xMin], [$inst_halo yMin], [$inst_halo xMax], [$inst_halo yMax]) < $halo} {
     lappend no_halo $name
   }
+  # the tile rule holds for long edges that run east-west
   set offset [expr {fmod([um [$box yMax]], $sram_top_pitch)}]
-  if {abs($offset - $sram_top_offset) > $sram_top_tolerance + 1e-6} {
+  if {[$inst getOrient] in {R0 MY MX R180} && abs($offset - $sram_top_offset) > $sram_top_tolerance + 1e-6} {
     lappend off_tile "$name [format %.2f $offset]"
   }
 }
@@ -184,48 +185,78 @@ check keepout [expr {[llength $intruders] == 0}] \
   "[llength $intruders] cells within $macro_halo um of a macro[examples $intruders]"
 
 # macro arrangement
-# Bank rows 0 to 3 run north to south with set 0 west of set 1, and every table stands west of
-# the banks in a bank row or in the central band between rows 1 and 2.
-set arrangement {}
+set arrangement_misses {}
 foreach entry $banks {
   lassign $entry index set inst
   dict set bank_box $index $set [$inst getBBox]
 }
-set bank_west [tcl::mathfunc::min {*}[lmap entry $banks {[[lindex $entry 2] getBBox] xMin}]]
-for {set index 0} {$index < 4} {incr index} {
-  if {![dict exists $bank_box $index 0] || ![dict exists $bank_box $index 1]} {
-    lappend arrangement "bank $index lacks a set"
-    continue
+if {$::arrangement eq "columns"} {
+  # Banks 0 and 1 stand north and banks 2 and 3 south of the central band, each bank's set 0
+  # beside and west of its set 1, and every table stands in the band.
+  for {set index 0} {$index < 4} {incr index} {
+    if {![dict exists $bank_box $index 0] || ![dict exists $bank_box $index 1]} {
+      lappend arrangement_misses "bank $index lacks a set"
+      continue
+    }
+    set west [dict get $bank_box $index 0]
+    set east [dict get $bank_box $index 1]
+    if {[$west yMin] != [$east yMin] || [$west xMax] >= [$east xMin]} {
+      lappend arrangement_misses "bank $index does not stand with set 0 west of set 1"
+    }
   }
-  set west [dict get $bank_box $index 0]
-  set east [dict get $bank_box $index 1]
-  if {[$west yMin] != [$east yMin] || [$west xMax] >= [$east xMin]} {
-    lappend arrangement "bank $index is not one row with set 0 west of set 1"
-  }
-  if {$index > 0 && [$west yMax] >= [[dict get $bank_box [expr {$index - 1}] 0] yMin]} {
-    lappend arrangement "bank $index is not south of bank [expr {$index - 1}]"
-  }
-}
-if {[dict exists $bank_box 1 0] && [dict exists $bank_box 2 0]} {
-  set central_low [[dict get $bank_box 2 0] yMax]
-  set central_high [[dict get $bank_box 1 0] yMin]
-  foreach entry $tables {
-    set box [[lindex $entry 1] getBBox]
-    set in_row 0
-    foreach index {0 1 2 3} {
-      set row [dict get $bank_box $index 0]
-      if {[$box yMin] >= [$row yMin] && [$box yMax] <= [$row yMax] && [$box xMax] < $bank_west} {
-        set in_row 1
+  if {[llength $arrangement_misses] == 0} {
+    set north_low [tcl::mathfunc::min {*}[lmap index {0 1} {[dict get $bank_box $index 0] yMin}]]
+    set south_high [tcl::mathfunc::max {*}[lmap index {2 3} {[dict get $bank_box $index 0] yMax}]]
+    if {$north_low <= $south_high} {
+      lappend arrangement_misses "banks 0 and 1 are not north of banks 2 and 3"
+    }
+    foreach entry $tables {
+      set box [[lindex $entry 1] getBBox]
+      if {[$box yMin] <= $south_high || [$box yMax] >= $north_low} {
+        lappend arrangement_misses "table [lindex $entry 0] is not in the central band"
       }
     }
-    set in_band [expr {[$box yMin] > $central_low && [$box yMax] < $central_high}]
-    if {!$in_row && !$in_band} {
-      lappend arrangement "table [lindex $entry 0] neither west of the banks in a row nor in the central band"
+  }
+  set arrangement_rule "banks 0 and 1 north and 2 and 3 south of the central band, set 0 west of set 1, tables in the band"
+} else {
+  # Bank rows 0 to 3 run north to south with set 0 west of set 1, and every table stands west
+  # of the banks in a bank row or in the central band between rows 1 and 2.
+  set bank_west [tcl::mathfunc::min {*}[lmap entry $banks {[[lindex $entry 2] getBBox] xMin}]]
+  for {set index 0} {$index < 4} {incr index} {
+    if {![dict exists $bank_box $index 0] || ![dict exists $bank_box $index 1]} {
+      lappend arrangement_misses "bank $index lacks a set"
+      continue
+    }
+    set west [dict get $bank_box $index 0]
+    set east [dict get $bank_box $index 1]
+    if {[$west yMin] != [$east yMin] || [$west xMax] >= [$east xMin]} {
+      lappend arrangement_misses "bank $index is not one row with set 0 west of set 1"
+    }
+    if {$index > 0 && [$west yMax] >= [[dict get $bank_box [expr {$index - 1}] 0] yMin]} {
+      lappend arrangement_misses "bank $index is not south of bank [expr {$index - 1}]"
     }
   }
+  if {[dict exists $bank_box 1 0] && [dict exists $bank_box 2 0]} {
+    set central_low [[dict get $bank_box 2 0] yMax]
+    set central_high [[dict get $bank_box 1 0] yMin]
+    foreach entry $tables {
+      set box [[lindex $entry 1] getBBox]
+      set in_row 0
+      foreach index {0 1 2 3} {
+        set row [dict get $bank_box $index 0]
+        if {[$box yMin] >= [$row yMin] && [$box yMax] <= [$row yMax] && [$box xMax] < $bank_west} {
+          set in_row 1
+        }
+      }
+      set in_band [expr {[$box yMin] > $central_low && [$box yMax] < $central_high}]
+      if {!$in_row && !$in_band} {
+        lappend arrangement_misses "table [lindex $entry 0] neither west of the banks in a row nor in the central band"
+      }
+    }
+  }
+  set arrangement_rule "bank 0 to 3 north to south, set 0 west of set 1, tables west of the banks in their rows or in the central band"
 }
-check macro_arrangement [expr {[llength $arrangement] == 0}] \
-  "bank 0 to 3 north to south, set 0 west of set 1, tables west of the banks in their rows or in the central band[examples $arrangement]"
+check macro_arrangement [expr {[llength $arrangement_misses] == 0}] "$arrangement_rule[examples $arrangement_misses]"
 set soft 0
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
