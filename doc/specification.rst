@@ -333,7 +333,16 @@ outline" and "Cut counts"). What crosses a bank row is narrow already: the APB b
 maintenance bus, the interpolator inputs of the south channels, the start's thermometer for
 stop 0's code-density path and each bank's own read path, 120 to 523 nets a row in this
 arrangement at under half the tracks. With shared halos the same wires need 0.6 to 0.9 of the
-tracks, and they gather in the gap between the sets.
+tracks, and they gather in the gap between the sets. The same slices with a wider gap between the
+sets and more room for repair (E) still overflowed at 5.81 to 6.15 mm\ :sup:`2`.
+
+A sixth arrangement (F) stood the bank SRAMs upright in four columns north and four south of the
+central band, with every channel opening onto the band, so that no wire crosses a macro. It took
+5.60 to 5.93 mm\ :sup:`2` and 32% to 41% at the floorplan. The south columns cover the south edge,
+and the APB and scan ports need rows beside them. Without such rows one run routed without
+overflow, but the ports' nets ran 700 um to the nearest cell and broke the slew limit. Each run
+that gave them rows, below the columns or at the west band's end of the south edge, overflowed or
+missed timing at global route (run record "Floorplan arrangements for the 56% outline").
 
 The 56% outline cannot hold any packing of the fourteen macros with 30 um halos in N orientation
 at 1.3:1: a bank row is at least 2,026 um wide, a core of at least 5.34 mm\ :sup:`2` at 1.3:1 with

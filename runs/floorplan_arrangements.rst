@@ -338,16 +338,168 @@ between the sets and beside the central tables. With the same change the rows ar
 setup at global route, so the change was not kept. E gave no outline that routes below the rows
 arrangement's.
 
-Arrangement F
--------------
+Step F: bank SRAMs upright in columns
+-------------------------------------
 
-F, with the bank SRAMs rotated into R90 columns so that the channels between the columns carry
-what now crosses the rows, was worked out on paper and not built. Five channels across a row of
-four bank SRAMs come to a core about 2,194 um wide (a die of about 6.37 mm\ :sup:`2`), and the
-rotation turns the SRAMs' met4 supply bars horizontal under the horizontal met5 straps, which the
-power grid does not join. Macros along the north, east and south edges with the logic in the
-middle need an east column of stacked bank SRAMs with a channel between each pair, about
-3,400 um of height, and were not pursued.
+E showed that what crosses a bank row can be narrowed but not removed, since each bank's logic
+straddles its row and rows lie between the central band and the rows beyond. F stood the bank
+SRAMs upright (R90 and its mirrors, which the LEF allows), so that no wire has to cross a macro.
+Banks 0 and 1 stand north and banks 2 and 3 south of a central band, four columns on each side.
+A bank's two sets face each other across the channel that takes their port 0 data, their read
+data faces the neighbouring bank or the west band, and their address, select and clock face the
+band. Every channel opens onto the band, which holds the six tables in two rows of three with
+their port 0 edges facing across a middle channel. The columns and their channels set the
+width: the west band and a halo, four SRAMs of 416.54 um, 90 um channels within each bank, 60 um
+between the banks and a halo at the east edge. The option is ``arrangement columns`` in the flow
+settings, with the trial settings under ``runs/floorplan_f/``.
+
+Upright SRAMs turn the met4 sides of their supply rings east-west, under the horizontal met5
+straps, and the first run stopped in pdngen (PDN-0233, no shapes for the upright SRAMs). With a
+met5 pitch of 27.56 um and the two halves a whole number of pitches apart, a power strap lies on
+each SRAM's lower power side and a ground strap on its upper ground side, 24.5 pitches apart, and
+the grid joined all fourteen macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Die (mm\ :sup:`2`)
+     - Cells at the floorplan
+     - Cells after placement
+     - Setup after placement (ns)
+     - Global route
+     - Setup, skew at global route (ns)
+   * - F2
+     - channels open to cells, tables at the band's west end
+     - 5.603
+     - 40.7%
+     - 59.9%
+     - +0.700
+     - 25,075 over (met1 6,578, met2 8,080, met3 6,122, met4 4,295)
+     - 
+   * - F3
+     - channels and the strip beyond the columns closed to cells
+     - 5.603
+     - 40.5%
+     - 60.5%
+     - +0.389
+     - tree step: 1,122 nets into the west band's south end and the first south column on 1,013 tracks
+     - 
+   * - F4
+     - tables at the band's east end
+     - 5.603
+     - 40.5%
+     - 59.0%
+     - +0.877
+     - 8 edges over (met1 3, met2 26), west band beside the south columns
+     - +0.353, 0.764
+   * - F5b
+     - west band 110 um
+     - 5.709
+     - 37.2%
+     - 54.1%
+     - +0.698
+     - 2 edges over
+     - +0.226, 0.485
+   * - F6a
+     - west band 120 um
+     - 5.765
+     - 35.7%
+     - 52.3%
+     - +1.043
+     - no overflow
+     - +0.101, 0.495
+   * - F7
+     - a strip of rows below the south columns for the south ports
+     - 5.765
+     - 35.8%
+     - 53.5%
+     - +0.751
+     - 4 edges over
+     - -1.698, 0.552
+   * - F9b
+     - the strip, scan ports beside the APB ports, clock regions for the band's strips
+     - 5.765
+     - 35.8%
+     - 53.5%
+     - +0.738
+     - 11 edges over (met1 9, met2 14, met3 10)
+     - +0.026, 0.512
+   * - F11a
+     - as F9b, channel mouths at both ends
+     - 5.765
+     - 35.8%
+     - 53.0%
+     - +0.779
+     - no overflow
+     - -1.320, 1.250
+   * - F11b
+     - as F11a, west band 150 um
+     - 5.928
+     - 32.1%
+     - 46.8%
+     - +0.913
+     - 10 edges over
+     - +0.339, 1.136
+   * - F13
+     - no strip, APB and scan ports at the west band's end of the south edge
+     - 5.765
+     - 35.7%
+     - 52.2%
+     - +0.913
+     - 204 edges over (met1 41, met2 23, met3 110), at the mouth of bank 2's channel
+     - +0.323, 0.436
+   * - F14a
+     - as F13, west band 150 um
+     - 5.928
+     - 32.0%
+     - 47.0%
+     - +0.481
+     - 202 edges over (met1 211, met2 20, met3 288), beside the lower tables
+     - -0.108, 0.511
+
+The cells after placement include scan, repair buffers and taps. Across these runs the repair
+buffers took 129,000 to 180,000 um\ :sup:`2`, the tree 51,000 to 55,000 um\ :sup:`2` and the hold
+buffers 1.3% to 1.9% of the cell area at global route, against 119,000, 51,000 and 0.6% in r15.
+The insertion-delay estimate at the slow corner reached 3.70 to 5.51 ns. Runs F2 to F11 were made
+while the option was being written, and only their arrangement is in the committed code. F13 and
+F14a were built again from commit ``ee0cfd1`` with the settings in ``runs/floorplan_f/`` (for
+example ``make FLOW_DIR=build/f13 FLOW_SETTINGS=runs/floorplan_f/f13.tcl build/f13/5_1_global.odb``,
+which stops on the overflow) and gave the same figures. The picture
+``runs/floorplan_f/f13_place.png``, drawn by ``flow/picture.py``, is F13's placement.
+
+With the channels open (F2) the placer filled them and the strip that the alignment left above
+the north columns, and 1,379 nets had to enter bank 1's channel on 901 tracks. Closed to cells
+(F3), the channels carried only wires, and the congestion moved to the west band beside the lower
+table row and to the middle channel, where the band's logic met the tables. With the tables at
+the band's east end (F4) the logic faced the west band along the whole band, and 8 edges were left
+in the west band beside the south columns, where the south channels' capture and encoder wires
+run north past the read data pins of the first column. A west band of 120 um (F6a) gave the first
+global route without overflow, and it was taken on through detailed routing with no violation,
+setup +0.173 ns, fast hold +0.029 ns, skew 0.577 ns and hold buffers 2.06% of the cell area, over
+the 2% limit. Its APB and scan ports, though, stand on the south edge under the south columns,
+700 um from any row, and sign-off's parasitics gave 184 slew misses up to 1.35 ns on their nets::
+
+    eco before: slew_misses_slow 184 slew_worst_slow_ns 1.351
+    eco after slew repair: slew_misses_slow 138 slew_worst_slow_ns 1.351
+
+A port's own net can't be buffered where no row lies, so the south ports need rows. A strip of
+rows below the south columns (F7 to F12) held their buffers and the APB bridge, but the bridge's
+read path then ran from the strip up a channel to the register file in the band and back, a
+10 ns crossing that lost up to 1.9 ns, and each run left overflow in another place or lost the
+tree's balance where its nets were detoured (skew 0.51 to 1.87 ns). With the ports at the west
+band's end of the south edge (F13) timing held (setup +0.323 ns, skew 0.436 ns), but bank 2's
+logic and the lower tables' port 1 wires met in the 73 um of rows between the south columns and
+the lower tables, and 204 edges overflowed there. A wider die (F14a) moved the same overflow
+beside the lower tables.
+
+The cut counts (run record "Cut counts") show what F changed: no net crosses a macro, and the cuts
+through the columns carry only the SRAM pins at their far ends, scan and the west band's own
+traffic (241 to 466 nets in F13), but the table rows still stand across the band (595 to 995
+nets). F took 5.60 to 5.93 mm\ :sup:`2` and 32% to 41% at the floorplan. None of its runs gave a
+global route without overflow and with the south ports served and timing met, so F missed at
+global route like D and E.
 
 Outcome
 -------

@@ -15,8 +15,11 @@ The specification's outline was not reached. Arrangement D, with every unit in a
 region beside its macro, gave dies of 5.63 to 5.87 mm\ :sup:`2` and overflowed in every run, a
 gap of 90 um beside the tables (6.266 mm\ :sup:`2`) routed but failed sign-off on two clock pins'
 edges, arrangement E (D with its limits answered and a trial RTL change for the code-density
-path) overflowed at 5.81 to 6.15 mm\ :sup:`2`, and arrangement F was worked out on paper only
-(run records "Floorplan arrangements for the 56% outline" and "Cut counts"). The die stays at 6.436 mm\ :sup:`2`.
+path) overflowed at 5.81 to 6.15 mm\ :sup:`2`, and arrangement F was then worked out on paper
+only. F was built after this release, with the bank SRAMs upright in columns, and at 5.60 to
+5.93 mm\ :sup:`2` it overflowed or missed timing at global route once its south ports had rows
+(run records "Floorplan arrangements for the 56% outline" and "Cut counts"). The die stays at
+6.436 mm\ :sup:`2`.
 
 ``make signoff``
 ----------------

@@ -289,3 +289,23 @@ parasitics. Each run's record is beside this table, under the title that the las
      - 
      - 
      - Floorplan arrangements for the 56% outline
+   * - Arrangement F, upright bank columns, west band 120 um (F6a)
+     - between ``74e3c50`` and ``ee0cfd1``
+     - detailed route, then the ECO's slew repair
+     - +0.173
+     - 0
+     - +0.029
+     - none
+     - 0
+     - 
+     - Floorplan arrangements for the 56% outline
+   * - Arrangement F, south ports at the west band's end (F13)
+     - ``ee0cfd1``
+     - global route, overflow
+     - +0.323
+     - 0
+     - 
+     - 204 edges
+     - 
+     - 
+     - Floorplan arrangements for the 56% outline

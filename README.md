@@ -64,8 +64,12 @@ Open or short of the plan:
   beside the tables (6.266 mm2) routed but failed the clock slew limit on two pins. The slice
   arrangement with its limits answered, including a trial RTL change that sends stop 0's
   code-density path the start's code rather than its thermometer, still overflowed at 5.81 to
-  6.15 mm2 and the change was not kept; an arrangement of R90 bank columns was worked out on
-  paper only (run records "Floorplan arrangements for the 56% outline" and "Cut counts").
+  6.15 mm2 and the change was not kept. A third, with the bank SRAMs upright in columns whose
+  channels all open onto the central band, took 5.60 to 5.93 mm2; one run routed without
+  overflow but left the south ports' nets 700 um from any row and over the slew limit, and every
+  run that gave those ports rows overflowed or missed timing at global route (run records
+  "Floorplan arrangements for the 56% outline" and "Cut counts"). The smallest outline that
+  closed, the rows arrangement above, is the one signed off.
 * Hold at the fast corner has 64 ps of margin on the interpolator inputs, which the integration
   notes turn into a limit on the interpolators' clocks.
 * One mutant survives (an encoder valid register without reset, which the clock running through
