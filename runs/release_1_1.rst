@@ -8,8 +8,9 @@ this record and the README's release status changes no file that the build reads
 below were made on a clean checkout of ``783184d``, one after the other, and the hand-off views
 were then built from the same checkout. Its layout's DEF equals, byte for byte, that of the clean
 checkout of ``4352244`` whose figures ``runs/signoff.csv`` records. A later commit took the
-placement regions of arrangement D out of the flow's scripts; the flow then builds the same DEF,
-byte for byte.
+placement regions of arrangement D out of the flow's scripts, and later ones added arrangement F
+as an option that the flow leaves off. The flow then builds the same DEF at every stage from the
+floorplan to the ECO, byte for byte.
 
 The specification's outline was not reached. Arrangement D, with every unit in a placement
 region beside its macro, gave dies of 5.63 to 5.87 mm\ :sup:`2` and overflowed in every run, a
