@@ -12,8 +12,8 @@ restricted cell list at 100 MHz (ss, 1.60 V, 100 C), with 14 SRAM macros.
 
 ## Targets and results
 
-Release 1.1 is built from commit `783184d`; later commits change no file of its layout, which the
-flow rebuilds byte for byte. `make signoff` on a clean checkout of that commit
+Release 1.1 is built from commit `783184d`; later commits leave its layout as it is, and the
+flow rebuilds it byte for byte. `make signoff` on a clean checkout of that commit
 rebuilt the design from the RTL to GDS, ECO included, and gave SIGNOFF OPEN with 29 checks passed
 and only the die-area goal open, and the project's own checks passed apart from the utilization
 at the floorplan, which the pending list names. The figures below are from that run (run record
