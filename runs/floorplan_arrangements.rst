@@ -494,10 +494,10 @@ logic and the lower tables' port 1 wires met in the 73 um of rows between the so
 the lower tables, and 204 edges overflowed there. A wider die (F14a) moved the same overflow
 beside the lower tables.
 
-The cut counts (run record "Cut counts") show what F changed: no net crosses a macro, and the cuts
-through the columns carry only the SRAM pins at their far ends, scan and the west band's own
-traffic (241 to 466 nets in F13), but the table rows still stand across the band (595 to 995
-nets). F took 5.60 to 5.93 mm\ :sup:`2` and 32% to 41% at the floorplan. None of its runs gave a
+The cut counts of F13's placement (``make cut-counts``) show what F changed. No net crosses a
+macro. The cuts through the columns run through the west band and the channels, and their 241 to
+466 nets are the west band's own traffic, the SRAM pins at the columns' far ends and scan, but the
+table rows still stand across the band, with 595 to 995 nets through the cuts across them. F took 5.60 to 5.93 mm\ :sup:`2` and 32% to 41% at the floorplan. None of its runs gave a
 global route without overflow and with the south ports served and timing met, so F missed at
 global route like D and E.
 
