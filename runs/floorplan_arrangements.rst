@@ -343,7 +343,8 @@ Step F: bank SRAMs upright in columns
 
 E showed that what crosses a bank row can be narrowed but not removed, since each bank's logic
 straddles its row and rows lie between the central band and the rows beyond. F stood the bank
-SRAMs upright (R90 and its mirrors, which the LEF allows), so that no wire has to cross a macro.
+SRAMs upright (R90 and its mirrors, which the LEF allows), so that no wire between a bank's logic
+and the band has to pass another macro.
 Banks 0 and 1 stand north and banks 2 and 3 south of a central band, four columns on each side.
 A bank's two sets face each other across the channel that takes their port 0 data, their read
 data faces the neighbouring bank or the west band, and their address, select and clock face the
@@ -494,10 +495,10 @@ logic and the lower tables' port 1 wires met in the 73 um of rows between the so
 the lower tables, and 204 edges overflowed there. A wider die (F14a) moved the same overflow
 beside the lower tables.
 
-The cut counts of F13's placement (``make cut-counts``) show what F changed. No net crosses a
-macro. The cuts through the columns run through the west band and the channels, and their 241 to
-466 nets are the west band's own traffic, the SRAM pins at the columns' far ends and scan, but the
-table rows still stand across the band, with 595 to 995 nets through the cuts across them. F took 5.60 to 5.93 mm\ :sup:`2` and 32% to 41% at the floorplan. None of its runs gave a
+The cut counts of F13's placement (``make cut-counts``) show what F changed. Every channel opens
+onto the band, so the cuts through the columns carry only the west band's own traffic, the SRAM
+pins at the columns' far ends and scan (241 to 466 nets), but the table rows still stand across
+the band, with 595 to 995 nets through the cuts across them. F took 5.60 to 5.93 mm\ :sup:`2` and 32% to 41% at the floorplan. None of its runs gave a
 global route without overflow and with the south ports served and timing met, so F missed at
 global route like D and E.
 
