@@ -337,8 +337,8 @@ tracks, and they gather in the gap between the sets. The same slices with a wide
 sets and more room for repair (E) still overflowed at 5.81 to 6.15 mm\ :sup:`2`.
 
 A sixth arrangement (F) stood the bank SRAMs upright in four columns north and four south of the
-central band, with every channel opening onto the band, so that no wire crosses a macro. It took
-5.60 to 5.93 mm\ :sup:`2` and 32% to 41% at the floorplan. The south columns cover the south edge,
+central band, with every channel opening onto the band, so that no bank's wires pass another
+macro. It took 5.60 to 5.93 mm\ :sup:`2` and 32% to 41% at the floorplan. The south columns cover the south edge,
 and the APB and scan ports need rows beside them. Without such rows one run routed without
 overflow, but the ports' nets ran 700 um to the nearest cell and broke the slew limit. Each run
 that gave them rows, below the columns or at the west band's end of the south edge, overflowed or
