@@ -303,3 +303,68 @@ only as far as the plan.
        specification states it.
      - floorplan check (interpolator bands)
 
+
+Spare-cell and change review
+----------------------------
+
+The spare-cell plan and the plan of release 1.2's metal-only change were reviewed before the base
+with spares was built, against the requirements and the specification's sections on spare cells
+and the change only. The cases worked through were the change mapped onto the nearest clusters
+with the nets that the base's netlist offers, a spare register's clock and its hold at the fast
+corner, the new wires against the tracks where the register file stands, the scan and four-state
+simulations and the sign-off checks with spares present, and the area and reach of the cover.
+Registers, the write-strobe polarity, the trigger-ignored event, the read select of ``ID`` and
+the hold of the new paths held. Runs named below are in the run record "Release 1.2".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The address decodes of ``IRQ_STATUS`` and ``IRQ_ENABLE`` in the read multiplexer carry no
+       read strobe. Joined to read data bit 5 as they stand, a refused table read at 0x430 while
+       ``TRIG_IGNORED`` is set returns 0x20, and a write to 0x030 loads bit 5 of the response.
+     - serious
+     - The bit 5 terms are qualified by the register read strobe, found by its function, in the
+       ``a21oi_1`` that joins them to the register data.
+     - ``equiv`` and ``rtl`` of the change's sign-off; the equivalence proof in CI
+   * - P2
+     - Plain spare registers used by a change are on no chain, so the design is no longer full
+       scan, and no check notices.
+     - serious
+     - The spare registers are ``sdfrtp_1`` scan cells with the scan enable tied. The change
+       splices each one it uses into the chain of the nearest functional register in metal, and
+       the scan simulation and the scan check count spares apart from the chains.
+     - scan shift simulation of the change; spare check (scan); floorplan check (scan chains)
+   * - P3
+     - The ``IRQ_STATUS`` write strobe exists only inverted, and write data bit 5 reaches the
+       register file only inverted, so the listed cells were one inverter short.
+     - minor
+     - The change takes each found net in the polarity that it finds and adds a spare inverter
+       only where a gate needs the other one.
+     - change stage (16 spare cells)
+   * - P4
+     - The claim that one cluster builds a whole status bit did not hold for the mapping table,
+       which needs two ``a21oi_1`` and three inverters.
+     - minor
+     - The cluster mix is stated with the cells of each function, and the change is stated to
+       take three or four clusters.
+     - specification, Spare cells
+   * - P5
+     - ``nor2_1``, ``a21oi_1`` and ``o21ai_1`` reach the 0.5 ns transition limit at about 15 fF at
+       the slow corner, about 85 um of wire, and the response registers stand 330 um south of the
+       status registers.
+     - minor
+     - Each gate is taken from the cluster nearest the register it serves, and the connections into
+       the response registers use ``and2_1``, ``or2_1`` and ``a21oi_1`` on short wires.
+     - sign-off electrical and slack of the change
+   * - P6
+     - A metal-only change cannot add the diode that an antenna repair would place.
+     - minor
+     - The change script checks antennas after routing and stops on any fault.
+     - change stage (antenna nets)

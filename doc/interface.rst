@@ -7,8 +7,11 @@ channels, turns every stop into a flight time relative to the sweep's start, and
 the readout port while the next one accumulates. Software configures the block and loads the
 correction tables over APB.
 
-This document states what is seen at the ports and in the registers. It is the reference for the
-testbench and the reference model. Cycle numbers count rising edges of ``tdc_clk``. An input is
+This document states what is seen at the ports and in the registers of release 1.2. It is the
+reference for the testbench and the reference model. Release 1.2 differs from its base layout in two
+registers only, as described under Registers: ``IRQ_STATUS`` and ``IRQ_ENABLE`` gain bit 5
+(``TRIG_IGNORED``), and the version field of ``ID`` reads 2. The base layout, built from the frozen
+RTL of release 1.1, reads version 1 and has no bit 5. Cycle numbers count rising edges of ``tdc_clk``. An input is
 said to be sampled on an edge when the block's input register loads it on that edge.
 
 Parameters
@@ -369,8 +372,8 @@ writes to them and to read-only fields are ignored without error. Counters satur
    * - 0x000
      - ``ID``
      - RO
-     - ``0x4154_0001 | N_STOP << 8``
-     - 31:16 ``0x4154``, 15:8 ``N_STOP``, 7:0 version 1
+     - ``0x4154_0002 | N_STOP << 8``
+     - 31:16 ``0x4154``, 15:8 ``N_STOP``, 7:0 version 2 (1 in the base layout)
    * - 0x004
      - ``CTRL``
      - RW
@@ -432,12 +435,13 @@ writes to them and to read-only fields are ignored without error. Counters satur
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - 0 ``SPECTRUM_DONE``, 1 ``LATE_DRAIN``, 2 ``DEFERRED``, 3 ``DROP``, 4 ``INIT_DONE``
+     - 0 ``SPECTRUM_DONE``, 1 ``LATE_DRAIN``, 2 ``DEFERRED``, 3 ``DROP``, 4 ``INIT_DONE``,
+       5 ``TRIG_IGNORED``
    * - 0x034
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - 4:0, one bit for each ``IRQ_STATUS`` bit
+     - 5:0, one bit for each ``IRQ_STATUS`` bit
    * - 0x040 + 4k
      - ``DROP_COUNT[k]``
      - RO
@@ -459,10 +463,14 @@ writes to them and to read-only fields are ignored without error. Counters satur
 
 ``IRQ_STATUS`` bits are set by events: ``SPECTRUM_DONE`` when the last count of a spectrum is
 taken, ``LATE_DRAIN`` and ``DEFERRED`` as described above, ``DROP`` when any drop or refusal is
-counted, and ``INIT_DONE`` when initialization ends. ``irq`` is high while any enabled bit is set.
+counted, ``INIT_DONE`` when initialization ends, and ``TRIG_IGNORED`` on every edge on which a
+trigger is ignored and counted in the ``TRIG_IGNORED`` register, whether or not that count has
+saturated. A trigger that arms a sweep, or one that is ignored without being counted, does not set
+it. ``irq`` is high while any enabled bit is set.
 It is a level in the ``pclk`` domain and follows ``IRQ_STATUS`` within four ``pclk`` cycles.
 ``CMD.CLEAR_COUNTERS`` clears ``TRIG_IGNORED``, ``ABANDONED``, ``DROP_COUNT`` and
-``REFUSE_COUNT``. An event counted on the edge of the clear leaves a count of 1.
+``REFUSE_COUNT``. An event counted on the edge of the clear leaves a count of 1. It leaves
+``IRQ_STATUS`` as it is.
 
 APB transfers
 -------------

@@ -429,6 +429,135 @@ cells (run record "Sign-off of the rows floorplan") beside the fourteen SRAMs, a
 derived from their area in the floorplan section. After the freeze an RTL change needs a reason from
 a report, a review or a failing test, and its run record names it.
 
+Spare cells
+-----------
+
+Release 1.2 is built on a base that carries spare cells, so that a late functional change can be
+made in metal and vias alone. The spares stand in clusters. One cluster can build a status bit
+with its event set, its write-one clear and its interrupt enable, a counter bit, and one term of
+a read multiplexer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sdfrtp_1``
+     - 3
+     - status, enable and counter registers with reset to 0. A register that resets to 1 takes
+       an inverter on its input and its output.
+   * - ``inv_1``, ``nand2_1``
+     - 2 each
+     - polarity, write-one clear and counter carry
+   * - ``nor2_1``, ``and2_1``, ``or2_1``
+     - 1 each
+     - decode, read multiplexer term and its join to the existing read data
+   * - ``a21oi_1``, ``o21ai_1``
+     - 1 each
+     - event set and clear, interrupt term
+   * - ``mux2_1``
+     - 1
+     - hold path of a writable register
+   * - ``xor2_1``
+     - 1
+     - counter bit
+   * - ``conb_1``
+     - 1
+     - tie cell of the cluster
+
+A status bit takes an ``o21ai_1``, a ``nand2_1`` and an inverter, its enable a ``mux2_1``, the
+interrupt term an ``a21oi_1`` and an inverter, a counter bit an ``xor2_1`` and a ``nand2_1``,
+and a read term an ``and2_1`` and an ``or2_1``. A cluster takes 158.9 um\ :sup:`2`. Spare area
+must lie between 1% and 3% of the synthesized cell area (465,639 um\ :sup:`2` of cells at the
+freeze, as the spare check adds it up), that is 4,656 to 13,969 um\ :sup:`2` or 30 to 87
+clusters.
+
+Every register of the design must have a cluster within 150 um, measured from the register's
+origin to the centre of the cluster's cells. The sites are chosen after the timing-driven global
+placement by a greedy cover of the registers' positions with a radius of 140 um, which leaves
+10 um for legalization and for the spread of the cluster's own cells. The registers fill the west
+band, the central band and every gap between rows, so the clusters spread over all of them. The
+project's spare check measures the distance and the area on the placed database, and fails when
+the cluster nearest the most registers is taken away.
+
+Each cluster's ``conb_1`` ties every data input and every scan input low and every ``RESET_B``
+high, so the spare registers are plain registers that load 0 in both modes. Outputs are left
+open. The logic cells and their tie nets are kept from repair with ``dont_touch``. The spare
+registers are not, because the tree builder stops on a ``dont_touch`` sink.
+
+The spare registers are clocked by ``tdc_clk`` in the base. They join the tree as sinks of their
+region's branch and are balanced like every other register, so a change that uses one moves no
+clock buffer and its insertion delay is that of its neighbours. No spare is on ``pclk``, which
+clocks only the bridge's south half, so a change in that domain cannot be made in metal alone.
+
+The clusters are inserted after the scan chains are stitched, so no spare register is on a chain
+in the base. They are scan cells with the scan enable tied, so a change splices each register it
+uses into the chain of the nearest functional register, ahead of it, by connecting the scan
+input, the scan enable and that register's scan input in metal. The chain grows by one, well
+within the 5% balance, and the design stays full scan. The scan check counts the spares apart
+from the chains.
+
+The clusters add about 250 clock sinks to the 13,354 registers and clock gates, about 2% more
+load on the tree's leaves. A spare cell draws only leakage, besides the clock pins of the spare
+registers.
+
+Metal-only change
+-----------------
+
+A change to the frozen base is made as a script on the base's routed database. The script maps
+the new logic onto spare cells of the clusters nearest the register that each gate serves, cuts
+the spares' tie connections, connects them to existing nets, and routes only the touched nets
+on met1 to met4. No base cell is added, moved, resized or removed, the fill stays, and the pins
+and the outline stay. A timing or slew miss that the change leaves is mended with spares and
+metal only, and an antenna fault stops the script, since a diode would be a new cell. The RTL,
+model and testbench changes are patches applied to a copy of the frozen sources, and the patched
+RTL is synthesized with the base's settings. That netlist is compared with the base's to list
+the logic that differs, and the changed layout is proved equal to it.
+
+Release 1.2 changes ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``ID`` (interface document, "Registers").
+The resynthesized RTL differs from the base in two new registers and in the next state of four:
+``irq_pending`` and bits 0, 1 and 5 of the bridge's response register. The change maps them as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - New function
+     - Spare cells
+     - Existing nets it joins
+   * - ``IRQ_STATUS[5]``, set by an ignored trigger, cleared by a write of 1
+     - ``sdfrtp_1``, ``inv_1``, ``o21ai_1``, ``nand2_1``
+     - the trigger-ignored event (low), the ``IRQ_STATUS`` write strobe (low), write data bit 5,
+       the register file's reset
+   * - ``IRQ_ENABLE[5]``
+     - ``sdfrtp_1``, ``mux2_1``
+     - the ``IRQ_ENABLE`` write strobe, write data bit 5, the register file's reset
+   * - ``irq`` term
+     - ``a21oi_1``, ``inv_1``
+     - the interrupt register's input
+   * - read data bit 5
+     - three ``nand2_1``, ``a21oi_1``
+     - the ``IRQ_STATUS`` and ``IRQ_ENABLE`` address decodes, the register read strobe, and the
+       register data of bit 5 ahead of the response register's input gate
+   * - ``ID`` version 2
+     - ``or2_1`` on bit 1, ``and2_1`` and ``inv_1`` on bit 0
+     - the ``ID`` read select, the inputs of response bits 1 and 0
+   * - scan
+     - none
+     - for each new register, the scan input and enable of the functional register that follows
+       it on its chain
+
+Existing nets are found in the base's final netlist by their function of named registers, and the
+script stops if one is missing. The address decodes of the read multiplexer carry no read strobe,
+so the bit 5 terms are qualified by it. The response register's input gate for bit 5 is a weak
+``o22ai`` beside the register, and a wire from it to a cluster and back would slow its edge by
+half a nanosecond. The terms therefore join the register data at the inverter ahead of that gate,
+which a strong gate drives. The change uses 16 spare cells in three or four clusters and touches
+about 40 nets. The router also takes tracks from neighbouring wires and reroutes them, which in
+the first trial of the change came to 152 rerouted nets in all. The frozen check allows no cell
+to be added, removed, resized or moved, and the change's goal allows at most 250 rerouted nets.
+
 Results
 -------
 
