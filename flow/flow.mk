@@ -48,7 +48,7 @@ $(FLOW_DIR)/2_pdn.odb: flow/pdn.tcl $(FLOW_DIR)/1_floorplan.odb
 	$(flow_env) $(PNR) flow/pdn.tcl > $(FLOW_DIR)/2_pdn.log 2>&1 || { tail -40 $(FLOW_DIR)/2_pdn.log; exit 1; }
 	grep '^pdn ' $(FLOW_DIR)/2_pdn.log || true
 
-$(FLOW_DIR)/3_place.odb: flow/place.tcl $(flow_scripts) $(FLOW_DIR)/2_pdn.odb
+$(FLOW_DIR)/3_place.odb: flow/place.tcl flow/spares.tcl $(flow_scripts) $(FLOW_DIR)/2_pdn.odb
 	$(flow_env) $(PNR) flow/place.tcl > $(FLOW_DIR)/3_place.log 2>&1 || { tail -40 $(FLOW_DIR)/3_place.log; exit 1; }
 	grep '^place ' $(FLOW_DIR)/3_place.log || true
 
@@ -66,3 +66,14 @@ check-floorplan-case: $(FLOW_MACRO_LEFS)
 	  $(PNR) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_case.log 2>&1; test $$? -ne 0
 	grep '^check_floorplan FAIL' $(FLOW_DIR)/check_floorplan_case.log
 	grep -q '^check_floorplan: [0-9]* passed, [1-9][0-9]* failed' $(FLOW_DIR)/check_floorplan_case.log
+
+# spare clusters: every register within reach of one, and their area, on the placed design
+.PHONY: check-spares check-spares-case
+check-spares: $(FLOW_DIR)/3_place.odb
+	$(flow_env) CHECK_DEF=$(FLOW_DIR)/3_place.def CHECK_SYNTH=$(FLOW_NETLIST) $(PNR) scripts/check_spares.tcl
+
+# with the busiest cluster taken away the check must fail on its verdict
+check-spares-case: $(FLOW_DIR)/3_place.odb
+	$(flow_env) CHECK_DEF=$(FLOW_DIR)/3_place.def CHECK_SYNTH=$(FLOW_NETLIST) CHECK_DROP_CLUSTER=busiest \
+	  $(PNR) scripts/check_spares.tcl > $(FLOW_DIR)/check_spares_case.log 2>&1; test $$? -eq 1
+	grep '^check_spares FAIL reach' $(FLOW_DIR)/check_spares_case.log

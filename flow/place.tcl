@@ -55,6 +55,7 @@ if {[file exists flow/scan_stitch.tcl]} {
 
 global_placement -timing_driven -routability_driven -density $density \
   -keep_resize_below_overflow $placement_repair_overflow
+source [file join [file dirname [info script]] spares.tcl]
 estimate_parasitics -placement
 
 # The functional constraints hold the scan controls constant, and a constant net gets no

@@ -112,6 +112,32 @@ set functional_case {scan_en 0 test_mode 0}
 set placement_repair_overflow 0
 set scan_enable_fanout_max 32
 
+# spare cells
+# One cluster builds a status bit with its set, write-one clear and interrupt enable, a counter
+# bit and a read multiplexer term. The registers are scan cells off the chains, so a change can
+# splice the ones it uses into a chain in metal.
+set spare_cluster {
+  sky130_fd_sc_hd__sdfrtp_1 3
+  sky130_fd_sc_hd__inv_1 2
+  sky130_fd_sc_hd__nand2_1 2
+  sky130_fd_sc_hd__nor2_1 1
+  sky130_fd_sc_hd__and2_1 1
+  sky130_fd_sc_hd__or2_1 1
+  sky130_fd_sc_hd__a21oi_1 1
+  sky130_fd_sc_hd__o21ai_1 1
+  sky130_fd_sc_hd__mux2_1 1
+  sky130_fd_sc_hd__xor2_1 1
+}
+set spare_prefix spare_
+# Sites cover the registers at 140 um, which leaves 10 um of the 150 um reach for legalization
+# and for the cluster's own spread (6 um in the first placements).
+set spare_radius 140.0
+set spare_reach 150.0
+set spare_grid 25.0
+set spare_area_min 0.01
+set spare_area_max 0.03
+set spare_clock_port tdc_clk
+set spare_high_pins {RESET_B SET_B}
 # scan
 set scan_chain_count 16
 set scan_balance 0.05

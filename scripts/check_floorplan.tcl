@@ -478,8 +478,11 @@ proc chain_step {net} {
 }
 
 set scan_flops 0
+set spare_registers {}
 foreach inst [$block getInsts] {
-  if {[is_scan_flop $inst]} {
+  if {[string match ${spare_prefix}* [$inst getName]] && [regexp {__s?e?df} [[$inst getMaster] getName]]} {
+    lappend spare_registers $inst
+  } elseif {[is_scan_flop $inst]} {
     incr scan_flops
   }
 }
@@ -542,9 +545,17 @@ if {$stitched == 0 && [llength $broken] == 0} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
   set spread [expr {$longest ? ($longest - $shortest) / double($longest) : 1.0}]
+  # spare registers are scan cells inserted after stitching with their scan enable tied, and
+  # none may sit on a chain of the base
+  set spares_on_chains {}
+  foreach inst $spare_registers {
+    if {[dict exists $seen [$inst getName]]} {
+      lappend spares_on_chains [$inst getName]
+    }
+  }
   check scan_chains [expr {$stitched == $scan_chain_count && [llength $broken] == 0 \
-      && [dict size $seen] == $scan_flops && $spread <= $scan_balance}] \
-    "$stitched of $scan_chain_count chains, $shortest to $longest flops, [dict size $seen] of $scan_flops scan flops, spread [format %.1f [expr {100 * $spread}]]% against [format %.0f [expr {100 * $scan_balance}]]%[examples $broken]"
+      && [dict size $seen] == $scan_flops && $spread <= $scan_balance && [llength $spares_on_chains] == 0}] \
+    "$stitched of $scan_chain_count chains, $shortest to $longest flops, [dict size $seen] of $scan_flops scan flops, spread [format %.1f [expr {100 * $spread}]]% against [format %.0f [expr {100 * $scan_balance}]]%, [llength $spare_registers] spare registers off the chains, [llength $spares_on_chains] on them[examples [concat $broken $spares_on_chains]]"
 }
 
 puts "check_floorplan: $passed passed, $failed failed, $open open"

@@ -113,6 +113,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--case", default="")
     parser.add_argument("--chain-count", type=int, default=16)
+    parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--models", nargs="*", default=[])
@@ -131,6 +132,10 @@ def main():
         placed = {name.rstrip().lstrip("\\") for cell, name in INSTANCE.findall(netlist) if SCAN_CELL.fullmatch(cell)}
         if len(set(listed)) != len(listed):
             raise CheckError("a flop is listed twice in the chains")
+        # spare registers wait off the chains until a change splices them in
+        spares = {name for name in placed if name.startswith(args.spare_prefix) and name not in listed}
+        placed -= spares
+        print(f"scan-sim: {len(spares)} spare registers off the chains")
         missing = placed - set(listed)
         unknown = set(listed) - placed
         if missing or unknown:
