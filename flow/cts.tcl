@@ -551,7 +551,7 @@ dict for {region net} $taps {
   set lead [expr {[string match west_* $region] ? $west_lead : 0.0}]
   set mean [dict get $means $region]
   set count 0
-  while {$target - $lead - $mean > $pad_delay / 2} {
+  while {$target - $lead - $mean > $pad_threshold} {
     set driver [$net getFirstDriverInst]
     set input [$driver getFirstInput]
     set name clock_${region}_pad[incr count]

@@ -22,7 +22,9 @@ set gated_cluster_size 40
 # from the mean arrival. Aiming them this much before the other branches spares hold buffers.
 set west_lead 0.25
 set pad_cell sky130_fd_sc_hd__clkbuf_16
-set pad_delay 0.3
+# A region more than this short of its aim gets a pad, and the sizes close the rest. At half a
+# pad, a branch of the spare-cell base stayed 0.13 ns early and set the skew.
+set pad_threshold 0.1
 set tap_driver_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
 set branch_max_slew 0.4
 
@@ -44,8 +46,10 @@ set hold_barred_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkinv_* *
 # At 0.45, 0.35, 0.2 and 0.1 the first trial overflowed on met2 in the west band and beside
 # the bank 1 row, with every layer under a third used. Less taken off met2 cleared it. One
 # horizontal tile above the first central table stayed one track short at 0.2 off met1, and
-# at 0.1 it had the track.
-set layer_adjustments {met1 0.1 met2 0.1 met3 0.1 met4 0.0}
+# at 0.1 it had the track. With the spare clusters, one horizontal tile in the central band
+# (at 983, 1197 um) stayed one track short at 0.1 off met3, and at 0.05 it had
+# the track.
+set layer_adjustments {met1 0.1 met2 0.1 met3 0.05 met4 0.0}
 set route_congestion_iterations 100
 set route_timing_repair 1
 set route_setup_floor -0.1
