@@ -24,3 +24,31 @@ $(FLOW_DIR)/7_eco.gds: flow/gds.py $(FLOW_DIR)/7_eco.def
 	  FLOW_TECH_LEF=$(FLOW_PLATFORM)/lef/sky130_fd_sc_hd.tlef FLOW_SC_LEF=$(FLOW_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
 	  FLOW_MACRO_LEFS="$(FLOW_MACRO_LEFS)" FLOW_GDS_FILES="$(FLOW_CELL_GDS) $(FLOW_MACRO_GDS)" \
 	  $(PYTHON) flow/gds.py > $(FLOW_DIR)/7_eco.gds.log 2>&1 || { tail -20 $(FLOW_DIR)/7_eco.gds.log; exit 1; }
+
+# release 1.2: the change in metal on the spares of the frozen base
+CHANGE_STAGE = 8_change
+CHANGE_CONFIG = signoff/$(TOP)_eco.toml
+change_outputs = $(addprefix $(FLOW_DIR)/8_change.,def v slow.spef typical.spef fast.spef) $(FLOW_DIR)/8_change_scan_chains.txt
+CHANGE_NETS = $(FLOW_DIR)/8_change_nets.tcl
+
+.PHONY: change change-gds
+change: $(FLOW_DIR)/8_change.odb
+change-gds: $(FLOW_DIR)/8_change.gds
+
+$(CHANGE_NETS): scripts/eco_nets.py eco/nets.txt $(FLOW_DIR)/7_eco.odb
+	python3 scripts/eco_nets.py $(FLOW_DIR)/7_eco.v $(SLOW_LIB) eco/nets.txt $@.tmp > $(FLOW_DIR)/8_change_nets.log 2>&1 \
+	  || { cat $(FLOW_DIR)/8_change_nets.log; exit 1; }
+	cat $(FLOW_DIR)/8_change_nets.log
+	mv $@.tmp $@
+
+$(FLOW_DIR)/8_change.odb: flow/change.tcl flow/settings_eco.tcl $(backend_scripts) $(FLOW_DIR)/7_eco.odb $(CHANGE_NETS)
+	$(call run_stage,flow/change.tcl,FLOW_CHANGE_NETS=$(CHANGE_NETS),$(FLOW_DIR)/8_change.log)
+	grep '^change ' $(FLOW_DIR)/8_change.log
+
+$(change_outputs): $(FLOW_DIR)/8_change.odb ;
+
+$(FLOW_DIR)/8_change.gds: flow/gds.py $(FLOW_DIR)/8_change.def
+	FLOW_DEF=$(FLOW_DIR)/8_change.def FLOW_GDS=$@ FLOW_LAYER_TECH=$(FLOW_PLATFORM)/sky130hd.lyt \
+	  FLOW_TECH_LEF=$(FLOW_PLATFORM)/lef/sky130_fd_sc_hd.tlef FLOW_SC_LEF=$(FLOW_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	  FLOW_MACRO_LEFS="$(FLOW_MACRO_LEFS)" FLOW_GDS_FILES="$(FLOW_CELL_GDS) $(FLOW_MACRO_GDS)" \
+	  $(PYTHON) flow/gds.py > $(FLOW_DIR)/8_change.gds.log 2>&1 || { tail -20 $(FLOW_DIR)/8_change.gds.log; exit 1; }
