@@ -197,24 +197,19 @@ set pending_low [gate a21oi_1 [list A1 $status_q A2 $enable_q B1 [pin_net $pendi
 move_input $pending D [gate inv_1 [list A $pending_low] $pending]
 
 # read data bit 5: the two registers' terms under the read strobe
-# The response register's input gate is a weak o22ai beside it, and a wire to a cluster and
-# back would slow its edge by half a nanosecond. The terms join instead at the inverter ahead
-# of its register-data input, which a strong gate drives from the read multiplexer.
+# The response register's input gate is a weak o22ai beside it, and a wire from it to a cluster
+# and back would slow its edge by half a nanosecond. The terms instead clear its inverted
+# register-data input, whose driver is strong, so the register data reads 1 with them.
 set response_5 [dict get $response 5]
 set data_gate [[pin_net $response_5 D] getFirstDriverInst]
 if {![string match sky130_fd_sc_hd__o22ai_* [[$data_gate getMaster] getName]]} {
   error "change: [$data_gate getName] ahead of read data bit 5 is no o22ai"
 }
-set register_data_low [pin_net $data_gate A2]
-set inverter [$register_data_low getFirstDriverInst]
-if {![string match sky130_fd_sc_hd__inv_* [[$inverter getMaster] getName]]} {
-  error "change: [$inverter getName] ahead of read data bit 5 is no inverter"
-}
 set status_term [gate nand2_1 [list A [found_net status_select 1 $response_5] B $status_q] $response_5]
 set enable_term [gate nand2_1 [list A [found_net enable_select 1 $response_5] B $enable_q] $response_5]
 set terms [gate nand2_1 [list A $status_term B $enable_term] $response_5]
-move_input $data_gate A2 [gate a21oi_1 [list A1 [found_net register_read 1 $response_5] A2 $terms \
-  B1 [pin_net $inverter A]] $response_5]
+set read_terms_low [gate nand2_1 [list A [found_net register_read 1 $response_5] B $terms] $response_5]
+move_input $data_gate A2 [gate and2_1 [list A [pin_net $data_gate A2] B $read_terms_low] $response_5]
 
 # ID version 2: bit 1 set and bit 0 cleared while ID is read
 set response_1 [dict get $response 1]
@@ -323,7 +318,8 @@ proc route_violations {report} {
   return $violations
 }
 file delete $out/8_change_drc.rpt
-detailed_route -output_drc $out/8_change_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+# Antenna faults are cured with metal bridges alone, since a diode would be a new cell.
+detailed_route -output_drc $out/8_change_drc.rpt -droute_end_iter $route_end_iteration -bridge_antennas -verbose 1
 set violations [route_violations $out/8_change_drc.rpt]
 set antenna_nets [check_antennas -report_file $out/8_change_antenna.rpt]
 if {$violations || $antenna_nets} {
