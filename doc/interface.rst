@@ -8,9 +8,9 @@ the readout port while the next one accumulates. Software configures the block a
 correction tables over APB.
 
 This document states what is seen at the ports and in the registers of release 1.2. It is the
-reference for the testbench and the reference model. Release 1.2 differs from its base layout in two
-registers only, as described under Registers: ``IRQ_STATUS`` and ``IRQ_ENABLE`` gain bit 5
-(``TRIG_IGNORED``), and the version field of ``ID`` reads 2. The base layout, built from the frozen
+reference for the testbench and the reference model. Release 1.2 differs from its base layout in
+three registers, as described under Registers: ``IRQ_STATUS`` and ``IRQ_ENABLE`` gain bit 5
+(``IRQ_STATUS.TRIG_IGNORED``), and the version field of ``ID`` reads 2. The base layout, built from the frozen
 RTL of release 1.1, reads version 1 and has no bit 5. Cycle numbers count rising edges of ``tdc_clk``. An input is
 said to be sampled on an edge when the block's input register loads it on that edge.
 
@@ -464,13 +464,14 @@ writes to them and to read-only fields are ignored without error. Counters satur
 ``IRQ_STATUS`` bits are set by events: ``SPECTRUM_DONE`` when the last count of a spectrum is
 taken, ``LATE_DRAIN`` and ``DEFERRED`` as described above, ``DROP`` when any drop or refusal is
 counted, ``INIT_DONE`` when initialization ends, and ``TRIG_IGNORED`` on every edge on which a
-trigger is ignored and counted in the ``TRIG_IGNORED`` register, whether or not that count has
-saturated. A trigger that arms a sweep, or one that is ignored without being counted, does not set
+trigger is ignored and counted in the ``TRIG_IGNORED`` counter register, whether or not that count
+has saturated. An ignored trigger is one sampled while a sweep is armed or a window, of either
+mode, is open. A trigger that arms a sweep, or one that is ignored without being counted, does not set
 it. ``irq`` is high while any enabled bit is set.
 It is a level in the ``pclk`` domain and follows ``IRQ_STATUS`` within four ``pclk`` cycles.
 ``CMD.CLEAR_COUNTERS`` clears ``TRIG_IGNORED``, ``ABANDONED``, ``DROP_COUNT`` and
-``REFUSE_COUNT``. An event counted on the edge of the clear leaves a count of 1. It leaves
-``IRQ_STATUS`` as it is.
+``REFUSE_COUNT``. An event counted on the edge of the clear leaves a count of 1.
+``CMD.CLEAR_COUNTERS`` leaves ``IRQ_STATUS`` as it is.
 
 APB transfers
 -------------

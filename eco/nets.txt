@@ -11,3 +11,6 @@ status_select = ~q('u_bridge_pclk.held_addr[0]') & ~q('u_bridge_pclk.held_addr[1
 enable_select = q('u_bridge_pclk.held_addr[0]') & ~q('u_bridge_pclk.held_addr[1]') & q('u_bridge_pclk.held_addr[2]') & q('u_bridge_pclk.held_addr[3]') & ~q('u_bridge_pclk.held_addr[4]') & ~q('u_bridge_pclk.held_addr[5]') & ~q('u_bridge_pclk.held_addr[6]') & ~q('u_bridge_pclk.held_addr[7]')
 register_read = q('u_bridge_tdc.u_req_sync.data_out') & ~q('u_bridge_tdc.ack') & ~q('u_bridge_tdc.table_req') & q('u_bridge_tdc.u_pclk_reset_sync.stages[1]') & ~q('u_bridge_pclk.held_write') & ~q('u_bridge_pclk.held_addr[9]') & ~q('u_bridge_pclk.held_addr[8]')
 id_read = q('u_bridge_tdc.u_req_sync.data_out') & ~q('u_bridge_tdc.ack') & ~q('u_bridge_tdc.table_req') & q('u_bridge_tdc.u_pclk_reset_sync.stages[1]') & ~q('u_bridge_pclk.held_write') & ~q('u_bridge_pclk.held_addr[9]') & ~q('u_bridge_pclk.held_addr[8]') & ~q('u_bridge_pclk.held_addr[0]') & ~q('u_bridge_pclk.held_addr[1]') & ~q('u_bridge_pclk.held_addr[2]') & ~q('u_bridge_pclk.held_addr[3]') & ~q('u_bridge_pclk.held_addr[4]') & ~q('u_bridge_pclk.held_addr[5]') & ~q('u_bridge_pclk.held_addr[6]') & ~q('u_bridge_pclk.held_addr[7]')
+
+# write data as the register file sees it
+write_data_5 = q('u_bridge_pclk.held_wdata[5]')

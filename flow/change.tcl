@@ -73,7 +73,6 @@ proc centre {inst} {
 set status_4 [find_register u_regfile.irq_status\[4\]]
 set enable_4 [find_register u_regfile.irq_enable\[4\]]
 set pending [find_register u_regfile.irq_pending]
-set wdata_5 [find_register u_bridge_pclk.held_wdata\[5\]]
 set response {}
 foreach bit {0 1 5} {
   dict set response $bit [find_register u_bridge_tdc.held_rdata\[$bit\]]
@@ -108,11 +107,45 @@ proc clusters_near {inst} {
   dict keys [lsort -real -index 1 -stride 2 $distances]
 }
 
-# A spare is taken from the nearest cluster that still has one of its kind. Its inputs leave
-# the tie net and it loses the protection that kept repair away from it.
+# The gates of one function come from one cluster, the nearest that has them all, so that
+# their wires stay inside it. A spare's inputs leave the tie net, and it loses the protection
+# that kept repair away from it.
 set used {}
-proc take_spare {kind near} {
+set group_cluster {}
+proc free_kinds {cluster} {
+  set kinds {}
+  foreach inst [dict get $::spares $cluster] {
+    if {[lsearch -exact $::used $inst] < 0} {
+      lappend kinds [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}]
+    }
+  }
+  return $kinds
+}
+proc begin_group {kinds near} {
   foreach cluster [clusters_near $near] {
+    set free [free_kinds $cluster]
+    set fits 1
+    foreach kind $kinds {
+      set index [lsearch -exact $free $kind]
+      if {$index < 0} {
+        set fits 0
+        break
+      }
+      set free [lreplace $free $index $index]
+    }
+    if {$fits} {
+      set ::group_cluster $cluster
+      return $cluster
+    }
+  }
+  error "change: no cluster holds $kinds"
+}
+proc take_spare {kind near} {
+  set clusters [clusters_near $near]
+  if {$::group_cluster ne ""} {
+    set clusters [linsert $clusters 0 $::group_cluster]
+  }
+  foreach cluster $clusters {
     foreach inst [dict get $::spares $cluster] {
       if {[lsearch -exact $::used $inst] >= 0} continue
       if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__$kind"} continue
@@ -155,10 +188,41 @@ proc move_input {inst pin net} {
   dict set ::touched [$net getName] $net
 }
 
-# a found net in the polarity asked for, through a spare inverter where it is the other one
+# Of the nets that compute a function, the one driven nearest the register that the gate serves
+# is taken, through a spare inverter where it has the other polarity.
+proc nearest_match {name near} {
+  lassign [centre $near] x y
+  set best {}
+  set best_distance Inf
+  foreach match $::eco_nets($name) {
+    lassign $match net_name polarity
+    set net [find_net $net_name]
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL"} continue
+    lassign [centre $driver] dx dy
+    set distance [expr {hypot($dx - $x, $dy - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [list $net $polarity]
+    }
+  }
+  if {$best eq ""} {
+    error "change: no driven net computes $name"
+  }
+  return $best
+}
+proc inverters_for {names near} {
+  set kinds {}
+  foreach {name polarity} $names {
+    if {[lindex [nearest_match $name $near] 1] != $polarity} {
+      lappend kinds inv_1
+    }
+  }
+  return $kinds
+}
 proc found_net {name polarity near} {
-  set net [find_net $::eco_net($name)]
-  if {$::eco_polarity($name) == $polarity} {
+  lassign [nearest_match $name $near] net found
+  if {$found == $polarity} {
     return $net
   }
   return [gate inv_1 [list A $net] $near]
@@ -168,35 +232,14 @@ set touched [dict create]
 global_route -start_incremental
 
 # release 1.2
-# IRQ_STATUS[5]: set by an ignored trigger, cleared by a write of 1, reset with the other bits
-set reset [pin_net $status_4 RESET_B]
-set wdata [pin_net $wdata_5 Q]
-set status_flop [take_spare sdfrtp_1 $status_4]
-set enable_flop [take_spare sdfrtp_1 $enable_4]
+# outputs of the two new registers
 set status_q [odb::dbNet_create $block u_regfile.irq_status_5]
 set enable_q [odb::dbNet_create $block u_regfile.irq_enable_5]
-[$status_flop findITerm Q] connect $status_q
-[$enable_flop findITerm Q] connect $enable_q
 dict set touched [$status_q getName] $status_q
 dict set touched [$enable_q getName] $enable_q
 
-set wdata_low [gate inv_1 [list A $wdata] $status_4]
-set kept [gate o21ai_1 [list A1 [found_net irq_status_write 0 $status_4] A2 $wdata_low B1 $status_q] $status_4]
-set status_d [gate nand2_1 [list A [found_net trig_ignored 0 $status_4] B $kept] $status_4]
-[$status_flop findITerm D] connect $status_d
-[$status_flop findITerm RESET_B] connect $reset
-dict set touched [$reset getName] $reset
-
-# IRQ_ENABLE[5]
-set enable_d [gate mux2_1 [list A0 $enable_q A1 $wdata S [found_net irq_enable_write 1 $enable_4]] $enable_4]
-[$enable_flop findITerm D] connect $enable_d
-[$enable_flop findITerm RESET_B] connect $reset
-
-# irq: the new bit joins the others ahead of the pending register
-set pending_low [gate a21oi_1 [list A1 $status_q A2 $enable_q B1 [pin_net $pending D]] $pending]
-move_input $pending D [gate inv_1 [list A $pending_low] $pending]
-
 # read data bit 5: the two registers' terms under the read strobe
+# This path has the least slack, so it takes its cluster first.
 # The response register's input gate is a weak o22ai beside it, and a wire from it to a cluster
 # and back would slow its edge by half a nanosecond. The terms instead clear its inverted
 # register-data input, whose driver is strong, so the register data reads 1 with them.
@@ -205,17 +248,49 @@ set data_gate [[pin_net $response_5 D] getFirstDriverInst]
 if {![string match sky130_fd_sc_hd__o22ai_* [[$data_gate getMaster] getName]]} {
   error "change: [$data_gate getName] ahead of read data bit 5 is no o22ai"
 }
+set read_uses {status_select 1 enable_select 1 register_read 0}
+begin_group [concat nand2_1 nand2_1 a21oi_1 inv_1 and2_1 [inverters_for $read_uses $response_5]] $response_5
 set status_term [gate nand2_1 [list A [found_net status_select 1 $response_5] B $status_q] $response_5]
 set enable_term [gate nand2_1 [list A [found_net enable_select 1 $response_5] B $enable_q] $response_5]
-set terms [gate nand2_1 [list A $status_term B $enable_term] $response_5]
-set read_terms_low [gate nand2_1 [list A [found_net register_read 1 $response_5] B $terms] $response_5]
+set read_terms [gate a21oi_1 [list A1 $status_term A2 $enable_term B1 [found_net register_read 0 $response_5]] $response_5]
+set read_terms_low [gate inv_1 [list A $read_terms] $response_5]
 move_input $data_gate A2 [gate and2_1 [list A [pin_net $data_gate A2] B $read_terms_low] $response_5]
+
+# irq: the new bit joins the others ahead of the pending register
+begin_group {a21oi_1 inv_1} $pending
+set pending_low [gate a21oi_1 [list A1 $status_q A2 $enable_q B1 [pin_net $pending D]] $pending]
+move_input $pending D [gate inv_1 [list A $pending_low] $pending]
 
 # ID version 2: bit 1 set and bit 0 cleared while ID is read
 set response_1 [dict get $response 1]
+begin_group [concat or2_1 [inverters_for {id_read 1} $response_1]] $response_1
 move_input $response_1 D [gate or2_1 [list A [pin_net $response_1 D] B [found_net id_read 1 $response_1]] $response_1]
 set response_0 [dict get $response 0]
+begin_group [concat and2_1 [inverters_for {id_read 0} $response_0]] $response_0
 move_input $response_0 D [gate and2_1 [list A [pin_net $response_0 D] B [found_net id_read 0 $response_0]] $response_0]
+
+# IRQ_STATUS[5]: set by an ignored trigger, cleared by a write of 1, reset with the other bits
+set reset [pin_net $status_4 RESET_B]
+set status_uses {irq_status_write 0 trig_ignored 0 write_data_5 0}
+begin_group [concat sdfrtp_1 o21ai_1 nand2_1 [inverters_for $status_uses $status_4]] $status_4
+set status_flop [take_spare sdfrtp_1 $status_4]
+[$status_flop findITerm Q] connect $status_q
+set kept [gate o21ai_1 [list A1 [found_net irq_status_write 0 $status_4] \
+  A2 [found_net write_data_5 0 $status_4] B1 $status_q] $status_4]
+set status_d [gate nand2_1 [list A [found_net trig_ignored 0 $status_4] B $kept] $status_4]
+[$status_flop findITerm D] connect $status_d
+[$status_flop findITerm RESET_B] connect $reset
+dict set touched [$reset getName] $reset
+
+# IRQ_ENABLE[5]
+set enable_uses {irq_enable_write 1 write_data_5 1}
+begin_group [concat sdfrtp_1 mux2_1 [inverters_for $enable_uses $enable_4]] $enable_4
+set enable_flop [take_spare sdfrtp_1 $enable_4]
+[$enable_flop findITerm Q] connect $enable_q
+set enable_d [gate mux2_1 [list A0 $enable_q A1 [found_net write_data_5 1 $enable_4] \
+  S [found_net irq_enable_write 1 $enable_4]] $enable_4]
+[$enable_flop findITerm D] connect $enable_d
+[$enable_flop findITerm RESET_B] connect $reset
 
 # scan: each new register joins the chain of the nearest functional register ahead of it
 set chain_file [open $out/scan_chains.txt]

@@ -5,7 +5,8 @@ usage: eco_nets.py NETLIST LIBERTY TARGETS OUT.tcl
 TARGETS holds lines 'NAME = EXPRESSION', where the expression is Python over q('register')
 (the output of the register whose instance name starts with that text) and port('name').
 Every target must be found as a net, in either polarity, among the cones of the registers
-that the expression names. OUT.tcl sets eco_net(NAME) and eco_polarity(NAME) (1 or 0).
+that the expression names. OUT.tcl sets eco_nets(NAME) to every match as {net polarity}, the
+polarity 1 where the net computes the expression and 0 where it computes its complement.
 """
 import re
 import sys
@@ -235,13 +236,14 @@ def main():
         matches.sort(key=lambda item: (-item[1], -load_count.get(item[0], 0), item[0]))
         net, polarity = matches[0]
         print(f"eco_nets {name}: {net} polarity {polarity}, {len(matches)} nets match, over {len(used)} registers")
-        results.append((name, net, polarity))
+        results.append((name, matches))
 
+    # every match, so that the change can take the copy nearest the gate that it feeds
     with open(out_path, "w") as out:
-        for name, net, polarity in results:
-            plain = net[1:] if net.startswith("\\") else net
-            out.write(f"set eco_net({name}) {{{plain}}}\n")
-            out.write(f"set eco_polarity({name}) {polarity}\n")
+        for name, matches in results:
+            entries = " ".join(f"{{{{{net[1:] if net.startswith(chr(92)) else net}}} {polarity}}}"
+                               for net, polarity in matches)
+            out.write(f"set eco_nets({name}) {{{entries}}}\n")
 
 
 if __name__ == "__main__":
