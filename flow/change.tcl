@@ -190,7 +190,8 @@ proc move_input {inst pin net} {
 
 # Of the nets that compute a function, the one driven nearest the register that the gate serves
 # is taken, through a spare inverter where it has the other polarity.
-proc nearest_match {name near} {
+set polarity_cost 150.0
+proc nearest_match {name near {wanted ""}} {
   lassign [centre $near] x y
   set best {}
   set best_distance Inf
@@ -200,7 +201,8 @@ proc nearest_match {name near} {
     set driver [$net getFirstDriverInst]
     if {$driver eq "NULL"} continue
     lassign [centre $driver] dx dy
-    set distance [expr {hypot($dx - $x, $dy - $y)}]
+    # the other polarity costs an inverter, worth about this much wire
+    set distance [expr {hypot($dx - $x, $dy - $y) + ($wanted ne "" && $polarity != $wanted ? $::polarity_cost : 0)}]
     if {$distance < $best_distance} {
       set best_distance $distance
       set best [list $net $polarity]
@@ -214,14 +216,14 @@ proc nearest_match {name near} {
 proc inverters_for {names near} {
   set kinds {}
   foreach {name polarity} $names {
-    if {[lindex [nearest_match $name $near] 1] != $polarity} {
+    if {[lindex [nearest_match $name $near $polarity] 1] != $polarity} {
       lappend kinds inv_1
     }
   }
   return $kinds
 }
 proc found_net {name polarity near} {
-  lassign [nearest_match $name $near] net found
+  lassign [nearest_match $name $near $polarity] net found
   if {$found == $polarity} {
     return $net
   }
@@ -232,65 +234,75 @@ set touched [dict create]
 global_route -start_incremental
 
 # release 1.2
-# outputs of the two new registers
+# The register file's registers stand in one place and the response register of bit 5 about
+# 190 um west of them, each beside one cluster. The two new registers and all that reads the
+# register file's nets take the first cluster, and the second takes the bit 5 read terms. Only
+# the two new registers' outputs cross between them, each through a buffer, since an inverter's
+# edge reached 0.64 ns on that wire. Taps on existing nets stay inside the cluster nearest their
+# driver.
 set status_q [odb::dbNet_create $block u_regfile.irq_status_5]
 set enable_q [odb::dbNet_create $block u_regfile.irq_enable_5]
 dict set touched [$status_q getName] $status_q
 dict set touched [$enable_q getName] $enable_q
+set reset [pin_net $status_4 RESET_B]
+dict set touched [$reset getName] $reset
+set response_5 [dict get $response 5]
+
+set register_uses {write_data_5 0 irq_status_write 0 trig_ignored 1 irq_enable_write 0}
+set register_side [begin_group [concat sdfrtp_1 sdfrtp_1 o21ai_1 xor2_1 nand2_1 nand2_1 mux2_1 and2_1 or2_1 \
+  buf_2 buf_2 [inverters_for $register_uses $status_4]] $status_4]
+set register_high [find_net ${spare_prefix}${register_side}_high]
+
+# IRQ_STATUS[5]: set by an ignored trigger, cleared by a write of 1, reset with the other bits
+set status_flop [take_spare sdfrtp_1 $status_4]
+[$status_flop findITerm Q] connect $status_q
+set write_data_low [found_net write_data_5 0 $status_4]
+set kept [gate o21ai_1 [list A1 [found_net irq_status_write 0 $status_4] A2 $write_data_low B1 $status_q] $status_4]
+set ignored_low [gate xor2_1 [list A [found_net trig_ignored 1 $status_4] B $register_high] $status_4]
+set status_d [gate nand2_1 [list A $ignored_low B $kept] $status_4]
+[$status_flop findITerm D] connect $status_d
+[$status_flop findITerm RESET_B] connect $reset
+
+# IRQ_ENABLE[5]: the hold path is selected while the write strobe is low
+set enable_flop [take_spare sdfrtp_1 $status_4]
+[$enable_flop findITerm Q] connect $enable_q
+set write_data [gate nand2_1 [list A $write_data_low B $write_data_low] $status_4]
+set enable_d [gate mux2_1 [list A0 $write_data A1 $enable_q S [found_net irq_enable_write 0 $status_4]] $status_4]
+[$enable_flop findITerm D] connect $enable_d
+[$enable_flop findITerm RESET_B] connect $reset
+
+# irq: the new bit joins the others ahead of the pending register
+set pending_term [gate and2_1 [list A $status_q B $enable_q] $pending]
+move_input $pending D [gate or2_1 [list A [pin_net $pending D] B $pending_term] $pending]
+
+# the registers' outputs towards the response register
+set status_far [gate buf_2 [list A $status_q] $status_4]
+set enable_far [gate buf_2 [list A $enable_q] $status_4]
 
 # read data bit 5: the two registers' terms under the read strobe
-# This path has the least slack, so it takes its cluster first.
 # The response register's input gate is a weak o22ai beside it, and a wire from it to a cluster
 # and back would slow its edge by half a nanosecond. The terms instead clear its inverted
 # register-data input, whose driver is strong, so the register data reads 1 with them.
-set response_5 [dict get $response 5]
 set data_gate [[pin_net $response_5 D] getFirstDriverInst]
 if {![string match sky130_fd_sc_hd__o22ai_* [[$data_gate getMaster] getName]]} {
   error "change: [$data_gate getName] ahead of read data bit 5 is no o22ai"
 }
-set read_uses {status_select 1 enable_select 1 register_read 0}
-begin_group [concat nand2_1 nand2_1 a21oi_1 inv_1 and2_1 [inverters_for $read_uses $response_5]] $response_5
-set status_term [gate nand2_1 [list A [found_net status_select 1 $response_5] B $status_q] $response_5]
-set enable_term [gate nand2_1 [list A [found_net enable_select 1 $response_5] B $enable_q] $response_5]
-set read_terms [gate a21oi_1 [list A1 $status_term A2 $enable_term B1 [found_net register_read 0 $response_5]] $response_5]
-set read_terms_low [gate inv_1 [list A $read_terms] $response_5]
+set read_uses {status_select 0 enable_select 1 register_read 1}
+set read_side [begin_group [concat inv_1 nor2_1 mux2_1 o21ai_1 and2_1 [inverters_for $read_uses $response_5]] $response_5]
+set read_low [find_net ${spare_prefix}${read_side}_lo]
+set status_far_low [gate inv_1 [list A $status_far] $response_5]
+set status_term [gate nor2_1 [list A [found_net status_select 0 $response_5] B $status_far_low] $response_5]
+set enable_term [gate mux2_1 [list A0 $read_low A1 [found_net enable_select 1 $response_5] S $enable_far] $response_5]
+set read_terms_low [gate o21ai_1 [list A1 $status_term A2 $enable_term B1 [found_net register_read 1 $response_5]] $response_5]
 move_input $data_gate A2 [gate and2_1 [list A [pin_net $data_gate A2] B $read_terms_low] $response_5]
 
-# irq: the new bit joins the others ahead of the pending register
-begin_group {a21oi_1 inv_1} $pending
-set pending_low [gate a21oi_1 [list A1 $status_q A2 $enable_q B1 [pin_net $pending D]] $pending]
-move_input $pending D [gate inv_1 [list A $pending_low] $pending]
-
-# ID version 2: bit 1 set and bit 0 cleared while ID is read
-set response_1 [dict get $response 1]
-begin_group [concat or2_1 [inverters_for {id_read 1} $response_1]] $response_1
-move_input $response_1 D [gate or2_1 [list A [pin_net $response_1 D] B [found_net id_read 1 $response_1]] $response_1]
+# ID version 2: bit 1 set and bit 0 cleared while ID is read, from one tap on the read select
 set response_0 [dict get $response 0]
-begin_group [concat and2_1 [inverters_for {id_read 0} $response_0]] $response_0
-move_input $response_0 D [gate and2_1 [list A [pin_net $response_0 D] B [found_net id_read 0 $response_0]] $response_0]
-
-# IRQ_STATUS[5]: set by an ignored trigger, cleared by a write of 1, reset with the other bits
-set reset [pin_net $status_4 RESET_B]
-set status_uses {irq_status_write 0 trig_ignored 0 write_data_5 0}
-begin_group [concat sdfrtp_1 o21ai_1 nand2_1 [inverters_for $status_uses $status_4]] $status_4
-set status_flop [take_spare sdfrtp_1 $status_4]
-[$status_flop findITerm Q] connect $status_q
-set kept [gate o21ai_1 [list A1 [found_net irq_status_write 0 $status_4] \
-  A2 [found_net write_data_5 0 $status_4] B1 $status_q] $status_4]
-set status_d [gate nand2_1 [list A [found_net trig_ignored 0 $status_4] B $kept] $status_4]
-[$status_flop findITerm D] connect $status_d
-[$status_flop findITerm RESET_B] connect $reset
-dict set touched [$reset getName] $reset
-
-# IRQ_ENABLE[5]
-set enable_uses {irq_enable_write 1 write_data_5 1}
-begin_group [concat sdfrtp_1 mux2_1 [inverters_for $enable_uses $enable_4]] $enable_4
-set enable_flop [take_spare sdfrtp_1 $enable_4]
-[$enable_flop findITerm Q] connect $enable_q
-set enable_d [gate mux2_1 [list A0 $enable_q A1 [found_net write_data_5 1 $enable_4] \
-  S [found_net irq_enable_write 1 $enable_4]] $enable_4]
-[$enable_flop findITerm D] connect $enable_d
-[$enable_flop findITerm RESET_B] connect $reset
+set response_1 [dict get $response 1]
+begin_group {or2_1 and2_1 inv_1} $response_0
+set id_select [found_net id_read 1 $response_0]
+move_input $response_1 D [gate or2_1 [list A [pin_net $response_1 D] B $id_select] $response_1]
+move_input $response_0 D [gate and2_1 [list A [pin_net $response_0 D] B [gate inv_1 [list A $id_select] $response_0]] $response_0]
 
 # scan: each new register joins the chain of the nearest functional register ahead of it
 set chain_file [open $out/scan_chains.txt]

@@ -114,8 +114,8 @@ set scan_enable_fanout_max 32
 
 # spare cells
 # One cluster builds a status bit with its set, write-one clear and interrupt enable, a counter
-# bit and a read multiplexer term. The registers are scan cells off the chains, so a change can
-# splice the ones it uses into a chain in metal.
+# bit and a read multiplexer term, and drives two new wires of up to 250 um. The registers are
+# scan cells off the chains, so a change can splice the ones it uses into a chain in metal.
 set spare_cluster {
   sky130_fd_sc_hd__sdfrtp_1 3
   sky130_fd_sc_hd__inv_1 2
@@ -127,6 +127,7 @@ set spare_cluster {
   sky130_fd_sc_hd__o21ai_1 1
   sky130_fd_sc_hd__mux2_1 1
   sky130_fd_sc_hd__xor2_1 1
+  sky130_fd_sc_hd__buf_2 2
 }
 set spare_prefix spare_
 # Sites cover the registers at 140 um, which leaves 10 um of the 150 um reach for legalization

@@ -46,10 +46,10 @@ set hold_barred_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkinv_* *
 # At 0.45, 0.35, 0.2 and 0.1 the first trial overflowed on met2 in the west band and beside
 # the bank 1 row, with every layer under a third used. Less taken off met2 cleared it. One
 # horizontal tile above the first central table stayed one track short at 0.2 off met1, and
-# at 0.1 it had the track. With the spare clusters, one horizontal tile in the central band
-# (at 983, 1197 um) stayed one track short at 0.1 off met3, and at 0.05 it had
-# the track.
-set layer_adjustments {met1 0.1 met2 0.1 met3 0.05 met4 0.0}
+# at 0.1 it had the track. With the spare clusters, single horizontal tiles in the central band
+# and beside the north table stayed one track short at 0.1 off met1 and met3 in turn, and with
+# 0.05 off both they had their tracks. Taking nothing off met3 alone left one short.
+set layer_adjustments {met1 0.05 met2 0.1 met3 0.05 met4 0.0}
 set route_congestion_iterations 100
 set route_timing_repair 1
 set route_setup_floor -0.1
