@@ -234,12 +234,11 @@ set touched [dict create]
 global_route -start_incremental
 
 # release 1.2
-# The register file's registers stand in one place and the response register of bit 5 about
-# 190 um west of them, each beside one cluster. The two new registers and all that reads the
-# register file's nets take the first cluster, and the second takes the bit 5 read terms. Only
-# the two new registers' outputs cross between them, each through a buffer, since an inverter's
-# edge reached 0.64 ns on that wire. Taps on existing nets stay inside the cluster nearest their
-# driver.
+# The register file's registers and the address decodes of its read multiplexer stand in one
+# place, beside one cluster, and the response register of bit 5 about 190 um west, beside
+# another. The new registers, their logic and their read terms take the first cluster. Only the
+# read terms cross to the second, through a buffer, since an inverter's edge reached 0.64 ns on
+# that wire, and taps on the decodes from the far cluster slowed their drivers' edges to 0.7 ns.
 set status_q [odb::dbNet_create $block u_regfile.irq_status_5]
 set enable_q [odb::dbNet_create $block u_regfile.irq_enable_5]
 dict set touched [$status_q getName] $status_q
@@ -248,9 +247,9 @@ set reset [pin_net $status_4 RESET_B]
 dict set touched [$reset getName] $reset
 set response_5 [dict get $response 5]
 
-set register_uses {write_data_5 0 irq_status_write 0 trig_ignored 1 irq_enable_write 0}
+set register_uses {write_data_5 0 irq_status_write 0 trig_ignored 1 irq_enable_write 0 status_select 1 enable_select 1}
 set register_side [begin_group [concat sdfrtp_1 sdfrtp_1 o21ai_1 xor2_1 nand2_1 nand2_1 mux2_1 and2_1 or2_1 \
-  buf_2 buf_2 [inverters_for $register_uses $status_4]] $status_4]
+  inv_1 inv_1 nor2_1 a21oi_1 buf_2 [inverters_for $register_uses $status_4]] $status_4]
 set register_high [find_net ${spare_prefix}${register_side}_high]
 
 # IRQ_STATUS[5]: set by an ignored trigger, cleared by a write of 1, reset with the other bits
@@ -275,11 +274,14 @@ set enable_d [gate mux2_1 [list A0 $write_data A1 $enable_q S [found_net irq_ena
 set pending_term [gate and2_1 [list A $status_q B $enable_q] $pending]
 move_input $pending D [gate or2_1 [list A [pin_net $pending D] B $pending_term] $pending]
 
-# the registers' outputs towards the response register
-set status_far [gate buf_2 [list A $status_q] $status_4]
-set enable_far [gate buf_2 [list A $enable_q] $status_4]
+# read terms of bit 5, low while either register is read with its bit set
+set enable_low [gate inv_1 [list A $enable_q] $status_4]
+set enable_select_low [gate inv_1 [list A [found_net enable_select 1 $status_4]] $status_4]
+set enable_term [gate nor2_1 [list A $enable_select_low B $enable_low] $status_4]
+set terms_low [gate a21oi_1 [list A1 [found_net status_select 1 $status_4] A2 $status_q B1 $enable_term] $status_4]
+set terms_far_low [gate buf_2 [list A $terms_low] $status_4]
 
-# read data bit 5: the two registers' terms under the read strobe
+# read data bit 5: the terms under the read strobe
 # The response register's input gate is a weak o22ai beside it, and a wire from it to a cluster
 # and back would slow its edge by half a nanosecond. The terms instead clear its inverted
 # register-data input, whose driver is strong, so the register data reads 1 with them.
@@ -287,13 +289,9 @@ set data_gate [[pin_net $response_5 D] getFirstDriverInst]
 if {![string match sky130_fd_sc_hd__o22ai_* [[$data_gate getMaster] getName]]} {
   error "change: [$data_gate getName] ahead of read data bit 5 is no o22ai"
 }
-set read_uses {status_select 0 enable_select 1 register_read 1}
-set read_side [begin_group [concat inv_1 nor2_1 mux2_1 o21ai_1 and2_1 [inverters_for $read_uses $response_5]] $response_5]
-set read_low [find_net ${spare_prefix}${read_side}_lo]
-set status_far_low [gate inv_1 [list A $status_far] $response_5]
-set status_term [gate nor2_1 [list A [found_net status_select 0 $response_5] B $status_far_low] $response_5]
-set enable_term [gate mux2_1 [list A0 $read_low A1 [found_net enable_select 1 $response_5] S $enable_far] $response_5]
-set read_terms_low [gate o21ai_1 [list A1 $status_term A2 $enable_term B1 [found_net register_read 1 $response_5]] $response_5]
+begin_group [concat inv_1 or2_1 and2_1 [inverters_for {register_read 1} $response_5]] $response_5
+set read_strobe_low [gate inv_1 [list A [found_net register_read 1 $response_5]] $response_5]
+set read_terms_low [gate or2_1 [list A $read_strobe_low B $terms_far_low] $response_5]
 move_input $data_gate A2 [gate and2_1 [list A [pin_net $data_gate A2] B $read_terms_low] $response_5]
 
 # ID version 2: bit 1 set and bit 0 cleared while ID is read, from one tap on the read select
