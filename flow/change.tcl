@@ -403,8 +403,13 @@ proc route_violations {report} {
   return $violations
 }
 file delete $out/8_change_drc.rpt
-# Antenna faults are cured with metal bridges alone, since a diode would be a new cell.
-detailed_route -output_drc $out/8_change_drc.rpt -droute_end_iter $route_end_iteration -bridge_antennas -verbose 1
+# A router that cures antenna faults itself must do it in metal alone here, since a diode would be
+# a new cell. The hook gives the router's own option for that.
+set change_route_options {}
+if {[info exists ::env(FLOW_CHANGE_HOOK)]} {
+  source $::env(FLOW_CHANGE_HOOK)
+}
+detailed_route -output_drc $out/8_change_drc.rpt -droute_end_iter $route_end_iteration -verbose 1 {*}$change_route_options
 set violations [route_violations $out/8_change_drc.rpt]
 set antenna_nets [check_antennas -report_file $out/8_change_antenna.rpt]
 if {$violations || $antenna_nets} {

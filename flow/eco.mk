@@ -41,8 +41,11 @@ $(CHANGE_NETS): scripts/eco_nets.py eco/nets.txt $(FLOW_DIR)/7_eco.odb
 	cat $(FLOW_DIR)/8_change_nets.log
 	mv $@.tmp $@
 
-$(FLOW_DIR)/8_change.odb: flow/change.tcl flow/settings_eco.tcl $(backend_scripts) $(FLOW_DIR)/7_eco.odb $(CHANGE_NETS)
-	$(call run_stage,flow/change.tcl,FLOW_CHANGE_NETS=$(CHANGE_NETS),$(FLOW_DIR)/8_change.log)
+FLOW_CHANGE_HOOK ?= $(wildcard tools/change_route.tcl)
+
+$(FLOW_DIR)/8_change.odb: flow/change.tcl flow/settings_eco.tcl $(backend_scripts) $(FLOW_DIR)/7_eco.odb $(CHANGE_NETS) \
+    $(FLOW_CHANGE_HOOK)
+	$(call run_stage,flow/change.tcl,FLOW_CHANGE_NETS=$(CHANGE_NETS) $(if $(FLOW_CHANGE_HOOK),FLOW_CHANGE_HOOK=$(FLOW_CHANGE_HOOK)),$(FLOW_DIR)/8_change.log)
 	grep '^change ' $(FLOW_DIR)/8_change.log
 
 $(change_outputs): $(FLOW_DIR)/8_change.odb ;
