@@ -345,23 +345,24 @@ the hold of the new paths held. Runs named below are in the run record "Release 
      - The ``IRQ_STATUS`` write strobe exists only inverted, and write data bit 5 reaches the
        register file only inverted, so the listed cells were one inverter short.
      - minor
-     - The change takes each found net in the polarity that it finds and adds a spare inverter
-       only where a gate needs the other one.
-     - change stage (16 spare cells)
+     - The change takes each found net in the polarity that a gate needs where a copy is near,
+       and otherwise inverts it with a spare ``inv_1``, ``xor2_1`` or ``nand2_1``.
+     - change stage (20 spare cells)
    * - P4
      - The claim that one cluster builds a whole status bit did not hold for the mapping table,
        which needs two ``a21oi_1`` and three inverters.
      - minor
      - The cluster mix is stated with the cells of each function, and the change is stated to
-       take three or four clusters.
+       take three clusters.
      - specification, Spare cells
    * - P5
      - ``nor2_1``, ``a21oi_1`` and ``o21ai_1`` reach the 0.5 ns transition limit at about 15 fF at
        the slow corner, about 85 um of wire, and the response registers stand 330 um south of the
        status registers.
      - minor
-     - Each gate is taken from the cluster nearest the register it serves, and the connections into
-       the response registers use ``and2_1``, ``or2_1`` and ``a21oi_1`` on short wires.
+     - Taps on existing nets stay in the cluster beside their drivers, the one wire between
+       clusters is driven by a ``buf_2`` (two in each cluster), and the connections into the
+       response registers use ``and2_1`` and ``or2_1`` on short wires.
      - sign-off electrical and slack of the change
    * - P6
      - A metal-only change cannot add the diode that an antenna repair would place.

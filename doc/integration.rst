@@ -257,6 +257,30 @@ workload, of which 104 mW are the SRAM macros' figures. With the supply ideal at
 the static drop inside the block was 0.04% (0.77 mV), so 1.96% of the 2% budget per rail is left
 to the levels above.
 
+Release 1.2
+-----------
+
+Release 1.2 is the base layout with one change made in metal and vias (specification, "Metal-only
+change"). Its ``ID`` register reads ``0x4154_0A02`` at ``N_STOP`` = 10, version 2 where the base
+reads 1, so software can tell the two apart. ``IRQ_STATUS`` bit 5 (``TRIG_IGNORED``) is set by
+every trigger that the block ignores and counts while a sweep is armed or a window is open, and
+``IRQ_ENABLE`` bit 5 lets it drive ``irq`` like the other bits. ``CMD.CLEAR_COUNTERS`` does not
+clear it (interface document, "Registers"). A driver written for the base that enables ``0x1F``
+sees no difference.
+
+The outline, the pins, the cells and the supplies are those of the base, so the abstract and the
+pin placement of the base serve for both. The timing views, parasitics and netlist of the
+hand-off set are those of release 1.2.
+
+Spare cells stay in the layout for later changes. The base carries 77 clusters, each of three
+``sdfrtp_1`` scan registers off the chains, two each of ``inv_1``, ``nand2_1`` and ``buf_2``, and
+one each of ``nor2_1``, ``and2_1``, ``or2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1`` and
+``xor2_1``, with a ``conb_1`` that ties their inputs. Release 1.2 used 20 cells of three
+clusters: 14 of the cluster beside the register file, 3 beside the response register of read
+data bit 5 and 3 beside those of bits 0 and 1. Every other cluster is whole, and every register
+of the block has one within 150 um. The spare registers are on the ``tdc_clk`` tree, and no
+spare is on ``pclk``.
+
 What was not checked
 --------------------
 

@@ -461,17 +461,22 @@ a read multiplexer.
      - hold path of a writable register
    * - ``xor2_1``
      - 1
-     - counter bit
+     - counter bit, or an inverter with one input tied high
+   * - ``buf_2``
+     - 2
+     - drive on a new wire to another cluster
    * - ``conb_1``
      - 1
      - tie cell of the cluster
 
 A status bit takes an ``o21ai_1``, a ``nand2_1`` and an inverter, its enable a ``mux2_1``, the
 interrupt term an ``a21oi_1`` and an inverter, a counter bit an ``xor2_1`` and a ``nand2_1``,
-and a read term an ``and2_1`` and an ``or2_1``. A cluster takes 158.9 um\ :sup:`2`. Spare area
-must lie between 1% and 3% of the synthesized cell area (465,639 um\ :sup:`2` of cells at the
-freeze, as the spare check adds it up), that is 4,656 to 13,969 um\ :sup:`2` or 30 to 87
-clusters.
+and a read term an ``and2_1`` and an ``or2_1``. An inverter drives about 40 fF within the
+0.5 ns transition limit at the slow corner, under 200 um of wire with its pins, and the
+buffers carry a new signal further. A cluster takes 168.9 um\ :sup:`2`. Spare area must lie
+between 1% and 3% of the synthesized cell area (465,639 um\ :sup:`2` of cells at the freeze,
+as the spare check adds it up), that is 4,656 to 13,969 um\ :sup:`2` or 28 to 82 clusters.
+The cover of the 1.2 base took 77 clusters, 13,006 um\ :sup:`2` or 2.79%.
 
 Every register of the design must have a cluster within 150 um, measured from the register's
 origin to the centre of the cluster's cells. The sites are chosen after the timing-driven global
@@ -498,8 +503,8 @@ input, the scan enable and that register's scan input in metal. The chain grows 
 within the 5% balance, and the design stays full scan. The scan check counts the spares apart
 from the chains.
 
-The clusters add about 250 clock sinks to the 13,354 registers and clock gates, about 2% more
-load on the tree's leaves. A spare cell draws only leakage, besides the clock pins of the spare
+The clusters add 231 clock sinks to the 13,354 registers and clock gates, about 2% more load
+on the tree's leaves. A spare cell draws only leakage, besides the clock pins of the spare
 registers.
 
 Metal-only change
@@ -517,46 +522,65 @@ the logic that differs, and the changed layout is proved equal to it.
 
 Release 1.2 changes ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``ID`` (interface document, "Registers").
 The resynthesized RTL differs from the base in two new registers and in the next state of four:
-``irq_pending`` and bits 0, 1 and 5 of the bridge's response register. The change maps them as
-follows.
+``irq_pending`` and bits 0, 1 and 5 of the bridge's response register. The register file's
+registers and the address decodes of its read multiplexer stand beside one cluster, the response
+register of bit 5 about 190 um west beside another, and the response registers of bits 0 and 1
+about 420 um south beside a third. The change maps onto them as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - New function
+     - Cluster
      - Spare cells
      - Existing nets it joins
    * - ``IRQ_STATUS[5]``, set by an ignored trigger, cleared by a write of 1
-     - ``sdfrtp_1``, ``inv_1``, ``o21ai_1``, ``nand2_1``
-     - the trigger-ignored event (low), the ``IRQ_STATUS`` write strobe (low), write data bit 5,
-       the register file's reset
+     - register file
+     - ``sdfrtp_1``, ``o21ai_1``, ``xor2_1`` (as an inverter), ``nand2_1``
+     - the trigger-ignored event, the ``IRQ_STATUS`` write strobe (low), write data bit 5
+       (low), the register file's reset
    * - ``IRQ_ENABLE[5]``
-     - ``sdfrtp_1``, ``mux2_1``
-     - the ``IRQ_ENABLE`` write strobe, write data bit 5, the register file's reset
+     - register file
+     - ``sdfrtp_1``, ``nand2_1`` (as an inverter), ``mux2_1``
+     - the ``IRQ_ENABLE`` write strobe (low), write data bit 5 (low), the register file's reset
    * - ``irq`` term
-     - ``a21oi_1``, ``inv_1``
+     - register file
+     - ``and2_1``, ``or2_1``
      - the interrupt register's input
+   * - read terms of bit 5
+     - register file
+     - two ``inv_1``, ``nor2_1``, ``a21oi_1``, ``buf_2``
+     - the ``IRQ_STATUS`` and ``IRQ_ENABLE`` address decodes
    * - read data bit 5
-     - three ``nand2_1``, ``a21oi_1``
-     - the ``IRQ_STATUS`` and ``IRQ_ENABLE`` address decodes, the register read strobe, and the
-       register data of bit 5 ahead of the response register's input gate
+     - response bit 5
+     - ``inv_1``, ``or2_1``, ``and2_1``
+     - the register read strobe, and the inverted register data ahead of the response
+       register's input gate
    * - ``ID`` version 2
+     - response bits 0 and 1
      - ``or2_1`` on bit 1, ``and2_1`` and ``inv_1`` on bit 0
      - the ``ID`` read select, the inputs of response bits 1 and 0
    * - scan
+     - none
      - none
      - for each new register, the scan input and enable of the functional register that follows
        it on its chain
 
 Existing nets are found in the base's final netlist by their function of named registers, and the
-script stops if one is missing. The address decodes of the read multiplexer carry no read strobe,
-so the bit 5 terms are qualified by it. The response register's input gate for bit 5 is a weak
-``o22ai`` beside the register, and a wire from it to a cluster and back would slow its edge by
-half a nanosecond. The terms therefore join the register data at the inverter ahead of that gate,
-which a strong gate drives. The change uses 16 spare cells in three or four clusters and touches
-about 40 nets. The router also takes tracks from neighbouring wires and reroutes them, which in
-the first trial of the change came to 152 rerouted nets in all. The frozen check allows no cell
-to be added, removed, resized or moved, and the change's goal allows at most 250 rerouted nets.
+script stops if one is missing. Of the nets that compute a function, the one driven nearest the
+register that a gate serves is taken, in the polarity that the gate needs where one is near, and
+the gates of one function come from the nearest cluster that holds them all. Taps on existing
+nets stay inside the cluster beside their drivers, since a tap from a far cluster slowed a
+decode's edge to 0.8 ns, and only the read terms cross between clusters, on a ``buf_2``. The
+address decodes of the read multiplexer carry no read strobe, so the bit 5 terms are qualified
+by it. The response register's input gate for bit 5 is a weak ``o22ai`` beside the register,
+and a wire from it to a cluster and back would slow its edge by half a nanosecond, so the terms
+clear the gate's inverted register-data input, whose driver is strong. The change uses 20 spare
+cells in three clusters and touches about 40 nets. The router also takes tracks from
+neighbouring wires and reroutes them, which in the first trial of the change came to 152
+rerouted nets in all. The frozen check allows no cell to be added, removed, resized or moved,
+and the change's goal allows at most 250 rerouted nets. An antenna fault is cured with metal
+bridges alone.
 
 Results
 -------

@@ -343,7 +343,8 @@ Not covered
 -----------
 
 * Saturation at 2\ :sup:`32` - 1 cannot be reached at the ports in a run of this length, nor can
-  that of the 16-bit counters (65,535 drops or ignored triggers) or of the header's sweep count.
+  that of the 16-bit drop counters or of the header's sweep count. The bench of release 1.2
+  saturates ``TRIG_IGNORED``; the base's bench does not.
 * The coarse count wraps after 2\ :sup:`24` cycles, beyond every run.
 * The SRAM port checks are assertions in the RTL. The bench only provokes them, with traffic
   during readout and clear and table accesses near the close.
@@ -357,6 +358,88 @@ Not covered
   shows it, as Mutant survivors above explains.
 * The scan chains are not shifted in this bench, only in the scan shift simulation listed under
   Checks outside the bench.
+
+Release 1.2
+-----------
+
+Release 1.2 is tested by a patched copy of the model and the bench (``eco/model.patch`` and
+``eco/tb.patch``), which make applies with the RTL patch to a copy of the frozen sources under
+``build/eco/src``. The sign-off configuration of the change runs that copy. The repository's
+``tb/`` stays as it is, so the lock check passes.
+
+The model gains ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 5 and version 2 of ``ID``. The new tests
+are in the ``registers`` run, written from the interface document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Checks
+   * - Arming trigger
+     - A trigger that arms a sweep, and one on the edge of a window's close, leave the bit clear
+       and ``irq`` low
+   * - Ignored while armed, and while open
+     - Each sets the bit. With only bit 5 enabled ``irq`` rises, and falls after the write-one
+       clear
+   * - Enable
+     - With bits 4 to 0 enabled and only bit 5 set, ``irq`` stays low for 12 ``pclk`` cycles.
+       Clearing bits 4 to 0 leaves bit 5, and enabling and disabling bit 5 moves ``irq``
+   * - ``CLEAR_COUNTERS``
+     - The counter reads 0 and the bit and ``irq`` stay set
+   * - Clear on the edge of an event
+     - The edge that handles a write is dated from the count that a ``CLEAR_COUNTERS`` write
+       leaves while a trigger arrives on every edge. A write-one clear placed on the edge of the
+       last ignored trigger must leave the bit set, in each of 15 placements
+   * - Triggers not counted
+     - Triggers while stopping, stopped and during initialization leave the bit clear and the
+       counter unchanged
+   * - Saturation
+     - After 65,536 ignored triggers the counter reads ``0xFFFF``, and a further ignored trigger
+       sets the cleared bit
+   * - ``ID``
+     - The version field reads 2 in every run
+
+The patch changes nine existing lines of the bench, each because the change alters its expected
+value, and weakens no check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Change
+     - Reason
+   * - ``irq_state`` and the state in ``track_irq``
+     - 10 to 12 bits
+     - a value and an unsure bit for each of six ``IRQ_STATUS`` bits
+   * - ``model.irq_resolve`` in ``check_history``
+     - ``rdata[4:0]`` to ``rdata[5:0]``
+     - a read settles all six bits
+   * - ``clear_irq``
+     - writes ``0x3F``
+     - clearing every bit includes bit 5
+   * - ``power_up``, the version check
+     - ``8'h01`` to ``8'h02``
+     - the version field reads 2
+   * - ``IRQ_ENABLE`` writes in ``registers`` and ``resets``
+     - ``0x1F`` to ``0x3F``
+     - every bit enabled includes bit 5
+   * - random ``IRQ_STATUS`` and ``IRQ_ENABLE`` writes
+     - mask ``0x1F`` to ``0x3F``
+     - random clears and enables reach bit 5, with the same random sequence
+
+Nine mutants of the new logic in ``eco/mutants/`` are each applied to the patched register file
+by ``make eco-mutants``, which counts one as caught only when the bench run fails with
+``BENCH FAIL``. Every one was caught: the set lost, the set held off at saturation, a clear that
+wins over an event on the same edge, the clear lost, ``CLEAR_COUNTERS`` clearing the bit, the
+enable ignored or lost, the enable bit not writable, and version 1 in ``ID``. The sign-off
+command's own mutant check on the patched RTL caught 29 of 30 over all modules and 20 of 20 in
+control logic; the survivor is the encoder's valid flag described above. The 12 runs together
+take 15 to 17 s in the simulator, against 40 s allowed.
+
+Where the interface leaves timing open, the new tests allow six ``pclk`` cycles for ``irq`` to
+follow an event or an ``IRQ_ENABLE`` write, as the existing ``irq`` check does, and keep
+triggers away from the edge of an ``ACQ_EN`` clear. Triggers in an open code-density window are
+checked only against the model, in ``density`` and the random runs.
 
 Running
 -------

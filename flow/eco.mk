@@ -31,7 +31,7 @@ CHANGE_CONFIG = signoff/$(TOP)_eco.toml
 change_outputs = $(addprefix $(FLOW_DIR)/8_change.,def v slow.spef typical.spef fast.spef) $(FLOW_DIR)/8_change_scan_chains.txt
 CHANGE_NETS = $(FLOW_DIR)/8_change_nets.tcl
 
-.PHONY: change change-gds
+.PHONY: change change-gds change-picture
 change: $(FLOW_DIR)/8_change.odb
 change-gds: $(FLOW_DIR)/8_change.gds
 
@@ -55,3 +55,10 @@ $(FLOW_DIR)/8_change.gds: flow/gds.py $(FLOW_DIR)/8_change.def
 	  FLOW_TECH_LEF=$(FLOW_PLATFORM)/lef/sky130_fd_sc_hd.tlef FLOW_SC_LEF=$(FLOW_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
 	  FLOW_MACRO_LEFS="$(FLOW_MACRO_LEFS)" FLOW_GDS_FILES="$(FLOW_CELL_GDS) $(FLOW_MACRO_GDS)" \
 	  $(PYTHON) flow/gds.py > $(FLOW_DIR)/8_change.gds.log 2>&1 || { tail -20 $(FLOW_DIR)/8_change.gds.log; exit 1; }
+
+# picture of the change: its spare cells in red, other spares in orange, its wires by layer
+CHANGE_PICTURE ?= runs/asmara_tdc_change.png
+change-picture: $(CHANGE_PICTURE)
+$(CHANGE_PICTURE): flow/change_picture.py $(FLOW_DIR)/8_change.odb
+	$(flow_env) FLOW_PICTURE=$@ FLOW_PICTURE_DEF=$(FLOW_DIR)/8_change.def FLOW_CHANGE_CELLS=$(FLOW_DIR)/8_change_cells.rpt \
+	  QT_QPA_PLATFORM=offscreen $(PYTHON) flow/change_picture.py
