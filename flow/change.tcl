@@ -325,6 +325,7 @@ proc splice {spare} {
     if {$distance < $best_distance} {
       set best_distance $distance
       set best $inst
+      set best_name $name
     }
   }
   set data [[$best findITerm SCD] getNet]
@@ -339,7 +340,8 @@ proc splice {spare} {
   set rows {}
   foreach row $chain_rows {
     set fields [split $row \t]
-    if {[lindex $fields 5] eq [$best getName]} {
+    # the description names registers as the stitching wrote them, without the database's escapes
+    if {[lindex $fields 5] eq $best_name} {
       lappend rows [join [lreplace $fields 5 6 [$spare getName] [[$spare getMaster] getName]] \t]
     }
     lappend rows $row
@@ -359,8 +361,11 @@ proc splice {spare} {
     lappend numbered [join $fields \t]
   }
   set rows $numbered
+  if {[llength [lsearch -all -glob $rows "*\t[$spare getName]\t*"]] != 1} {
+    error "change: [$spare getName] did not join the chain description ahead of $best_name"
+  }
   set chain_rows $rows
-  return [list [$best getName] $best_distance]
+  return [list $best_name $best_distance]
 }
 foreach spare [list $status_flop $enable_flop] {
   lassign [splice $spare] follower distance
