@@ -62,3 +62,14 @@ change-picture: $(CHANGE_PICTURE)
 $(CHANGE_PICTURE): flow/change_picture.py $(FLOW_DIR)/8_change.odb
 	$(flow_env) FLOW_PICTURE=$@ FLOW_PICTURE_DEF=$(FLOW_DIR)/8_change.def FLOW_CHANGE_CELLS=$(FLOW_DIR)/8_change_cells.rpt \
 	  QT_QPA_PLATFORM=offscreen $(PYTHON) flow/change_picture.py
+
+# timing of the rewired and added registers' inputs, with sign-off's extraction of the change
+CHANGE_ENDPOINTS ?= u_bridge_tdc.held_rdata[0]$$_DFFE_PP_/D u_bridge_tdc.held_rdata[1]$$_DFFE_PP_/D \
+  u_bridge_tdc.held_rdata[5]$$_DFFE_PP_/D u_regfile.irq_pending$$_DFF_PP0_/D spare_33_sdfrtp_1_0/D spare_33_sdfrtp_1_1/D
+CHANGE_SIGNOFF ?= build/signoff/$(TOP)-eco
+.PHONY: change-timing
+change-timing: $(FLOW_DIR)/8_change.odb
+	$(flow_env) CHANGE_DB=$(FLOW_DIR)/8_change.odb CHANGE_ENDPOINTS='$(CHANGE_ENDPOINTS)' \
+	  CHANGE_SPEFS="$(CHANGE_SIGNOFF)/parasitics/ss_100C_1v60.spef $(CHANGE_SIGNOFF)/parasitics/ff_n40C_1v95.spef" \
+	  $(PNR) scripts/change_timing.tcl > $(FLOW_DIR)/change_timing.log 2>&1; status=$$?; \
+	  grep '^change-timing' $(FLOW_DIR)/change_timing.log; exit $$status
