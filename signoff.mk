@@ -25,7 +25,7 @@ signoff-change: eco-sources eco-synth eco-diff $(FLOW_DIR)/$(CHANGE_STAGE).odb $
 
 # the project's own checks on the changed layout, with the patched RTL where they read RTL
 signoff-change-checks:
-	$(MAKE) -k checks DESIGN_JSON=$(ECO_DESIGN) CHECKS_DIR=$(CHANGE_CHECKS_DIR) check_stage=$(CHANGE_STAGE) \
+	$(MAKE) -k checks XPROP_RTL="$(ECO_RTL_FILES)" CHECKS_DIR=$(CHANGE_CHECKS_DIR) check_stage=$(CHANGE_STAGE) \
 	  CLOCK_LAYOUT=$(FLOW_DIR)/$(CHANGE_STAGE).def CHECK_CHAINS=$(FLOW_DIR)/$(CHANGE_STAGE)_scan_chains.txt
 	tclsh scripts/banned_cells.tcl $(FLOW_DIR)/$(CHANGE_STAGE).v $(BANNED_LIST) $(FLOW_DIR)/$(CHANGE_STAGE).banned.rpt
 	tclsh scripts/slack_gate.tcl $(CHANGE_STAGE) $(FLOW_DIR)/$(CHANGE_STAGE).rpt $(PENDING)

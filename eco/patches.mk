@@ -2,6 +2,7 @@
 ECO_SRC = build/eco/src
 ECO_PATCHES = $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
 ECO_DESIGN = $(ECO_SRC)/design.json
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2>/dev/null)
 eco_base_files = $(RTL_FILES) $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' 2>/dev/null)
 
 .PHONY: eco-sources

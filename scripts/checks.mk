@@ -53,8 +53,11 @@ scan-sim-case: $(CHECK_NETLIST)
 	grep '^scan-sim FAIL: chain 5 ' $(CHECKS_DIR)/scan_case.log
 
 # four-state simulation
+# The RTL is named apart from RTL_FILES, which synthesis depends on, so that a check of another
+# RTL's layout never rebuilds the base.
+XPROP_RTL ?= $(RTL_FILES)
 xprop: $(CHECK_NETLIST)
-	SIMULATOR=$(CHECK_SIM) sh scripts/xprop_sim.sh $(CHECKS_DIR)/xprop $(CHECK_NETLIST) "$(RTL_FILES)" "$(CHECK_MODELS)"
+	SIMULATOR=$(CHECK_SIM) sh scripts/xprop_sim.sh $(CHECKS_DIR)/xprop $(CHECK_NETLIST) "$(XPROP_RTL)" "$(CHECK_MODELS)"
 
 xprop-case:
 	@mkdir -p $(CHECKS_DIR)
