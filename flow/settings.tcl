@@ -60,7 +60,8 @@ set sram_top_tolerance 0.7
 set channel_mouth_depth 40.0
 set central_table_lane 10.88
 # Rows is the signed-off arrangement. Columns, with the bank SRAMs upright and every channel
-# opening onto the central band, was judged at placement and global route.
+# opening onto the central band, is a trial option, off by default, judged at placement and
+# global route.
 set arrangement rows
 set column_orientations {{R90 MXR90} {MYR90 R270}}
 # An upright bank SRAM's lower power ring side lies 4.76 to 6.5 um above its lower edge. The
