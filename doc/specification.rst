@@ -342,7 +342,9 @@ macro. It took 5.60 to 5.93 mm\ :sup:`2` and 32% to 41% at the floorplan. The so
 and the APB and scan ports need rows beside them. Without such rows one run routed without
 overflow, but the ports' nets ran 700 um to the nearest cell and broke the slew limit. Each run
 that gave them rows, below the columns or at the west band's end of the south edge, overflowed or
-missed timing at global route (run record "Floorplan arrangements for the 56% outline").
+missed timing at global route (run record "Floorplan arrangements for the 56% outline"). The flow
+keeps F as a trial option (``arrangement columns``), off by default, and the base of release 1.2
+uses the rows arrangement.
 
 The 56% outline cannot hold any packing of the fourteen macros with 30 um halos in N orientation
 at 1.3:1: a bank row is at least 2,026 um wide, a core of at least 5.34 mm\ :sup:`2` at 1.3:1 with
@@ -427,7 +429,8 @@ RTL freeze
 The RTL is frozen at commit ``ccda2cd``, with ``N_STOP = 10``. At the freeze synthesis gives 40,047
 cells (run record "Sign-off of the rows floorplan") beside the fourteen SRAMs, and the outline is
 derived from their area in the floorplan section. After the freeze an RTL change needs a reason from
-a report, a review or a failing test, and its run record names it.
+a report, a review or a failing test, and its run record names it. Release 1.2 leaves the frozen
+RTL, model and bench as they are and changes copies of them through patches (Metal-only change).
 
 Spare cells
 -----------
@@ -585,32 +588,46 @@ bridges alone.
 Results
 -------
 
-The layout described above was signed off from a clean checkout of commit ``783184d`` (run record
-"Release 1.1"). Every check passed in both modes at every corner except the die-area goal, which
-stays open, so the verdict is SIGNOFF OPEN, and the utilization at the floorplan stays open in the
-project's floorplan check. Timing and power through the SRAMs
-rest on their typical view with the 10% derate and are estimates.
+The base with its spare cells and release 1.2's change on it were signed off from a clean
+checkout of commit ``9ab64d7`` (run record "Release 1.2"). For both, every check passed in
+both modes at every corner except the die-area goal, which stays open, so the verdict is SIGNOFF
+OPEN, and the utilization at the floorplan stays open in the project's floorplan check. The
+change added, removed, resized and moved no cell. Timing and power through the SRAMs rest on
+their typical view with the 10% derate and are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Result
+     - Base
+     - Release 1.2
    * - Setup slack, ss
-     - +0.443 ns
+     - +0.422 ns
+     - +0.177 ns
    * - Hold slack, ss, tt and ff
-     - +0.343, +0.140 and +0.063 ns
+     - +0.235, +0.090 and +0.035 ns
+     - +0.235, +0.090 and +0.035 ns
    * - Insertion delay, ss, tt and ff
-     - 3.267 to 3.794, 1.848 to 2.150 and 1.249 to 1.460 ns
+     - 3.467 to 3.966, 1.961 to 2.229 and 1.321 to 1.509 ns
+     - the same
    * - Skew, ss, tt and ff
-     - 0.528, 0.302 and 0.211 ns
+     - 0.499, 0.267 and 0.188 ns
+     - the same
    * - Hold buffers
-     - 1.21% of the cell area
+     - 1.33% of the cell area
+     - 1.33%
    * - Static IR drop
      - 0.04%
+     - 0.04%
    * - Power on the workload
-     - 182 mW
-   * - Placed cells and taps
-     - 61,308 and 26,729
+     - 183 mW
+     - 183 mW
+   * - Placed cells
+     - 64,296
+     - 64,296
    * - Scan chains
      - 16 of 795 to 796 flops
+     - 16 of 795 to 798 flops
+   * - Spare cells
+     - 77 clusters, 2.79% of the synthesized area, every register within 145 um
+     - 20 cells of three clusters used

@@ -309,3 +309,83 @@ parasitics. Each run's record is beside this table, under the title that the las
      - 
      - 
      - Floorplan arrangements for the 56% outline
+   * - Spares s1, plain registers, 87 clusters at 135 um
+     - uncommitted, before ``a5f7447``
+     - ECO, then the trial change
+     - +0.420
+     - 0
+     - +0.048
+     - none
+     - 0
+     - not kept
+     - Spare cells and the metal-only change
+   * - Spares s3a, pads from 0.1 ns short
+     - uncommitted, before ``a5f7447``
+     - ECO
+     - +0.475
+     - 0
+     - +0.053
+     - none
+     - 0
+     - not kept
+     - Spare cells and the metal-only change
+   * - Spares s4, scan registers, 77 clusters at 140 um
+     - ``69a2205`` with 0.1 off met3
+     - global route, overflow
+     -
+     -
+     -
+     - 1 edge
+     -
+     -
+     - Spare cells and the metal-only change
+   * - Spares s4A, 0.05 off met3
+     - ``69a2205``
+     - ECO, then the trial changes
+     - +0.464
+     - 0
+     - +0.053
+     - none
+     - 0
+     - not kept
+     - Spare cells and the metal-only change
+   * - Spares s5, two buffers a cluster
+     - ``ced3114`` with 0.1 off met1
+     - global route, overflow
+     -
+     -
+     -
+     - 1 edge
+     -
+     -
+     - Spare cells and the metal-only change
+   * - Spares s5A, 0.05 off met1 and met3
+     - ``ced3114`` from the global route on, on s5's tree
+     - ECO, then the trial changes
+     - +0.425
+     - 0
+     - +0.044
+     - none
+     - 0
+     - 753,899
+     - Spare cells and the metal-only change
+   * - Release 1.2 base, ``make signoff``
+     - ``9ab64d7``
+     - sign-off, SIGNOFF OPEN (die area)
+     - +0.422
+     - 0
+     - +0.035
+     - none
+     - 0
+     - 754,668
+     - Release 1.2
+   * - Release 1.2 change, ``make signoff``
+     - ``9ab64d7``
+     - sign-off, SIGNOFF OPEN (die area)
+     - +0.177
+     - 0
+     - +0.035
+     - none
+     - 0
+     - 754,668
+     - Release 1.2

@@ -3,14 +3,14 @@ Spare cells and the metal-only change
 
 The spare clusters were added to the rows floorplan of release 1.1 and the base was closed again,
 and release 1.2's change was then written as a script on that base. Runs s1 to s5 were made with
-the flow at the commits named below, on 8 threads, and their stage records are the source of the
-figures. The trial changes ran on each trial base. All figures here come from the flow's own
+the flow at the states that the run table names, on 8 threads, and their stage records are the
+source of the figures. The trial changes ran on each trial base. All figures here come from the flow's own
 extraction, and sign-off's own figures are in the record "Release 1.2".
 
 Base with spares
 ----------------
 
-s1 (``a5f7447`` with plain ``dfrtp_1`` spares at a 135 um cover, 87 clusters, 2.78% of the
+s1 (plain ``dfrtp_1`` spares at a 135 um cover, 87 clusters, 2.78% of the
 synthesized area) routed without overflow, but the skew at ss rose to 0.680 ns against
 0.527 ns in release 1.1. The earliest registers were the start channel's capture registers at
 3.04 ns, on the ``west_1`` branch. That branch's estimate had come out 0.13 ns short of its aim,
