@@ -143,28 +143,28 @@ drives both clocks in phase at 25 MHz and they are timed as related.
      - Mean ``tdc_clk`` arrival (ns)
      - Mean ``pclk`` arrival (ns)
    * - ss_100C_1v60
-     - 3.27 to 3.79
-     - 0.53
-     - 3.57
-     - 1.38
+     - 3.47 to 3.97
+     - 0.50
+     - 3.67
+     - 1.03
    * - tt_025C_1v80
-     - 1.85 to 2.15
-     - 0.30
-     - 2.04
-     - 0.77
+     - 1.96 to 2.23
+     - 0.27
+     - 2.09
+     - 0.60
    * - ff_n40C_1v95
-     - 1.25 to 1.46
-     - 0.21
-     - 1.39
-     - 0.52
+     - 1.32 to 1.51
+     - 0.19
+     - 1.42
+     - 0.41
 
 The interpolators' capture clocks are matched to the block's insertion delay. Their outputs are
-timed from the mean ``tdc_clk`` arrival with a minimum input delay of 0. Timed from the hand-off
-views, their worst hold slack is +64 ps at the fast corner beyond the 50 ps hold uncertainty,
-+142 ps at the typical corner and +340 ps at the slow corner (sign-off's worst hold at the fast
-corner, +63 ps, is on the same inputs). An interpolator's outputs must therefore not change
-earlier than 64 ps before the block's mean arrival: at the fast corner its capture clock plus
-its shortest clock-to-output may lead the block's insertion delay by at most 64 ps.
+timed from the mean ``tdc_clk`` arrival with a minimum input delay of 0. In the sign-off of
+release 1.2 their worst hold slack at the fast corner is +40 ps beyond the 50 ps hold
+uncertainty (``ip_stop_hit[4]``); the block's worst hold at that corner, +35 ps, is on an
+internal path. An interpolator's outputs must therefore not change earlier than 40 ps before the
+block's mean arrival: at the fast corner its capture clock plus its shortest clock-to-output may
+lead the block's insertion delay by at most 40 ps.
 
 Port budgets
 ------------
@@ -252,8 +252,8 @@ Power
 The supplies are ``VPWR`` and ``VGND`` on met5 straps of 1.6 um at a 27.2 um pitch, with 105 block
 pin shapes on ``VPWR`` and 106 on ``VGND``, one on every strap. The abstract obstructs met5 only
 on the straps, and 12 um of met5 between neighbouring straps is open to the chip. The SRAM macros are taken to draw
-3 mW for each 512x32 and 2 mW for each 256x32 instance. The block drew 182 mW on the sign-off
-workload, of which 104 mW are the SRAM macros' figures. With the supply ideal at every met5 pin
+3 mW for each 512x32 and 2 mW for each 256x32 instance. The block drew 183 mW on the sign-off
+workload in release 1.2, of which 104 mW are the SRAM macros' figures. With the supply ideal at every met5 pin
 the static drop inside the block was 0.04% (0.77 mV), so 1.96% of the 2% budget per rail is left
 to the levels above.
 

@@ -71,8 +71,9 @@ Open or short of the plan:
   records "Floorplan arrangements for the 56% outline" and "Cut counts").
 * Clock insertion reaches 3.966 ns at ss against the 4.0 ns cap, 34 ps of margin, up from 3.794 ns
   in release 1.1, since the tree now pads every region within 0.1 ns of its aim.
-* Hold at the fast corner has 35 ps of margin on the interpolator inputs (64 ps in release 1.1),
-  which the integration notes turn into a limit on the interpolators' clocks.
+* Hold at the fast corner has 35 ps of margin on an internal path and 40 ps on the interpolator
+  inputs (64 ps in release 1.1), which the integration notes turn into a limit on the
+  interpolators' clocks.
 * The change's router also rerouted 96 neighbouring nets beside the 40 that the change touched;
   their wires are not held in place.
 * One mutant survives (an encoder valid register without reset, which the clock running through
