@@ -9,7 +9,9 @@ rebuilt the base from the RTL to GDS, signed it off, applied the change and sign
 the sign-off command's release run on the change, then ``make views`` and ``make handoff-sta``.
 The checkout's databases equal, byte for byte at every stage from the floorplan to the ECO, those
 of the run in the working tree that recorded ``runs/signoff.csv``, so that run's figures are
-the release's. The GDS files differ only in the dates that each structure carries. The lock check
+the release's. The GDS files differ only in the dates that each structure carries. A later commit reworded a
+comment in the flow's settings; CI's run of ``d53e39c`` rebuilt the base's and the change's
+databases equal, byte for byte, to the release's. The lock check
 reads the locked files from outside the checkout, so it was not applicable there; it passed in the
 working tree and in CI.
 

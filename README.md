@@ -55,7 +55,8 @@ passed on both layouts, and so did the project's own checks, apart from the util
 floorplan, which the pending list names.
 
 The base's RTL is frozen at commit `ccda2cd` and its layout scripts at commit `9ab64d7`; a clean
-checkout rebuilds the base's database byte for byte, and the change is a script on it
+checkout rebuilds the base's database byte for byte (later commits change no layout, which CI's
+run of `d53e39c` confirmed), and the change is a script on it
 (`flow/change.tcl`) with the RTL, model and bench changes as patches in `eco/`. The floorplan
 puts the macros in four bank rows with a central band between rows 1 and 2, each row holding a
 channel pair's table at its west end and the bank's two SRAMs.
