@@ -36,8 +36,6 @@ include tools/tools.mk
 -include scripts/handoff.mk
 -include scripts/lef.mk
 -include scripts/traffic.mk
--include eco/patches.mk
--include eco/mutants.mk
 
 .PHONY: celllist banned-report sram-libs synth synth-units
 

@@ -5,11 +5,11 @@ CI_STAGE ?= 7_eco
 CI_RECORD = $(FLOW_DIR)/$(CI_STAGE).rpt
 CI_DEF = $(FLOW_DIR)/$(CI_STAGE).def
 
-.PHONY: ci ci-bench ci-flow ci-early ci-change slack-gate slack-gate-case banned-case
+.PHONY: ci ci-bench ci-flow ci-early slack-gate slack-gate-case banned-case
 
 # what every landing must pass
-ci: ci-bench ci-flow ci-early ci-change
-	@echo "ci: bench, flow, early sign-off and the change passed"
+ci: ci-bench ci-flow ci-early
+	@echo "ci: bench, flow and early sign-off passed"
 
 ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
@@ -33,13 +33,3 @@ slack-gate-case:
 # the banned-cell report must reject a netlist that holds a banned cell (exit 1, not a read error)
 banned-case: $(BANNED_LIST)
 	tclsh scripts/banned_cells.tcl tests/cases/banned_cell_netlist.v $(BANNED_LIST) build/celllist/banned_case.rpt; test $$? -eq 1
-
-# release 1.2: the patched sources' bench and mutants, the change on the flow's base layout, its
-# slack and router gate, and its proof against the patched RTL
-ci-change: eco-sources eco-synth eco-diff $(FLOW_DIR)/$(CHANGE_STAGE).odb
-	$(SIGNOFF) run $(CHANGE_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/ci-change
-	$(MAKE) eco-mutants
-	tclsh scripts/slack_gate.tcl $(CHANGE_STAGE) $(FLOW_DIR)/$(CHANGE_STAGE).rpt $(PENDING)
-	tclsh scripts/banned_cells.tcl $(FLOW_DIR)/$(CHANGE_STAGE).v $(BANNED_LIST) $(FLOW_DIR)/$(CHANGE_STAGE).banned.rpt
-	$(MAKE) equiv DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_DIR=build/eco/equiv \
-	  NETLIST=$(FLOW_DIR)/$(CHANGE_STAGE).v

@@ -54,9 +54,9 @@ $(FLOW_DIR)/6_final.gds: flow/gds.py $(FLOW_DIR)/6_final.def
 # a driver on the clock port would be counted into every arc of the model.
 view_corners = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 view_role = $(if $(filter ss_%,$(1)),slow,$(if $(filter ff_%,$(1)),fast,typical))
-# views come from the last stage of the layout, release 1.2's change on the base
-HANDOFF_STAGE ?= 8_change
-HANDOFF_GDS ?= $(FLOW_DIR)/8_change.gds
+# views come from the last stage of the layout
+HANDOFF_STAGE ?= 7_eco
+HANDOFF_GDS ?= $(FLOW_DIR)/7_eco.gds
 view_files = $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v \
   $(view_corners:%=$(VIEW_DIR)/$(TOP)_%.lib) $(view_corners:%=$(VIEW_DIR)/$(TOP)_%.spef)
 

@@ -1,1 +1,0 @@
-s/32'h4154_0002/32'h4154_0001/
