@@ -187,6 +187,7 @@ module asmara_tdc #(
     ) u_table (
       .clk         (tdc_clk),
       .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
       .a_valid     (encoded_valid[A_CHANNEL]),
       .a_code      (encoded_code[A_CHANNEL]),
       .b_valid     (HAS_B && encoded_valid[B_CHANNEL]),

@@ -4,6 +4,7 @@ module correction_table #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        a_valid,
   input  logic [7:0]  a_code,
@@ -102,16 +103,19 @@ module correction_table #(
   assign p1_enable = HAS_B && b_valid;
   assign p1_addr   = {active_half, b_code[6:0] | {7{b_code[7]}}};
 
-  sram_256x32 u_sram (
-    .clk       (clk),
-    .p0_enable (p0_enable),
-    .p0_write  (p0_write),
-    .p0_addr   (p0_addr),
-    .p0_wdata  (p0_wdata),
-    .p0_rdata  (p0_rdata),
-    .p1_enable (p1_enable),
-    .p1_addr   (p1_addr),
-    .p1_rdata  (p1_rdata)
+  sram_256x32 #(
+    .PORT1_USED (HAS_B)
+  ) u_sram (
+    .clk         (clk),
+    .test_enable (scan_en),
+    .p0_enable   (p0_enable),
+    .p0_write    (p0_write),
+    .p0_addr     (p0_addr),
+    .p0_wdata    (p0_wdata),
+    .p0_rdata    (p0_rdata),
+    .p1_enable   (p1_enable),
+    .p1_addr     (p1_addr),
+    .p1_rdata    (p1_rdata)
   );
 
   // read data registered at the macro

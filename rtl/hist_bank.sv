@@ -208,15 +208,16 @@ module hist_bank (
     assign p0_wdata[s] = {32{accumulate_write[s]}} & write_data;
 
     sram_512x32 u_sram (
-      .clk       (clk),
-      .p0_enable (p0_enable[s]),
-      .p0_write  (1'b1),
-      .p0_addr   (p0_addr[s]),
-      .p0_wdata  (p0_wdata[s]),
-      .p0_rdata  (),
-      .p1_enable (p1_enable[s]),
-      .p1_addr   (p1_addr[s]),
-      .p1_rdata  (p1_rdata[s])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .p0_enable   (p0_enable[s]),
+      .p0_write    (1'b1),
+      .p0_addr     (p0_addr[s]),
+      .p0_wdata    (p0_wdata[s]),
+      .p0_rdata    (),
+      .p1_enable   (p1_enable[s]),
+      .p1_addr     (p1_addr[s]),
+      .p1_rdata    (p1_rdata[s])
     );
 
     // read data register at the macro pins, clocked only after a read

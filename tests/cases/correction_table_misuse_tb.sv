@@ -27,6 +27,7 @@ module correction_table_misuse_tb;
   correction_table #(.N_STOP(8), .INDEX(0)) u_table (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .a_valid     (a_valid),
     .a_code      (a_code),
     .b_valid     (b_valid),

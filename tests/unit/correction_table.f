@@ -1,4 +1,5 @@
 tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
+rtl/clock_gate.sv
 rtl/sram_256x32.sv
 rtl/correction_table.sv
 tests/unit/correction_table_tb.sv

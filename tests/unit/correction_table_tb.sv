@@ -42,6 +42,7 @@ module correction_table_tb;
   correction_table #(.N_STOP(8), .INDEX(0)) u_pair (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .a_valid     (a_valid),
     .a_code      (a_code),
     .b_valid     (b_valid),
@@ -62,6 +63,7 @@ module correction_table_tb;
   correction_table #(.N_STOP(8), .INDEX(4)) u_start (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .a_valid     (a_valid),
     .a_code      (a_code),
     .b_valid     (1'b0),
@@ -82,6 +84,7 @@ module correction_table_tb;
   correction_table #(.N_STOP(5), .INDEX(2)) u_odd (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .a_valid     (a_valid),
     .a_code      (a_code),
     .b_valid     (b_valid),
