@@ -468,6 +468,7 @@ module asmara_tdc #(
     .N_STOP (N_STOP)
   ) u_regfile (
     .clk                 (tdc_clk),
+    .scan_en             (scan_en),
     .rst_n               (core_rst_n),
     .reg_write           (reg_write),
     .reg_addr            (reg_addr),

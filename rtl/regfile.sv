@@ -3,6 +3,7 @@ module regfile #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              reg_write,
   input  logic [7:0]        reg_addr,
@@ -68,51 +69,138 @@ module regfile #(
   logic                          clear_counters;
   logic                          write_cmd;
   logic                          write_irq_status;
+  logic                          write_ctrl;
+  logic                          write_sweeps;
+  logic                          write_offset;
+  logic                          write_shift;
+  logic                          write_cd_window;
+  logic                          write_irq_enable;
+  logic                          in_reset;
+  logic                          ctrl_clk;
+  logic                          sweeps_clk;
+  logic                          offset_clk;
+  logic                          shift_clk;
+  logic                          cd_window_clk;
+  logic                          irq_enable_clk;
+  logic                          trig_ignored_load;
+  logic                          abandoned_load;
+  logic                          trig_ignored_clk;
+  logic                          abandoned_clk;
+  logic [N_STOP-1:0]             drop_load;
+  logic [N_STOP-1:0]             refuse_load;
+  logic [N_STOP-1:0]             drop_clk;
+  logic [N_STOP-1:0]             refuse_clk;
 
   // decode
   assign write_cmd        = reg_write && reg_addr == ADDR_CMD;
   assign write_irq_status = reg_write && reg_addr == ADDR_IRQ_STATUS;
+  assign write_ctrl       = reg_write && reg_addr == ADDR_CTRL;
+  assign write_sweeps     = reg_write && reg_addr == ADDR_SWEEPS;
+  assign write_offset     = reg_write && reg_addr == ADDR_OFFSET;
+  assign write_shift      = reg_write && reg_addr == ADDR_SHIFT;
+  assign write_cd_window  = reg_write && reg_addr == ADDR_CD_WINDOW;
+  assign write_irq_enable = reg_write && reg_addr == ADDR_IRQ_ENABLE;
+  assign in_reset         = !rst_n;
 
   assign cmd_swap       = write_cmd && reg_wdata[0];
   assign cmd_abandon    = write_cmd && reg_wdata[1];
   assign clear_counters = write_cmd && reg_wdata[2];
 
   // configuration
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each register is clocked only by a write to its own address. Every gate of the register file
+  // also stays open while the reset is asserted, so that its registers take their reset values
+  // at the clock edges in reset, as the other registers do, and not only on the reset's edge.
+  clock_gate u_ctrl_gate (
+    .clk         (clk),
+    .enable      (write_ctrl || in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (ctrl_clk)
+  );
+
+  clock_gate u_sweeps_gate (
+    .clk         (clk),
+    .enable      (write_sweeps || in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (sweeps_clk)
+  );
+
+  clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (write_offset || in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (offset_clk)
+  );
+
+  clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (write_shift || in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  clock_gate u_cd_window_gate (
+    .clk         (clk),
+    .enable      (write_cd_window || in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (cd_window_clk)
+  );
+
+  clock_gate u_irq_enable_gate (
+    .clk         (clk),
+    .enable      (write_irq_enable || in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (irq_enable_clk)
+  );
+
+  always_ff @(posedge ctrl_clk or negedge rst_n) begin
     if (!rst_n) begin
-      acq_en     <= 1'b0;
-      cd_mode    <= 1'b0;
-      cd_source  <= 1'b0;
-      sweeps     <= 24'd1;
-      offset     <= 32'd0;
-      shift      <= 5'd0;
-      cd_window  <= 24'd1;
+      acq_en    <= 1'b0;
+      cd_mode   <= 1'b0;
+      cd_source <= 1'b0;
+    end else begin
+      acq_en    <= reg_wdata[0];
+      cd_mode   <= reg_wdata[1];
+      cd_source <= reg_wdata[2];
+    end
+  end
+
+  always_ff @(posedge sweeps_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweeps <= 24'd1;
+    end else begin
+      sweeps <= reg_wdata[23:0];
+    end
+  end
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset <= 32'd0;
+    end else begin
+      offset <= reg_wdata;
+    end
+  end
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift <= 5'd0;
+    end else begin
+      shift <= (reg_wdata[4:0] > 5'd24) ? 5'd24 : reg_wdata[4:0];
+    end
+  end
+
+  always_ff @(posedge cd_window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cd_window <= 24'd1;
+    end else begin
+      cd_window <= reg_wdata[23:0];
+    end
+  end
+
+  always_ff @(posedge irq_enable_clk or negedge rst_n) begin
+    if (!rst_n) begin
       irq_enable <= 6'd0;
-    end else if (reg_write) begin
-      case (reg_addr)
-        ADDR_CTRL: begin
-          acq_en    <= reg_wdata[0];
-          cd_mode   <= reg_wdata[1];
-          cd_source <= reg_wdata[2];
-        end
-        ADDR_SWEEPS: begin
-          sweeps <= reg_wdata[23:0];
-        end
-        ADDR_OFFSET: begin
-          offset <= reg_wdata;
-        end
-        ADDR_SHIFT: begin
-          shift <= (reg_wdata[4:0] > 5'd24) ? 5'd24 : reg_wdata[4:0];
-        end
-        ADDR_CD_WINDOW: begin
-          cd_window <= reg_wdata[23:0];
-        end
-        ADDR_IRQ_ENABLE: begin
-          irq_enable <= reg_wdata[5:0];
-        end
-        default: begin
-        end
-      endcase
+    end else begin
+      irq_enable <= reg_wdata[5:0];
     end
   end
 
@@ -146,42 +234,79 @@ module regfile #(
 
   // saturating counters
   // A clear and an event on one edge leave a count of one, as the event is taken after the clear.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each counter is clocked only when it counts or is cleared.
+  assign trig_ignored_load = in_reset || clear_counters || (trig_ignored_event && !(&trig_ignored));
+  assign abandoned_load    = in_reset || clear_counters || (abandoned_event && !(&abandoned));
+
+  clock_gate u_trig_ignored_gate (
+    .clk         (clk),
+    .enable      (trig_ignored_load),
+    .test_enable (scan_en),
+    .gated_clk   (trig_ignored_clk)
+  );
+
+  clock_gate u_abandoned_gate (
+    .clk         (clk),
+    .enable      (abandoned_load),
+    .test_enable (scan_en),
+    .gated_clk   (abandoned_clk)
+  );
+
+  always_ff @(posedge trig_ignored_clk or negedge rst_n) begin
     if (!rst_n) begin
       trig_ignored <= 16'd0;
-      abandoned    <= 16'd0;
+    end else if (clear_counters) begin
+      trig_ignored <= {15'd0, trig_ignored_event};
     end else begin
-      if (clear_counters) begin
-        trig_ignored <= {15'd0, trig_ignored_event};
-        abandoned    <= {15'd0, abandoned_event};
-      end else begin
-        if (trig_ignored_event && !(&trig_ignored)) begin
-          trig_ignored <= trig_ignored + 16'd1;
-        end
-        if (abandoned_event && !(&abandoned)) begin
-          abandoned <= abandoned + 16'd1;
-        end
-      end
+      trig_ignored <= trig_ignored + 16'd1;
+    end
+  end
+
+  always_ff @(posedge abandoned_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abandoned <= 16'd0;
+    end else if (clear_counters) begin
+      abandoned <= {15'd0, abandoned_event};
+    end else begin
+      abandoned <= abandoned + 16'd1;
     end
   end
 
   for (genvar k = 0; k < N_STOP; k++) begin : g_channel
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign drop_load[k]   = in_reset || clear_counters || (drop_seen[k] && !(&drop_count[k]));
+    assign refuse_load[k] = in_reset || clear_counters || (refuse_seen[k] && !(&refuse_count[k]));
+
+    clock_gate u_drop_gate (
+      .clk         (clk),
+      .enable      (drop_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (drop_clk[k])
+    );
+
+    clock_gate u_refuse_gate (
+      .clk         (clk),
+      .enable      (refuse_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (refuse_clk[k])
+    );
+
+    always_ff @(posedge drop_clk[k] or negedge rst_n) begin
       if (!rst_n) begin
-        drop_count[k]   <= 16'd0;
-        refuse_count[k] <= 16'd0;
+        drop_count[k] <= 16'd0;
+      end else if (clear_counters) begin
+        drop_count[k] <= {15'd0, drop_seen[k]};
       end else begin
-        if (clear_counters) begin
-          drop_count[k]   <= {15'd0, drop_seen[k]};
-          refuse_count[k] <= {15'd0, refuse_seen[k]};
-        end else begin
-          if (drop_seen[k] && !(&drop_count[k])) begin
-            drop_count[k] <= drop_count[k] + 16'd1;
-          end
-          if (refuse_seen[k] && !(&refuse_count[k])) begin
-            refuse_count[k] <= refuse_count[k] + 16'd1;
-          end
-        end
+        drop_count[k] <= drop_count[k] + 16'd1;
+      end
+    end
+
+    always_ff @(posedge refuse_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        refuse_count[k] <= 16'd0;
+      end else if (clear_counters) begin
+        refuse_count[k] <= {15'd0, refuse_seen[k]};
+      end else begin
+        refuse_count[k] <= refuse_count[k] + 16'd1;
       end
     end
   end
