@@ -10,3 +10,8 @@ flow = "build/flow"
 synth = "build/synth/asmara_tdc.v"
 def = "$flow/$stage.def"
 gds = "$flow/$stage.gds"
+
+[[extra_bench]]
+top = "asmara_tdc_power_tb"
+files = ["model/tdc_model_pkg.sv", "tests/power/tdc_power_bench.sv", "tests/power/asmara_tdc_power_tb.sv"]
+plusargs = ["+test=registers", "+test=counters", "+test=memories", "+test=saturation"]
