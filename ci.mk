@@ -5,11 +5,11 @@ CI_STAGE ?= 7_eco
 CI_RECORD = $(FLOW_DIR)/$(CI_STAGE).rpt
 CI_DEF = $(FLOW_DIR)/$(CI_STAGE).def
 
-.PHONY: ci ci-bench ci-flow ci-early slack-gate slack-gate-case banned-case
+.PHONY: ci ci-bench ci-flow ci-early ci-formal slack-gate slack-gate-case banned-case
 
 # what every landing must pass
-ci: ci-bench ci-flow ci-early
-	@echo "ci: bench, flow and early sign-off passed"
+ci: ci-bench ci-flow ci-early ci-formal
+	@echo "ci: bench, gating proof, flow and early sign-off passed"
 
 ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
@@ -18,6 +18,8 @@ ci-flow: synth eco check-floorplan check-floorplan-case check-spares check-spare
 	tclsh scripts/banned_cells.tcl $(FLOW_DIR)/$(CI_STAGE).v $(BANNED_LIST) $(FLOW_DIR)/$(CI_STAGE).banned.rpt
 	$(MAKE) equiv NETLIST=$(FLOW_DIR)/$(CI_STAGE).v
 	$(MAKE) equiv-case
+
+ci-formal: gating-proof gating-proof-case
 
 ci-early: $(CI_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_DEF) -j 8

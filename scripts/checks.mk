@@ -67,8 +67,10 @@ xprop-case:
 	grep '^xprop FAIL: rtl unknown pslverr' $(CHECKS_DIR)/xprop_case.log
 
 # clock insertion delay and skew, one session for each corner and mode
+# The cap is 4.0 ns, and release 1.3 holds the slow corner to 3.8 ns, as release 1.1 had it.
+clock_insertion_max = $(if $(filter ss_%,$(1)),3.8,4.0)
 clock_session = if env LATENCY_CORNER=$(1) LATENCY_MODE=$(2) LATENCY_CLOCK=tdc_clk \
-  LATENCY_INSERTION_MAX=4.0 LATENCY_SKEW_MAX=0.6 LATENCY_ROOT_LOADS_MAX=16 LATENCY_MACROS='sky130_sram_*' \
+  LATENCY_INSERTION_MAX=$(call clock_insertion_max,$(1)) LATENCY_SKEW_MAX=0.6 LATENCY_ROOT_LOADS_MAX=16 LATENCY_MACROS='sky130_sram_*' \
   LATENCY_LEFS="$(CHECK_LEFS)" LATENCY_LIBS="$(SC_DIR)/lib/sky130_fd_sc_hd__$(1).lib $(SRAM_LIBS)" \
   LATENCY_DEF=$(CLOCK_LAYOUT) LATENCY_SDC=constraints/$(2).sdc LATENCY_SPEF=$(or $(CLOCK_SPEF_$(1)),$(CLOCK_SPEF)) \
   LATENCY_RC=$(CHECK_PLATFORM)/setRC.tcl LATENCY_CASE=$(CLOCK_CASE) LATENCY_REPORT=$(3)/$(1).$(2).rpt \
@@ -78,7 +80,7 @@ clock_session = if env LATENCY_CORNER=$(1) LATENCY_MODE=$(2) LATENCY_CLOCK=tdc_c
 
 clock_sessions = failed=0; \
   $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(call clock_session,$(corner),$(mode),$(1)))) \
-  if [ $$failed -eq 0 ]; then echo "clock-latency PASS: every corner and mode within 4.0 ns and 0.6 ns skew"; \
+  if [ $$failed -eq 0 ]; then echo "clock-latency PASS: every corner and mode within 4.0 ns (3.8 ns at ss) and 0.6 ns skew"; \
   else echo "clock-latency FAIL: $$failed of $(words $(foreach c,$(CLOCK_CORNERS),$(CLOCK_MODES))) corner and mode sessions failed"; exit 1; fi
 
 clock-latency: $(SRAM_LIBS)
@@ -108,3 +110,28 @@ hold-buffers-case: $(SRAM_LIBS)
 	@($(call hold_check,tests/cases/hold_buffers_over.v,$(CHECKS_DIR)/hold_case,hold_buffers_over)) \
 	  > $(CHECKS_DIR)/hold_case.log 2>&1; test $$? -ne 0
 	grep '^hold-buffers FAIL: .* has 3 hold buffers' $(CHECKS_DIR)/hold_case.log
+
+# the register file's clock gates against release 1.2's register file, whose registers load
+# through enables on the free clock: every output equal in every cycle after the first reset
+GATING_DIR ?= build/formal
+GATING_CASE = tests/cases/regfile_gate_wrong_enable.sed
+
+.PHONY: gating-proof gating-proof-case
+
+gating-proof:
+	@mkdir -p $(GATING_DIR)
+	sby -f -d $(GATING_DIR)/regfile_gating tests/formal/regfile_gating.sby > $(GATING_DIR)/regfile_gating.log 2>&1; \
+	  status=$$?; grep 'DONE' $(GATING_DIR)/regfile_gating.log || echo "gating-proof: no verdict, see $(GATING_DIR)/regfile_gating.log"; \
+	  grep -q 'DONE (PASS' $(GATING_DIR)/regfile_gating.log && test $$status -eq 0
+
+# the proof must fail when the offset register's gate opens on a write to SWEEPS
+gating-proof-case:
+	@mkdir -p $(GATING_DIR)/case
+	sed -f $(GATING_CASE) rtl/regfile.sv > $(GATING_DIR)/case/regfile.sv
+	! cmp -s rtl/regfile.sv $(GATING_DIR)/case/regfile.sv
+	sed 's|^rtl/regfile.sv$$|$(GATING_DIR)/case/regfile.sv|' tests/formal/regfile_gating.sby > $(GATING_DIR)/case/regfile_gating.sby
+	grep -q '^$(GATING_DIR)/case/regfile.sv$$' $(GATING_DIR)/case/regfile_gating.sby
+	sby -f -d $(GATING_DIR)/regfile_gating_case $(GATING_DIR)/case/regfile_gating.sby > $(GATING_DIR)/regfile_gating_case.log 2>&1; \
+	  test $$? -ne 0
+	grep -q 'DONE (FAIL' $(GATING_DIR)/regfile_gating_case.log
+	grep 'Assert failed\|DONE' $(GATING_DIR)/regfile_gating_case.log | head -3

@@ -1,0 +1,1 @@
+s/\.enable      (write_offset || in_reset)/.enable      (write_sweeps || in_reset)/

@@ -1,0 +1,18 @@
+// behaviour of the kit's gate for the proof: a latch open while the clock is low
+module sky130_fd_sc_hd__sdlclkp_2 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK)
+      enable = GATE || SCE;
+  end
+
+  assign GCLK = CLK && enable;
+
+endmodule
