@@ -185,20 +185,33 @@ proc inst_centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
-# SRAM clock pins off the tree
-# The tree builder would clock the SRAMs well before the registers, on a tree of their own
-# from the root. Their pins go back on below the branches, where they are balanced onto
-# the registers like a region.
+# SRAM port gates off the tree
+# Every SRAM clock pin is driven by its port's clock gate. The tree builder would clock the
+# gates well before the registers, on a tree of their own from the root. The gates stand
+# beside their pins, so that the tree never drives a pin on the far edge of a macro over a
+# long wire, and their clock inputs go back on below the branches, where they are balanced
+# onto the registers like a region.
 set sram_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach name $sram_clock_pins {
-      set iterm [$inst findITerm $name]
-      lappend sram_clocks $iterm
-      $iterm disconnect
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach name $sram_clock_pins {
+    set pin [$inst findITerm $name]
+    set gate [[$pin getNet] getFirstDriverInst]
+    if {$gate eq "NULL" || [$gate findITerm $clock_gate_output] eq "NULL"} {
+      error "cts: [$inst getName]/$name is not driven by a clock gate"
     }
+    set box [$pin getBBox]
+    lassign [clear_point [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] x y
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $gate setPlacementStatus PLACED
+    set iterm [$gate findITerm $clock_gate_input]
+    lappend sram_clocks $iterm
+    $iterm disconnect
   }
 }
+puts "cts [llength $sram_clocks] SRAM port gates beside their pins"
 
 # trunk from the west pin to the centre
 # The trunk leaves the pin along the west band to the nearest row that crosses the table
@@ -306,9 +319,20 @@ foreach iterm $sinks {
 
 # branches from the centre
 # Each region gets a chain of clock inverters from the centre to the middle of its sinks,
-# even in number with the trunk's. The west band and the table column turn at the trunk's
-# row, so their chains run back beside it. The first cell of each chain stands a little way
-# along it, since nine of them on the centre crowded the hit buffer rows there.
+# even in number with the trunk's. The table column turns at the trunk's row, so its chains run
+# back beside it. The first cell of each chain stands a little way along it, since nine of them
+# on the centre crowded the hit buffer rows there. The west band's chains start at the pin,
+# from a copy of the trunk's first inverter, and run along the band: from the centre they ran
+# 2 mm out and back, and the southern one set the whole tree's latency.
+set west_driver [odb::dbInst_create $block [$db findMaster $trunk_cell] clock_trunk_west]
+set west_start [lindex $trunk_points 0]
+$west_driver setLocation [expr {round([lindex $west_start 0] * $dbu)}] [expr {round([lindex $west_start 1] * $dbu)}]
+$west_driver setPlacementStatus PLACED
+set west_root [odb::dbNet_create $block clock_trunk_west_clock]
+$west_root setSigType CLOCK
+[$west_driver getFirstInput] connect $port_net
+[$west_driver getFirstOutput] connect $west_root
+lappend designed_buffers $west_driver
 set taps {}
 dict for {region iterms} $regions {
   set x_sum 0.0
@@ -319,27 +343,56 @@ dict for {region iterms} $regions {
     set y_sum [expr {$y_sum + $y}]
   }
   set tap [list [expr {$x_sum / [llength $iterms]}] [expr {$y_sum / [llength $iterms]}]]
-  if {[string match west_* $region] || [string match table_* $region]} {
+  set root $centre_net
+  set parity [expr {[llength $trunk_points] % 2}]
+  if {[string match west_* $region]} {
+    set path [list $west_start [list [lindex $tap 0] [lindex $west_start 1]] $tap]
+    set root $west_root
+    set parity 1
+  } elseif {[string match table_* $region]} {
     set path [list $centre [list [lindex $centre 0] $trunk_y] [list [lindex $tap 0] $trunk_y] $tap]
   } else {
     set path [list $centre [list [lindex $centre 0] [lindex $tap 1]] $tap]
   }
-  set points [path_points $path $trunk_spacing [expr {[llength $trunk_points] % 2}]]
+  set points [path_points $path $trunk_spacing $parity]
   lassign [lindex $points 0] x0 y0
   lassign [lindex $points 1] x1 y1
   set length [expr {hypot($x1 - $x0, $y1 - $y0)}]
   set share [expr {$length > 0 ? min(0.5, $branch_start_offset / $length) : 0}]
   lset points 0 [clear_point [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
-  set net [buffer_chain $centre_net $points $branch_cell clock_$region]
+  set net [buffer_chain $root $points $branch_cell clock_$region]
   move_loads $iterms $net
   dict set taps $region $net
   puts "cts branch $region [llength $iterms] sinks, tap at [format {%.0f %.0f} {*}$tap]"
 }
 
+# two drivers at the centre
+# The centre net carries the first cell of every branch, whose input pins and wires came to a
+# 0.48 ns edge at the slow corner with eleven branches and 0.51 ns with twelve, against 0.5 ns. A
+# copy of the trunk's last inverter takes the branches that run east, to the central band and the
+# bank rows.
+set centre_driver [$centre_net getFirstDriverInst]
+set east_driver [odb::dbInst_create $block [$centre_driver getMaster] clock_trunk_east]
+$east_driver setLocation {*}[$centre_driver getLocation]
+$east_driver setPlacementStatus PLACED
+set east_net [odb::dbNet_create $block clock_trunk_east_clock]
+$east_net setSigType CLOCK
+[$east_driver getFirstInput] connect [[$centre_driver getFirstInput] getNet]
+[$east_driver getFirstOutput] connect $east_net
+lappend designed_buffers $east_driver
+set east_loads {}
+foreach iterm [$centre_net getITerms] {
+  if {[$iterm isInputSignal] && [regexp {^clock_(central|bank)_} [[$iterm getInst] getName]]} {
+    lappend east_loads $iterm
+  }
+}
+move_loads $east_loads $east_net
+puts "cts centre [llength $east_loads] branches east, [expr {[llength [$centre_net getITerms]] - 1}] west"
+
 # SRAM branches
-# The SRAM clock pins of each region get a cell of their own beside the last cell of the
+# The SRAM port gates of each region get a cell of their own beside the last cell of the
 # region's branch and driven from the same net, with a tree of their own below it. The
-# west band's SRAM pins go to the table column, since only its port registers are early.
+# west band's SRAM gates go to the table column, since only its port registers are early.
 set sram_regions {}
 foreach iterm $sram_clocks {
   set box [$iterm getBBox]
@@ -364,7 +417,7 @@ dict for {region iterms} $sram_regions {
   move_loads $iterms $net
   lappend designed_buffers $cell
   dict set taps ${region}_sram $net
-  puts "cts branch ${region}_sram [llength $iterms] SRAM clock pins"
+  puts "cts branch ${region}_sram [llength $iterms] SRAM port gates"
 }
 global_connect
 detailed_placement
@@ -372,16 +425,27 @@ detailed_placement
 # trees below the clock gates first, then below the taps
 # The tap trees are built second so that they see the delay behind each gate and bring the
 # gates in early by it. Wider clusters below the gates save a level on the 128 capture
-# registers behind each thermometer gate, whose branches set the latency of the tree. The
-# tree builder resizes the cells of the
-# first trees to any buffer or inverter unless the plain ones are barred while it runs.
+# registers behind each thermometer gate, whose branches set the latency of the tree. Below a
+# gate with only a few registers, such as a hit-buffer row's, a pair of inverters made the rows
+# the latest leaves, and no cell at all made them early, so those trees take clock buffers
+# alone. The tree builder resizes the cells of the first trees to any buffer or inverter
+# unless the plain ones are barred while it runs.
 set tree_cells [concat $clock_buffers $clock_inverters]
 set gated_nets {}
-foreach net [dict values $taps] {
+set small_gated_nets {}
+dict for {region net} $taps {
+  if {[string match *_sram $region]} {
+    continue
+  }
   foreach iterm [$net getITerms] {
     set gate_output [[$iterm getInst] findITerm $clock_gate_output]
     if {[$iterm isInputSignal] && $gate_output ne "NULL" && [$gate_output getNet] ne "NULL"} {
-      lappend gated_nets [[$gate_output getNet] getName]
+      set gated_net [$gate_output getNet]
+      if {[llength [$gated_net getITerms]] - 1 > $gated_small_sinks} {
+        lappend gated_nets [$gated_net getName]
+      } else {
+        lappend small_gated_nets [$gated_net getName]
+      }
     }
   }
 }
@@ -389,6 +453,7 @@ set barred [get_lib_cells $tree_barred_cells]
 set_dont_use $barred
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_cells -max_skew $tree_max_skew -max_slew $tree_max_slew \
   -sink_clustering_size $gated_cluster_size
+clock_tree_synthesis -clk_nets $small_gated_nets -buf_list $clock_buffers -max_skew $tree_max_skew -max_slew $tree_max_slew
 set tree_nets {}
 set sram_nets {}
 dict for {region net} $taps {
@@ -403,26 +468,6 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_cells -max_skew $tree_
 clock_tree_synthesis -clk_nets $sram_nets -buf_list $tree_cells -max_skew $tree_max_skew -max_slew $tree_max_slew
 unset_dont_use $barred
 set_dont_use $dont_use_cells
-
-# a clock buffer at each SRAM clock pin
-# The tree builder drives pins on the far edge of a macro over wires of up to a millimetre,
-# whose edges come out too slow after routing. Every SRAM pin gets a buffer beside it, so
-# that all of them keep one delay more, which the balancing below takes up.
-set pin_master [$db findMaster $sram_pin_cell]
-foreach iterm $sram_clocks {
-  set box [$iterm getBBox]
-  set point [clear_point [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  set name clock_sram_pin_[incr sram_pin_index]
-  set cell [odb::dbInst_create $block $pin_master $name]
-  $cell setLocation [expr {round([lindex $point 0] * $dbu)}] [expr {round([lindex $point 1] * $dbu)}]
-  $cell setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_clock]
-  $net setSigType CLOCK
-  [$cell findITerm A] connect [$iterm getNet]
-  [$cell findITerm X] connect $net
-  move_loads [list $iterm] $net
-  lappend designed_buffers $cell
-}
 
 # register and SRAM clock pins below a net, and the clock cells on the way
 proc tree_walk {top} {
@@ -469,8 +514,16 @@ proc pin_arrival {iterm} {
   expr {$window eq "" ? 0.0 : [tcl::mathop::+ {*}$window] / 2}
 }
 
-proc region_arrival {net} {
+# mean arrival below a net; in the west band only that of the registers that take the
+# interpolator buses, whose lead sets the hold buffers on those inputs
+proc region_arrival {net {capture_only 0}} {
   set sinks [dict get [tree_walk $net] sinks]
+  if {$capture_only} {
+    set taken [lmap iterm $sinks { if {[dict exists $::capture [[$iterm getInst] getName]]} { set iterm } else continue }]
+    if {[llength $taken]} {
+      set sinks $taken
+    }
+  }
   expr {[tcl::mathop::+ {*}[lmap iterm $sinks { pin_arrival $iterm }]] / [llength $sinks]}
 }
 
@@ -539,7 +592,7 @@ if {$split} {
 # latest one, and the west band to the west lead before it.
 set means {}
 dict for {region net} $taps {
-  dict set means $region [region_arrival $net]
+  dict set means $region [region_arrival $net [string match west_* $region]]
 }
 set target 0.0
 dict for {region mean} $means {
@@ -565,7 +618,7 @@ dict for {region net} $taps {
     $input connect $between
     [$pad findITerm X] connect $between
     lappend designed_buffers $pad
-    set mean [region_arrival $net]
+    set mean [region_arrival $net [string match west_* $region]]
   }
   puts [format "cts balance %-12s %.3f ns, %d pads, %.3f ns" $region [dict get $means $region] $count $mean]
 }
@@ -613,8 +666,9 @@ dict for {region net} $taps {
     }
   }
   set lead [expr {[string match west_* $region] ? $west_lead : 0.0}]
-  set best [closest_size [list $driver {*}$pads] $choices [list region_arrival $net] [expr {$target - $lead}]]
-  puts [format "cts balance %-12s %.3f ns by %s" $region [region_arrival $net] [lsort -unique $best]]
+  set capture_only [string match west_* $region]
+  set best [closest_size [list $driver {*}$pads] $choices [list region_arrival $net $capture_only] [expr {$target - $lead}]]
+  puts [format "cts balance %-12s %.3f ns by %s" $region [region_arrival $net $capture_only] [lsort -unique $best]]
 }
 detailed_placement
 

@@ -7,6 +7,7 @@ set trunk_spacing 2000.0
 set branch_start_offset 60.0
 set macro_clearance 12.0
 set sram_clock_pins {clk0 clk1}
+set clock_gate_input CLK
 set clock_gate_output GCLK
 set capture_ports {ip_*}
 set west_parts 4
@@ -15,12 +16,14 @@ set tree_max_skew 0.15
 # 0.22 ns at the slow corner keeps every register clock pin under 150 ps at the typical
 # one, where 0.25 left a hundred just over.
 set tree_max_slew 0.22
-set sram_pin_cell sky130_fd_sc_hd__clkbuf_8
 set tree_barred_cells {*/sky130_fd_sc_hd__buf_* */sky130_fd_sc_hd__inv_* */sky130_fd_sc_hd__bufbuf_* */sky130_fd_sc_hd__bufinv_*}
 set gated_cluster_size 40
+set gated_small_sinks 16
 # The west capture registers take the interpolator buses with a minimum input delay of 0
 # from the mean arrival. Aiming them this much before the other branches spares hold buffers.
-set west_lead 0.25
+# At 0.25 ns the spread inside the west branches took the skew to 0.61 ns once the SRAM pins had
+# gates, and at 0.2 ns the hold buffers stayed at 1.2% of the cell area.
+set west_lead 0.2
 set pad_cell sky130_fd_sc_hd__clkbuf_16
 # A region more than this short of its aim gets a pad, and the sizes close the rest. At half a
 # pad, a branch of the spare-cell base stayed 0.13 ns early and set the skew.
