@@ -133,9 +133,13 @@ set spare_cluster {
 set spare_prefix spare_
 # Sites cover the registers at 140 um, which leaves 10 um of the 150 um reach for legalization
 # and for the cluster's own spread (6 um in the first placements).
+# Registers and latches have a cluster within reach. Clock gates do not, since a change to a
+# gate's enable is made in the logic that drives it.
+set spare_register_pattern {^sky130_fd_sc_hd__(s?e?df|dlx|dlr)}
 set spare_radius 140.0
 set spare_reach 150.0
 set spare_grid 25.0
+set spare_row_height 2.72
 set spare_area_min 0.01
 set spare_area_max 0.03
 set spare_clock_port tdc_clk

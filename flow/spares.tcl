@@ -1,12 +1,15 @@
 # spare clusters, placed after the chains are stitched so that no spare register joins one
-set register_pattern {^sky130_fd_sc_hd__(s?e?df|s?dl)}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # register positions
+# Global placement leaves some registers over the macros, so the positions are taken once the
+# cells are legal. From the rough places a cluster's site lay inside a bank SRAM, and the
+# legalizer moved the cluster 235 um away from the registers it was meant for.
+detailed_placement
 set points {}
 foreach inst [$block getInsts] {
-  if {[regexp $register_pattern [[$inst getMaster] getName]]} {
+  if {[regexp $spare_register_pattern [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
     lappend points [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
   }
@@ -44,13 +47,38 @@ proc points_within {site} {
   return $found
 }
 
+# macros with their halos, where no cluster can stand
+set halo_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend halo_boxes [list [expr {[$box xMin] / double($dbu) - $macro_halo}] [expr {[$box yMin] / double($dbu) - $macro_halo}] \
+      [expr {[$box xMax] / double($dbu) + $macro_halo}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]
+  }
+}
+proc in_halo {x y} {
+  foreach box $::halo_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # greedy cover
-# Candidate sites are the registers' positions on a coarse grid. Counts only fall as registers
-# are covered, so a site is recounted only when it comes to the top.
+# Candidate sites are the registers' positions on a coarse grid. A grid point in a macro's halo
+# gives way to the register's own position, since the legalizer would move the cluster out of
+# the halo. Counts only fall as registers are covered, so a site is recounted only when it comes
+# to the top.
 set candidates [dict create]
 for {set index 0} {$index < $point_count} {incr index} {
   set x [expr {$spare_grid * round([lindex $points [expr {2 * $index}]] / $spare_grid)}]
   set y [expr {$spare_grid * round([lindex $points [expr {2 * $index + 1}]] / $spare_grid)}]
+  if {[in_halo $x $y] || [in_halo $x [expr {$y + 2 * $spare_row_height}]]} {
+    set x [expr {round([lindex $points [expr {2 * $index}]])}]
+    set y [expr {round([lindex $points [expr {2 * $index + 1}]])}]
+  }
   dict set candidates [list $x $y] 1
 }
 array unset covered
@@ -78,6 +106,40 @@ while {[llength $queue] && [array size covered] < $point_count} {
   }
 }
 
+# redundant sites
+# The greedy cover leaves some sites whose registers all lie within reach of other sites too.
+# The last sites chosen are tried first, and a site goes when every register it covers keeps
+# another site.
+array unset covered
+array set cover_count {}
+set site_points [dict create]
+foreach site $sites {
+  set found [points_within $site]
+  dict set site_points $site $found
+  foreach index $found {
+    incr cover_count($index)
+  }
+}
+set kept {}
+foreach site [lreverse $sites] {
+  set needed 0
+  foreach index [dict get $site_points $site] {
+    if {$cover_count($index) < 2} {
+      set needed 1
+      break
+    }
+  }
+  if {$needed} {
+    lappend kept $site
+  } else {
+    foreach index [dict get $site_points $site] {
+      incr cover_count($index) -1
+    }
+  }
+}
+puts "spares [expr {[llength $sites] - [llength $kept]}] of [llength $sites] sites redundant"
+set sites [lreverse $kept]
+
 # cells of one cluster, two rows of them about the site
 set cluster_masters {}
 set cluster_width 0.0
@@ -101,6 +163,7 @@ set spare_area 0.0
 set cluster 0
 foreach site $sites {
   lassign $site cx cy
+  puts [format "spares site %d at %.0f %.0f" $cluster $cx $cy]
   set low [odb::dbNet_create $block ${spare_prefix}${cluster}_lo]
   set high [odb::dbNet_create $block ${spare_prefix}${cluster}_high]
   set cells [concat [list $tie] $cluster_masters]
@@ -143,7 +206,7 @@ foreach site $sites {
         }
       }
     }
-    if {![regexp $register_pattern [$master getName]]} {
+    if {![regexp $spare_register_pattern [$master getName]]} {
       set_dont_touch [get_cells [$inst getName]]
     }
   }

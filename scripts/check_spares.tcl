@@ -8,7 +8,6 @@ foreach lef $::env(FLOW_MACRO_LEFS) {
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set register_pattern {^sky130_fd_sc_hd__(s?e?df|s?dl)}
 
 # The bad case takes one cluster away, the one nearest the most registers.
 set drop_nearest [expr {[info exists ::env(CHECK_DROP_CLUSTER)] && $::env(CHECK_DROP_CLUSTER) ne ""}]
@@ -62,7 +61,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[regexp "^${spare_prefix}(\\d+)_" [$inst getName] -> cluster]} {
     dict lappend clusters $cluster $inst
-  } elseif {[regexp $register_pattern [$master getName]]} {
+  } elseif {[regexp $spare_register_pattern [$master getName]]} {
     lappend registers $inst
   }
 }
@@ -83,7 +82,7 @@ dict for {cluster insts} $clusters {
     set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     # a spare register is a scan cell whose scan enable is tied, so it is on no chain
-    if {[regexp $register_pattern [$master getName]]} {
+    if {[regexp $spare_register_pattern [$master getName]]} {
       set enable [$inst findITerm SCE]
       if {$enable eq "NULL" || [$enable getNet] eq "NULL" || ![string match ${spare_prefix}*_lo [[$enable getNet] getName]]} {
         lappend scan_spares [$inst getName]
