@@ -163,59 +163,55 @@ foreach corner $corners {
   }
 }
 
-# placement of new and resized cells
-foreach inst $locked {
-  if {[lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# wires of the touched nets
-set changed {}
-set resized 0
-set added 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr added
-  } elseif {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    incr resized
-  }
-  lappend changed $inst
-}
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+# placement of new and resized cells, and the wires of the nets they touch
+# Changed cells are those added, resized or moved since the cells were recorded.
+proc place_changes {before locked} {
+  foreach inst $locked {
+    if {[lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
     }
   }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
+  check_placement
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      incr ::added
+    } elseif {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      incr ::resized
+    }
+    lappend changed $inst
+  }
+  set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  foreach inst $changed {
+    dict set ::changed_cells [$inst getName] [[$inst getMaster] getName]
+  }
+  foreach name [dict keys $touched] {
+    dict set ::touched_nets $name 1
+  }
+  global_route -end_incremental
 }
-set changes [open $out/7_eco_changes.rpt w]
-foreach inst $changed {
-  puts $changes "cell [$inst getName] [[$inst getMaster] getName]"
-}
-foreach name [dict keys $touched] {
-  puts $changes "net $name"
-}
-close $changes
-global_route -end_incremental
 
-# detailed route
 proc route_violations {report} {
   set violations 0
   if {[file exists $report]} {
@@ -226,32 +222,94 @@ proc route_violations {report} {
   return $violations
 }
 
-file delete $out/7_eco_drc.rpt
-detailed_route -output_drc $out/7_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-set violations [route_violations $out/7_eco_drc.rpt]
-if {$violations} {
-  write_db $out/7_eco_rejected.odb
-  error "eco: $violations violations after detailed route, see $out/7_eco_drc.rpt"
-}
-
-# antennas
+# detailed route, then antennas
 # Rerouted nets can break the antenna rules again, so each repair is routed once more.
-set antenna_nets [check_antennas -report_file $out/7_eco_antenna.rpt]
-for {set round 0} {$antenna_nets && $round < $eco_antenna_rounds} {incr round} {
-  repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+proc route_changes {} {
+  set out $::out
   file delete $out/7_eco_drc.rpt
-  detailed_route -output_drc $out/7_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  detailed_route -output_drc $out/7_eco_drc.rpt -droute_end_iter $::route_end_iteration -verbose 1
   set violations [route_violations $out/7_eco_drc.rpt]
   if {$violations} {
     write_db $out/7_eco_rejected.odb
-    error "eco: $violations violations after the antenna repair, see $out/7_eco_drc.rpt"
+    error "eco: $violations violations after detailed route, see $out/7_eco_drc.rpt"
   }
   set antenna_nets [check_antennas -report_file $out/7_eco_antenna.rpt]
+  for {set round 0} {$antenna_nets && $round < $::eco_antenna_rounds} {incr round} {
+    repair_antennas $::antenna_diode -ratio_margin $::antenna_ratio_margin
+    file delete $out/7_eco_drc.rpt
+    detailed_route -output_drc $out/7_eco_drc.rpt -droute_end_iter $::route_end_iteration -verbose 1
+    set violations [route_violations $out/7_eco_drc.rpt]
+    if {$violations} {
+      write_db $out/7_eco_rejected.odb
+      error "eco: $violations violations after the antenna repair, see $out/7_eco_drc.rpt"
+    }
+    set antenna_nets [check_antennas -report_file $out/7_eco_antenna.rpt]
+  }
+  if {$antenna_nets} {
+    write_db $out/7_eco_rejected.odb
+    error "eco: $antenna_nets antenna nets after $::eco_antenna_rounds repairs, see $out/7_eco_antenna.rpt"
+  }
+  set ::antenna_nets $antenna_nets
+  set ::violations $violations
 }
-if {$antenna_nets} {
-  write_db $out/7_eco_rejected.odb
-  error "eco: $antenna_nets antenna nets after $eco_antenna_rounds repairs, see $out/7_eco_antenna.rpt"
+
+proc extract_corners {stem} {
+  foreach {corner rules} $::extraction_rules {
+    extract_parasitics -ext_model_file $::env(FLOW_RCX_DIR)/rules.openrcx.sky130A.$rules.calibre
+    write_spef $stem.$corner.spef
+  }
+  foreach corner $::corners {
+    read_spef -corner $corner $stem.$corner.spef
+  }
 }
+
+set added 0
+set resized 0
+set changed_cells [dict create]
+set touched_nets [dict create]
+place_changes $before $locked
+route_changes
+
+# slew on the new wires
+# The rerouted nets can come out longer than the repair's estimate, and after the first repair
+# a hold buffer's new wire reached 0.6 ns. The routed layout is extracted again, and pins still
+# over the limit get another round of slew repair and routing.
+for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
+  extract_corners $out/7_eco_round
+  set round_figures [slew_figures {}]
+  puts "eco round $round: [dict get $round_figures slew_misses_[lindex $corners 0]] slew misses"
+  if {[dict get $round_figures slew_misses_[lindex $corners 0]] == 0} {
+    break
+  }
+  set before {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  foreach {port value} $functional_case {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design -slew_margin $eco_slew_margin
+  foreach {port value} $functional_case {
+    set_case_analysis $value [get_ports $port]
+  }
+  place_changes $before $locked
+  route_changes
+}
+set changes [open $out/7_eco_changes.rpt w]
+dict for {name master} $changed_cells {
+  puts $changes "cell $name $master"
+}
+foreach name [dict keys $touched_nets] {
+  puts $changes "net $name"
+}
+close $changes
+file delete {*}[glob -nocomplain $out/7_eco_round.*.spef]
 
 # fill
 # Fill may abut the tie cells, as in the final stage, so their padding is taken off.
@@ -281,13 +339,7 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical $out/7_eco.v
-foreach {corner rules} $extraction_rules {
-  extract_parasitics -ext_model_file $::env(FLOW_RCX_DIR)/rules.openrcx.sky130A.$rules.calibre
-  write_spef $out/7_eco.$corner.spef
-}
-foreach corner $corners {
-  read_spef -corner $corner $out/7_eco.$corner.spef
-}
+extract_corners $out/7_eco
 read_sdc $::env(FLOW_SDC)
 
 set slew [slew_figures $watched]
@@ -298,6 +350,7 @@ set figures [concat [area_figures] [list router_violations $violations antenna_n
     slew_repaired_pins_slow_ns [dict get $slew slew_watched_slow_ns] \
     slew_misses_before [dict get $before_figures slew_misses_slow] \
     slew_worst_before_ns [dict get $before_figures slew_worst_slow_ns] \
-    parasitics $parasitics added_cells $added resized_cells $resized moved_cells [expr {[llength $changed] - $added - $resized}] \
-    rerouted_nets [dict size $touched]]]
+    parasitics $parasitics added_cells $added resized_cells $resized \
+    moved_cells [expr {[dict size $changed_cells] - $added - $resized}] rerouted_nets [dict size $touched_nets] \
+    slew_repair_rounds [expr {$round - 1}]]]
 write_figures 7_eco $figures

@@ -14,3 +14,6 @@ set eco_hold_margin 0.0
 
 # detailed route
 set eco_antenna_rounds 3
+
+# rounds of slew repair on the routed wires
+set eco_slew_rounds 2
