@@ -253,9 +253,10 @@ def main():
         kind = kind_in_tree(name, cells[name])
         if kind == "clock tree":
             behind[gate][1] += 1
-        elif kind in ("registers", "SRAM macros"):
+            behind[gate][2] += power[name][4]
+        elif kind == "registers":
             behind[gate][0] += 1
-        behind[gate][2] += power[name][4]
+            behind[gate][2] += power[name][4]
     groups = collections.defaultdict(list)
     for name in gate_of:
         if kind_of(cells[name]) == "clock gates":
@@ -270,8 +271,8 @@ def main():
         load_power = sum(behind[m][2] for m in members) + sum(power[m][4] for m in members if m in power)
         rows.append([group.replace(".u_cell", ""), len(members), "%.3f" % duties[0], "%.3f" % duties[len(duties) // 2],
                      "%.3f" % duties[-1], "%.3f" % (sum(clocked) / len(clocked)), sinks, buffers, mw(load_power)])
-    out.write(table(["clock gate", "gates", "enable min", "median", "max", "clocked", "sinks", "tree cells",
-                     "gates and behind mW"], rows))
+    out.write(table(["clock gate", "gates", "enable min", "median", "max", "clocked", "registers", "tree cells",
+                     "gates, tree and registers mW"], rows))
 
     # SRAM ports
     rows = []
