@@ -369,3 +369,64 @@ the hold of the new paths held. Runs named below are in the run record "Release 
      - minor
      - The change script checks antennas after routing and stops on any fault.
      - change stage (antenna nets)
+
+Power review
+------------
+
+The power plan of release 1.3 (specification, Power) was reviewed before the release was built,
+against the requirements and the specification, with the trial layouts of the SRAM port gates
+at hand. The cases worked through were each gated group's enable in the first cycle after each
+reset and in scan shift and capture, the enable paths' setup at the slow corner against the
+gates' own setup and the tree's skew, hold at the fast corner on the gated branches, insertion to
+the deepest gated leaves, the four-state simulation with the new gates, and every consumer of
+data that a gate now holds. Those held: after ``rst_n`` ends the register-file gates pass no edge
+but the one of a write, the SRAM gate enables have at least 1.47 ns of setup and 0.21 ns of hold,
+the deepest gated leaves stay under 3.8 ns, no control output is unknown after reset, and the
+bank and table read registers are used only after a selected read. The expected savings were
+recomputed within 0.2 mW. Runs named below are in the run record "Power on the workload".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A second central region adds a twelfth branch inverter (38 fF) to the net of the trunk's
+       last ``clkinv_16``, 517 fF in all, whose edge then takes 0.51 ns at the slow corner
+       against the 0.5 ns limit. Both trials showed 13 pins over.
+     - serious
+     - A copy of the trunk's last inverter drives the branches that run east. The central band
+       stays one region, since its split moved no latency that the pads had not already taken.
+     - sign-off electrical (slew) of release 1.3
+   * - W2
+     - The specification's clock section still described a clock buffer at every SRAM pin,
+       gates on the capture registers and rows alone, and a tree of inverter pairs below them.
+     - minor
+     - The section describes the port gates beside the pins, every group of gates and the trees
+       below them.
+     - specification, Clocks and resets
+   * - W3
+     - The table's read registers load on every edge, so after the fill port 0 leaves them
+       unknown until the first lookup or table read, while the plan said that read data is
+       registered only after a selected read.
+     - minor
+     - The specification states it. Nothing reads them without ``fine_valid`` or the table
+       acknowledge.
+     - four-state simulation; bench ``test=tables``
+   * - W4
+     - A comment of the tree script said that small gates drive their registers themselves,
+       while its setting gave every gate a tree.
+     - minor
+     - The comment and the setting agree: trees below gates of 16 registers or fewer take clock
+       buffers alone.
+     - flow, clock tree stage
+   * - W5
+     - The power record gave 3.3 mW for the inverter pairs below the row gates, which draw
+       0.16 mW.
+     - minor
+     - Corrected in the record.
+     - run record "Power on the workload"

@@ -7,11 +7,12 @@ channels, turns every stop into a flight time relative to the sweep's start, and
 the readout port while the next one accumulates. Software configures the block and loads the
 correction tables over APB.
 
-This document states what is seen at the ports and in the registers of release 1.2. It is the
-reference for the testbench and the reference model. Release 1.2 differs from its base layout in
-three registers, as described under Registers: ``IRQ_STATUS`` and ``IRQ_ENABLE`` gain bit 5
-(``IRQ_STATUS.TRIG_IGNORED``), and the version field of ``ID`` reads 2. The base layout, built from the frozen
-RTL of release 1.1, reads version 1 and has no bit 5. Cycle numbers count rising edges of ``tdc_clk``. An input is
+This document states what is seen at the ports and in the registers of release 1.3. It is the
+reference for the testbench and the reference model. Release 1.2 made its change to three
+registers in metal, and since release 1.3 the change is part of the RTL: ``IRQ_STATUS`` and
+``IRQ_ENABLE`` have bit 5 (``IRQ_STATUS.TRIG_IGNORED``), and the version field of ``ID`` reads 2.
+Release 1.3 changes nothing at the ports or in the registers, so ``ID`` keeps version 2. Layouts
+built from the RTL of release 1.1 read version 1 and have no bit 5. Cycle numbers count rising edges of ``tdc_clk``. An input is
 said to be sampled on an edge when the block's input register loads it on that edge.
 
 Parameters
@@ -373,7 +374,7 @@ writes to them and to read-only fields are ignored without error. Counters satur
      - ``ID``
      - RO
      - ``0x4154_0002 | N_STOP << 8``
-     - 31:16 ``0x4154``, 15:8 ``N_STOP``, 7:0 version 2 (1 in the base layout)
+     - 31:16 ``0x4154``, 15:8 ``N_STOP``, 7:0 version 2 (1 in release 1.1)
    * - 0x004
      - ``CTRL``
      - RW

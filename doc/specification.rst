@@ -174,17 +174,26 @@ interpolators' capture clocks are matched to the block's insertion delay. Insert
 enters on the south edge and clocks only the ``pclk`` half of the APB bridge.
 
 The ``tdc_clk`` tree starts with a trunk of ``clkinv_16`` inverters from the west pin along an open
-row to the die's centre. From there, even chains of clock inverters branch to eleven regions: four
-parts of the west band (``west_0`` to ``west_3``), the north and south halves of the strip of tables
-and flight logic west of the bank SRAMs (``table_north`` and ``table_south``), the central band
-(``central``) and the four bank rows (``bank_0`` to ``bank_3``). Each region is padded with clock
-buffers against its measured arrival. The 28 SRAM clock pins are taken off before the tree builder
-runs and hung on branches of their own, with a ``clkbuf_8`` beside each pin, and these branches are
-balanced onto the registers. The west band is aimed 0.25 ns early to spare hold buffers on the
-interpolator inputs. The insertion and skew of the built tree are given under Results.
+row to the die's centre. From the centre, even chains of clock inverters branch to seven regions:
+the north and south halves of the strip of tables and flight logic west of the bank SRAMs
+(``table_north`` and ``table_south``), the central band (``central``) and the four bank rows
+(``bank_0`` to ``bank_3``). Two copies of the trunk's last inverter share those branches, one the
+table strip's and one the five that run east, to keep the edge at the centre under the 0.5 ns
+limit. The four parts of the west band (``west_0`` to ``west_3``) are fed from the pin itself, by
+a copy of the trunk's first inverter and odd chains that run along the band. Each region is
+padded with clock buffers against its measured arrival. Each SRAM clock pin is driven by its
+port's clock gate, which stands beside the pin. The 28 gates are taken off before the tree
+builder runs and hung on branches of their own, and these branches are balanced onto the
+registers. The registers that take the interpolator buses are aimed 0.2 ns before the other
+regions to spare hold buffers on those inputs. The insertion and skew of the built tree are
+given under Results.
 
 Clock gates (``sky130_fd_sc_hd__sdlclkp`` with its test enable tied to ``scan_en``) sit on the
-thermometer capture registers, enabled by the strobe, and on the hit-buffer rows, one level deep.
+thermometer capture registers, enabled by the strobe, on the hit-buffer rows, on the banks' read
+data registers, on every SRAM port and on the register file's configuration registers and
+counters, one level deep. Below a gate with more than 16 registers the tree builder may use any
+clock buffer or inverter. Below a smaller gate, such as a row's, it uses clock buffers alone,
+because a pair of inverters there made the rows the latest leaves and no cell made them early.
 
 ``rst_n`` reaches the ``tdc_clk`` domain through a reset synchronizer. Each half of the APB bridge is
 reset asynchronously by its own domain's reset and synchronously by the other's, through a reset
@@ -200,6 +209,80 @@ Full scan uses 16 chains balanced within 5%, stitched by placement after the fir
 A chain crosses between clock domains only through a lockup latch, and never ends on a
 synchronizer's first stage. In test mode the reset synchronizers pass the reset pins through and the
 clock gates are enabled by ``scan_en``. Test mode is entered and left with both resets asserted.
+
+Power
+-----
+
+Power is the sign-off figure on the workload run of the bench, in which every stop channel strobes
+on every cycle, the window is open 83% of the time and the banks take four hits a cycle. It
+includes the macros' own 3 mW per 512x32 and 2 mW per 256x32 SRAM (36 mW). Release 1.2 drew
+183.0 mW (run record "Power on the workload"), and release 1.3 must draw at most 165.0 mW. Of the
+147.0 mW that the cells and the macros' views give, the SRAM clock pins took 67.9 mW, the
+registers 32.5 mW, the clock tree and its gates 26.3 mW and the other logic 20.2 mW.
+
+The SRAMs' typical view charges 13.8 pJ on each edge of a 512x32 port's clock and 9.6 pJ on a
+256x32 port's, whether or not the port is selected, so a port costs 2.76 or 1.92 mW at 100 MHz
+in every cycle. On the workload the accumulating set's ports are selected in about 60% of the
+cycles and the other set's in about 40%, the stop tables' in 83% and the start table's in 0.2%.
+The registers that load on every cycle are mostly pipeline registers with a hit in 83% of the
+cycles, and the capture registers, whose strobe gates stay open on every cycle of this workload.
+The register file's configuration registers and counters, 471 in all, hold their value in almost
+every cycle but are clocked on every one.
+
+Release 1.3 makes these changes, each judged at placement and after the tree and recorded before
+the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Gate enable
+     - Place in the tree
+     - Expected saving
+   * - A gate on each SRAM port's clock, inside the SRAM wrapper
+     - the port's select. Port 1 of the start table, which has no channel at even ``N_STOP``, is
+       clocked with port 0.
+     - beside the macro's clock pin, in place of the clock buffer that stood there, and fed from
+       the region's SRAM branch
+     - 29.9 mW: 29.7 mW of idle port edges (8.17 port-cycles a cycle on the banks, 1.71 on the
+       stop tables, 2.0 on the start table) and 0.3 mW of pin buffers, less 0.1 mW for the gates
+   * - A gate on each configuration register of the register file
+     - a write to the register's address, or the reset
+     - a leaf of the central band
+     - 0.4 mW (94 registers)
+   * - A gate on each saturating counter of the register file
+     - a count or a clear, or the reset
+     - a leaf of the central band
+     - 1.3 mW: 0.75 mW on the refusal counters, which count only in code-density mode, 0.4 mW on
+       the drop counters, which count in 43% of the cycles, and 0.15 mW on the trigger and
+       abandon counters
+   * - Trees below gates of 16 registers or fewer built from clock buffers alone
+     - none
+     - below each gate
+     - little power, since the hit-buffer rows are clocked in 0.6% of the cycles. The 600 pairs of
+       ``clkinv_16`` below the row gates become one buffer each, which takes back about 20,000
+       um\ :sup:`2` and the rows' extra delay, which set the tree's latest leaves.
+   * - The west band's branches fed from the clock pin, and two drivers at the centre
+     - none
+     - from the pin along the band, in place of chains from the centre back west
+     - little power. The tree's insertion falls by about 0.6 ns, since the southern west branch,
+       2 mm out and back, set the aim of every region and the pads that brought them to it.
+
+The expected total is about 151.5 mW. The gates open while the reset is asserted, because the
+registers behind them have an asynchronous reset and take its value at the clock edges in reset,
+as every other register of the block does. A gated register loads only where its ungated form
+would have loaded a new value, so no later stage can read a value that the ungated design would
+have replaced. An idle SRAM port's output now keeps the last data read instead of changing after
+every edge. The bank's read data is registered only in the cycle after a selected read. The
+table's read registers load on every edge, so after the fill or a table write they hold an
+unknown value until the next read, and they are used only with a valid hit or the table's
+acknowledge.
+
+Some groups were left as they are. The pipeline registers from the encoder to the flight
+calculator have a hit in 83% of the workload's cycles, so a gate on the hit would save about
+1.5 mW for some 40 gates on the slowest stages. The capture registers' strobe gates stay open
+on this workload. The readout's buffer would save about 0.6 mW. The 231 spare registers (1.1 mW)
+stay clocked, so that a metal change can use them without a new clock connection.
 
 Floorplan
 ---------
@@ -429,8 +512,9 @@ RTL freeze
 The RTL is frozen at commit ``ccda2cd``, with ``N_STOP = 10``. At the freeze synthesis gives 40,047
 cells (run record "Sign-off of the rows floorplan") beside the fourteen SRAMs, and the outline is
 derived from their area in the floorplan section. After the freeze an RTL change needs a reason from
-a report, a review or a failing test, and its run record names it. Release 1.2 leaves the frozen
-RTL, model and bench as they are and changes copies of them through patches (Metal-only change).
+a report, a review or a failing test, and its run record names it. Release 1.2 changed copies of the
+frozen RTL, model and bench through patches and made the change in metal (Metal-only change).
+Release 1.3 takes that change into the sources and adds the clock gates of the Power section.
 
 Spare cells
 -----------
@@ -479,12 +563,16 @@ and a read term an ``and2_1`` and an ``or2_1``. An inverter drives about 40 fF w
 buffers carry a new signal further. A cluster takes 168.9 um\ :sup:`2`. Spare area must lie
 between 1% and 3% of the synthesized cell area (465,639 um\ :sup:`2` of cells at the freeze,
 as the spare check adds it up), that is 4,656 to 13,969 um\ :sup:`2` or 28 to 82 clusters.
-The cover of the 1.2 base took 77 clusters, 13,006 um\ :sup:`2` or 2.79%.
+The cover of the 1.2 base took 77 clusters, 13,006 um\ :sup:`2` or 2.79%, and that of release 1.3
+77 clusters as well.
 
 Every register of the design must have a cluster within 150 um, measured from the register's
-origin to the centre of the cluster's cells. The sites are chosen after the timing-driven global
-placement by a greedy cover of the registers' positions with a radius of 140 um, which leaves
-10 um for legalization and for the spread of the cluster's own cells. The registers fill the west
+origin to the centre of the cluster's cells. Clock gates are not counted, since a change to a
+gate's enable is made in the logic that drives it. The sites are chosen after the timing-driven
+global placement, once the cells are legalized, by a greedy cover of the registers' positions
+with a radius of 140 um, which leaves 10 um for legalization and for the spread of the cluster's
+own cells. No site stands in a macro's halo, and a site whose registers all lie within reach of
+other sites is dropped. The registers fill the west
 band, the central band and every gap between rows, so the clusters spread over all of them. The
 project's spare check measures the distance and the area on the placed database, and fails when
 the cluster nearest the most registers is taken away.
@@ -506,84 +594,22 @@ input, the scan enable and that register's scan input in metal. The chain grows 
 within the 5% balance, and the design stays full scan. The scan check counts the spares apart
 from the chains.
 
-The clusters add 231 clock sinks to the 13,354 registers and clock gates, about 2% more load
-on the tree's leaves. A spare cell draws only leakage, besides the clock pins of the spare
+The clusters add 231 clock sinks to the 12,737 registers, about 2% more load on the tree's
+leaves. A spare cell draws only leakage, besides the clock pins of the spare
 registers.
 
 Metal-only change
 -----------------
 
-A change to the frozen base is made as a script on the base's routed database. The script maps
-the new logic onto spare cells of the clusters nearest the register that each gate serves, cuts
-the spares' tie connections, connects them to existing nets, and routes only the touched nets
-on met1 to met4. No base cell is added, moved, resized or removed, the fill stays, and the pins
-and the outline stay. A timing or slew miss that the change leaves is mended with spares and
-metal only, and an antenna fault stops the script, since a diode would be a new cell. The RTL,
-model and testbench changes are patches applied to a copy of the frozen sources, and the patched
-RTL is synthesized with the base's settings. That netlist is compared with the base's to list
-the logic that differs, and the changed layout is proved equal to it.
-
-Release 1.2 changes ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``ID`` (interface document, "Registers").
-The resynthesized RTL differs from the base in two new registers and in the next state of four:
-``irq_pending`` and bits 0, 1 and 5 of the bridge's response register. The register file's
-registers and the address decodes of its read multiplexer stand beside one cluster, the response
-register of bit 5 about 190 um west beside another, and the response registers of bits 0 and 1
-about 420 um south beside a third. The change maps onto them as follows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - New function
-     - Cluster
-     - Spare cells
-     - Existing nets it joins
-   * - ``IRQ_STATUS[5]``, set by an ignored trigger, cleared by a write of 1
-     - register file
-     - ``sdfrtp_1``, ``o21ai_1``, ``xor2_1`` (as an inverter), ``nand2_1``
-     - the trigger-ignored event, the ``IRQ_STATUS`` write strobe (low), write data bit 5
-       (low), the register file's reset
-   * - ``IRQ_ENABLE[5]``
-     - register file
-     - ``sdfrtp_1``, ``nand2_1`` (as an inverter), ``mux2_1``
-     - the ``IRQ_ENABLE`` write strobe (low), write data bit 5 (low), the register file's reset
-   * - ``irq`` term
-     - register file
-     - ``and2_1``, ``or2_1``
-     - the interrupt register's input
-   * - read terms of bit 5
-     - register file
-     - two ``inv_1``, ``nor2_1``, ``a21oi_1``, ``buf_2``
-     - the ``IRQ_STATUS`` and ``IRQ_ENABLE`` address decodes
-   * - read data bit 5
-     - response bit 5
-     - ``inv_1``, ``or2_1``, ``and2_1``
-     - the register read strobe, and the inverted register data ahead of the response
-       register's input gate
-   * - ``ID`` version 2
-     - response bits 0 and 1
-     - ``or2_1`` on bit 1, ``and2_1`` and ``inv_1`` on bit 0
-     - the ``ID`` read select, the inputs of response bits 1 and 0
-   * - scan
-     - none
-     - none
-     - for each new register, the scan input and enable of the functional register that follows
-       it on its chain
-
-Existing nets are found in the base's final netlist by their function of named registers, and the
-script stops if one is missing. Of the nets that compute a function, the one driven nearest the
-register that a gate serves is taken, in the polarity that the gate needs where one is near, and
-the gates of one function come from the nearest cluster that holds them all. Taps on existing
-nets stay inside the cluster beside their drivers, since a tap from a far cluster slowed a
-decode's edge to 0.8 ns, and only the read terms cross between clusters, on a ``buf_2``. The
-address decodes of the read multiplexer carry no read strobe, so the bit 5 terms are qualified
-by it. The response register's input gate for bit 5 is a weak ``o22ai`` beside the register,
-and a wire from it to a cluster and back would slow its edge by half a nanosecond, so the terms
-clear the gate's inverted register-data input, whose driver is strong. The change uses 20 spare
-cells in three clusters and touches about 40 nets. The router also takes tracks from
-neighbouring wires and reroutes them, which in the first trial of the change came to 152
-rerouted nets in all. The frozen check allows no cell to be added, removed, resized or moved,
-and the change's goal allows at most 250 rerouted nets. An antenna fault is cured with metal
-bridges alone.
+Release 1.2 changed ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``ID`` (interface document, "Registers") as a
+script on the routed database of its base. The script mapped the new logic onto 20 spare cells of
+three clusters, cut their ties, joined them to existing nets found by their function, spliced the
+two new registers into a scan chain and routed only the touched nets on met1 to met4. No base cell
+was added, moved, resized or removed (run records "Spare cells and the metal-only change" and
+"Release 1.2"). Release 1.3 carries the same function in the RTL, so its layout is built afresh and
+no longer contains the change's wiring. The script, its patches and its sign-off configuration
+remain in release 1.2's commit. The spare clusters and their check remain for a later change,
+which would take the same steps.
 
 Results
 -------

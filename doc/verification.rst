@@ -369,10 +369,8 @@ Not covered
 Release 1.2
 -----------
 
-Release 1.2 is tested by a patched copy of the model and the bench (``eco/model.patch`` and
-``eco/tb.patch``), which make applies with the RTL patch to a copy of the frozen sources under
-``build/eco/src``. The sign-off configuration of the change runs that copy. The repository's
-``tb/`` stays as it is, so the lock check passes.
+Release 1.2 made its change in metal and tested it with patched copies of the model and the bench.
+Since release 1.3 those patches are part of the sources, and ``tb/`` is the release 1.2 bench.
 
 The model gains ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 5 and version 2 of ``ID``. The new tests
 are in the ``registers`` run, written from the interface document.
@@ -434,19 +432,79 @@ value, and weakens no check.
      - mask ``0x1F`` to ``0x3F``
      - random clears and enables reach bit 5, with the same random sequence
 
-Nine mutants of the new logic in ``eco/mutants/`` are each applied to the patched register file
-by ``make eco-mutants``, which counts one as caught only when the bench run fails with
-``BENCH FAIL``. Every one was caught: the set lost, the set held off at saturation, a clear that
-wins over an event on the same edge, the clear lost, ``CLEAR_COUNTERS`` clearing the bit, the
-enable ignored or lost, the enable bit not writable, and version 1 in ``ID``. The sign-off
-command's own mutant check on the patched RTL caught 29 of 30 over all modules and 20 of 20 in
-control logic; the survivor is the encoder's valid flag described above. The 12 runs together
-take 15 to 17 s in the simulator, against 40 s allowed.
+In release 1.2 nine mutants of the new logic were each applied to the patched register file and
+all were caught (run record "Release 1.2"). Release 1.3 keeps no separate list of them, and the
+sign-off command's mutant check draws over the merged register file with the rest. The 12 runs
+together take 15 to 17 s in the simulator, against 40 s allowed.
 
 Where the interface leaves timing open, the new tests allow six ``pclk`` cycles for ``irq`` to
 follow an event or an ``IRQ_ENABLE`` write, as the existing ``irq`` check does, and keep
 triggers away from the edge of an ``ACQ_EN`` clear. Triggers in an open code-density window are
 checked only against the model, in ``density`` and the random runs.
+
+Release 1.3
+-----------
+
+Release 1.3 puts clock gates on every SRAM port and on the register file's configuration
+registers and counters (specification, Power). An extra bench of the same top,
+``tests/power/asmara_tdc_power_tb.sv`` with ``tests/power/tdc_power_bench.sv``, written from the
+interface document by an author other than the RTL's, tests the cases in which a gated register
+or SRAM port could hold a stale value or miss an edge, at the ports and against the model. The
+sign-off command runs it in its coverage and mutant checks, but not at a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``test=registers``
+     - The six configuration registers written and read back about 220 times in random order,
+       back to back and among writes to other registers, tables and unlisted addresses. Reset
+       values after ``rst_n``, ``presetn`` and both, twice each. Sixty writes from four ``pclk``
+       cycles before the release of ``rst_n`` to five after, and 54 writes cut by a reset at a
+       random point
+   * - ``test=counters``
+     - Exact drop counts after queue overflow, read again after 4,000 idle cycles. Refusals in
+       code-density mode from the stops and from the start. Ignored triggers and abandons.
+       ``CLEAR_COUNTERS`` apart from events and among them
+   * - ``test=memories``
+     - Table reads after 4,000 idle cycles, shadow loads read back at once and after idle and then
+       swapped in, new ``OFFSET`` and ``SHIFT`` between sweeps with every spectrum compared with
+       the model, table loads in the gap while running, a spectrum read out after idle banks with
+       reader stalls, and a sweep armed on the first edge after reset
+   * - ``test=saturation``
+     - The drop, refusal and ignored-trigger counters reach ``0xFFFF``, hold there, clear and
+       count again
+
+The four runs take 12.6 s. With the register file's ``OFFSET`` gate opened by a ``SWEEPS`` write,
+every run fails. The register file's gates are also proved. ``make gating-proof`` builds a miter
+of the register file against release 1.2's, which loads the same registers through enables on
+the free clock (``tests/cases/regfile_ungated.sv``), with a model of the gate cell as a latch
+that is open while the clock is low, and proves with SBY's ``abc pdr`` that every output is equal
+in every cycle after the first reset, with ``scan_en`` low and the reset free to come again. The
+proof takes about two minutes, and ``make gating-proof-case`` shows it failing on the ``OFFSET``
+gate above. A register that loads less often therefore never shows a value that the ungated
+register file would have replaced.
+
+No register behind an SRAM port loads less often. An idle port's read data now keeps its last
+value, where the macro's model made it unknown after every edge, and the bank registers read data
+only after a selected read, while the table registers load on every edge and are used only with
+a valid hit or the table's acknowledge (design review, Power review).
+
+The register file's gates also stay open while the reset is asserted. Without that term the
+``registers`` run of the bench read ``SWEEPS`` and ``CD_WINDOW`` as 0 after reset: their gates
+stayed shut through reset, so the simulator never ran the registers' reset branch. On a register
+whose reset value is 0, as the simulator's starting value also is, no check at the ports or in the
+proof can see the term, since every gated register also has an asynchronous reset. A mutant that
+removes it there survives (the extra bench's trial on ``SHIFT``), and it is listed here.
+
+The extra bench found two differences that the interface document does not settle. With
+``ABANDON`` and ``CLEAR_COUNTERS`` in one ``CMD`` write the RTL leaves ``ABANDONED`` at 1, as the
+interface's rule for an event on the edge of a clear says, while the model abandons first and
+then clears, and gives 0. The flight calculator and the sweep controller read ``OFFSET`` and
+``SHIFT`` as they stand, while the model fixes them when the window opens, so a write while a
+window is open or its hits are in flight would bin differently in the two. Both benches write
+them only while the pipeline is empty. Neither is changed in this release.
 
 Running
 -------

@@ -76,9 +76,10 @@ By kind
 
 Leakage is 0.20 mW in all, nearly all of it in the SRAMs. The clock tree's 24.3 mW is mostly the
 switching of its leaf nets: the 819 cells that the tree builder put below the branch taps took 17.2
-mW, the 600 pairs of ``clkinv_16`` below the hit-buffer row gates 3.3 mW, the designed trunk and
-branches 1.9 mW, the 70 pads 0.9 mW, and the 28 clock buffers at the SRAM pins with their
-7 branch cells 0.9 mW.
+mW, the cells below the clock gates 3.3 mW (of which the 600 pairs of ``clkinv_16`` below the
+hit-buffer row gates took 0.16 mW, since the rows are clocked in 0.6% of the cycles), the designed
+trunk and branches 1.9 mW, the 70 pads 0.9 mW, and the 28 clock buffers at the SRAM pins with
+their 7 branch cells 0.9 mW.
 
 By unit
 -------
@@ -329,3 +330,142 @@ readout's buffer and the sweep controller's counters hold in most cycles too. Th
 registers are clocked so that a metal change can use them.
 
 The plan that follows from this record is in the specification, section "Power".
+
+Changes
+-------
+
+Each change was judged at placement and after the clock tree from the flow's stage records, and
+on the routed layout by sign-off's power, timing and clock checks run on it. Runs p1 to b were
+trials on 8 threads in the working tree on the commits that the run table names, run d is the
+layout of commit ``e7b1da8``, and the figures below are theirs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Power (mW)
+     - SRAM
+     - Clock
+     - Registers
+     - Other logic
+   * - release 1.2
+     -
+     - 183.0
+     - 103.9
+     - 26.3
+     - 32.5
+     - 20.2
+   * - p1
+     - SRAM port gates, every gate's tree of clock buffers, the central band in two regions
+     - 155.2
+     - 74.3
+     - 28.1
+     - 32.8
+     - 20.0
+   * - a
+     - SRAM port gates, the tree as released but for its west branches
+     - 153.6
+     - 74.3
+     - 26.4
+     - 32.8
+     - 20.2
+   * - b
+     - and the register file's gates
+     - 151.0
+     - 74.3
+     - 26.1
+     - 30.9
+     - 19.7
+   * - d
+     - and the spare cover and the tree as released
+     - 150.7
+     - 74.2
+     - 26.0
+     - 30.8
+     - 19.7
+
+SRAM port gates
+~~~~~~~~~~~~~~~
+
+The gates took the SRAM figure from 103.9 to 74.3 mW, the 29.6 mW that the unselected edges had
+cost. At placement the cell area rose by 1,145 um\ :sup:`2`. After the tree, the gates stood
+beside their pins in place of the 28 clock buffers of release 1.2, and the SRAM branches were
+balanced onto the registers as before. The first trial (p1) also gave every gate's tree clock
+buffers alone, to stop the inverter pairs below the hit-buffer rows from making them the latest
+leaves. That raised the clock figure from 26.3 to 28.1 mW, because the capture gates, open on
+91% of the cycles, then drove 141 buffers in place of inverters. Only gates of 16 registers or
+fewer keep buffer trees since run a, which took the clock figure back to 26.4 mW. Trial p1 also
+split the central band in two regions, which put a twelfth branch on the trunk's last inverter
+and left 13 pins at 0.51 ns against the 0.5 ns limit::
+
+    fail slew/func/ss_100C_1v60: 13 pins over; worst clock_west_0_0/A 0.5096 ns (at most 0.5)
+
+A second copy of that inverter now drives the branches that run east, and the split was dropped,
+since it moved no latency that the pads had not already taken (design review, W1).
+
+Register file gates
+~~~~~~~~~~~~~~~~~~~
+
+The gates took the register figure from 32.8 to 30.9 mW and the other logic from 20.2 to 19.7
+mW, 2.6 mW in all against the 1.7 mW expected, since the enable multiplexers of the 446 gated
+registers went too. At placement the cell area fell by 2,881 um\ :sup:`2`. In the first trial
+with them (p2), the reset synchronizer's output also fed the 28 gate enables, the repair strung
+about thirty buffers on that net, and the recovery check to the far bank came to +0.044 ns in
+sign-off. With the tree as released that recovery check is the worst setup path, at +0.666 ns.
+
+Clock tree and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run b met every target but the spare check: with the clock gates counted as registers, the cover
+needed 87 clusters (3.16% of the synthesized area against 3%), and two registers were 157 and 163
+um from a cluster, because a site chosen from global placement lay inside a bank SRAM and the
+legalizer moved that cluster 235 um. The cover now runs on legal positions, keeps out of macro
+halos, counts no clock gates and drops redundant sites: 77 clusters, 2.79%, every register within
+147.8 um.
+
+That placement brought the interpolator capture registers only 0.105 ns ahead of the mean arrival
+instead of 0.2 ns, since the west regions were balanced on all their registers, and the hold
+buffers rose to 1.77% of the cell area. Balanced on the capture registers alone they came to
+1.50%, but the southern west branch, which ran from the centre 2 mm out and back, now set the aim
+of every region, and insertion reached 3.74 ns. Fed from the pin along the band, the west
+branches end early and take pads instead, and every other region's aim fell with them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage figure
+     - Release 1.2
+     - Run b
+     - West branches from the centre
+     - From the pin (d)
+   * - Clock cells after the tree
+     - 2,264
+     - 1,422
+     -
+     - 1,578
+   * - Tree area (um2)
+     - 51,356
+     - 30,937
+     -
+     - 31,624
+   * - Insertion at ss, routed (ns)
+     - 3.47 to 3.97
+     - 2.81 to 3.38
+     - 3.23 to 3.74
+     - 2.75 to 3.24
+   * - Skew at ss (ns)
+     - 0.499
+     - 0.560
+     - 0.515
+     - 0.488
+   * - Hold buffers
+     - 1.33%
+     - 1.17%
+     - 1.50%
+     - 1.53%
+
+The ECO's slew repair then met a new miss: after its hold repair and routing, one hold buffer's
+rerouted wire came to 0.60 ns at the slow corner, and sign-off read 0.551 ns on it. The ECO now
+extracts the routed layout again and repairs once more while any pin is over, and one round
+cleared it.

@@ -389,3 +389,53 @@ parasitics. Each run's record is beside this table, under the title that the las
      - 0
      - 754,668
      - Release 1.2
+   * - Power p1, SRAM port gates, buffer trees below every gate, two central regions
+     - trial on ``e8f52d0``
+     - sign-off, electrical failed (13 clock pins at 0.51 ns)
+     - +0.504
+     - 0
+     - +0.028
+     - none
+     - 0
+     - 738,030
+     - Power on the workload
+   * - Power p2, and the register file's gates and two drivers at the centre
+     - trial on ``e8f52d0``
+     - ECO, sign-off timing
+     - +0.044
+     - 0
+     - +0.035
+     - none
+     - 0
+     - not kept
+     - Power on the workload
+   * - Power a, SRAM port gates, the tree as released but for its west branches
+     - trial on ``579e3d5``
+     - ECO, sign-off power and timing
+     - +0.631
+     - 0
+     - +0.017
+     - none
+     - 0
+     - not kept
+     - Power on the workload
+   * - Power b, and the register file's gates
+     - trial on ``b91d40f``
+     - sign-off, spare check failed (87 clusters, 3.16%)
+     - +0.794
+     - 0
+     - +0.035
+     - none
+     - 0
+     - 738,052
+     - Power on the workload
+   * - Power d, spare cover and tree as released, ECO slew rounds
+     - ``e7b1da8``
+     - sign-off, SIGNOFF OPEN (die area), recorded
+     - +0.666
+     - 0
+     - +0.057
+     - none
+     - 0
+     - 737,401
+     - Power on the workload
