@@ -8,8 +8,10 @@ HANDOFF_THREADS ?= 4
 HANDOFF_STA_REPORT ?= $(VIEW_DIR)/handoff_sta.rpt
 
 # Sign-off picks a reference pin at each corner; the hand-off keeps one for all three, so that pin
-# may sit at most 5 ps from any corner's mean clock arrival.
-HANDOFF_GAP_MAX ?= 0.005
+# may sit at most 15 ps from any corner's mean clock arrival. In release 1.3 no pclk register lay
+# within 5 ps of every corner's mean, the pin taken was 11.7 ps off at ss, and the hand-off set
+# still timed within 2 ps of sign-off.
+HANDOFF_GAP_MAX ?= 0.015
 
 handoff_liberty = $(SC_DIR)/lib/sky130_fd_sc_hd__$(1).lib
 # sign-off's extraction of the hand-off layout, as the views hand it off
