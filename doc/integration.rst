@@ -143,28 +143,36 @@ drives both clocks in phase at 25 MHz and they are timed as related.
      - Mean ``tdc_clk`` arrival (ns)
      - Mean ``pclk`` arrival (ns)
    * - ss_100C_1v60
-     - 3.47 to 3.97
-     - 0.50
-     - 3.67
-     - 1.03
+     - 2.75 to 3.24
+     - 0.49
+     - 2.89
+     - 1.43
    * - tt_025C_1v80
-     - 1.96 to 2.23
-     - 0.27
-     - 2.09
-     - 0.60
+     - 1.52 to 1.80
+     - 0.28
+     - 1.64
+     - 0.81
    * - ff_n40C_1v95
-     - 1.32 to 1.51
-     - 0.19
-     - 1.42
-     - 0.41
+     - 1.03 to 1.21
+     - 0.18
+     - 1.11
+     - 0.55
 
 The interpolators' capture clocks are matched to the block's insertion delay. Their outputs are
 timed from the mean ``tdc_clk`` arrival with a minimum input delay of 0. In the sign-off of
-release 1.2 their worst hold slack at the fast corner is +40 ps beyond the 50 ps hold
-uncertainty (``ip_stop_hit[4]``); the block's worst hold at that corner, +35 ps, is on an
-internal path. An interpolator's outputs must therefore not change earlier than 40 ps before the
-block's mean arrival: at the fast corner its capture clock plus its shortest clock-to-output may
-lead the block's insertion delay by at most 40 ps.
+release 1.3 their worst hold slack at the fast corner is +62 ps beyond the 50 ps hold
+uncertainty (``ip_stop_therm[135]``); the block's worst hold at that corner, +57 ps, is on an APB
+input. An interpolator's outputs must therefore not change earlier than 62 ps before the block's
+mean arrival: at the fast corner its capture clock plus its shortest clock-to-output may lead the
+block's insertion delay by at most 62 ps. Release 1.3's insertion delay is 0.7 ns shorter at the
+slow corner and 0.3 ns shorter at the fast corner than release 1.2's, so interpolator clocks
+matched to release 1.2 must be matched again.
+
+The block gates its own clock: each SRAM port, the hit-buffer rows, the capture registers, the
+banks' read data and the register file's configuration registers and counters sit behind
+``sdlclkp`` gates whose test enable is ``scan_en``. With ``scan_en`` high every gate is open, so
+scan needs nothing from the chip. The gates' enables are set by the block itself, and their
+timing is inside the block's sign-off.
 
 Port budgets
 ------------
@@ -251,35 +259,37 @@ Power
 
 The supplies are ``VPWR`` and ``VGND`` on met5 straps of 1.6 um at a 27.2 um pitch, with 105 block
 pin shapes on ``VPWR`` and 106 on ``VGND``, one on every strap. The abstract obstructs met5 only
-on the straps, and 12 um of met5 between neighbouring straps is open to the chip. The SRAM macros are taken to draw
-3 mW for each 512x32 and 2 mW for each 256x32 instance. The block drew 183 mW on the sign-off
-workload in release 1.2, of which 104 mW are the SRAM macros' figures. With the supply ideal at every met5 pin
-the static drop inside the block was 0.04% (0.77 mV), so 1.96% of the 2% budget per rail is left
-to the levels above.
+on the straps, and 12 um of met5 between neighbouring straps is open to the chip.
 
-Release 1.2
------------
+The block draws 150.7 mW on the sign-off workload, in which every stop channel strobes on every
+cycle and the banks take four hits a cycle (run record "Release 1.3"). Sign-off computes it at
+the typical corner, and all of it is drawn from ``VPWR`` at 1.80 V, about 84 mA. Of that, 74.2 mW are the SRAM macros: 38.2 mW
+from their typical view, which charges each port for the clock edges that reach it, and 36.0 mW
+from the figures of 3 mW for each 512x32 and 2 mW for each 256x32 instance. The clock tree and
+its gates draw 26.0 mW, the registers 30.8 mW, the other logic 19.7 mW and leakage 0.2 mW. With
+the supply ideal at every met5 pin the static drop inside the block was 0.03% (0.57 mV), so
+1.97% of the 2% budget per rail is left to the levels above.
 
-Release 1.2 is the base layout with one change made in metal and vias (specification, "Metal-only
-change"). Its ``ID`` register reads ``0x4154_0A02`` at ``N_STOP`` = 10, version 2 where the base
-reads 1, so software can tell the two apart. ``IRQ_STATUS`` bit 5 (``TRIG_IGNORED``) is set by
+The SRAM ports are clocked only in cycles that select them, so the block's power follows its
+traffic: with no hits and no readout its SRAMs draw only their stated figures and leakage. Power
+on other workloads was not measured.
+
+Releases and spare cells
+------------------------
+
+Release 1.3 changes nothing at the ports or in the registers. Its ``ID`` register reads
+``0x4154_0A02`` at ``N_STOP`` = 10, version 2, as in release 1.2, whose change to ``IRQ_STATUS``,
+``IRQ_ENABLE`` and ``ID`` is now part of the RTL. ``IRQ_STATUS`` bit 5 (``TRIG_IGNORED``) is set by
 every trigger that the block ignores and counts while a sweep is armed or a window is open, and
-``IRQ_ENABLE`` bit 5 lets it drive ``irq`` like the other bits. ``CMD.CLEAR_COUNTERS`` does not
-clear it (interface document, "Registers"). A driver written for the base that enables ``0x1F``
-sees no difference.
+``IRQ_ENABLE`` bit 5 lets it drive ``irq`` like the other bits (interface document, "Registers").
+Release 1.3 is a new layout with the outline, pins and supplies of release 1.2, so the abstract is
+unchanged in shape, and every other view is new.
 
-The outline, the pins, the cells and the supplies are those of the base, so the abstract and the
-pin placement of the base serve for both. The timing views, parasitics and netlist of the
-hand-off set are those of release 1.2.
-
-Spare cells stay in the layout for later changes. The base carries 77 clusters, each of three
+Spare cells stay in the layout for later changes. It carries 77 clusters, each of three
 ``sdfrtp_1`` scan registers off the chains, two each of ``inv_1``, ``nand2_1`` and ``buf_2``, and
 one each of ``nor2_1``, ``and2_1``, ``or2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1`` and
-``xor2_1``, with a ``conb_1`` that ties their inputs. Release 1.2 used 20 cells of three
-clusters: 14 of the cluster beside the register file, 3 beside the response register of read
-data bit 5 and 3 beside those of bits 0 and 1. Every other cluster is whole, and every register
-of the block has one within 150 um. The spare registers are on the ``tdc_clk`` tree, and no
-spare is on ``pclk``.
+``xor2_1``, with a ``conb_1`` that ties their inputs. Every register of the block has one within
+150 um. The spare registers are on the ``tdc_clk`` tree, and no spare is on ``pclk``.
 
 What was not checked
 --------------------

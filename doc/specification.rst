@@ -268,9 +268,10 @@ the next.
      - little power. The tree's insertion falls by about 0.6 ns, since the southern west branch,
        2 mm out and back, set the aim of every region and the pads that brought them to it.
 
-The expected total is about 151.5 mW. The gates open while the reset is asserted, because the
-registers behind them have an asynchronous reset and take its value at the clock edges in reset,
-as every other register of the block does. A gated register loads only where its ungated form
+The expected total is about 151.5 mW. The register file's gates also open while the reset is
+asserted, so that their registers see clock edges in reset as every other register does. The
+registers' reset is asynchronous, but the simulator of the bench runs a reset branch only on a
+clock edge or on the reset's own falling edge, which a reset held from the start never has. A gated register loads only where its ungated form
 would have loaded a new value, so no later stage can read a value that the ungated design would
 have replaced. An idle SRAM port's output now keeps the last data read instead of changing after
 every edge. The bank's read data is registered only in the cycle after a selected read. The
@@ -426,8 +427,8 @@ and the APB and scan ports need rows beside them. Without such rows one run rout
 overflow, but the ports' nets ran 700 um to the nearest cell and broke the slew limit. Each run
 that gave them rows, below the columns or at the west band's end of the south edge, overflowed or
 missed timing at global route (run record "Floorplan arrangements for the 56% outline"). The flow
-keeps F as a trial option (``arrangement columns``), off by default, and the base of release 1.2
-uses the rows arrangement.
+keeps F as a trial option (``arrangement columns``), off by default, and releases 1.2 and 1.3 use
+the rows arrangement.
 
 The 56% outline cannot hold any packing of the fourteen macros with 30 um halos in N orientation
 at 1.3:1: a bank row is at least 2,026 um wide, a core of at least 5.34 mm\ :sup:`2` at 1.3:1 with
@@ -519,8 +520,8 @@ Release 1.3 takes that change into the sources and adds the clock gates of the P
 Spare cells
 -----------
 
-Release 1.2 is built on a base that carries spare cells, so that a late functional change can be
-made in metal and vias alone. The spares stand in clusters. One cluster can build a status bit
+Since release 1.2 the layout carries spare cells, so that a late functional change can be made in
+metal and vias alone. The spares stand in clusters. One cluster can build a status bit
 with its event set, its write-one clear and its interrupt enable, a counter bit, and one term of
 a read multiplexer.
 
@@ -614,46 +615,48 @@ which would take the same steps.
 Results
 -------
 
-The base with its spare cells and release 1.2's change on it were signed off from a clean
-checkout of commit ``9ab64d7`` (run record "Release 1.2"). For both, every check passed in
-both modes at every corner except the die-area goal, which stays open, so the verdict is SIGNOFF
-OPEN, and the utilization at the floorplan stays open in the project's floorplan check. The
-change added, removed, resized and moved no cell. Timing and power through the SRAMs rest on
-their typical view with the 10% derate and are estimates.
+Release 1.3 was signed off from a clean checkout of commit ``9b4f1c4`` (run record "Release 1.3").
+Every check passed in both modes at every corner except the die-area goal, which stays open, so
+the verdict is SIGNOFF OPEN, and the utilization at the floorplan stays open in the project's
+floorplan check. Timing and power through the SRAMs rest on their typical view with the 10% derate
+and are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Base
+     - Release 1.3
      - Release 1.2
    * - Setup slack, ss
-     - +0.422 ns
+     - +0.666 ns
      - +0.177 ns
    * - Hold slack, ss, tt and ff
-     - +0.235, +0.090 and +0.035 ns
+     - +0.347, +0.148 and +0.057 ns
      - +0.235, +0.090 and +0.035 ns
    * - Insertion delay, ss, tt and ff
+     - 2.750 to 3.238, 1.522 to 1.803 and 1.030 to 1.207 ns
      - 3.467 to 3.966, 1.961 to 2.229 and 1.321 to 1.509 ns
-     - the same
    * - Skew, ss, tt and ff
+     - 0.488, 0.281 and 0.177 ns
      - 0.499, 0.267 and 0.188 ns
-     - the same
    * - Hold buffers
-     - 1.33% of the cell area
+     - 1.53% of the cell area
      - 1.33%
    * - Static IR drop
-     - 0.04%
+     - 0.03%
      - 0.04%
    * - Power on the workload
-     - 183 mW
-     - 183 mW
+     - 150.7 mW
+     - 183.0 mW
+   * - Clock cells and tree area
+     - 1,578 and 31,624 um\ :sup:`2`
+     - 2,264 and 51,356 um\ :sup:`2`
    * - Placed cells
-     - 64,296
+     - 64,555
      - 64,296
    * - Scan chains
      - 16 of 795 to 796 flops
      - 16 of 795 to 798 flops
    * - Spare cells
-     - 77 clusters, 2.79% of the synthesized area, every register within 145 um
-     - 20 cells of three clusters used
+     - 77 clusters, 2.79% of the synthesized area, every register within 147.8 um
+     - 77 clusters, 2.79%, every register within 145 um

@@ -281,7 +281,8 @@ floorplan (run record "Sign-off of the rows floorplan").
      - at most 19 cycles
      - ``registers``, ``drain``, ``resets``, ``reset_sweep``, ``random +seed=3``
    * - Coverage of the RTL
-     - lines 731 of 731 (100%), branches 278 of 280 (99.3%)
+     - lines 731 of 731 (100%), branches 278 of 280 (99.3%); in release 1.3 lines 740 of 740 and
+       branches 276 of 278 by the bench alone
      - all
    * - Mutants
      - 29 of 30 over all modules and 20 of 20 in control logic caught, 2 more proved equivalent
@@ -290,10 +291,8 @@ floorplan (run record "Sign-off of the rows floorplan").
 Checks outside the bench
 ------------------------
 
-The sign-off of release 1.2 also ran the following checks on the base's layout and on the
-changed one, and every one passed, apart from the floorplan utilization, which stands open in the
-pending list. The scan shift simulation of the change shifted the two spliced registers in
-chain 2 (798 stages), and the spare check ran on the base.
+The sign-off of release 1.3 also ran the following checks on its layout, and every one passed,
+apart from the floorplan utilization, which stands open in the pending list.
 
 .. list-table::
    :header-rows: 1
@@ -301,8 +300,7 @@ chain 2 (798 stages), and the spare check ran on the base.
    * - Check
      - What it covers
    * - Scan shift simulation
-     - All 16 chains of the netlist shifted end to end, 1,052 shift cycles (1,054 after the
-       change) with no bit wrong
+     - All 16 chains of the netlist shifted end to end, 1,052 shift cycles with no bit wrong
    * - Spare cells
      - Every register within 150 um of a complete cluster, spare area between 1% and 3%, spare
        registers scan cells with the scan enable tied; the check fails with the busiest cluster
@@ -321,7 +319,11 @@ chain 2 (798 stages), and the spare check ran on the base.
        lockup latches where a chain enters and leaves the ``pclk`` domain are checked. Only the
        bridge's handshake crossings keep their hold checks off.
    * - Clock insertion and skew
-     - Every corner and mode, against the limits in the specification
+     - Every corner and mode, against the limits in the specification, and 3.8 ns at ss
+   * - Register file's clock gates
+     - Proved equal to release 1.2's register file in every cycle (``make gating-proof``); the
+       proof fails with the ``OFFSET`` gate opened by a ``SWEEPS`` write
+       (``make gating-proof-case``)
    * - Floorplan and scan targets
      - Outline, utilization at the floorplan and after placement, macros, halos, keep-outs, pin
        sides and bands, routing layers and the 16 chains; a miss is open only where the pending

@@ -4,7 +4,8 @@ Power on the workload
 Release 1.2 drew 183.0 mW in sign-off's power check, on the bench's workload run between its
 ``workload_start_ns`` and ``workload_end_ns`` markers (93.0 us at 100 MHz). In that run every stop
 channel strobes on every cycle, the window is open in 83% of the cycles, bins are uniform and the
-banks take four hits a cycle. The figure is that of the release 1.2 run from a clean checkout of
+banks take four hits a cycle. Sign-off computes power at the typical corner (tt, 1.80 V, 25 C)
+with the layout's extracted parasitics. The figure is that of the release 1.2 run from a clean checkout of
 ``9ab64d7`` (record "Release 1.2"), whose database equals the working tree's byte for byte. Its
 own power groups:
 
@@ -464,8 +465,19 @@ branches end early and take pads instead, and every other region's aim fell with
      - 1.17%
      - 1.50%
      - 1.53%
+   * - Pads
+     - 70
+     -
+     -
+     - 45
 
 The ECO's slew repair then met a new miss: after its hold repair and routing, one hold buffer's
 rerouted wire came to 0.60 ns at the slow corner, and sign-off read 0.551 ns on it. The ECO now
 extracts the routed layout again and repairs once more while any pin is over, and one round
 cleared it.
+
+As released the tree draws 23.7 mW with its gates' 2.4 mW aside, against 24.3 mW in release
+1.2. The cells that the tree builder put below the branch taps still draw 17.0 mW, nearly all of
+it the switching of their leaf nets to registers clocked on every cycle, the cells below the
+gates 3.5 mW, the designed trunk, branches and SRAM branch cells 2.4 mW, and the 45 pads 0.5 mW
+(0.9 mW for 70 in release 1.2).

@@ -439,3 +439,23 @@ parasitics. Each run's record is beside this table, under the title that the las
      - 0
      - 737,401
      - Power on the workload
+   * - Release 1.3, ``make signoff``, first run
+     - ``c89fd27``
+     - sign-off, SIGNOFF OPEN (die area); views stopped on the reference-pin bound
+     - +0.666
+     - 0
+     - +0.057
+     - none
+     - 0
+     - 737,401
+     - Release 1.3
+   * - Release 1.3, ``make signoff``
+     - ``9b4f1c4``
+     - sign-off, SIGNOFF OPEN (die area); release run fails on the die area alone
+     - +0.666
+     - 0
+     - +0.057
+     - none
+     - 0
+     - 737,401
+     - Release 1.3
