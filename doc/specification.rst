@@ -226,8 +226,8 @@ in every cycle. On the workload the accumulating set's ports are selected in abo
 cycles and the other set's in about 40%, the stop tables' in 83% and the start table's in 0.2%.
 The registers that load on every cycle are mostly pipeline registers with a hit in 83% of the
 cycles, and the capture registers, whose strobe gates stay open on every cycle of this workload.
-The register file's configuration registers and counters, 471 in all, hold their value in almost
-every cycle but are clocked on every one.
+Of the register file's 471 registers, 411 hold their value in almost every cycle, mostly its
+configuration registers and counters, but all are clocked on every one.
 
 Release 1.3 makes these changes, each judged at placement and after the tree and recorded before
 the next.
@@ -268,13 +268,16 @@ the next.
      - little power. The tree's insertion falls by about 0.6 ns, since the southern west branch,
        2 mm out and back, set the aim of every region and the pads that brought them to it.
 
-The expected total is about 151.5 mW. The register file's gates also open while the reset is
-asserted, so that their registers see clock edges in reset as every other register does. The
-registers' reset is asynchronous, but the simulator of the bench runs a reset branch only on a
-clock edge or on the reset's own falling edge, which a reset held from the start never has. A gated register loads only where its ungated form
-would have loaded a new value, so no later stage can read a value that the ungated design would
-have replaced. An idle SRAM port's output now keeps the last data read instead of changing after
-every edge. The bank's read data is registered only in the cycle after a selected read. The
+The expected total is about 151.5 mW, and release 1.3 draws 150.7 mW (Results). The register
+file's gates also open while the reset is asserted, so that their registers see clock edges in
+reset as every other register does. The registers' reset is asynchronous, but the simulator of
+the bench runs a reset branch only on a clock edge or on the reset's own falling edge, which a
+reset held from the start never has.
+
+A gated register loads only where its ungated form would have loaded a new value, so no later
+stage can read a value that the ungated design would have replaced. For the register file this is
+proved against release 1.2's register file (verification document, Release 1.3). An idle SRAM
+port's output now keeps the last data read instead of changing after every edge. The bank's read data is registered only in the cycle after a selected read. The
 table's read registers load on every edge, so after the fill or a table write they hold an
 unknown value until the next read, and they are used only with a valid hit or the table's
 acknowledge.
