@@ -9,7 +9,8 @@ which rebuilt the design from the RTL to GDS, signed it off and ran the project'
 the sign-off command's release run, then ``make views`` and ``make handoff-sta``. The checkout's
 ECO database equals, byte for byte, that of the run in the working tree that recorded
 ``runs/signoff.csv`` (run record "Power on the workload", run d), so that run's figures are the
-release's.
+release's. CI's run of ``11696eb``, which changes only records and documents after the release
+commit, rebuilt the same database byte for byte and passed, lock included.
 
 A first such run, at ``c89fd27``, gave the same verdicts and figures, but ``make views`` stopped
 on the hand-off constraints' own check::
