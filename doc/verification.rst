@@ -500,13 +500,15 @@ whose reset value is 0, as the simulator's starting value also is, no check at t
 proof can see the term, since every gated register also has an asynchronous reset. A mutant that
 removes it there survives (the extra bench's trial on ``SHIFT``), and it is listed here.
 
-The extra bench found two differences that the interface document does not settle. With
-``ABANDON`` and ``CLEAR_COUNTERS`` in one ``CMD`` write the RTL leaves ``ABANDONED`` at 1, as the
-interface's rule for an event on the edge of a clear says, while the model abandons first and
-then clears, and gives 0. The flight calculator and the sweep controller read ``OFFSET`` and
-``SHIFT`` as they stand, while the model fixes them when the window opens, so a write while a
-window is open or its hits are in flight would bin differently in the two. Both benches write
-them only while the pipeline is empty. Neither is changed in this release.
+The extra bench found two differences between the model and the RTL. With ``ABANDON`` and
+``CLEAR_COUNTERS`` in one ``CMD`` write the RTL leaves ``ABANDONED`` at 1, as the interface's rule
+for an event on the edge of a clear says, while the model abandoned first and then cleared, and
+gave 0. The model now clears first, and the ``counters`` run checks the count against it. The
+flight calculator and the sweep controller read ``OFFSET`` and ``SHIFT`` as they stand, while the
+model fixes them when the window opens, so a write while a window is open or its hits are in
+flight would bin differently in the two. The interface document does not settle when such a
+write takes effect, both benches write them only while the pipeline is empty, and this is not
+changed in this release.
 
 Running
 -------

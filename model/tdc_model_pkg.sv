@@ -331,10 +331,7 @@ package tdc_model_pkg;
         REG_CMD: begin
           if (data[0])
             swap_pending = 1;
-          if (data[1] && armed) begin
-            armed = 0;
-            abandoned = sat_add(abandoned, 16'hFFFF);
-          end
+          // an abandon in the write that clears the counters is counted after the clear
           if (data[2]) begin
             trig_ignored = 0;
             abandoned = 0;
@@ -342,6 +339,10 @@ package tdc_model_pkg;
               drop_count[k] = 0;
               refuse_count[k] = 0;
             end
+          end
+          if (data[1] && armed) begin
+            armed = 0;
+            abandoned = sat_add(abandoned, 16'hFFFF);
           end
         end
         REG_SWEEPS: sweeps_reg = data[23:0];

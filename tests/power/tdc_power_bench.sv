@@ -1175,7 +1175,6 @@ module tdc_power_bench
     if (refused || data != 1)
       fail($sformatf("ABANDONED %0d after ABANDON and CLEAR_COUNTERS in one write, expected 1", data));
     model.apply_write(REG_CMD, 32'h6);
-    model.abandoned = 1;
     reg_check(REG_STATUS);
     check_counters();
 

@@ -75,8 +75,8 @@ Open or short of the plan:
 * One mutant survives (an encoder valid register without reset, which the clock running through
   every reset clears anyway), and one that removes the reset term of a register-file gate whose
   register resets to 0 is seen by no test, as the verification document explains.
-* The model and the interface differ where `ABANDON` and `CLEAR_COUNTERS` come in one write, and
-  the interface leaves open when a new `OFFSET` or `SHIFT` takes effect (verification document).
+* The interface leaves open when a new `OFFSET` or `SHIFT` takes effect while a window is open,
+  where the RTL and the model differ (verification document).
 * Density rules and the inside of the SRAM macros are not checked.
 
 The hand-off views come from `make views` on the same checkout, after `make signoff`: GDS with the
