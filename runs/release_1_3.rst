@@ -10,7 +10,9 @@ the sign-off command's release run, then ``make views`` and ``make handoff-sta``
 ECO database equals, byte for byte, that of the run in the working tree that recorded
 ``runs/signoff.csv`` (run record "Power on the workload", run d), so that run's figures are the
 release's. CI's run of ``11696eb``, which changes only records and documents after the release
-commit, rebuilt the same database byte for byte and passed, lock included.
+commit, rebuilt the same database byte for byte and passed, lock included. A later commit, ``86a2919``,
+corrects the model's order of an abandon and a clear in one write (verification document, Release
+1.3), which changes no RTL and no layout.
 
 A first such run, at ``c89fd27``, gave the same verdicts and figures, but ``make views`` stopped
 on the hand-off constraints' own check::
