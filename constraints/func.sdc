@@ -1,5 +1,10 @@
 # clocks
-create_clock -name tdc_clk -period 10.0 [get_ports tdc_clk]
+# the 125 MHz grade (mode func125) reads this file with TDC_PERIOD at 8.0; every other figure stays
+set tdc_period 10.0
+if {[info exists ::env(TDC_PERIOD)]} {
+    set tdc_period $::env(TDC_PERIOD)
+}
+create_clock -name tdc_clk -period $tdc_period [get_ports tdc_clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -69,16 +74,18 @@ set_output_delay {*}$apb_edge -min 0.0 $apb_outputs
 # resets
 # rst_n and presetn assert asynchronously and release through reset synchronizers, so they carry no clock;
 # one tdc_clk period bounds the assertion at every synchronizer and leaves the hold check out
-set_max_delay -ignore_clock_latency 10.0 -from [get_ports {rst_n presetn}]
+set_max_delay -ignore_clock_latency $tdc_period -from [get_ports {rst_n presetn}]
 # reset inputs have no launching clock, so hold does not apply
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # crossings between tdc_clk and pclk
 # the bridge's request, acknowledge and reset cross through two-stage synchronizers and its held words are
-# qualified by them; one tdc_clk period lets a held word settle before its qualifier leaves the synchronizer
-set_max_delay -ignore_clock_latency 10.0 -from [get_clocks tdc_clk] -to [get_clocks pclk]
+# qualified by them; a held word is stable from the edge that launches its qualifier, which then spends at
+# least one period of the receiving half's clock in the first synchronizer stage and one in the second, so
+# one tdc_clk period (the shorter clock, 8.0 ns in func125) lets the word settle before it is used
+set_max_delay -ignore_clock_latency $tdc_period -from [get_clocks tdc_clk] -to [get_clocks pclk]
 # the same bound from pclk back to tdc_clk
-set_max_delay -ignore_clock_latency 10.0 -from [get_clocks pclk] -to [get_clocks tdc_clk]
+set_max_delay -ignore_clock_latency $tdc_period -from [get_clocks pclk] -to [get_clocks tdc_clk]
 # the clocks are asynchronous, so hold between them has no meaning; the bounds above stay
 set_false_path -hold -from [get_clocks tdc_clk] -to [get_clocks pclk]
 # likewise no hold check from pclk back to tdc_clk

@@ -2,6 +2,12 @@
 name = "func"
 sdc = ["constraints/func.sdc"]
 
+# the 125 MHz grade on the same layout: the functional constraints with tdc_clk at 8 ns
+[[mode]]
+name = "func125"
+sdc = ["constraints/func.sdc"]
+vars = { TDC_PERIOD = "8.0" }
+
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
@@ -29,13 +35,13 @@ reason = "the macro view limits these inputs to 0.04 ns of transition, below wha
 # budgets that the specification sets beyond the limits
 [[timing.port]]
 name = "rd_ready"
-modes = ["func", "shift"]
+modes = ["func", "func125", "shift"]
 input_ns = [0.0, 5.0]
 driver = "sky130_fd_sc_hd__buf_2"
 
 [[timing.port]]
 name = ["prdata", "pready", "pslverr", "irq"]
-modes = ["func", "shift"]
+modes = ["func", "func125", "shift"]
 output_ns = [0.0, 8.0]
 load_ff = 10.0
 
@@ -49,13 +55,13 @@ driver = "sky130_fd_sc_hd__clkbuf_8"
 
 [[timing.port]]
 name = "scan_in"
-modes = ["func"]
+modes = ["func", "func125"]
 input_ns = [0.0, 2.5]
 driver = "sky130_fd_sc_hd__buf_2"
 
 [[timing.port]]
 name = "scan_out"
-modes = ["func"]
+modes = ["func", "func125"]
 output_ns = [0.0, 2.5]
 load_ff = 10.0
 
@@ -73,7 +79,7 @@ load_ff = 10.0
 
 [[timing.port]]
 name = "scan_en"
-modes = ["func"]
+modes = ["func", "func125"]
 driver = "sky130_fd_sc_hd__buf_2"
 
 # functional ports keep their budgets in shift
