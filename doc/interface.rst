@@ -211,6 +211,10 @@ stopping. In flight-time mode a sweep runs as follows.
 4. Every stop in the window whose ``d`` is in range is counted, in the set that was accumulating
    when the stop was sampled.
 5. The sweep is counted on edge ``m + L``.
+6. The window takes ``OFFSET`` and ``SHIFT`` as they stood after edge ``m - 2``. Its length ``L``
+   and the bin of every stop in it follow from those values. A write performed on edge ``m - 1`` or
+   later applies from the next window, so a write while a window is open, or while its stops are
+   still in the pipeline, never changes that window's length or bins.
 
 A trigger sampled while a sweep is armed or open is ignored and counted in ``TRIG_IGNORED``.
 Triggers sampled while acquisition is stopped or stopping, or during initialization, are ignored

@@ -510,6 +510,133 @@ drives both clocks in phase at 25 MHz, so they are timed as related, and setup a
 through the lockup latches where a chain changes clock. Only the bridge's handshake crossings keep
 their hold checks off in shift mode, because the handshake never completes while shifting.
 
+125 MHz grade
+-------------
+
+An instrument with a 12.5 MHz reference runs ``tdc_clk`` at 125 MHz, where the 128 taps span 8 ns
+and a bin of the fine code is 62.5 ps. The same layout and netlist serve both grades, and the chip
+team picks one by its reference clock. Sign-off times the functional mode ``func`` at 10 ns and
+``func125`` at 8 ns, on the same constraints with the period as a variable. The port budgets are
+the outside world's delays and stay in nanoseconds, so ``func125`` bounds ``func`` on every path,
+and synthesis and every repair of the layout run against ``func125``. Power stays measured at
+100 MHz against its goal.
+
+At 8 ns a register-to-register path at ss has about 6.7 ns of data delay: 8 ns less 0.3 ns of
+uncertainty and up to 0.6 ns of skew, over the 5% late derate. Release 1.3's routed layout, timed
+at 8 ns with sign-off's parasitics, missed by 1.334 ns with 835 failing endpoints. Synthesis and
+repair aimed at 8 ns, with no other change, closed it at +0.204 ns, with clock skew at 0.658 ns
+(run record "125 MHz speed grade"). The changes below start from that layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Release 1.3 at 8 ns
+     - Aimed at 8 ns
+     - Change
+   * - Reset recovery and removal
+     - -1.334 ns, 79 endpoints
+     - +0.672 ns
+     - none: the repair builds the reset tree for 8 ns
+   * - Crossing bounds
+     - -1.180 ns, 115
+     - +0.261 ns
+     - each held word's bound set from its handshake, below
+   * - Clock-gate enables
+     - -0.675 ns, 39
+     - +0.235 ns
+     - none
+   * - ``rd_ready`` into the readout
+     - -1.267 ns, 7
+     - +0.204 ns
+     - registered ready with a skid register at the port, below
+   * - SRAM read data
+     - +1.143 ns
+     - +1.257 ns
+     - none
+   * - Bank read-modify-write and merge
+     - -0.560 ns, 35
+     - +0.728 ns
+     - none
+   * - Encoder
+     - -1.262 ns, 79
+     - +0.242 ns
+     - stop 0's input select registered beside the encoder, below
+   * - Correction add
+     - -0.843 ns, 56
+     - +0.649 ns
+     - none
+   * - Flight subtract and window
+     - -1.172 ns, 150
+     - +0.334 ns
+     - ``OFFSET`` and ``SHIFT`` held per window beside the start's join, below
+   * - Crossbar arbitration
+     - -0.621 ns, 7
+     - +0.641 ns
+     - none
+   * - Hit-buffer pointers
+     - -0.682 ns, 46
+     - +0.555 ns
+     - none
+   * - Readout start and stream
+     - -1.100 ns, 91
+     - +0.369 ns
+     - none
+   * - Register file and APB bridge
+     - -1.108 ns, 47
+     - +0.242 ns
+     - none
+   * - Sweep controller
+     - -1.206 ns, 80
+     - +0.367 ns
+     - none
+   * - Coarse counter
+     - -0.806 ns, 4
+     - +0.699 ns
+     - none
+
+Synthesis at 10 ns had left every path of release 1.3 with a few logic levels more than it needed
+(the coarse counter's 24-bit increment took 17 levels), and aiming at 8 ns removed them for 2,540
+more cells and 0.3% more cell area. The classes that the retargeted layout closes with 0.5 ns or
+more keep their logic. Four changes go where the margin stays thin for a structural reason.
+
+* ``rd_ready`` comes 5 ns late from the sink and enters on the east edge, 0.7 mm from the readout in
+  the central band, so 2.7 ns of the period remain for a path that fans out to the word buffer's
+  pointers. The readout's output register gets a second register, the skid register, at the port.
+  ``rd_ready`` then drives only the choice between the two, and the word buffer moves a word
+  forward while the skid register is empty, a registered condition. A word that moves on an edge
+  where the sink stalls waits in the skid register, so no word is lost and none is repeated. The
+  stream keeps one word a cycle while ``rd_ready`` stays high, and the header and first count keep
+  their cycles, since the forward path gains no register. Expected: about +1.5 ns on ``rd_ready``.
+* ``OFFSET`` and ``SHIFT`` are read in the flight calculators as they stand, and the model fixes
+  them when a window opens. The interface now fixes them per window (interface document,
+  "Sweeps"). The sweep controller takes both registers two cycles behind, as the window length
+  already does, and latches them when a start opens a window. A two-entry queue carries them to the
+  start's join, where they are loaded into window registers beside the start time, so that every
+  stop of the window meets them on the edge where it meets the start time, and the shift follows
+  each stop one stage further. The flight calculators then read these window registers instead of
+  the register file in the central band. Expected: the 217 offset and shift paths from the register
+  file that have less than 2 ns (+0.41 ns at worst) start beside the flight logic instead.
+* Stop 0's encoder takes the start's thermometer in code-density mode with the start as source.
+  Its 128-bit select is driven from the sweep controller in the central band (+0.257 ns at the
+  encoder). A copy of the select registered beside the encoder drives it. The mode changes only
+  while acquisition is stopped, and no window opens in the first cycle of a run, so the copy's
+  cycle of delay meets no hit.
+* The held address, write data and direction of an APB transfer are launched on the ``pclk`` edge
+  that raises the request, or earlier. The request passes two synchronizer stages in ``tdc_clk``
+  and the access is performed on the edge after the second, so the held words have at least two
+  ``tdc_clk`` periods to their capturing registers. Their bound is two periods less 1 ns for the
+  skew between the synchronizer and those registers, 15 ns at 8 ns. Read data and the error flag go
+  back under the acknowledge, which passes two ``pclk`` stages before the ``pclk`` half loads them,
+  so theirs is two ``pclk`` periods less 1 ns. The request, acknowledge, interrupt and reset inputs
+  of the synchronizers keep one ``tdc_clk`` period.
+
+The clock tree is rebuilt for the larger layout's sink positions so that skew returns under
+0.6 ns at every corner, and the clock pin slew at the typical corner is held to 140 ps by the
+project's clock check. No change adds a register to the hit path. The latency stays at 14 cycles
+to the SRAM write, 140 ns at 100 MHz and 112 ns at 125 MHz, and the banks take four hits a cycle
+(400 and 500 million hits a second).
+
 RTL freeze
 ----------
 

@@ -1,0 +1,287 @@
+125 MHz speed grade
+===================
+
+Release 1.3's routed layout was timed at 8 ns before any change, in the mode ``func125``: the
+functional constraints with ``TDC_PERIOD`` at 8.0, the locked port budgets, 0.3 ns of setup
+uncertainty and 5% OCV, on sign-off's own database and slow-corner parasitics of the release run
+(``build/signoff/asmara_tdc/layout/final.odb`` and ``parasitics/ss_100C_1v60.spef`` of the
+release 1.3 run from a clean checkout of ``9b4f1c4``). ``scripts/speed_grade.tcl`` writes every
+setup and recovery path with less than 2 ns of slack, one per endpoint, and
+``scripts/speed_grade.py`` sorts them by unit and class.
+
+.. code-block:: text
+
+   SPEED_ODB=... SPEED_SPEF=... SPEED_SDC=constraints/func.sdc TDC_PERIOD=8.0 SPEED_SLACK_MAX=2.0 \
+     SPEED_OUT=r13.json openroad -exit scripts/speed_grade.tcl
+   python3 scripts/speed_grade.py r13.json
+
+.. code-block:: text
+
+   wns max -1.33
+   tns max -348.87
+   endpoints 835
+
+Release 1.3 at 8 ns
+-------------------
+
+.. list-table:: Failing endpoints by unit
+   :header-rows: 1
+
+   * - Unit
+     - Endpoints
+   * - Flight calculators
+     - 199
+   * - Sweep controller
+     - 119
+   * - Hit buffers
+     - 105
+   * - Readout and its ports
+     - 99
+   * - Encoders
+     - 89
+   * - APB bridge
+     - 77
+   * - Histogram banks
+     - 63
+   * - Register file
+     - 28
+   * - Correction tables
+     - 20
+   * - Crossbar
+     - 16
+   * - Start join
+     - 10
+   * - Port capture and coarse counter
+     - 8
+   * - Top-level pipeline registers
+     - 2
+
+The classes follow the path's end, except that recovery paths, crossing bounds, clock-gate enables,
+paths from ``rd_ready`` and paths from an SRAM's data pins form classes of their own. Depth counts
+the cells on the data path (logic cells in brackets, the rest buffers and inverters). Span is the
+distance from launch to capture pin, and the wire figure is the delay on nets alone.
+
+.. list-table:: Worst path of each class at 8 ns
+   :header-rows: 1
+
+   * - Class
+     - Failing
+     - Worst (ns)
+     - Depth
+     - Cell / wire (ns)
+     - Span (um)
+     - Path and what holds it
+   * - Reset recovery and removal
+     - 79
+     - -1.334
+     - 36 (1)
+     - 8.35 / 0.13
+     - 2,867
+     - ``u_core_reset.stages[1]`` to a bank's ``init_active``: one synchronizer drives every reset
+       pin of the domain through a chain of 35 buffers across the die
+   * - Crossing bounds
+     - 115
+     - -1.180
+     - 25 (12)
+     - 7.32 / 0.08
+     - 355
+     - ``u_bridge_pclk.held_addr`` to ``held_rdata``: the register read select, bounded at one
+       period
+   * - Clock-gate enables
+     - 39
+     - -0.675
+     - 20 (11)
+     - 6.26 / 0.05
+     - 1,095
+     - a queue's ``head_full`` through the crossbar's grant and the pop to a row gate of another
+       channel's queue
+   * - ``rd_ready``
+     - 7
+     - -1.267
+     - 8 (3)
+     - 2.99 / 0.08
+     - 1,020
+     - the port on the east edge to the word buffer's count in the central band, after 5 ns outside
+   * - SRAM read data
+     - 0
+     - +1.143
+     - 5 (0)
+     - 1.50 / 0.09
+     - 1,316
+     - a table's ``dout0`` to its data register, with the macro's 10% derate
+   * - Bank read-modify-write
+     - 35
+     - -0.560
+     - 24 (14)
+     - 6.84 / 0.05
+     - 316
+     - ``add_select`` through the 4-way select and the 32-bit saturating add to ``write_data``
+   * - Encoder
+     - 79
+     - -1.262
+     - 13 (11)
+     - 7.65 / 0.00
+     - 65
+     - the eight group counts through four carry-save layers and the final add to ``code``
+   * - Correction add
+     - 56
+     - -0.843
+     - 25 (15)
+     - 6.81 / 0.07
+     - 1,052
+     - the start table's ``p0_data`` to ``start_time``: the 40-bit join, across the table column
+   * - Flight subtract and window
+     - 150
+     - -1.172
+     - 28 (21)
+     - 7.29 / 0.03
+     - 529
+     - ``u_regfile.offset`` in the central band to a flight calculator's ``distance``: a carry-save
+       layer and a 40-bit add, after the wire from the register file
+   * - Crossbar arbitration
+     - 7
+     - -0.621
+     - 21 (10)
+     - 6.72 / 0.03
+     - 567
+     - ``head_full`` of ten channels to a bank's round-robin pointer
+   * - Hit-buffer pointers
+     - 46
+     - -0.682
+     - 26 (12)
+     - 6.76 / 0.11
+     - 194
+     - ``head_full`` through the grant and pop to the queue's fill count
+   * - Readout start and stream
+     - 91
+     - -1.100
+     - 26 (18)
+     - 7.22 / 0.03
+     - 606
+     - the in-flight count's additions through the drained test and the combinational start to the
+       readout's bin counter
+   * - Register file and APB bridge
+     - 47
+     - -1.108
+     - 26 (13)
+     - 6.97 / 0.11
+     - 324
+     - the synchronized ``presetn`` through the handled request and the register read select to
+       ``held_rdata``
+   * - Sweep controller
+     - 80
+     - -1.206
+     - 18 (12)
+     - 7.05 / 0.02
+     - 559
+     - a queue's fill count through the retire sums to the in-flight addition register
+   * - Coarse counter
+     - 4
+     - -0.806
+     - 23 (17)
+     - 7.09 / 0.02
+     - 177
+     - the 24-bit increment, mapped with 17 logic levels
+
+The figures per class count each endpoint once, in the class of its worst path, and the sum of
+their slack is -382.7 ns (the timer's total, -348.9 ns, counts an endpoint's worst path alone).
+
+Synthesis and repair at 8 ns
+----------------------------
+
+Synthesis at 10 ns had met its clock with 0.21 ns to spare by its own estimate, and so had mapped
+every path with the area in mind. The first attempt changed nothing but the aim: synthesis and the
+flow's repairs at 8 ns (``FLOW_TDC_PERIOD``, commit ``7ca16db``), in a build folder of its own, and
+sign-off's timing group on the result.
+
+.. code-block:: text
+
+   synthesis: 40856 cells, the clock of 8.00 ns is missed by 0.29 ns by an estimate of the layout
+   place  setup_slack_slow_ns 0.418
+   global setup_slack_slow_ns 0.109, overflow_edges 0
+   route  setup_slack_slow_ns 0.134, hold_slack_fast_ns -0.029, clock_skew_slow_ns 0.669
+   eco    67095 cells, cell_area_um2 739729.5, hold_area_share 0.0132
+
+   PASS  slack        69 of 69 items passed
+   PASS  clocks       24 of 24 items passed
+   figures: setup_slack_func125_ss_100C_1v60_ns 0.204, setup_slack_func_ss_100C_1v60_ns 2.204,
+            hold_slack_ns 0.022, clock_skew_ns 0.658, clock_slew_ps 131.3
+
+.. list-table:: Worst path of each class, aimed at 8 ns
+   :header-rows: 1
+
+   * - Class
+     - Worst (ns)
+     - Depth
+     - Path
+   * - Reset recovery and removal
+     - +0.672
+     - 19 (1)
+     - ``u_core_reset.stages[1]`` to a bank's ``write_valid``, 2,191 um
+   * - Crossing bounds
+     - +0.261
+     - 22 (10)
+     - ``held_addr`` to ``held_rdata``
+   * - Clock-gate enables
+     - +0.235
+     - 16 (5)
+     - ``u_bridge_tdc.table_req`` to the start table's port 1 gate, 2,046 um
+   * - ``rd_ready``
+     - +0.204
+     - 8 (5)
+     - the port to the readout's ``in_use``, 693 um
+   * - SRAM read data
+     - +1.257
+     - 5 (0)
+     - a table's ``dout1`` to its entry register
+   * - Bank read-modify-write
+     - +0.728
+     - 19 (13)
+     - ``add_select`` to ``write_data``
+   * - Encoder
+     - +0.242
+     - 12 (11)
+     - group counts to ``code``; the first stage has +0.257 ns from the sweep controller's mode
+       bit into stop 0's input select and +0.356 ns from the capture registers
+   * - Correction add
+     - +0.649
+     - 19 (14)
+     - a table's ``p0_data`` to ``join_time``
+   * - Flight subtract and window
+     - +0.334
+     - 25 (18)
+     - ``start_time`` to ``distance``; from ``u_regfile.offset`` +0.443 ns, from ``shift`` +0.412 ns
+   * - Crossbar arbitration
+     - +0.641
+     - 21 (9)
+     - ``head_full`` to a bank's ``bank_addr``
+   * - Hit-buffer pointers
+     - +0.555
+     - 20 (13)
+     - ``head_full`` to another queue's fill count
+   * - Readout start and stream
+     - +0.369
+     - 20 (12)
+     - ``flight_added`` to ``rd_data``
+   * - Register file and APB bridge
+     - +0.242
+     - 18 (4)
+     - a table's ``init_done`` to its SRAM address, a buffer tree of 4 mm of wire
+   * - Sweep controller
+     - +0.367
+     - 17 (13)
+     - a queue's fill count to ``flight_added``
+   * - Coarse counter
+     - +0.699
+     - 15 (14)
+     - the 24-bit increment
+
+Every class closed, and the 100 MHz mode gained 1.5 ns over release 1.3. Two figures missed the
+project's own targets: the clock skew of 0.658 ns against 0.6 ns, and fast-corner hold of 22 ps,
+which leaves no margin. The latest registers arrived 0.2 ns later than in release 1.3 (3.435
+against 3.238 ns at the slow corner in the flow's own figure after routing). The plan in the
+specification ("125 MHz grade") takes the classes below 0.4 ns with a structural cause, and the
+tree, from here.
+
+Not checked in this attempt: the function (the RTL is release 1.3's), power, DRC, LVS and the
+rest of sign-off.
