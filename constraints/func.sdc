@@ -5,7 +5,8 @@ if {[info exists ::env(TDC_PERIOD)]} {
     set tdc_period $::env(TDC_PERIOD)
 }
 create_clock -name tdc_clk -period $tdc_period [get_ports tdc_clk]
-create_clock -name pclk -period 20.0 [get_ports pclk]
+set pclk_period 20.0
+create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -79,13 +80,19 @@ set_max_delay -ignore_clock_latency $tdc_period -from [get_ports {rst_n presetn}
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # crossings between tdc_clk and pclk
-# the bridge's request, acknowledge and reset cross through two-stage synchronizers and its held words are
-# qualified by them; a held word is stable from the edge that launches its qualifier, which then spends at
-# least one period of the receiving half's clock in the first synchronizer stage and one in the second, so
-# one tdc_clk period (the shorter clock, 8.0 ns in func125) lets the word settle before it is used
+# the bridge's request and acknowledge, the interrupt level and the resets enter two-stage synchronizers;
+# one tdc_clk period, the shorter clock, bounds each synchronizer input
 set_max_delay -ignore_clock_latency $tdc_period -from [get_clocks tdc_clk] -to [get_clocks pclk]
 # the same bound from pclk back to tdc_clk
 set_max_delay -ignore_clock_latency $tdc_period -from [get_clocks pclk] -to [get_clocks tdc_clk]
+# a transfer's held address, data and direction are loaded on or before the pclk edge that raises the
+# request, and the tdc_clk half uses them on the edge after the request leaves its second synchronizer
+# stage, at least two tdc_clk periods later; 1 ns of that is kept for the skew between the stages and
+# the capturing registers
+set_max_delay -ignore_clock_latency [expr {2.0 * $tdc_period - 1.0}] -from [get_cells {u_bridge_pclk.held_*}] -to [get_clocks tdc_clk]
+# read data and error are loaded with the acknowledge, which the pclk half uses after two stages of
+# its own, so they get two pclk periods less the same 1 ns
+set_max_delay -ignore_clock_latency [expr {2.0 * $pclk_period - 1.0}] -from [get_cells {u_bridge_tdc.held_*}] -to [get_clocks pclk]
 # the clocks are asynchronous, so hold between them has no meaning; the bounds above stay
 set_false_path -hold -from [get_clocks tdc_clk] -to [get_clocks pclk]
 # likewise no hold check from pclk back to tdc_clk

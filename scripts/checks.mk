@@ -69,8 +69,11 @@ xprop-case:
 # clock insertion delay and skew, one session for each corner and mode
 # The cap is 4.0 ns, and release 1.3 holds the slow corner to 3.8 ns, as release 1.1 had it.
 clock_insertion_max = $(if $(filter ss_%,$(1)),3.8,4.0)
+# Sign-off holds the clock pins to 150 ps at the typical corner. Release 1.4 keeps them to 140 ps
+# there, for clean edges at 125 MHz.
+clock_pin_slew_max = $(if $(filter tt_%,$(1)),0.140,)
 clock_session = if env LATENCY_CORNER=$(1) LATENCY_MODE=$(2) LATENCY_CLOCK=tdc_clk \
-  LATENCY_INSERTION_MAX=$(call clock_insertion_max,$(1)) LATENCY_SKEW_MAX=0.6 LATENCY_ROOT_LOADS_MAX=16 LATENCY_MACROS='sky130_sram_*' \
+  LATENCY_INSERTION_MAX=$(call clock_insertion_max,$(1)) LATENCY_PIN_SLEW_MAX=$(call clock_pin_slew_max,$(1)) LATENCY_SKEW_MAX=0.6 LATENCY_ROOT_LOADS_MAX=16 LATENCY_MACROS='sky130_sram_*' \
   LATENCY_LEFS="$(CHECK_LEFS)" LATENCY_LIBS="$(SC_DIR)/lib/sky130_fd_sc_hd__$(1).lib $(SRAM_LIBS)" \
   LATENCY_DEF=$(CLOCK_LAYOUT) LATENCY_SDC=constraints/$(2).sdc LATENCY_SPEF=$(or $(CLOCK_SPEF_$(1)),$(CLOCK_SPEF)) \
   LATENCY_RC=$(CHECK_PLATFORM)/setRC.tcl LATENCY_CASE=$(CLOCK_CASE) LATENCY_REPORT=$(3)/$(1).$(2).rpt \
@@ -80,7 +83,7 @@ clock_session = if env LATENCY_CORNER=$(1) LATENCY_MODE=$(2) LATENCY_CLOCK=tdc_c
 
 clock_sessions = failed=0; \
   $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(call clock_session,$(corner),$(mode),$(1)))) \
-  if [ $$failed -eq 0 ]; then echo "clock-latency PASS: every corner and mode within 4.0 ns (3.8 ns at ss) and 0.6 ns skew"; \
+  if [ $$failed -eq 0 ]; then echo "clock-latency PASS: every corner and mode within 4.0 ns (3.8 ns at ss) and 0.6 ns skew, clock pins within 140 ps at tt"; \
   else echo "clock-latency FAIL: $$failed of $(words $(foreach c,$(CLOCK_CORNERS),$(CLOCK_MODES))) corner and mode sessions failed"; exit 1; fi
 
 clock-latency: $(SRAM_LIBS)
@@ -91,7 +94,7 @@ clock-latency-case: $(SRAM_LIBS)
 	@mkdir -p $(CHECKS_DIR)/clock_case
 	@$(MAKE) --no-print-directory clock-latency CHECKS_DIR=$(CHECKS_DIR)/clock_case CLOCK_CORNERS=tt_025C_1v80 CLOCK_MODES=func \
 	  CLOCK_CASE=tests/cases/clock_latency_sram_off_tree.tcl > $(CHECKS_DIR)/clock_case.log 2>&1; test $$? -ne 0
-	grep '^clock-latency tt_025C_1v80 func FAIL: .*skew over' $(CHECKS_DIR)/clock_case.log
+	grep '^clock-latency tt_025C_1v80 func FAIL: .*skew over.*clock pins over 140 ps of slew' $(CHECKS_DIR)/clock_case.log
 	grep '^insertion_min_ns .*/clk1$$' $(CHECKS_DIR)/clock_case/clock/tt_025C_1v80.func.rpt
 
 # hold buffers

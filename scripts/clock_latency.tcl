@@ -126,6 +126,28 @@ if {[catch {
   set skew [expr {[lindex $latest 2] - [lindex $earliest 2]}]
   set over [lmap item $arrivals {expr {[lindex $item 2] > $insertion_max ? $item : [continue]}}]
 
+  # slew at the flop and SRAM clock pins, where the check is given a limit for this corner
+  set pin_slew_limit [expr {[info exists ::env(LATENCY_PIN_SLEW_MAX)] ? $::env(LATENCY_PIN_SLEW_MAX) : ""}]
+  set pin_slew_worst 0.0
+  set pin_slew_worst_pin ""
+  set pin_slew_over {}
+  if {$pin_slew_limit ne ""} {
+    foreach sink $sinks {
+      set pin [lindex $sink 0]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {![string is double -strict $slew]} {
+        verdict 0 "no slew at [get_full_name $pin]"
+      }
+      if {$slew > $pin_slew_worst} {
+        set pin_slew_worst $slew
+        set pin_slew_worst_pin [get_full_name $pin]
+      }
+      if {$slew > $pin_slew_limit} {
+        lappend pin_slew_over [list [get_full_name $pin] $slew]
+      }
+    }
+  }
+
   # clock-path slew, where the constraints set a limit for it
   set slew_limit ""
   set slew_clocks {}
@@ -186,6 +208,9 @@ if {[catch {
   puts $channel [format "insertion_min_ns %.3f %s" [lindex $earliest 2] [lindex $earliest 0]]
   puts $channel [format "insertion_max_ns %.3f %s" [lindex $latest 2] [lindex $latest 0]]
   puts $channel [format "skew_ns %.3f" $skew]
+  if {$pin_slew_limit ne ""} {
+    puts $channel [format "clock_pin_slew_max_ns %.4f %s limit %s over %d" $pin_slew_worst $pin_slew_worst_pin $pin_slew_limit [llength $pin_slew_over]]
+  }
   if {$slew_limit ne ""} {
     puts $channel [format "clock_slew_max_ns %.3f %s limit %s over %d" $slew_worst $slew_worst_pin $slew_limit [llength $slew_over]]
   } else {
@@ -196,6 +221,9 @@ if {[catch {
   }
   foreach item $slew_over {
     puts $channel [format "slew %8.3f %s" [lindex $item 1] [lindex $item 0]]
+  }
+  foreach item $pin_slew_over {
+    puts $channel [format "pin_slew %8.4f %s" [lindex $item 1] [lindex $item 0]]
   }
   close $channel
 } error]} {
@@ -208,6 +236,9 @@ set figures [format "insertion %.3f to %.3f ns at %d flop and %d SRAM clock pins
 if {$slew_limit ne ""} {
   append figures [format ", clock slew up to %.3f ns at %d tree pins" $slew_worst $tree_pins]
 }
+if {$pin_slew_limit ne ""} {
+  append figures [format ", clock pin slew up to %.1f ps" [expr {$pin_slew_worst * 1000.0}]]
+}
 append figures ", $parasitics"
 set faults {}
 if {!$tree_built} {
@@ -218,6 +249,9 @@ if {[llength $over]} {
 }
 if {$skew > $skew_max} {
   lappend faults [format "skew over %.1f ns" $skew_max]
+}
+if {[llength $pin_slew_over]} {
+  lappend faults [format "%d clock pins over %.0f ps of slew" [llength $pin_slew_over] [expr {$pin_slew_limit * 1000.0}]]
 }
 if {[llength $slew_over]} {
   lappend faults "[llength $slew_over] tree pins over the clock-path slew limit of $slew_limit ns"
