@@ -1,6 +1,6 @@
 SIGNOFF_STAGE = 7_eco
 
-.PHONY: signoff signoff-checks
+.PHONY: signoff signoff-checks signoff-power125
 
 # the whole sign-off: the design rebuilt to gds, ECO included, the sign-off command and the
 # project's own checks
@@ -14,3 +14,16 @@ signoff: synth $(FLOW_DIR)/$(SIGNOFF_STAGE).odb $(FLOW_DIR)/$(SIGNOFF_STAGE).gds
 signoff-checks: checks check-floorplan check-spares gating-proof
 	tclsh scripts/banned_cells.tcl $(FLOW_DIR)/$(SIGNOFF_STAGE).v $(BANNED_LIST) $(FLOW_DIR)/$(SIGNOFF_STAGE).banned.rpt
 	tclsh scripts/slack_gate.tcl $(SIGNOFF_STAGE) $(FLOW_DIR)/$(SIGNOFF_STAGE).rpt $(PENDING)
+
+# power of the 125 MHz grade on the workload, the bench run at 8 ns
+# The locked bench clocks pclk at half the tdc_clk rate, 16 ns here, so the check's pclk period item
+# fails and the pclk half's share is counted 25% high. The total adds the macros' own figures, as
+# the check does.
+POWER125_OUT ?= build/signoff/$(TOP)-power125
+signoff-power125: $(FLOW_DIR)/$(SIGNOFF_STAGE).odb $(FLOW_DIR)/$(SIGNOFF_STAGE).gds
+	-$(SIGNOFF) run $(SIGNOFF_CONFIG) -D power_mode=func125 -D "power_args= +period_ns=8.0" --only power -j 8 --out $(POWER125_OUT)
+	test -s $(POWER125_OUT)/power/instances.tsv
+	awk -F'\t' 'NR > 1 { total += $$6 } END { printf "power125 cells %.2f mW, with the macros'"'"' %.1f mW %.2f mW\n", total * 1000, $(POWER_MACRO_MW), total * 1000 + $(POWER_MACRO_MW) }' \
+	  $(POWER125_OUT)/power/instances.tsv | tee $(POWER125_OUT)/power125.txt
+# eight 512x32 at 3 mW and six 256x32 at 2 mW, as the limits state them
+POWER_MACRO_MW = 36.0

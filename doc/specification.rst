@@ -521,8 +521,9 @@ the outside world's delays and stay in nanoseconds, so ``func125`` bounds ``func
 and synthesis and every repair of the layout run against ``func125``. Power stays measured at
 100 MHz against its goal.
 
-At 8 ns a register-to-register path at ss has about 6.7 ns of data delay: 8 ns less 0.3 ns of
-uncertainty and up to 0.6 ns of skew, over the 5% late derate. Release 1.3's routed layout, timed
+At 8 ns a register-to-register path at ss has about 6.5 ns of data delay: 8 ns less 0.3 ns of
+uncertainty and up to 0.6 ns of skew, over the 5% late derate, less 5% of the 2.4 ns of each clock
+path below the common trunk. Release 1.3's routed layout, timed
 at 8 ns with sign-off's parasitics, missed by 1.334 ns with 835 failing endpoints. Synthesis and
 repair aimed at 8 ns, with no other change, closed it at +0.204 ns, with clock skew at 0.658 ns
 (run record "125 MHz speed grade"). The changes below start from that layout.
@@ -549,7 +550,7 @@ repair aimed at 8 ns, with no other change, closed it at +0.204 ns, with clock s
    * - ``rd_ready`` into the readout
      - -1.267 ns, 7
      - +0.204 ns
-     - registered ready with a skid register at the port, below
+     - output and skid registers at the port, header loaded a cycle later, below
    * - SRAM read data
      - +1.143 ns
      - +1.257 ns
@@ -561,7 +562,7 @@ repair aimed at 8 ns, with no other change, closed it at +0.204 ns, with clock s
    * - Encoder
      - -1.262 ns, 79
      - +0.242 ns
-     - stop 0's input select registered beside the encoder, below
+     - stop 0's input select registered beside the encoder (first stage, +0.257 ns), below
    * - Correction add
      - -0.843 ns, 56
      - +0.649 ns
@@ -569,7 +570,7 @@ repair aimed at 8 ns, with no other change, closed it at +0.204 ns, with clock s
    * - Flight subtract and window
      - -1.172 ns, 150
      - +0.334 ns
-     - ``OFFSET`` and ``SHIFT`` held per window beside the start's join, below
+     - ``OFFSET`` and ``SHIFT`` held per window, ``OFFSET`` folded into the window's start time, below
    * - Crossbar arbitration
      - -0.621 ns, 7
      - +0.641 ns
@@ -601,22 +602,33 @@ more cells and 0.3% more cell area. The classes that the retargeted layout close
 more keep their logic. Four changes go where the margin stays thin for a structural reason.
 
 * ``rd_ready`` comes 5 ns late from the sink and enters on the east edge, 0.7 mm from the readout in
-  the central band, so 2.7 ns of the period remain for a path that fans out to the word buffer's
-  pointers. The readout's output register gets a second register, the skid register, at the port.
-  ``rd_ready`` then drives only the choice between the two, and the word buffer moves a word
-  forward while the skid register is empty, a registered condition. A word that moves on an edge
-  where the sink stalls waits in the skid register, so no word is lost and none is repeated. The
-  stream keeps one word a cycle while ``rd_ready`` stays high, and the header and first count keep
-  their cycles, since the forward path gains no register. Expected: about +1.5 ns on ``rd_ready``.
+  the central band. In the retargeted layout four paths cross that gap with little margin: from
+  ``rd_ready`` to the word buffer's count (+0.204 ns) and to ``done`` (+0.329 ns), from the in-flight
+  count through the combinational start to the header load (+0.369 ns), and from ``rd_data`` to its
+  pin (+0.594 ns, 0.635 ns of it wire). The readout is therefore split. The output register, a
+  second register beside it (the skid register), their valid flags, ``rd_last`` and ``done`` stand
+  at the port, and ``rd_ready`` drives only them. The word buffer and its pointers stay in the
+  central band and move a word towards the port while the skid register is empty, a registered
+  condition, so the move is a register-to-register path across the 0.7 mm. A word that moves on an
+  edge where the sink stalls waits in the skid register, so no word is lost and none is repeated,
+  and the stream keeps one word a cycle while ``rd_ready`` stays high. The header is loaded into
+  the output register one edge after the start, from a registered copy of it. The header is shown
+  only when the first count arrives, three edges after the start, so it still reaches ``rd_valid``
+  19 cycles after the switch. ``done`` crosses back to the sweep controller as a registered
+  signal. Expected: ``rd_ready`` has 1.5 to 1.8 ns from the pin to the registers beside it, which
+  the input buffer, its fan-out and a 2:1 select share, so about +0.5 to +0.8 ns.
 * ``OFFSET`` and ``SHIFT`` are read in the flight calculators as they stand, and the model fixes
   them when a window opens. The interface now fixes them per window (interface document,
   "Sweeps"). The sweep controller takes both registers two cycles behind, as the window length
   already does, and latches them when a start opens a window. A two-entry queue carries them to the
-  start's join, where they are loaded into window registers beside the start time, so that every
-  stop of the window meets them on the edge where it meets the start time, and the shift follows
-  each stop one stage further. The flight calculators then read these window registers instead of
-  the register file in the central band. Expected: the 217 offset and shift paths from the register
-  file that have less than 2 ns (+0.41 ns at worst) start beside the flight logic instead.
+  start's join. There ``OFFSET`` is folded into the window's start time: one edge before the join,
+  ``{coarse + 1, 16'b0} + OFFSET`` is registered, and the join subtracts the start's fine value
+  from it. The flight subtraction then takes two operands, the stop's time and the window's start
+  time with its offset, and loses its carry-save layer. The shift is loaded beside the start time
+  and follows each stop one stage further, so every stop of the window meets the window's values on
+  the edge where it meets its start time. Expected: the 162 paths from ``start_time`` to
+  ``distance`` (+0.334 ns) lose one full-adder level, about 0.5 ns, and the paths from the
+  register file's ``OFFSET`` and ``SHIFT`` into the flight calculators are gone.
 * Stop 0's encoder takes the start's thermometer in code-density mode with the start as source.
   Its 128-bit select is driven from the sweep controller in the central band (+0.257 ns at the
   encoder). A copy of the select registered beside the encoder drives it. The mode changes only
@@ -630,6 +642,14 @@ more keep their logic. Four changes go where the margin stays thin for a structu
   back under the acknowledge, which passes two ``pclk`` stages before the ``pclk`` half loads them,
   so theirs is two ``pclk`` periods less 1 ns. The request, acknowledge, interrupt and reset inputs
   of the synchronizers keep one ``tdc_clk`` period.
+
+Three thin classes keep their logic. The encoder's second stage (+0.242 ns) and its first (+0.356 ns
+from the capture registers once stop 0's select is local) are balanced, so moving a carry-save
+layer between them gains nothing, and both are already of log depth. The gate enable of the start
+table's port 1 (+0.235 ns) comes from the bridge's table request over 2 mm; a register there would
+add a cycle to every table access, whose back-to-back APB transfer already reaches the eighth
+``pclk`` edge at 125 MHz. A table's ``init_done`` reaches the select of every SRAM input pin of its
+macro (+0.242 ns), whose pins lie on all four edges, so the tree's length is set by the macro.
 
 The clock tree is rebuilt for the larger layout's sink positions so that skew returns under
 0.6 ns at every corner, and the clock pin slew at the typical corner is held to 140 ps by the

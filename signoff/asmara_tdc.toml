@@ -5,6 +5,9 @@ design = "design.json"
 [vars]
 stage = "7_eco"
 flow = "build/flow"
+# power is signed off at 100 MHz; signoff-power125 sets these for the 125 MHz grade
+power_mode = "func"
+power_args = ""
 
 [files]
 synth = "build/synth/asmara_tdc.v"

@@ -22,9 +22,11 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 lef = "$flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
-# the workload run marks its steady state
+# the workload run marks its steady state; the mode and the bench's period are variables so that
+# the 125 MHz grade's power can be measured on the same workload
 [power]
-workload = "test=workload"
+workload = "test=workload$power_args"
+mode = "$power_mode"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
