@@ -60,7 +60,7 @@ HANDOFF_GDS ?= $(FLOW_DIR)/7_eco.gds
 view_files = $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v \
   $(view_corners:%=$(VIEW_DIR)/$(TOP)_%.lib) $(view_corners:%=$(VIEW_DIR)/$(TOP)_%.spef)
 
-view_files += $(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_DIR)/$(TOP)_shift.sdc $(VIEW_DIR)/dont_use.txt $(VIEW_DIR)/$(TOP).banned.rpt
+view_files += $(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_DIR)/$(TOP)_func125.sdc $(VIEW_DIR)/$(TOP)_shift.sdc $(VIEW_DIR)/dont_use.txt $(VIEW_DIR)/$(TOP).banned.rpt
 
 views: $(view_files)
 
@@ -77,6 +77,10 @@ $(VIEW_SIGNOFF)/report.json: $(FLOW_DIR)/$(HANDOFF_STAGE).def
 $(VIEW_DIR)/$(TOP)_%.sdc: constraints/%.sdc scripts/handoff_sdc.tcl $(FLOW_DIR)/$(HANDOFF_STAGE).def \
     $(VIEW_SIGNOFF)/report.json $(SRAM_LIBS)
 	@$(call handoff_sdc,$*,$@)
+
+$(VIEW_DIR)/$(TOP)_func125.sdc: constraints/func.sdc scripts/handoff_sdc.tcl $(FLOW_DIR)/$(HANDOFF_STAGE).def \
+    $(VIEW_SIGNOFF)/report.json $(SRAM_LIBS)
+	@$(call handoff_sdc,func125,$@)
 
 $(VIEW_DIR)/dont_use.txt: $(CELL_LIST)
 	@mkdir -p $(@D)

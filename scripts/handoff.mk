@@ -1,7 +1,7 @@
 HANDOFF_PLATFORM ?= $(FLOW_HOME)/platforms/sky130hd
 HANDOFF_LEFS ?= $(HANDOFF_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(HANDOFF_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
 HANDOFF_LAYOUT ?= $(FLOW_DIR)/$(HANDOFF_STAGE)
-HANDOFF_MODES ?= func shift
+HANDOFF_MODES ?= func func125 shift
 HANDOFF_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_LOGS ?= build/handoff
 HANDOFF_THREADS ?= 4
@@ -19,9 +19,13 @@ handoff_spef = $(or $(HANDOFF_SPEF_$(1)),$(call view_spef,$(1)))
 
 .PHONY: handoff-sdc handoff-sta
 
+# the 125 MHz grade is the functional constraints at 8 ns
+handoff_source = $(if $(filter func125,$(1)),constraints/func.sdc,constraints/$(1).sdc)
+handoff_period = $(if $(filter func125,$(1)),TDC_PERIOD=8.0)
+
 # standalone constraints of mode $(1), written to $(2)
 handoff_sdc = mkdir -p $(HANDOFF_LOGS) $(dir $(2)); \
-  HANDOFF_MODE=$(1) HANDOFF_SDC=constraints/$(1).sdc HANDOFF_OUT=$(2) HANDOFF_DEF=$(HANDOFF_LAYOUT).def \
+  $(call handoff_period,$(1)) HANDOFF_MODE=$(1) HANDOFF_SDC=$(call handoff_source,$(1)) HANDOFF_OUT=$(2) HANDOFF_DEF=$(HANDOFF_LAYOUT).def \
   HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_MACRO_LIBS="$(SRAM_LIBS)" HANDOFF_GAP_MAX=$(HANDOFF_GAP_MAX) \
   HANDOFF_CORNERS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(call handoff_liberty,$(corner)) $(call handoff_spef,$(corner)))" \
   openroad -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$(1).log 2>&1; \
