@@ -22,8 +22,9 @@ set gated_small_sinks 16
 # The west capture registers take the interpolator buses with a minimum input delay of 0
 # from the mean arrival. Aiming them this much before the other branches spares hold buffers.
 # At 0.25 ns the spread inside the west branches took the skew to 0.61 ns once the SRAM pins had
-# gates, and at 0.2 ns the hold buffers stayed at 1.2% of the cell area.
-set west_lead 0.2
+# gates. At 0.2 ns the netlist mapped for 8 ns had 0.66 ns of skew at sign-off, the west
+# registers setting its early end, and at 0.1 ns it had 0.39 ns with 1.5% of hold buffers.
+set west_lead 0.1
 set pad_cell sky130_fd_sc_hd__clkbuf_16
 # A region more than this short of its aim gets a pad, and the sizes close the rest. At half a
 # pad, a branch of the spare-cell base stayed 0.13 ns early and set the skew.
@@ -36,7 +37,9 @@ set branch_max_slew 0.4
 # as much as that.
 set repair_slew_margin 20
 set setup_margin 0.05
-set hold_margin 0.0
+# With none, fast-corner hold came out at 14 to 22 ps at sign-off; 30 ps here left 19 ps after
+# routing in the flow's own figure, for 0.06% more hold buffers.
+set hold_margin 0.03
 # The router pads hold paths that meet their check narrowly, against coupling that the
 # sign-off timing does not model. A margin just under zero on global routes leaves that
 # out, which kept the hold buffers under 2% of the cell area.
