@@ -20,12 +20,17 @@ module readout (
   input  logic             rd_ready
 );
 
-  // Each issued read holds a buffer entry for four cycles before its word can leave, so five
-  // entries keep one word a cycle flowing while rd_ready stays high.
+  // A read holds its buffer entry from the issue edge to the move four edges later, and the
+  // issue does not see a move on its own edge, so five entries keep one word a cycle flowing.
+  // The skid register adds no entry. It fills only on a stall and empties into the output
+  // register on the edge where the sink takes the stalled word, and the buffer moves again on
+  // the next edge, when the sink takes the word that came from the skid register.
   localparam int DEPTH = 5;
 
+  logic        active;
   logic        issue_active;
   logic        header_pending;
+  logic        header_load;
   logic [10:0] issue_bin;
   logic        issue;
   logic        issued_last;
@@ -40,18 +45,27 @@ module readout (
   logic [2:0]  buffered;
   logic [31:0] buffer_data [DEPTH];
   logic        buffer_last [DEPTH];
-  logic        take;
   logic        move;
+  logic        header_shown;
+  logic        next_load;
+  logic [31:0] next_data;
+  logic        next_last;
+
+  logic        skid_valid;
+  logic [31:0] skid_data;
+  logic        skid_last;
   logic        transfer;
+  logic        stall;
 
   // read issue, bins in order across the four banks
   // The first read goes out on the start edge itself, and the bin counter has wrapped to 0
   // at the end of the last spectrum.
   assign issue = (start || issue_active) && in_use != 3'(DEPTH);
+  assign busy = active && !done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy <= 1'b0;
+      active <= 1'b0;
       issue_active <= 1'b0;
       issue_bin <= 11'd0;
       drain_valid <= 4'd0;
@@ -63,12 +77,12 @@ module readout (
     end
     else begin
       if (start) begin
-        busy <= 1'b1;
+        active <= 1'b1;
         issue_active <= 1'b1;
         drain_set <= start_set;
       end
-      else if (transfer && rd_last) begin
-        busy <= 1'b0;
+      else if (done) begin
+        active <= 1'b0;
       end
 
       if (issue) begin
@@ -95,9 +109,7 @@ module readout (
   end
 
   assign arrive = |drain_data_valid;
-  assign take = !rd_valid || rd_ready;
-  assign move = take && buffered != 3'd0 && !header_pending;
-  assign transfer = rd_valid && rd_ready;
+  assign move = !skid_valid && buffered != 3'd0 && !header_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -123,45 +135,72 @@ module readout (
     end
   end
 
-  // output register, header first
-  // The header waits in the output register until the first count arrives, so that the
-  // counts follow it without a gap.
+  // header
+  // The start comes combinationally from the sweep controller, so the header is loaded into the
+  // output register from a registered copy of it, one edge later. It waits there, not valid,
+  // until the first count arrives, so that the counts follow it without a gap.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      header_load <= 1'b0;
       header_pending <= 1'b0;
+    end
+    else begin
+      header_load <= start;
+      if (start)
+        header_pending <= 1'b1;
+      else if (arrive)
+        header_pending <= 1'b0;
+    end
+  end
+
+  assign header_shown = header_pending && arrive;
+
+  // word towards the port
+  assign next_load = move || header_load;
+  assign next_data = header_load ? header : buffer_data[read_pointer];
+  assign next_last = !header_load && buffer_last[read_pointer];
+
+  // port registers
+  // These are placed at the rd_* pins. rd_ready steers only them, and it must not be registered
+  // first, because every word would then be taken twice. The word buffer sees only skid_valid.
+  assign transfer = rd_valid && rd_ready;
+  assign stall = rd_valid && !rd_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       rd_valid <= 1'b0;
       rd_last <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_last <= 1'b0;
       done <= 1'b0;
     end
     else begin
-      if (start) begin
-        header_pending <= 1'b1;
-        rd_last <= 1'b0;
+      rd_valid <= stall || skid_valid || move || header_shown;
+      skid_valid <= stall && (skid_valid || move);
+      if (!stall) begin
+        if (skid_valid)
+          rd_last <= skid_last;
+        else if (next_load)
+          rd_last <= next_last;
       end
-      else if (header_pending) begin
-        if (arrive) begin
-          header_pending <= 1'b0;
-          rd_valid <= 1'b1;
-        end
-      end
-      else if (move) begin
-        rd_valid <= 1'b1;
-        rd_last <= buffer_last[read_pointer];
-      end
-      else if (take) begin
-        rd_valid <= 1'b0;
-      end
+      if (move)
+        skid_last <= next_last;
       done <= transfer && rd_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start)
-      rd_data <= header;
-    else if (move)
-      rd_data <= buffer_data[read_pointer];
+    if (!stall) begin
+      if (skid_valid)
+        rd_data <= skid_data;
+      else if (next_load)
+        rd_data <= next_data;
+    end
+    if (move)
+      skid_data <= next_data;
   end
 
+  // checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(start && (busy || issue_bin != 11'd0)))
@@ -170,7 +209,24 @@ module readout (
         else $error("readout: drain data from two banks in one cycle");
       assert (!(arrive && buffered == 3'(DEPTH)))
         else $error("readout: word buffer overflow");
+      assert (!(skid_valid && move))
+        else $error("readout: word moved into a full skid register");
+      assert (!(header_load && (rd_valid || skid_valid)))
+        else $error("readout: header loaded over a word");
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) start |=> $stable(header))
+    else $error("readout: header changed on the edge after the start");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   stall |=> rd_valid && $stable(rd_data) && $stable(rd_last))
+    else $error("readout: rd_data or rd_last moved while stalled");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   skid_valid && !stall
+                   |=> rd_valid && rd_data == $past(skid_data) && rd_last == $past(skid_last))
+    else $error("readout: skid word not passed to the output register");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   skid_valid && stall |=> skid_valid && $stable(skid_data) && $stable(skid_last))
+    else $error("readout: skid word lost or changed while stalled");
 
 endmodule

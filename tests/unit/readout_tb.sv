@@ -169,10 +169,11 @@ module readout_tb;
     first = cycle;
     @(negedge clk);
     start = 1'b0;
-    header = $urandom;
     if (!busy)
       fail("busy low after start");
-    repeat (3) @(negedge clk);
+    @(negedge clk);
+    header = $urandom;
+    repeat (2) @(negedge clk);
     if (!rd_valid && rst_n)
       fail("header not valid on the third edge after the start edge");
     while (!done)
