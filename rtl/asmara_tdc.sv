@@ -109,6 +109,7 @@ module asmara_tdc #(
   // In code-density mode with the start as source, stop 0's encoder takes the start's
   // thermometer, so the start is counted through stop 0's pipeline and hit buffer.
   logic                       start_as_stop0;
+  logic                       start_as_stop0_q;
   logic [CHANNELS-1:0][127:0] encoder_therm;
   logic [CHANNELS-1:0]        encoded_valid;
   logic [CHANNELS-1:0]        encoded_set;
@@ -116,9 +117,19 @@ module asmara_tdc #(
 
   assign start_as_stop0 = cd_mode && cd_source;
 
+  // The select is registered beside the encoder and lags the mode by one edge. The mode changes
+  // only on the edge that starts a run, and no hit is accepted in the cycle after it.
+  always_ff @(posedge tdc_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      start_as_stop0_q <= 1'b0;
+    end else begin
+      start_as_stop0_q <= start_as_stop0;
+    end
+  end
+
   always_comb begin
     encoder_therm    = therm_q;
-    encoder_therm[0] = start_as_stop0 ? therm_q[START] : therm_q[0];
+    encoder_therm[0] = start_as_stop0_q ? therm_q[START] : therm_q[0];
   end
 
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_encoder
@@ -231,7 +242,11 @@ module asmara_tdc #(
 
   // E6 to E8: coarse count, start time and flight calculation
   logic [23:0]               coarse;
+  logic                      start_opens;
+  logic [31:0]               window_offset;
+  logic [4:0]                window_shift;
   logic [39:0]               start_time;
+  logic [4:0]                start_shift;
   logic [N_STOP-1:0]         flight_valid;
   logic [N_STOP-1:0]         flight_set;
   logic [N_STOP-1:0][10:0]   flight_bin;
@@ -243,12 +258,17 @@ module asmara_tdc #(
   );
 
   start_join u_start_join (
-    .clk        (tdc_clk),
-    .rst_n      (core_rst_n),
-    .in_valid   (fine_valid[START]),
-    .in_fine    (fine[START]),
-    .coarse     (coarse),
-    .start_time (start_time)
+    .clk           (tdc_clk),
+    .rst_n         (core_rst_n),
+    .start_opens   (start_opens),
+    .window_offset (window_offset),
+    .window_shift  (window_shift),
+    .lookup_valid  (lookup_valid[START]),
+    .in_valid      (fine_valid[START]),
+    .in_fine       (fine[START]),
+    .coarse        (coarse),
+    .start_time    (start_time),
+    .start_shift   (start_shift)
   );
 
   // capture-cycle mode for the later stages
@@ -286,21 +306,20 @@ module asmara_tdc #(
     end
 
     flight_calc u_flight (
-      .clk        (tdc_clk),
-      .rst_n      (core_rst_n),
-      .in_valid   (fine_valid[k]),
-      .in_set     (fine_set[k]),
-      .in_fine    (fine[k]),
-      .in_code    (fine_code[k]),
-      .coarse     (coarse),
-      .start_time (start_time),
-      .offset     (offset),
-      .shift      (shift),
-      .cd_mode    (flight_cd_mode),
-      .cd_channel (cd_channel),
-      .out_valid  (flight_valid[k]),
-      .out_set    (flight_set[k]),
-      .out_bin    (flight_bin[k])
+      .clk         (tdc_clk),
+      .rst_n       (core_rst_n),
+      .in_valid    (fine_valid[k]),
+      .in_set      (fine_set[k]),
+      .in_fine     (fine[k]),
+      .in_code     (fine_code[k]),
+      .coarse      (coarse),
+      .start_time  (start_time),
+      .start_shift (start_shift),
+      .cd_mode     (flight_cd_mode),
+      .cd_channel  (cd_channel),
+      .out_valid   (flight_valid[k]),
+      .out_set     (flight_set[k]),
+      .out_bin     (flight_bin[k])
     );
   end
 
@@ -438,6 +457,9 @@ module asmara_tdc #(
     .run_cd_source      (cd_source),
     .active_half        (active_half),
     .table_gap          (table_gap),
+    .start_opens        (start_opens),
+    .window_offset      (window_offset),
+    .window_shift       (window_shift),
     .flight_valid       (flight_valid),
     .flight_set         (flight_set),
     .flight_lost        (drop | refuse),

@@ -9,8 +9,7 @@ module flight_calc (
   input  logic [23:0] coarse,
 
   input  logic [39:0] start_time,
-  input  logic [31:0] offset,
-  input  logic [4:0]  shift,
+  input  logic [4:0]  start_shift,
   input  logic        cd_mode,
   input  logic [3:0]  cd_channel,
 
@@ -42,14 +41,10 @@ module flight_calc (
   logic [39:0] join_time;
   logic [6:0]  join_code;
 
-  logic [39:0] minus_start;
-  logic [39:0] minus_offset;
-  logic [39:0] row_sum;
-  logic [39:0] row_carry;
-
   logic        distance_valid;
   logic        distance_set;
   logic [39:0] distance;
+  logic [4:0]  distance_shift;
   logic [6:0]  distance_code;
 
   logic [39:0] shifted;
@@ -74,14 +69,9 @@ module flight_calc (
     join_code <= in_code[6:0] | {7{in_code[7]}};
   end
 
-  // E7: time - start - offset, one carry-save layer and one prefix add
-  // The start time is read here, one edge after the joins, so a stop joined on the same edge as
-  // the start already sees the new start time.
-
-  assign minus_start  = ~start_time;
-  assign minus_offset = ~{8'd0, offset};
-  assign row_sum      = join_time ^ minus_start ^ minus_offset;
-  assign row_carry    = (join_time & minus_start) | (join_time & minus_offset) | (minus_start & minus_offset);
+  // E7: time - start, the offset already in the start time
+  // The start time and shift are read here, one edge after the joins, so a stop joined on the same
+  // edge as the start already sees its window's values.
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -94,13 +84,14 @@ module flight_calc (
   end
 
   always_ff @(posedge clk) begin
-    distance      <= prefix_add(row_sum, {row_carry[38:0], 1'b1}, 1'b1);
-    distance_code <= join_code;
+    distance       <= prefix_add(join_time, ~start_time, 1'b1);
+    distance_shift <= start_shift;
+    distance_code  <= join_code;
   end
 
   // E8: range check and shift to bin
 
-  assign shifted  = distance >> shift;
+  assign shifted  = distance >> distance_shift;
   assign in_range = ~|shifted[39:11];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -121,7 +112,7 @@ module flight_calc (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) shift <= 5'd24)
-    else $error("flight_calc: shift %0d above 24", shift);
+  assert property (@(posedge clk) disable iff (!rst_n) distance_shift <= 5'd24)
+    else $error("flight_calc: shift %0d above 24", distance_shift);
 
 endmodule

@@ -25,6 +25,10 @@ module sweep_ctrl #(
   output logic                   active_half,
   output logic                   table_gap,
 
+  output logic                   start_opens,
+  output logic [31:0]            window_offset,
+  output logic [4:0]             window_shift,
+
   input  logic [N_STOP-1:0]      flight_valid,
   input  logic [N_STOP-1:0]      flight_set,
   input  logic [N_STOP-1:0]      flight_lost,
@@ -115,8 +119,18 @@ module sweep_ctrl #(
 
   assign span_sum = {4'd0, offset} + (36'd1 << (6'd11 + {1'b0, shift}));
 
+  // window offset and shift, two edges behind the registers like the window length
+  logic [31:0] offset_delayed;
+  logic [4:0]  shift_delayed;
+
+  always_ff @(posedge clk) begin
+    offset_delayed <= offset;
+    shift_delayed  <= shift;
+    window_offset  <= offset_delayed;
+    window_shift   <= shift_delayed;
+  end
+
   // hit acceptance between E1 and E2
-  logic start_opens;
   logic cd_opens;
   logic window_holds;
 
