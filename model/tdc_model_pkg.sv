@@ -90,6 +90,10 @@ package tdc_model_pkg;
     bit [23:0] cd_window_reg;
     bit [5:0]  irq_enable;
 
+    // OFFSET and SHIFT as they stood after edges cycle - 1 and cycle - 2
+    bit [31:0] offset_history[2];
+    bit [4:0]  shift_history[2];
+
     // interrupt status, with a flag for bits that the ports cannot settle
     bit [5:0]  irq_value;
     bit [5:0]  irq_unsure;
@@ -189,6 +193,8 @@ package tdc_model_pkg;
       shift_reg = 0;
       cd_window_reg = 1;
       irq_enable = 0;
+      offset_history = '{0, 0};
+      shift_history = '{0, 0};
       irq_value = 0;
       irq_unsure = 0;
       for (int b = 0; b < NUM_IRQ; b++) begin
@@ -430,6 +436,10 @@ package tdc_model_pkg;
     function void step(bit trig, bit start_hit, bit [127:0] start_therm,
                        bit [MAX_STOP-1:0] stop_hit, bit [128*MAX_STOP-1:0] stop_therm);
       cycle++;
+      offset_history[1] = offset_history[0];
+      offset_history[0] = offset_reg;
+      shift_history[1] = shift_history[0];
+      shift_history[0] = shift_reg;
       if (in_reset)
         return;
       while (writes.size() > 0 && writes[0].apply_edge <= cycle) begin
@@ -604,7 +614,8 @@ package tdc_model_pkg;
         end
       end
 
-      // start
+      // The start fixes OFFSET and SHIFT as they stood after edge cycle - 2. A write applied on the
+      // edge before or on this one counts from the next window.
       if (start_hit && armed && cycle >= armed_from && !mode_cd) begin
         int code = $countones(start_therm);
         int code7 = (code > 127) ? 127 : code;
@@ -612,9 +623,9 @@ package tdc_model_pkg;
         window_open = 1;
         window_cd = 0;
         window_first = cycle;
-        window_offset = offset_reg;
-        window_shift = shift_reg;
-        window_last = cycle + window_length(offset_reg, shift_reg) - 1;
+        window_offset = offset_history[1];
+        window_shift = shift_history[1];
+        window_last = cycle + window_length(window_offset, window_shift) - 1;
         if (verbose)
           $display("MODEL window %0d..%0d", window_first, window_last);
         start_time = {cycle[23:0], 16'h0000} - {24'h0, lookup(n_stop, code7)};

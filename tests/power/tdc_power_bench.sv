@@ -160,7 +160,20 @@ module tdc_power_bench
   int    stall_points[$];
   int    stall_length;
 
+  // reader patterns
+  localparam int READY_RATE = 0;
+  localparam int READY_TOGGLE = 1;
+  localparam int READY_AFTER_WORD = 2;
+  localparam int READY_BURSTS = 3;
+
+  int    ready_mode;
+  int    after_word_most;
+  int    burst_left;
+  bit    burst_level;
+
   function automatic void plan_touch(longint cycle);
+    if (cycle <= model.cycle + 1)
+      fail($sformatf("input planned for edge %0d, already driven", cycle));
     if (!plan.exists(cycle))
       plan[cycle] = '0;
   endfunction
@@ -174,6 +187,19 @@ module tdc_power_bench
     plan_touch(cycle);
     plan[cycle].start = 1;
     plan[cycle].start_code = code[7:0];
+  endfunction
+
+  // The simulator inserts a missing key on a read, so these look before they read.
+  function automatic bit planned_start(longint cycle);
+    if (!plan.exists(cycle))
+      return 0;
+    return plan[cycle].start;
+  endfunction
+
+  function automatic bit planned_stop(longint cycle, int channel);
+    if (!plan.exists(cycle))
+      return 0;
+    return plan[cycle].stop[channel];
   endfunction
 
   function automatic void plan_stop(longint cycle, int channel, int code);
@@ -219,7 +245,18 @@ module tdc_power_bench
       rd_ready <= 1'b0;
     end else begin
       bit [31:0] draw = edge_random();
-      rd_ready <= ready_rate >= 65536 || int'(draw[15:0]) < ready_rate;
+      case (ready_mode)
+        READY_TOGGLE: rd_ready <= !rd_ready;
+        READY_BURSTS: begin
+          if (burst_left == 0) begin
+            burst_level = !burst_level;
+            burst_left = burst_level ? 1 + int'(draw[3:0]) % 12 : 1 + int'(draw[7:4]) % 8;
+          end
+          burst_left--;
+          rd_ready <= burst_level;
+        end
+        default: rd_ready <= ready_rate >= 65536 || int'(draw[15:0]) < ready_rate;
+      endcase
     end
   endfunction
 
@@ -231,12 +268,46 @@ module tdc_power_bench
   logic [31:0] prior_data;
   int          spectra_seen;
   longint      spectrum_total;
+  longint      expected_total;
   int          count_mismatches;
+  bit          header_timed;
+  int          header_stall;
+  longint      header_release;
+  int          headers_timed;
+  longint      header_latency_high;
+  bit [31:0]   streamed_header;
+  int unsigned streamed[NUM_BINS];
 
   function automatic void readout_restart();
     word_index = -1;
     prior_valid = 0;
     prior_ready = 0;
+    header_timed = 0;
+  endfunction
+
+  // With no late drain the header must be valid within 20 cycles of the switch. A switch that
+  // waited for the other set may be seen by the block an edge or two after the model takes it.
+  function automatic void time_header();
+    spectrum_t s = model.waiting[0];
+    longint latency = model.cycle - 1 - s.switch_edge;
+    header_timed = 1;
+    header_release = model.cycle + header_stall - 1;
+    if (s.drain != DRAIN_NONE)
+      return;
+    if (s.edge_exact) begin
+      headers_timed++;
+      if (latency > header_latency_high)
+        header_latency_high = latency;
+    end
+    if (latency > 20 + (s.edge_exact ? 0 : 2))
+      fail($sformatf("header valid %0d cycles after the switch on edge %0d with no late drain", latency, s.switch_edge));
+  endfunction
+
+  function automatic longint model_total();
+    longint total = 0;
+    for (int i = 0; i < NUM_BINS; i++)
+      total += model.counts[model.waiting[0].set][i];
+    return total;
   endfunction
 
   function automatic void watch_readout();
@@ -252,6 +323,12 @@ module tdc_power_bench
     end
     if (prior_valid && !prior_ready && (rd_valid !== 1'b1 || rd_data !== prior_data || rd_last !== prior_last))
       fail("readout word moved while rd_ready was low");
+    if (word_index >= 0 && prior_ready && rd_ready === 1'b1 && rd_valid !== 1'b1)
+      fail($sformatf("stream paused before bin %0d while rd_ready stayed high", word_index));
+    if (rd_valid && word_index < 0 && !header_timed && model.readout_pending())
+      time_header();
+    if (header_stall > 0 && word_index < 0 && model.readout_pending() && (!header_timed || model.cycle < header_release))
+      ready_hold = 1;
     if (rd_valid && rd_ready === 1'b1) begin
       if (!model.readout_pending())
         fail($sformatf("readout word %h with no spectrum due", rd_data));
@@ -264,6 +341,9 @@ module tdc_power_bench
           fail("rd_last on a header");
         word_index = 0;
         spectrum_total = 0;
+        expected_total = model_total();
+        streamed_header = rd_data;
+        header_timed = 0;
         count_mismatches = 0;
       end else begin
         int unsigned expected = model.take_count(word_index);
@@ -277,14 +357,20 @@ module tdc_power_bench
         if (rd_last !== (word_index == NUM_BINS - 1))
           fail($sformatf("rd_last %b on bin %0d", rd_last, word_index));
         spectrum_total += rd_data;
+        streamed[word_index] = rd_data;
         foreach (stall_points[i])
           if (stall_points[i] == word_index)
             ready_hold = stall_length;
+        if (ready_mode == READY_AFTER_WORD)
+          ready_hold = 1 + int'(edge_random() % after_word_most);
         word_index++;
         if (word_index == NUM_BINS) begin
           model.readout_done();
           spectra_seen++;
-          note($sformatf("spectrum of %0d counts streamed", spectrum_total));
+          note($sformatf("spectrum %h of %0d counts streamed, %0d bins differ from the model", streamed_header,
+                         spectrum_total, count_mismatches));
+          if (spectrum_total != expected_total)
+            fail($sformatf("spectrum of %0d counts streamed, the set held %0d", spectrum_total, expected_total));
           word_index = -1;
         end
       end
@@ -620,7 +706,8 @@ module tdc_power_bench
       n++;
     end
     if (n >= limit)
-      fail($sformatf("no quiet state after %0d edges (%0d spectra waiting)", limit, model.waiting.size()));
+      fail($sformatf("no quiet state after %0d edges (%0d spectra waiting, %0d planned edges, armed %0d, open %0d)",
+                     limit, model.waiting.size(), plan.size(), model.armed, model.window_open));
     tick(8);
   endtask
 
@@ -1473,6 +1560,553 @@ module tdc_power_bench
     read_tables();
   endtask
 
+  // stops and binning for the window tests
+  typedef struct {
+    longint sampled;
+    int     channel;
+    int     code;
+  } stop_t;
+
+  stop_t window_stops[$];
+
+  function automatic int code7_of(int code);
+    return (code > 127) ? 127 : code;
+  endfunction
+
+  // bin of one stop under a given OFFSET and SHIFT, or -1 out of range
+  function automatic int flight_bin(bit [31:0] offset, bit [4:0] shift, longint start_edge, int start_code,
+                                    stop_t stop);
+    bit [39:0] start_time = {start_edge[23:0], 16'h0} - {24'h0, model.lookup(n_stop, code7_of(start_code))};
+    bit [39:0] stop_time = {stop.sampled[23:0], 16'h0} - {24'h0, model.lookup(stop.channel, code7_of(stop.code))};
+    bit [39:0] distance = stop_time - start_time - {8'h0, offset};
+    if ({24'h0, distance} >= (64'd1 << (11 + shift)))
+      return -1;
+    return int'(distance >> shift);
+  endfunction
+
+  // Stops from edge `from` on that the other setting would move: in the window, to another bin or
+  // out of range, and by the other window length, into or out of the window.
+  int bins_moved;
+  int lengths_moved;
+  int length_cases;
+
+  function automatic void stops_moved(longint m, int start_code, longint from, bit [31:0] offset_kept,
+                                      bit [4:0] shift_kept, bit [31:0] offset_other, bit [4:0] shift_other);
+    int length_kept = model.window_length(offset_kept, shift_kept);
+    int length_other = model.window_length(offset_other, shift_other);
+    bins_moved = 0;
+    lengths_moved = 0;
+    foreach (window_stops[i])
+      if (window_stops[i].sampled >= from) begin
+        int bin_kept = flight_bin(offset_kept, shift_kept, m, start_code, window_stops[i]);
+        int bin_other = flight_bin(offset_other, shift_other, m, start_code, window_stops[i]);
+        bit in_kept = window_stops[i].sampled < m + length_kept;
+        bit in_other = window_stops[i].sampled < m + length_other;
+        if (in_kept && bin_kept != bin_other)
+          bins_moved++;
+        if ((in_kept && !in_other && bin_kept >= 0) || (in_other && !in_kept && bin_other >= 0))
+          lengths_moved++;
+      end
+  endfunction
+
+  function automatic void plan_window_stops(longint m, int span, int per_edge);
+    window_stops.delete();
+    for (int j = 0; j < span; j++)
+      for (int i = 0; i < per_edge; i++) begin
+        stop_t stop;
+        stop.sampled = m + j;
+        stop.channel = test_range(0, n_stop - 1);
+        stop.code = test_range(0, 128);
+        if (planned_stop(stop.sampled, stop.channel))
+          continue;
+        plan_stop(stop.sampled, stop.channel, stop.code);
+        window_stops.push_back(stop);
+      end
+  endfunction
+
+  // A setting that moves the stops: the offset differs by at least four cycles and the window
+  // length by at least three.
+  task automatic other_setting(bit [31:0] offset, bit [4:0] shift, bit keep_offset, bit keep_shift,
+                               output bit [31:0] new_offset, output bit [4:0] new_shift);
+    int offset_step;
+    int length_step;
+    do begin
+      new_offset = keep_offset ? offset : ((32'(test_range(20, 48)) << 16) | 32'(test_range(0, 65535)));
+      new_shift = keep_shift ? shift : 5'(test_range(8, 10));
+      offset_step = int'(new_offset >> 16) - int'(offset >> 16);
+      length_step = model.window_length(new_offset, new_shift) - model.window_length(offset, shift);
+    end while ((!keep_shift && new_shift == shift) || (!keep_offset && (offset_step < 4 && offset_step > -4))
+               || (length_step < 3 && length_step > -3));
+  endtask
+
+  function automatic int max_length(bit [31:0] offset_a, bit [4:0] shift_a, bit [31:0] offset_b, bit [4:0] shift_b);
+    int a = model.window_length(offset_a, shift_a);
+    int b = model.window_length(offset_b, shift_b);
+    return (a > b) ? a : b;
+  endfunction
+
+  task automatic write_setting(bit [31:0] offset, bit [4:0] shift, bit offset_first, output longint first_access);
+    if (offset_first) begin
+      reg_write(REG_OFFSET, offset);
+      first_access = access_edge;
+      reg_write(REG_SHIFT, shift);
+    end else begin
+      reg_write(REG_SHIFT, shift);
+      first_access = access_edge;
+      reg_write(REG_OFFSET, offset);
+    end
+  endtask
+
+  task automatic check_window(longint m, bit [31:0] offset, bit [4:0] shift);
+    if (model.window_first != m || model.window_offset != offset || model.window_shift != shift)
+      fail($sformatf("model window from edge %0d with OFFSET %h SHIFT %0d, expected edge %0d OFFSET %h SHIFT %0d",
+                     model.window_first, model.window_offset, model.window_shift, m, offset, shift));
+  endtask
+
+  int sensitive_cases;
+  int window_cases;
+
+  function automatic string setting_name(bit offset, bit shift);
+    if (offset && shift)
+      return "OFFSET and SHIFT";
+    return offset ? "OFFSET" : "SHIFT";
+  endfunction
+
+  function automatic void judge_case(string label);
+    window_cases++;
+    if (bins_moved > 0)
+      sensitive_cases++;
+    if (lengths_moved > 0)
+      length_cases++;
+    note($sformatf("%s: the other setting moves %0d stops to another bin and %0d by the window length", label,
+                   bins_moved, lengths_moved));
+  endfunction
+
+  // OFFSET and SHIFT written while the window is open
+  task automatic write_in_window(bit both);
+    bit [31:0] offset = model.offset_reg;
+    bit [4:0]  shift = model.shift_reg;
+    bit [31:0] new_offset;
+    bit [4:0]  new_shift;
+    int        length = model.window_length(offset, shift);
+    int        start_code = test_range(0, 128);
+    longint    arm_edge = model.cycle + 3;
+    longint    m = arm_edge + 2;
+    longint    first_access;
+    other_setting(offset, shift, 0, !both, new_offset, new_shift);
+    plan_trigger(arm_edge);
+    plan_start(m, start_code);
+    plan_window_stops(m, max_length(offset, shift, new_offset, new_shift) + 3, 2);
+    wait_edge(m + test_range(1, (length > 30) ? length - 28 : 2));
+    if (both)
+      write_setting(new_offset, new_shift, test_range(0, 1), first_access);
+    else begin
+      reg_write(REG_OFFSET, new_offset);
+      first_access = access_edge;
+    end
+    check_window(m, offset, shift);
+    stops_moved(m, start_code, first_access - 6, offset, shift, new_offset, new_shift);
+    judge_case($sformatf("window %0d..%0d, %s written from access edge %0d", m, m + length - 1,
+                         setting_name(1, both), first_access));
+    wait_edge(m + max_length(offset, shift, new_offset, new_shift) + 4);
+    wait_quiet();
+  endtask
+
+  // a write landing around the close, with the last stops of the window still in the pipeline
+  task automatic write_at_close(int lead, int which);
+    bit [31:0] offset = model.offset_reg;
+    bit [4:0]  shift = model.shift_reg;
+    bit [31:0] new_offset;
+    bit [4:0]  new_shift;
+    int        length = model.window_length(offset, shift);
+    int        start_code = test_range(0, 128);
+    longint    arm_edge = model.cycle + 3;
+    longint    m = arm_edge + 2;
+    longint    close;
+    longint    first_access;
+    other_setting(offset, shift, which == 1, which == 0, new_offset, new_shift);
+    plan_trigger(arm_edge);
+    plan_start(m, start_code);
+    plan_window_stops(m, length + 3, 1);
+    for (int j = length - 6; j < length; j++)
+      for (int i = 0; i < 3; i++) begin
+        stop_t stop;
+        stop.sampled = m + j;
+        stop.channel = test_range(0, n_stop - 1);
+        stop.code = test_range(0, 128);
+        if (!planned_stop(stop.sampled, stop.channel)) begin
+          plan_stop(stop.sampled, stop.channel, stop.code);
+          window_stops.push_back(stop);
+        end
+      end
+    close = m + length;
+    wait_edge(close - lead);
+    case (which)
+      0: reg_write(REG_OFFSET, new_offset);
+      1: reg_write(REG_SHIFT, new_shift);
+      default: write_setting(new_offset, new_shift, 1, first_access);
+    endcase
+    if (which != 2)
+      first_access = access_edge;
+    check_window(m, offset, shift);
+    stops_moved(m, start_code, first_access - 6, offset, shift, new_offset, new_shift);
+    judge_case($sformatf("%s written, access %0d edges after the close on edge %0d", setting_name(which != 1, which != 0),
+                         first_access - close, close));
+    wait_edge(close + 4);
+    wait_quiet();
+  endtask
+
+  // A single write with the sweep armed and the start placed from the write's access phase. The
+  // bridge performs it on the second or third edge after the access phase starts, so a start two or
+  // three edges after that keeps the old setting and one six or more edges after takes the new.
+  // Four and five are left open.
+  task automatic write_before_start(int delay, bit shift_only);
+    bit [31:0] offset = model.offset_reg;
+    bit [4:0]  shift = model.shift_reg;
+    bit [31:0] new_offset;
+    bit [4:0]  new_shift;
+    int        start_code = test_range(0, 128);
+    longint    arm_edge = model.cycle + 3;
+    longint    m;
+    other_setting(offset, shift, shift_only, !shift_only, new_offset, new_shift);
+    plan_trigger(arm_edge);
+    wait_edge(arm_edge + 2);
+    pclk_ticks(3);
+    fork
+      if (shift_only)
+        reg_write(REG_SHIFT, new_shift);
+      else
+        reg_write(REG_OFFSET, new_offset);
+      begin
+        wait (access_open);
+        m = access_edge + delay;
+        plan_start(m, start_code);
+        plan_window_stops(m, max_length(offset, shift, new_offset, new_shift) + 3, 2);
+      end
+    join
+    wait_edge(m + 1);
+    if (delay <= 3) begin
+      check_window(m, offset, shift);
+      stops_moved(m, start_code, m, offset, shift, new_offset, new_shift);
+    end else begin
+      check_window(m, new_offset, new_shift);
+      stops_moved(m, start_code, m, new_offset, new_shift, offset, shift);
+    end
+    judge_case($sformatf("%s written, start %0d edges after its access, %s setting", setting_name(!shift_only, shift_only),
+                         delay, (delay <= 3) ? "old" : "new"));
+    wait_edge(m + max_length(offset, shift, new_offset, new_shift) + 4);
+    wait_quiet();
+  endtask
+
+  task automatic test_window_write();
+    int delays[6] = '{2, 3, 6, 7, 8, 9};
+    sensitive_cases = 0;
+    window_cases = 0;
+    length_cases = 0;
+    configure(1, (32'd20 << 16) | 32'(test_range(0, 65535)), 9, 1);
+    start_acq(0, 0);
+
+    for (int i = 0; i < 6; i++)
+      write_in_window(i % 2);
+    for (int lead = 6; lead >= -2; lead--)
+      write_at_close(lead, (lead + 6) % 3);
+    foreach (delays[i]) begin
+      write_before_start(delays[i], 0);
+      write_before_start(delays[i], 1);
+    end
+
+    stop_acq();
+    wait_quiet();
+    note($sformatf("of %0d cases, %0d bin some stop differently under the other setting and %0d move one by the length",
+                   window_cases, sensitive_cases, length_cases));
+    if (sensitive_cases < window_cases || length_cases < window_cases / 2)
+      fail("too few cases in which the setting matters");
+  endtask
+
+  // Four stops a cycle, one for each bank, so that no hit waits for its bank and no spectrum has a
+  // late drain. With SHIFT 9 and the default tables a stop lands in bin 128 * cycles + start code - code.
+  task automatic spread_sweep();
+    longint arm_edge = model.cycle + 3;
+    longint m = arm_edge + 2;
+    int     length = window_length();
+    int     start_code = test_range(0, 127);
+    plan_trigger(arm_edge);
+    plan_start(m, start_code);
+    for (int j = 0; j < length; j++) begin
+      int channels[$];
+      int lanes[4] = '{0, 1, 2, 3};
+      for (int k = 0; k < n_stop; k++)
+        channels.push_back(k);
+      channels.shuffle();
+      lanes.shuffle();
+      for (int i = 0; i < 4; i++)
+        plan_stop(m + j, channels[i], 4 * test_range(0, 31) + ((start_code - lanes[i]) % 4 + 4) % 4);
+    end
+    wait_edge(m + length + 2);
+  endtask
+
+  task automatic wait_spectra(int count, int limit = 40000);
+    int n = 0;
+    while (spectra_seen < count && n < limit) begin
+      tick();
+      n++;
+    end
+    if (spectra_seen < count)
+      fail($sformatf("%0d spectra streamed after %0d edges, expected %0d", spectra_seen, n, count));
+  endtask
+
+  // a spectrum of three sweeps, with rd_ready held low for `hold` edges once the header is valid
+  task automatic stall_spectrum(int hold);
+    int streamed_before = spectra_seen;
+    header_stall = hold;
+    spread_sweep();
+    spread_sweep();
+    spread_sweep();
+    wait_spectra(streamed_before + 1);
+    header_stall = 0;
+    tick(10);
+  endtask
+
+  task automatic test_readout_stall();
+    int unsigned seq;
+    int streamed_before;
+    longint stall_limit;
+    configure(3, 0, 9, 1);
+    reg_write(REG_IRQ_STATUS, 32'h3F);
+    start_acq(0, 0);
+    seq = model.spectrum_seq;
+    streamed_before = spectra_seen;
+
+    // reader always ready, then toggling
+    stall_spectrum(0);
+    ready_mode = READY_TOGGLE;
+    stall_spectrum(0);
+
+    // rd_ready falling on each word's transfer for one to three cycles
+    ready_mode = READY_AFTER_WORD;
+    after_word_most = 3;
+    stall_spectrum(0);
+    ready_mode = READY_RATE;
+
+    // stalls at the header, the first counts, a middle count and rd_last
+    stall_points = '{0, 1, 2, 3, test_range(4, 2040), 2045, 2046, 2047};
+    stall_length = 1;
+    stall_spectrum(1);
+    stall_length = 9;
+    stall_spectrum(40);
+    stall_points.delete();
+
+    // random stalls
+    ready_mode = READY_BURSTS;
+    stall_spectrum(0);
+    ready_mode = READY_RATE;
+    ready_rate = 30000;
+    stall_spectrum(0);
+    ready_rate = 65536;
+
+    // A long stall while the finished set is read and cleared. The sweeps meanwhile fill the other
+    // set beyond SWEEPS, so the switch is deferred and taken once the stalled readout ends.
+    stall_points = '{test_range(100, 1900)};
+    stall_length = 1500;
+    stall_limit = model.cycle + 4000;
+    spread_sweep();
+    spread_sweep();
+    spread_sweep();
+    while (ready_hold == 0 && model.cycle < stall_limit)
+      tick();
+    stall_points.delete();
+    for (int i = 0; i < 5; i++)
+      spread_sweep();
+    reg_check(REG_STATUS);
+    reg_check(REG_SWEEP_COUNT);
+    if (!model.switch_waited)
+      fail("switch not deferred during the stall");
+    ready_mode = READY_BURSTS;
+    wait_spectra(spectra_seen + 2);
+    ready_mode = READY_RATE;
+
+    // a partial spectrum on a stop, read with random stalls
+    spread_sweep();
+    ready_rate = 20000;
+    stop_acq();
+    wait_quiet();
+    ready_rate = 65536;
+
+    reg_check(REG_IRQ_STATUS);
+    reg_check(REG_STATUS);
+    if (spectra_seen - streamed_before != int'(model.spectrum_seq - seq))
+      fail($sformatf("%0d spectra streamed for %0d switches", spectra_seen - streamed_before, model.spectrum_seq - seq));
+    if (headers_timed < 8)
+      fail($sformatf("only %0d headers timed from an exact switch", headers_timed));
+    note($sformatf("%0d headers timed, valid at most %0d cycles after the switch", headers_timed, header_latency_high));
+  endtask
+
+  // Hits on every edge from `first` to `last` not yet driven or planned: the start, stop 0 and two
+  // other stops, each on its own bank in code density.
+  function automatic void every_edge_hits(longint first, longint last);
+    for (longint e = first; e <= last; e++) begin
+      int other = test_range(1, n_stop - 2);
+      if (e <= model.cycle + 1 || planned_start(e))
+        continue;
+      plan_start(e, 4 * int'(e % 32));
+      plan_stop(e, 0, 4 * test_range(0, 31) + 1);
+      plan_stop(e, other, 4 * test_range(0, 31) + 2);
+      plan_stop(e, other + 1, 4 * test_range(0, 31) + 3);
+    end
+  endfunction
+
+  // source hits expected in the accumulating code-density spectrum
+  int source_expected;
+
+  function automatic void plan_density_window(longint trigger_edge, int width);
+    every_edge_hits(trigger_edge - 4, trigger_edge + width + 1);
+    plan_trigger(trigger_edge);
+  endfunction
+
+  task automatic open_density_window(longint trigger_edge, int width, bit source);
+    wait_edge(trigger_edge - 1);
+    check_running(1, source);
+    wait_edge(trigger_edge);
+    if (!model.window_open || !model.window_cd || model.window_first != trigger_edge + 1
+        || model.window_last != trigger_edge + width)
+      fail($sformatf("model opened no code-density window of %0d on the trigger at edge %0d", width, trigger_edge));
+    source_expected += width;
+  endtask
+
+  task automatic density_window(int width, bit source);
+    longint trigger_edge = model.cycle + 6;
+    plan_density_window(trigger_edge, width);
+    open_density_window(trigger_edge, width, source);
+    wait_edge(trigger_edge + width + 6);
+  endtask
+
+  // The source's bins of the last spectrum hold one count for each window edge, and those of the
+  // ignored channel none.
+  function automatic void check_source_bins(bit source, int expected);
+    longint source_total = 0;
+    longint ignored_total = 0;
+    for (int c = 0; c < 128; c++) begin
+      source_total += source ? streamed[n_stop * 128 + c] : streamed[c];
+      ignored_total += source ? streamed[c] : streamed[n_stop * 128 + c];
+    end
+    if (!streamed_header[31])
+      fail($sformatf("header %h on a code-density spectrum", streamed_header));
+    if (source_total != expected || ignored_total != 0)
+      fail($sformatf("CD_SOURCE %0d: %0d counts of the source, expected %0d, and %0d of the ignored channel",
+                     source, source_total, expected, ignored_total));
+    else
+      note($sformatf("CD_SOURCE %0d: %0d counts of the source and none of the ignored channel", source, source_total));
+  endfunction
+
+  task automatic check_running(bit cd, bit source);
+    if (!model.running || model.mode_cd != cd || model.mode_source != source)
+      fail($sformatf("model not running in mode %0d source %0d on edge %0d", cd, source, model.cycle));
+  endtask
+
+  // A stop while a window is open, with ACQ_EN set again before the close. The run ends with the
+  // switch at the close and the next starts on the edge after it in the new mode.
+  task automatic restart_at_close(bit [2:0] mode, output longint restart_edge);
+    reg_write(REG_CTRL, {29'h0, model.cd_source_reg, model.cd_mode_reg, 1'b0});
+    reg_write(REG_CTRL, {29'h0, mode});
+    if (!model.window_open || !model.stopping || !model.acq_en || model.other_busy)
+      fail("restart not written while a window was open with the other set idle");
+    restart_edge = model.window_last + 2;
+  endtask
+
+  task automatic test_cd_source_switch();
+    int     width = 48;
+    int     switched;
+    int     streamed_target;
+    longint restart_edge;
+    longint arm_edge;
+    longint m;
+    source_expected = 0;
+
+    // flight time, then code density from the start from the edge after the last close
+    configure(1000, (32'd70 << 16) | 32'(test_range(0, 65535)), 9, width);
+    start_acq(0, 0);
+    spread_sweep();
+    arm_edge = model.cycle + 3;
+    m = arm_edge + 2;
+    plan_trigger(arm_edge);
+    plan_start(m, test_range(0, 127));
+    plan_window_stops(m, window_length(), 2);
+    wait_edge(m + 4);
+    restart_at_close(3'b111, restart_edge);
+    every_edge_hits(restart_edge - 10, restart_edge);
+    plan_density_window(restart_edge + 1, width);
+    open_density_window(restart_edge + 1, width, 1);
+    wait_edge(restart_edge + width + 8);
+
+    // CD_SOURCE written while running takes effect with the next run
+    reg_write(REG_CTRL, 32'h3);
+    reg_check(REG_STATUS);
+    density_window(width, 1);
+    density_window(width, 1);
+    stop_acq();
+    wait_quiet();
+    check_source_bins(1, source_expected);
+    source_expected = 0;
+
+    // A run from stopped with stop 0 as source. The model starts it on the fourth edge after the
+    // access phase starts and the block on the second or third, and the trigger follows the model's.
+    fork
+      reg_write(REG_CTRL, 32'h3);
+      begin
+        wait (access_open);
+        restart_edge = access_edge + 4;
+        every_edge_hits(access_edge + 2, restart_edge);
+        plan_density_window(restart_edge + 1, width);
+      end
+    join
+    open_density_window(restart_edge + 1, width, 0);
+    wait_edge(restart_edge + width + 8);
+
+    // to the start as source at the close of a long window
+    reg_write(REG_CD_WINDOW, 100);
+    arm_edge = model.cycle + 6;
+    plan_density_window(arm_edge, 100);
+    open_density_window(arm_edge, 100, 0);
+    restart_at_close(3'b111, restart_edge);
+    switched = source_expected;
+    source_expected = 0;
+    streamed_target = spectra_seen + 1;
+    reg_write(REG_CD_WINDOW, width);
+    every_edge_hits(restart_edge - 10, restart_edge);
+    plan_density_window(restart_edge + 1, width);
+    open_density_window(restart_edge + 1, width, 1);
+    wait_edge(restart_edge + width + 8);
+    wait_spectra(streamed_target);
+    check_source_bins(0, switched);
+
+    // back to flight time at the close of a long window, with the start's first hit on the first
+    // armed edge
+    reg_write(REG_CD_WINDOW, 100);
+    arm_edge = model.cycle + 6;
+    plan_density_window(arm_edge, 100);
+    open_density_window(arm_edge, 100, 1);
+    restart_at_close(3'b001, restart_edge);
+    switched = source_expected;
+    source_expected = 0;
+    streamed_target = spectra_seen + 1;
+    reg_write(REG_CD_WINDOW, width);
+    every_edge_hits(restart_edge - 10, restart_edge);
+    plan_trigger(restart_edge + 1);
+    m = restart_edge + 2;
+    plan_start(m, test_range(0, 127));
+    plan_window_stops(m, window_length(), 2);
+    every_edge_hits(m + 1, m + 20);
+    wait_edge(restart_edge);
+    check_running(0, 0);
+    wait_edge(m + window_length() + 4);
+    wait_spectra(streamed_target);
+    check_source_bins(1, switched);
+    stop_acq();
+    wait_quiet();
+    reg_check(REG_STATUS);
+    check_counters();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "registers";
@@ -1503,6 +2137,13 @@ module tdc_power_bench
     ready_rate = 65536;
     ready_hold = 0;
     stall_length = 0;
+    ready_mode = READY_RATE;
+    after_word_most = 1;
+    burst_left = 0;
+    burst_level = 1;
+    headers_timed = 0;
+    header_latency_high = 0;
+    header_stall = 0;
     release_edge = 0;
     init_edge = INIT_WAIT;
     last_rst_change = 0;
@@ -1544,6 +2185,9 @@ module tdc_power_bench
       "counters": test_counters();
       "saturation": test_saturation();
       "memories": test_memories();
+      "window_write": test_window_write();
+      "readout_stall": test_readout_stall();
+      "cd_source_switch": test_cd_source_switch();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

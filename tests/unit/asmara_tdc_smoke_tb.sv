@@ -258,7 +258,7 @@ module asmara_tdc_smoke_tb #(
     presetn = 1'b1;
 
     // registers and a table access during initialization
-    expect_reg(ADDR_ID, 32'h4154_0001 | (N_STOP << 8));
+    expect_reg(ADDR_ID, 32'h4154_0002 | (N_STOP << 8));
     write_reg(ADDR_TABLE0 + 12'h028, 32'h1, 1'b1);
     read_reg(ADDR_TABLE0 + 12'h028, value, 1'b1);
     check(value == 32'd0, "refused table read returns 0");
@@ -346,12 +346,12 @@ module asmara_tdc_smoke_tb #(
       logic error;
       apb(1'b0, ADDR_ID, 32'd0, value, error);
       apb_idle(6);
-      check(!error && value == (32'h4154_0001 | (N_STOP << 8)), "isolated ID read");
+      check(!error && value == (32'h4154_0002 | (N_STOP << 8)), "isolated ID read");
     end
     for (int i = 0; i < 200; i++) begin
       logic error;
       apb(1'b0, ADDR_ID, 32'd0, value, error);
-      check(!error && value == (32'h4154_0001 | (N_STOP << 8)), "back-to-back ID read");
+      check(!error && value == (32'h4154_0002 | (N_STOP << 8)), "back-to-back ID read");
     end
     apb_idle(0);
     for (int kind = 0; kind < 2; kind++) begin
@@ -469,7 +469,7 @@ module asmara_tdc_smoke_tb #(
     read_reg(ADDR_ID, value, 1'b1);
     check(value == 32'd0, "read during rst_n returns 0");
     repeat (4) @(posedge pclk);
-    expect_reg(ADDR_ID, 32'h4154_0001 | (N_STOP << 8));
+    expect_reg(ADDR_ID, 32'h4154_0002 | (N_STOP << 8));
     expect_reg(ADDR_OFFSET, 32'd0);
 
     if (errors == 0) begin
