@@ -85,14 +85,20 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 set_max_delay -ignore_clock_latency $tdc_period -from [get_clocks tdc_clk] -to [get_clocks pclk]
 # the same bound from pclk back to tdc_clk
 set_max_delay -ignore_clock_latency $tdc_period -from [get_clocks pclk] -to [get_clocks tdc_clk]
-# a transfer's held address, data and direction are loaded on or before the pclk edge that raises the
-# request, and the tdc_clk half uses them on the edge after the request leaves its second synchronizer
-# stage, at least two tdc_clk periods later; 1 ns of that is kept for the skew between the stages and
-# the capturing registers
-set_max_delay -ignore_clock_latency [expr {2.0 * $tdc_period - 1.0}] -from [get_cells {u_bridge_pclk.held_*}] -to [get_clocks tdc_clk]
-# read data and error are loaded with the acknowledge, which the pclk half uses after two stages of
-# its own, so they get two pclk periods less the same 1 ns
-set_max_delay -ignore_clock_latency [expr {2.0 * $pclk_period - 1.0}] -from [get_cells {u_bridge_tdc.held_*}] -to [get_clocks pclk]
+# The held words are named as the flat netlist names them. Before synthesis has flattened the
+# design they match nothing, and the bounds above hold them instead.
+set request_words [get_cells -quiet {u_bridge_pclk.held_*}]
+set response_words [get_cells -quiet {u_bridge_tdc.held_*}]
+if {[llength $request_words] && [llength $response_words]} {
+    # a transfer's held address, data and direction are loaded on or before the pclk edge that raises
+    # the request, and the tdc_clk half uses them on the edge after the request leaves its second
+    # synchronizer stage, at least two tdc_clk periods later; 1 ns of that is kept for the skew between
+    # the stages and the capturing registers
+    set_max_delay -ignore_clock_latency [expr {2.0 * $tdc_period - 1.0}] -from $request_words -to [get_clocks tdc_clk]
+    # read data and error are loaded with the acknowledge, which the pclk half uses after two stages of
+    # its own, so they get two pclk periods less the same 1 ns
+    set_max_delay -ignore_clock_latency [expr {2.0 * $pclk_period - 1.0}] -from $response_words -to [get_clocks pclk]
+}
 # the clocks are asynchronous, so hold between them has no meaning; the bounds above stay
 set_false_path -hold -from [get_clocks tdc_clk] -to [get_clocks pclk]
 # likewise no hold check from pclk back to tdc_clk
