@@ -101,9 +101,11 @@ Each line is one register stage. Edge E1 is the port-capture edge.
    * - E5
      - Table data registered at the macro
    * - E6
-     - Time join and flight subtraction
-   * - E7, E8
-     - Offset, range check and shift to bin
+     - Time join. A start's join takes the window's ``OFFSET`` in, from a sum registered at E5
+   * - E7
+     - Flight subtraction, the stop's time less the window's start time
+   * - E8
+     - Range check and shift to bin, with the window's shift carried beside each stop
    * - E9
      - Hit-buffer write, with the head loaded directly when the queue is empty
    * - E10
