@@ -7,12 +7,14 @@ channels, turns every stop into a flight time relative to the sweep's start, and
 the readout port while the next one accumulates. Software configures the block and loads the
 correction tables over APB.
 
-This document states what is seen at the ports and in the registers of release 1.3. It is the
+This document states what is seen at the ports and in the registers of release 1.4. It is the
 reference for the testbench and the reference model. Release 1.2 made its change to three
 registers in metal, and since release 1.3 the change is part of the RTL: ``IRQ_STATUS`` and
 ``IRQ_ENABLE`` have bit 5 (``IRQ_STATUS.TRIG_IGNORED``), and the version field of ``ID`` reads 2.
-Release 1.3 changes nothing at the ports or in the registers, so ``ID`` keeps version 2. Layouts
-built from the RTL of release 1.1 read version 1 and have no bit 5. Cycle numbers count rising edges of ``tdc_clk``. An input is
+Layouts built from the RTL of release 1.1 read version 1 and have no bit 5. Release 1.4 runs
+``tdc_clk`` at 100 or 125 MHz on one layout, and fixes when a write to ``OFFSET`` or ``SHIFT``
+takes effect (item 6 of "Sweeps"), which releases up to 1.3 left open. ``ID`` keeps version 2.
+Every figure below in cycles holds at both frequencies. Cycle numbers count rising edges of ``tdc_clk``. An input is
 said to be sampled on an edge when the block's input register loads it on that edge.
 
 Parameters
@@ -47,7 +49,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 100 MHz.
+     - Core clock, 100 MHz, or 125 MHz in the faster grade.
    * - ``rst_n``
      - in
      - 1
