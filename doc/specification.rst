@@ -564,7 +564,7 @@ repair aimed at 8 ns, with no other change, closed it at +0.204 ns, with clock s
    * - Encoder
      - -1.262 ns, 79
      - +0.242 ns
-     - stop 0's input select registered beside the encoder (first stage, +0.257 ns), below
+     - stop 0's code-density source selected after the encoders, below
    * - Correction add
      - -0.843 ns, 56
      - +0.649 ns
@@ -631,11 +631,15 @@ more keep their logic. Four changes go where the margin stays thin for a structu
   the edge where it meets its start time. Expected: the 162 paths from ``start_time`` to
   ``distance`` (+0.334 ns) lose one full-adder level, about 0.5 ns, and the paths from the
   register file's ``OFFSET`` and ``SHIFT`` into the flight calculators are gone.
-* Stop 0's encoder takes the start's thermometer in code-density mode with the start as source.
-  Its 128-bit select is driven from the sweep controller in the central band (+0.257 ns at the
-  encoder). A copy of the select registered beside the encoder drives it. The mode changes only
-  while acquisition is stopped, and no window opens in the first cycle of a run, so the copy's
-  cycle of delay meets no hit.
+* Stop 0's encoder took the start's thermometer in code-density mode with the start as source,
+  through a 128-bit select driven from the sweep controller in the central band (+0.257 ns at the
+  encoder). A copy of the select registered beside the encoder still left +0.218 ns, the worst
+  path of the layout, because one register drove 128 selects. The encoders now take their own
+  thermometers, and stop 0's pipeline takes the start's code from the start's own encoder at E4,
+  an 8-bit select on a register-to-register path. Both encoders count their thermometers on the
+  same edges, and the tables are bypassed in that mode, so stop 0's lookup keeps its own code.
+  The registered select lags the mode by one edge. The mode changes only on the edge that starts
+  a run, and no hit is accepted in the cycle after it, so the lag meets no hit.
 * The held address, write data and direction of an APB transfer are launched on the ``pclk`` edge
   that raises the request, or earlier. The request passes two synchronizer stages in ``tdc_clk``
   and the access is performed on the edge after the second, so the held words have at least two

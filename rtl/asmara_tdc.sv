@@ -106,31 +106,9 @@ module asmara_tdc #(
   end
 
   // E2, E3: encoders
-  // In code-density mode with the start as source, stop 0's encoder takes the start's
-  // thermometer, so the start is counted through stop 0's pipeline and hit buffer.
-  logic                       start_as_stop0;
-  logic                       start_as_stop0_q;
-  logic [CHANNELS-1:0][127:0] encoder_therm;
   logic [CHANNELS-1:0]        encoded_valid;
   logic [CHANNELS-1:0]        encoded_set;
   logic [CHANNELS-1:0][7:0]   encoded_code;
-
-  assign start_as_stop0 = cd_mode && cd_source;
-
-  // The select is registered beside the encoder and lags the mode by one edge. The mode changes
-  // only on the edge that starts a run, and no hit is accepted in the cycle after it.
-  always_ff @(posedge tdc_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      start_as_stop0_q <= 1'b0;
-    end else begin
-      start_as_stop0_q <= start_as_stop0;
-    end
-  end
-
-  always_comb begin
-    encoder_therm    = therm_q;
-    encoder_therm[0] = start_as_stop0_q ? therm_q[START] : therm_q[0];
-  end
 
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_encoder
     therm_encoder u_encoder (
@@ -138,11 +116,30 @@ module asmara_tdc #(
       .rst_n     (core_rst_n),
       .in_valid  (accept[ch]),
       .in_set    (acc_set),
-      .therm     (encoder_therm[ch]),
+      .therm     (therm_q[ch]),
       .out_valid (encoded_valid[ch]),
       .out_set   (encoded_set[ch]),
       .code      (encoded_code[ch])
     );
+  end
+
+  // start as code-density source
+  // In code-density mode with the start as source, stop 0's pipeline carries the start's code,
+  // which the start's own encoder has made, so the start is counted through stop 0's hit buffer.
+  // The tables are bypassed in that mode, so stop 0's lookup keeps its own code. The select is
+  // registered and lags the mode by one edge; the mode changes only on the edge that starts a
+  // run, and no hit is accepted in the cycle after it.
+  logic start_as_stop0;
+  logic start_as_stop0_q;
+
+  assign start_as_stop0 = cd_mode && cd_source;
+
+  always_ff @(posedge tdc_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      start_as_stop0_q <= 1'b0;
+    end else begin
+      start_as_stop0_q <= start_as_stop0;
+    end
   end
 
   // E4, E5: table lookup, with valid, set and code carried beside it
@@ -169,8 +166,9 @@ module asmara_tdc #(
   end
 
   always_ff @(posedge tdc_clk) begin
-    lookup_code <= encoded_code;
-    fine_code   <= lookup_code;
+    lookup_code    <= encoded_code;
+    lookup_code[0] <= start_as_stop0_q ? encoded_code[START] : encoded_code[0];
+    fine_code      <= lookup_code;
   end
 
   // correction tables and their maintenance port
