@@ -430,3 +430,64 @@ recomputed within 0.2 mW. Runs named below are in the run record "Power on the w
      - minor
      - Corrected in the record.
      - run record "Power on the workload"
+
+125 MHz grade review
+--------------------
+
+The plan of release 1.4 (specification, "125 MHz grade") was reviewed before the RTL was changed,
+against the requirements, the specification, the interface and the run record "125 MHz speed
+grade", with the retargeted layout at hand. The cases worked through were two hits to one bin in
+consecutive cycles at a bank and at the set swap, ``rd_ready`` falling on the edge a word leaves,
+on ``rd_last`` and while the set clears, the table gap around a swap, the SRAM read from the
+falling edge at 8 ns with the 10% derate, a clock-gate enable against the gate's setup and the
+tree's skew, reset release and recovery at 8 ns, scan and the four-state simulation through the
+new registers, writes of ``OFFSET`` and ``SHIFT`` on each edge around a start and back-to-back
+short windows against the queue's depth, the registered code-density select in the first cycles of
+a run, the crossing bounds against the bridge's RTL, and latency and throughput at both grades.
+Those held: no change adds a bank or table stage, the SRAM read keeps about 2.9 ns after its data
+at 8 ns (an estimate on the typical view), a gate enable keeps about 6.2 ns, the new control
+registers reset, a window's values are written before any of its stops reads them, the queue
+never holds more than two entries, the held words have at least two ``tdc_clk`` periods, and the
+latency stays at 14 cycles (112 ns at 125 MHz).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The readout's registers sit 0.7 mm from the east pins. A skid register alone at the port
+       leaves ``rd_ready`` to ``done`` at +0.329 ns, moves the header load (+0.369 ns) or the
+       output path (+0.594 ns) across the same gap, and cannot give the +1.5 ns expected, since
+       only 1.5 to 1.8 ns remain from the pin at 8 ns.
+     - serious
+     - The output register, the skid register, their valid flags, ``rd_last`` and ``done`` form
+       a port group that ``rd_ready`` alone steers. The word buffer moves a word only while the
+       skid register is empty, and the header loads one edge after the start from a registered
+       copy, still shown 19 cycles after the switch. Expected figure restated at +0.5 to +0.8 ns.
+     - extra bench ``test=readout_stall``; sign-off slack of release 1.4 (run record "125 MHz
+       speed grade")
+   * - V2
+     - The changes missed the worst path of their own classes: the encoder's second stage
+       (+0.242 ns), ``start_time`` to ``distance`` (+0.334 ns), the start table's port 1 gate
+       enable (+0.235 ns) and a table's ``init_done`` to its address pins (+0.242 ns). The
+       register file's ``OFFSET`` already sat among the flight calculators.
+     - minor
+     - ``OFFSET`` is folded into the window's start time, so the flight subtraction loses its
+       carry-save layer. The plan states why the encoder, the gate enable and ``init_done`` keep
+       their logic.
+     - run record "125 MHz speed grade", figures by class after the changes
+   * - V3
+     - The 8 ns register budget of 6.7 ns left out 5% of the clock path below the common trunk.
+     - minor
+     - About 6.5 ns.
+     - specification, "125 MHz grade"
+   * - V4
+     - The interface and the integration notes still gave ``tdc_clk`` as 100 MHz only.
+     - minor
+     - Both state the two grades and that the cycle counts hold at both.
+     - interface document; integration notes, "Clocks"
