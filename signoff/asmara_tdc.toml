@@ -18,4 +18,4 @@ gds = "$flow/$stage.gds"
 top = "asmara_tdc_power_tb"
 files = ["model/tdc_model_pkg.sv", "tests/power/tdc_power_bench.sv", "tests/power/asmara_tdc_power_tb.sv"]
 plusargs = ["+test=registers", "+test=counters", "+test=memories", "+test=saturation", "+test=window_write",
-            "+test=readout_stall", "+test=cd_source_switch"]
+            "+test=readout_stall", "+test=cd_source_switch", "+test=short_windows"]

@@ -2107,6 +2107,214 @@ module tdc_power_bench
     check_counters();
   endtask
 
+  // Windows of the shortest length: with SHIFT at most 4 and OFFSET below 2^15, L = 2. The trigger
+  // comes on each close and the next start one or two edges later, so starts are three or four edges
+  // apart. At three the block holds the settings of two windows at once, and at four it takes the
+  // new window's settings on the edge it hands the last window's to the join.
+  typedef struct {
+    longint    start;
+    int        start_code;
+    bit [31:0] offset;
+    bit [4:0]  shift;
+  } short_window_t;
+
+  short_window_t short_planned[$];
+  short_window_t short_last;
+  stop_t         short_stops[$];
+  bit            chain_on;
+  bit [31:0]     chain_offset;
+  bit [4:0]      chain_shift;
+  bit            write_known;
+  longint        write_access;
+  bit [31:0]     written_offset;
+  bit [4:0]      written_shift;
+  int            spacing_count[int];
+  int            changed_count[int];
+  int            moved_count[int];
+
+  // a code binned in range by the window's setting, most often one that the other setting bins
+  // elsewhere or drops
+  function automatic int short_code(short_window_t window, stop_t stop, bit [31:0] other_offset, bit [4:0] other_shift);
+    int in_range[$];
+    int moved[$];
+    int choice = test_range(0, 3);
+    for (int code = 0; code <= 128; code++) begin
+      int bin;
+      stop.code = code;
+      bin = flight_bin(window.offset, window.shift, window.start, window.start_code, stop);
+      if (bin >= 0) begin
+        in_range.push_back(code);
+        if (flight_bin(other_offset, other_shift, window.start, window.start_code, stop) != bin)
+          moved.push_back(code);
+      end
+    end
+    if (choice < 2 && moved.size() > 0)
+      return moved[test_range(0, moved.size() - 1)];
+    if (choice < 3 && in_range.size() > 0)
+      return in_range[test_range(0, in_range.size() - 1)];
+    return test_range(0, 128);
+  endfunction
+
+  function automatic int stops_binned_apart(stop_t stops[$], short_window_t window, short_window_t other);
+    int n = 0;
+    foreach (stops[i])
+      if (flight_bin(window.offset, window.shift, window.start, window.start_code, stops[i])
+          != flight_bin(other.offset, other.shift, window.start, window.start_code, stops[i]))
+        n++;
+    return n;
+  endfunction
+
+  // A write is taken by the windows that start six or more edges after its access phase starts.
+  function automatic void plan_short_window(longint s, bit more);
+    short_window_t window;
+    stop_t         stops[$];
+    if (write_known && s >= write_access + 6) begin
+      chain_offset = written_offset;
+      chain_shift = written_shift;
+      write_known = 0;
+    end
+    window.start = s;
+    window.start_code = test_range(0, 128);
+    window.offset = chain_offset;
+    window.shift = chain_shift;
+    plan_start(s, window.start_code);
+    if (more)
+      plan_trigger(s + 2);
+    for (int i = 0; i < 3; i++) begin
+      stop_t stop;
+      stop.sampled = s + test_range(0, 1);
+      stop.channel = test_range(0, n_stop - 1);
+      if (planned_stop(stop.sampled, stop.channel))
+        continue;
+      stop.code = short_code(window, stop, short_last.offset, short_last.shift);
+      plan_stop(stop.sampled, stop.channel, stop.code);
+      stops.push_back(stop);
+    end
+
+    if (short_last.start >= 0) begin
+      int spacing = int'(s - short_last.start);
+      spacing_count[spacing]++;
+      if (window.offset != short_last.offset || window.shift != short_last.shift) begin
+        changed_count[spacing]++;
+        moved_count[spacing] += stops_binned_apart(stops, window, short_last) + stops_binned_apart(short_stops, short_last, window);
+      end
+    end
+    short_last = window;
+    short_stops = stops;
+    short_planned.push_back(window);
+  endfunction
+
+  task automatic check_short_windows();
+    while (short_planned.size() != 0 && short_planned[0].start <= model.cycle) begin
+      short_window_t window = short_planned.pop_front();
+      check_window(window.start, window.offset, window.shift);
+      if (model.window_last != window.start + 1)
+        fail($sformatf("model window from edge %0d closes after edge %0d", window.start, model.window_last));
+    end
+  endtask
+
+  // Each start is placed two edges ahead, three or four edges after the last. Once a write's access
+  // phase is seen no window starts four or five edges after it, so that the block's write, two or three
+  // edges after the access, and the model's, four after, fall on one side of every window's edge m - 2.
+  // A write whose access lands one edge after a start leaves a longer spacing.
+  function automatic bit start_barred(longint s);
+    return write_known && (s == write_access + 4 || s == write_access + 5);
+  endfunction
+
+  task automatic chain_short_windows(int count);
+    longint s = model.cycle + 5;
+    int     planned = 1;
+    short_last.start = -100;
+    plan_trigger(s - 1);
+    plan_short_window(s, count > 1);
+    while (planned < count) begin
+      tick();
+      check_short_windows();
+      s = model.cycle + 2;
+      if (s - short_last.start < 3 || start_barred(s))
+        continue;
+      if (s - short_last.start == 3 && !start_barred(s + 1)
+          && test_range(0, (write_known && s >= write_access + 6) ? 3 : 1) == 1)
+        continue;
+      planned++;
+      plan_short_window(s, planned < count);
+    end
+    chain_on = 0;
+    while (short_planned.size() != 0) begin
+      tick();
+      check_short_windows();
+    end
+  endtask
+
+  // The bus is left idle for four pclk cycles first, since a transfer that follows another directly
+  // can reach the block up to the eighth edge.
+  task automatic short_writes();
+    while (chain_on) begin
+      bit shift_only = test_range(0, 1);
+      pclk_ticks(4);
+      tick(test_range(0, 12));
+      if (!chain_on)
+        break;
+      written_offset = chain_offset;
+      written_shift = chain_shift;
+      if (shift_only)
+        while (written_shift == chain_shift)
+          written_shift = 5'(test_range(0, 4));
+      else
+        while (written_offset == chain_offset)
+          written_offset = 32'(test_range(0, 32767));
+      fork
+        if (shift_only)
+          reg_write(REG_SHIFT, written_shift);
+        else
+          reg_write(REG_OFFSET, written_offset);
+        begin
+          wait (access_open);
+          write_access = access_edge;
+          write_known = 1;
+        end
+      join
+      while (write_known && chain_on)
+        tick();
+    end
+  endtask
+
+  task automatic test_short_windows();
+    int spectra_before = spectra_seen;
+    int unsigned seq;
+    int longer = 0;
+    int longest = 0;
+    configure(700, 0, 0, 1);
+    start_acq(0, 0);
+    seq = model.spectrum_seq;
+    chain_offset = model.offset_reg;
+    chain_shift = model.shift_reg;
+    write_known = 0;
+    chain_on = 1;
+    fork
+      chain_short_windows(2400);
+      short_writes();
+    join
+    stop_acq();
+    wait_quiet();
+
+    foreach (spacing_count[spacing])
+      if (spacing > 4) begin
+        longer += spacing_count[spacing];
+        longest = spacing;
+      end
+    note($sformatf("start spacings: %0d of three edges, %0d of four, %0d longer (up to %0d); setting changed between consecutive windows %0d times at three and %0d at four, binning %0d and %0d of their stops apart",
+                   spacing_count[3], spacing_count[4], longer, longest, changed_count[3], changed_count[4],
+                   moved_count[3], moved_count[4]));
+    if (spacing_count.exists(1) || spacing_count.exists(2))
+      fail("starts closer than three edges");
+    if (spacing_count[3] < 500 || spacing_count[4] < 500 || changed_count[3] < 50 || changed_count[4] < 50
+        || moved_count[3] < 100 || moved_count[4] < 100)
+      fail("too few windows three and four edges apart, or too few setting changes between them");
+    if (spectra_seen - spectra_before != int'(model.spectrum_seq - seq) || spectra_seen - spectra_before < 4)
+      fail($sformatf("%0d spectra streamed for %0d switches", spectra_seen - spectra_before, model.spectrum_seq - seq));
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "registers";
@@ -2188,6 +2396,7 @@ module tdc_power_bench
       "window_write": test_window_write();
       "readout_stall": test_readout_stall();
       "cd_source_switch": test_cd_source_switch();
+      "short_windows": test_short_windows();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
