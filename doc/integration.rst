@@ -20,11 +20,13 @@ layout, the one that sign-off reads.
    * - ``asmara_tdc.v``
      - Netlist of the signed-off layout, scan stitched
    * - ``asmara_tdc_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``, ``_ff_n40C_1v95.lib``
-     - Timing models in the functional mode, each written in a session of its own
+     - Timing models from the functional constraints at 8 ns, each written in a session of its
+       own. Their arcs do not depend on the period and serve both grades
    * - ``asmara_tdc_ss_100C_1v60.spef``, ``_tt_025C_1v80.spef``, ``_ff_n40C_1v95.spef``
      - Parasitics of sign-off's extraction at each corner
-   * - ``asmara_tdc_func.sdc``, ``asmara_tdc_shift.sdc``
-     - Constraints by mode, as signed off, with every port delay resolved to a plain command
+   * - ``asmara_tdc_func.sdc``, ``asmara_tdc_func125.sdc``, ``asmara_tdc_shift.sdc``
+     - Constraints by mode, as signed off, with every port delay resolved to a plain command:
+       100 MHz, 125 MHz and scan shift
    * - ``dont_use.txt``, ``asmara_tdc.banned.rpt``
      - The restricted cell list, as the cell-list script writes it from the installed Liberty,
        and the banned-cell report of the hand-off netlist
@@ -33,6 +35,48 @@ The mode constraints stand alone: they name each port delay's clock and the regi
 that it counts from, and source nothing. A fresh STA session that reads only the kit's Liberty,
 the SRAM views, the netlist, a corner's SPEF and a mode's SDC gives sign-off's worst slack
 within 2 ps (``make handoff-sta``, run record "Hand-off constraints and timing views").
+
+Speed grades
+------------
+
+The same layout and netlist run ``tdc_clk`` at 100 MHz for an instrument with a 10 MHz reference,
+or at 125 MHz for one with a 12.5 MHz reference. The chip team picks the grade by its reference
+clock and reads the matching constraints. ``pclk`` runs at 50 MHz in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 100 MHz (``func``)
+     - 125 MHz (``func125``)
+   * - Setup slack at ss, 5% OCV, 0.3 ns uncertainty
+     - +2.238 ns
+     - +0.238 ns
+   * - Hold slack at ff and ss
+     - +0.015 and +0.101 ns
+     - the same
+   * - Interpolator bin, one code of 128 taps over a period
+     - 78.1 ps
+     - 62.5 ps
+   * - Latency from capture to the SRAM write, uncontended
+     - 14 cycles, 140 ns
+     - 14 cycles, 112 ns
+   * - Hits counted in steady state
+     - 4 a cycle, 400 million a second
+     - 4 a cycle, 500 million a second
+   * - Readout of a spectrum, one word a cycle
+     - 2,049 cycles, 20.5 us
+     - 2,049 cycles, 16.4 us
+   * - Power on the sign-off workload
+     - 151.2 mW
+     - 180.0 mW
+
+Every figure in cycles in the interface document holds at both grades, among them the 16-cycle
+latency bound, the header within 20 cycles of a switch, the APB ``pready`` on the 4th to 8th
+``pclk`` edge and the resets' minimum length of 120 ns with 12 ``tdc_clk`` and 6 ``pclk`` cycles.
+The port budgets below are the outside world's delays and are the same in nanoseconds at both
+grades, so at 125 MHz the block's own share of each port path is 2 ns shorter while the chip's
+is unchanged.
 
 Outline and pins
 ----------------
@@ -130,9 +174,10 @@ Clocks
 ------
 
 ``tdc_clk`` reaches every flop and SRAM clock pin within the figures below, measured on the routed
-layout with extracted parasitics (``make clock-latency``). ``pclk`` clocks only the APB side of
-the bridge and is asynchronous to ``tdc_clk`` in the functional mode. In the shift mode the tester
-drives both clocks in phase at 25 MHz and they are timed as related.
+layout with extracted parasitics (``make clock-latency``). The tree is the same in both grades.
+``pclk`` clocks only the APB side of the bridge and is asynchronous to ``tdc_clk`` in the
+functional modes. In the shift mode the tester drives both clocks in phase at 25 MHz and they are
+timed as related.
 
 .. list-table::
    :header-rows: 1
@@ -143,30 +188,34 @@ drives both clocks in phase at 25 MHz and they are timed as related.
      - Mean ``tdc_clk`` arrival (ns)
      - Mean ``pclk`` arrival (ns)
    * - ss_100C_1v60
-     - 2.75 to 3.24
-     - 0.49
-     - 2.89
-     - 1.43
+     - 3.09 to 3.54
+     - 0.45
+     - 3.23
+     - 1.06
    * - tt_025C_1v80
-     - 1.52 to 1.80
-     - 0.28
-     - 1.64
-     - 0.81
+     - 1.68 to 1.98
+     - 0.31
+     - 1.83
+     - 0.60
    * - ff_n40C_1v95
-     - 1.03 to 1.21
-     - 0.18
-     - 1.11
-     - 0.55
+     - 1.12 to 1.35
+     - 0.22
+     - 1.24
+     - 0.40
+
+The clock pins see at most 134.8 ps of slew at the typical corner.
 
 The interpolators' capture clocks are matched to the block's insertion delay. Their outputs are
 timed from the mean ``tdc_clk`` arrival with a minimum input delay of 0. In the sign-off of
-release 1.3 their worst hold slack at the fast corner is +62 ps beyond the 50 ps hold
-uncertainty (``ip_stop_therm[135]``); the block's worst hold at that corner, +57 ps, is on an APB
-input. An interpolator's outputs must therefore not change earlier than 62 ps before the block's
-mean arrival: at the fast corner its capture clock plus its shortest clock-to-output may lead the
-block's insertion delay by at most 62 ps. Release 1.3's insertion delay is 0.7 ns shorter at the
-slow corner and 0.3 ns shorter at the fast corner than release 1.2's, so interpolator clocks
-matched to release 1.2 must be matched again.
+release 1.4 their worst hold slack at the fast corner is +15 ps beyond the 50 ps hold uncertainty
+(``ip_stop_therm[1117]``), and it is the block's worst hold at that corner. An interpolator's
+outputs must therefore not change earlier than 15 ps before the block's mean arrival: at the fast
+corner its capture clock plus its shortest clock-to-output may lead the block's insertion delay
+by at most 15 ps, against 62 ps in release 1.3. Release 1.4 aims its west capture registers
+0.1 ns ahead of the other registers instead of 0.2 ns, and its insertion delay is 0.3 ns longer
+at the slow corner and 0.1 ns longer at the fast corner than release 1.3's, so interpolator
+clocks matched to release 1.3 must be matched again. The margin holds at both grades, since hold
+does not depend on the period.
 
 The block gates its own clock: each SRAM port, the hit-buffer rows, the capture registers, the
 banks' read data and the register file's configuration registers and counters sit behind
@@ -186,7 +235,7 @@ Minimum delays are 0 throughout.
 
    * - Ports
      - Clock
-     - Functional mode (ns)
+     - Functional modes, both grades (ns)
      - Shift mode (ns)
    * - ``ip_*``
      - ``tdc_clk``
@@ -222,7 +271,7 @@ Minimum delays are 0 throughout.
      - output 10 of 40
    * - ``rst_n``, ``presetn``
      - none
-     - at most 10 ns to every flop, no hold check
+     - at most one ``tdc_clk`` period (10 or 8 ns) to every flop, no hold check
      - at most 20 ns to every flop, no hold check
 
 The drivers of the inputs are taken as ``sky130_fd_sc_hd__buf_2`` and those of the clocks as
@@ -261,14 +310,20 @@ The supplies are ``VPWR`` and ``VGND`` on met5 straps of 1.6 um at a 27.2 um pit
 pin shapes on ``VPWR`` and 106 on ``VGND``, one on every strap. The abstract obstructs met5 only
 on the straps, and 12 um of met5 between neighbouring straps is open to the chip.
 
-The block draws 150.7 mW on the sign-off workload, in which every stop channel strobes on every
-cycle and the banks take four hits a cycle (run record "Release 1.3"). Sign-off computes it at
-the typical corner, and all of it is drawn from ``VPWR`` at 1.80 V, about 84 mA. Of that, 74.2 mW are the SRAM macros: 38.2 mW
-from their typical view, which charges each port for the clock edges that reach it, and 36.0 mW
-from the figures of 3 mW for each 512x32 and 2 mW for each 256x32 instance. The clock tree and
-its gates draw 26.0 mW, the registers 30.8 mW, the other logic 19.7 mW and leakage 0.2 mW. With
-the supply ideal at every met5 pin the static drop inside the block was 0.03% (0.57 mV), so
-1.97% of the 2% budget per rail is left to the levels above.
+The block draws 151.2 mW at 100 MHz on the sign-off workload, in which every stop channel strobes
+on every cycle and the banks take four hits a cycle (run record "Release 1.4"). Sign-off computes
+it at the typical corner, and all of it is drawn from ``VPWR`` at 1.80 V, about 84 mA. Of that,
+74.3 mW are the SRAM macros: 38.3 mW from their typical view, which charges each port for the
+clock edges that reach it, and 36.0 mW from the figures of 3 mW for each 512x32 and 2 mW for each
+256x32 instance. The clock tree and its gates draw 26.4 mW, the registers 32.1 mW, the other
+logic 18.5 mW and leakage 0.2 mW. With the supply ideal at every met5 pin the static drop inside
+the block was 0.04% (0.69 mV), so 1.96% of the 2% budget per rail is left to the levels above.
+
+At 125 MHz the same workload draws 180.0 mW, about 100 mA, from sign-off's power check run in
+``func125`` on the bench at 8 ns (``make signoff-power125``). That bench clocks ``pclk`` at half
+the ``tdc_clk`` rate, 62.5 MHz where the grade has 50 MHz, so the ``pclk`` half's 0.6 mW are
+counted about 0.1 mW high. The static drop was not measured at 125 MHz; scaled with the current
+it would be about 0.05%.
 
 The SRAM ports are clocked only in cycles that select them, so the block's power follows its
 traffic: with no hits and no readout its SRAMs draw only their stated figures and leakage. Power
@@ -277,15 +332,14 @@ on other workloads was not measured.
 Releases and spare cells
 ------------------------
 
-Release 1.3 changes nothing at the ports or in the registers. Its ``ID`` register reads
-``0x4154_0A02`` at ``N_STOP`` = 10, version 2, as in release 1.2, whose change to ``IRQ_STATUS``,
-``IRQ_ENABLE`` and ``ID`` is now part of the RTL. ``IRQ_STATUS`` bit 5 (``TRIG_IGNORED``) is set by
-every trigger that the block ignores and counts while a sweep is armed or a window is open, and
-``IRQ_ENABLE`` bit 5 lets it drive ``irq`` like the other bits (interface document, "Registers").
-Release 1.3 is a new layout with the outline, pins and supplies of release 1.2, so the abstract is
-unchanged in shape, and every other view is new.
+Release 1.4 keeps the ports and registers of release 1.3 and its ``ID`` value ``0x4154_0A02`` at
+``N_STOP`` = 10, version 2. It adds the 125 MHz grade and fixes that a window takes ``OFFSET`` and
+``SHIFT`` as they stood two edges before its start, so a write while a window is open applies from
+the next window (interface document, "Sweeps"). Software that writes the two registers only
+between sweeps sees no difference. Release 1.4 is a new layout with the outline, pins and
+supplies of release 1.3, so the abstract is unchanged in shape, and every other view is new.
 
-Spare cells stay in the layout for later changes. It carries 77 clusters, each of three
+Spare cells stay in the layout for later changes. It carries 75 clusters, each of three
 ``sdfrtp_1`` scan registers off the chains, two each of ``inv_1``, ``nand2_1`` and ``buf_2``, and
 one each of ``nor2_1``, ``and2_1``, ``or2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1`` and
 ``xor2_1``, with a ``conb_1`` that ties their inputs. Every register of the block has one within
@@ -298,3 +352,4 @@ What was not checked
 * The inside of the SRAM macros, which DRC and LVS take as black boxes.
 * Slow and fast timing through the SRAMs, and their power, rest on the macros' typical view with
   a 10% derate and on the stated power figures, so those figures are estimates.
+* The static drop at 125 MHz, and power on other workloads than the sign-off one.

@@ -186,7 +186,7 @@ a copy of the trunk's first inverter and odd chains that run along the band. Eac
 padded with clock buffers against its measured arrival. Each SRAM clock pin is driven by its
 port's clock gate, which stands beside the pin. The 28 gates are taken off before the tree
 builder runs and hung on branches of their own, and these branches are balanced onto the
-registers. The registers that take the interpolator buses are aimed 0.2 ns before the other
+registers. The registers that take the interpolator buses are aimed 0.1 ns before the other
 regions to spare hold buffers on those inputs. The insertion and skew of the built tree are
 given under Results.
 
@@ -771,48 +771,51 @@ which would take the same steps.
 Results
 -------
 
-Release 1.3 was signed off from a clean checkout of commit ``9b4f1c4`` (run record "Release 1.3").
-Every check passed in both modes at every corner except the die-area goal, which stays open, so
-the verdict is SIGNOFF OPEN, and the utilization at the floorplan stays open in the project's
-floorplan check. Timing and power through the SRAMs rest on their typical view with the 10% derate
-and are estimates.
+Release 1.4 was signed off from a clean checkout of the release commit (run record "Release
+1.4") in ``func``, ``func125`` and ``shift``. Every check passed at every corner except the
+die-area goal, which stays open, so the verdict is SIGNOFF OPEN, and the utilization at the
+floorplan stays open in the project's floorplan check. Timing and power through the SRAMs rest on
+their typical view with the 10% derate and are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Release 1.4
      - Release 1.3
-     - Release 1.2
-   * - Setup slack, ss
+   * - Setup slack, ss, 100 MHz
+     - +2.238 ns
      - +0.666 ns
-     - +0.177 ns
+   * - Setup slack, ss, 125 MHz
+     - +0.238 ns
+     - -1.334 ns, timed at 8 ns after the release
    * - Hold slack, ss, tt and ff
+     - +0.101, +0.068 and +0.015 ns
      - +0.347, +0.148 and +0.057 ns
-     - +0.235, +0.090 and +0.035 ns
    * - Insertion delay, ss, tt and ff
+     - 3.092 to 3.541, 1.677 to 1.983 and 1.123 to 1.345 ns
      - 2.750 to 3.238, 1.522 to 1.803 and 1.030 to 1.207 ns
-     - 3.467 to 3.966, 1.961 to 2.229 and 1.321 to 1.509 ns
    * - Skew, ss, tt and ff
+     - 0.449, 0.307 and 0.222 ns
      - 0.488, 0.281 and 0.177 ns
-     - 0.499, 0.267 and 0.188 ns
+   * - Clock pin slew, tt
+     - 134.8 ps
+     - 149.1 ps
    * - Hold buffers
-     - 1.53% of the cell area
-     - 1.33%
+     - 1.03% of the cell area
+     - 1.53%
    * - Static IR drop
-     - 0.03%
      - 0.04%
+     - 0.03%
    * - Power on the workload
-     - 150.7 mW
-     - 183.0 mW
-   * - Clock cells and tree area
-     - 1,578 and 31,624 um\ :sup:`2`
-     - 2,264 and 51,356 um\ :sup:`2`
+     - 151.2 mW at 100 MHz, 180.0 mW at 125 MHz
+     - 150.7 mW at 100 MHz
    * - Placed cells
+     - 60,673
      - 64,555
-     - 64,296
    * - Scan chains
+     - 16 of 813 to 814 flops
      - 16 of 795 to 796 flops
-     - 16 of 795 to 798 flops
    * - Spare cells
-     - 77 clusters, 2.79% of the synthesized area, every register within 147.8 um
-     - 77 clusters, 2.79%, every register within 145 um
+     - 75 clusters, 2.74% of the synthesized area, every register within 146.8 um
+     - 77 clusters, 2.79%, every register within 147.8 um

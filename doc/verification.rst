@@ -510,6 +510,59 @@ flight would bin differently in the two. The interface document does not settle 
 write takes effect, both benches write them only while the pipeline is empty, and this is not
 changed in this release.
 
+Release 1.4
+-----------
+
+Release 1.4 adds the 125 MHz grade and changes three parts of the RTL (specification, "125 MHz
+grade"): the readout's port group with its skid register, ``OFFSET`` and ``SHIFT`` held per window
+with ``OFFSET`` folded into the window's start time, and stop 0's code-density source taken after
+the encoders. The locked bench is unchanged and passes on the new RTL at 10 ns and at 8 ns. The
+model now takes a window's ``OFFSET`` and ``SHIFT`` as they stood two edges before its start, as
+the interface states (item 6 of "Sweeps"). The extra bench gains four runs, written from the
+interface by an author other than the RTL's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``test=window_write``
+     - 27 windows with ``OFFSET`` and ``SHIFT`` written while the window is open, while its last
+       stops are in the pipeline, and a few edges before a start, each with stops that the other
+       value would bin elsewhere and a length that it would change, every spectrum against the
+       model
+   * - ``test=readout_stall``
+     - ``rd_ready`` falling on the edge each word leaves, toggling every edge, stalls of one and
+       nine cycles at the first and last bins, on ``rd_last`` and before the header, a
+       1,500-cycle stall while the set is cleared and a switch is deferred, and random stalls:
+       no word lost or repeated, words held while stalled, one word a cycle with ``rd_ready``
+       high, the header within 20 cycles of the switch
+   * - ``test=cd_source_switch``
+     - code-density runs with the start as source, started from flight-time mode and from stop 0
+       as source, with hits in the first cycles of each run, and ``CD_SOURCE`` written while
+       running
+   * - ``test=short_windows``
+     - 2,400 windows of the shortest length, starts 3 and 4 edges apart, so that the window
+       queue holds two entries and pushes on the edge of a pop, with about 330 writes of
+       ``OFFSET`` and ``SHIFT`` between windows
+
+The eight runs of the extra bench take 16.9 s. ``window_write`` fails on release 1.3's RTL, which
+read the registers as they stood. ``readout_stall`` fails on copies of the readout that drop a
+word or repeat one after a stall, and ``short_windows`` on copies of the start join with a
+one-entry queue or a lost push on a pop edge. ``cd_source_switch`` fails with stop 0's source
+select held at 0. The unit test of the flight stages (``tests/unit/flight_calc_tb.sv``) now runs
+the start join beside the flight calculator with a reference from the interface's formulas,
+across the 40-bit and coarse wraps and with window changes while a stop is in E7, and fails on
+``tests/cases/flight_calc_next_window_shift.sed``.
+
+Two weaknesses are known. An APB write is performed two or three edges after its access phase,
+so no bench can place it on one exact edge, and ``window_write`` cannot tell a value taken after
+edge m - 2 from one taken after m - 3; a trial copy that held the registers one edge too long
+passed it. And a mutant that makes E8 take the live window shift instead of the one carried with
+the stop is invisible at the block's ports: the next window's join comes no earlier than the edge
+on which the last stop of a window reaches E8, so the live value is still right. Only the unit
+test sees it.
+
 Running
 -------
 

@@ -459,3 +459,93 @@ parasitics. Each run's record is beside this table, under the title that the las
      - 0
      - 737,401
      - Release 1.3
+   * - 125 MHz: release 1.3 timed at 8 ns
+     - ``9b4f1c4``
+     - sign-off's layout and parasitics, timed at 8 ns
+     - -1.334
+     - -348.9
+     - +0.057
+     - none
+     - 0
+     - 737,401
+     - 125 MHz speed grade
+   * - 125 MHz: synthesis and repair aimed at 8 ns
+     - ``7ca16db``
+     - sign-off timing group
+     - +0.204
+     - 0
+     - +0.022
+     - none
+     - 0
+     - 739,730
+     - 125 MHz speed grade
+   * - 125 MHz: west lead 0.1 ns
+     - trial on ``7ca16db``
+     - sign-off timing group, skew 0.387 ns
+     - +0.041
+     - 0
+     - +0.014
+     - none
+     - 0
+     - 739,299
+     - 125 MHz speed grade
+   * - 125 MHz: pad threshold 0.15 ns
+     - trial on ``7ca16db``
+     - detailed route, skew 0.453 ns
+     - +0.033
+     - 0
+     - -0.051
+     - none
+     - 0
+     - 734,961
+     - 125 MHz speed grade
+   * - 125 MHz: west lead 0.1 ns, hold margin 30 ps
+     - trial on ``7ca16db``
+     - detailed route, skew 0.373 ns
+     - +0.054
+     - 0
+     - +0.019
+     - none
+     - 0
+     - 738,516
+     - 125 MHz speed grade
+   * - 125 MHz: port group, window values, registered select
+     - ``3443ef9``
+     - sign-off timing group
+     - +0.218
+     - 0
+     - +0.022
+     - none
+     - 0
+     - not recorded
+     - 125 MHz speed grade
+   * - 125 MHz: start's code after the encoders
+     - ``2e68108``
+     - sign-off, SIGNOFF OPEN (die area)
+     - +0.238
+     - 0
+     - +0.015
+     - none
+     - 0
+     - 731,505
+     - 125 MHz speed grade
+   * - 125 MHz: ECO hold margin 50 ps
+     - trial on ``2e68108``
+     - ECO, hold buffers 2.94%
+     - +0.172
+     - 0
+     - +0.088
+     - none
+     - 0
+     - not kept
+     - 125 MHz speed grade
+   * - 125 MHz: ECO hold margin 20 ps
+     - trial on ``2e68108``
+     - ECO, hold buffers 2.48%
+     - +0.174
+     - 0
+     - +0.088
+     - none
+     - 0
+     - not kept
+     - 125 MHz speed grade

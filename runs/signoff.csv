@@ -3,19 +3,19 @@ asmara_tdc,bench_cycles,12563
 asmara_tdc,bench_hits_per_cycle,4
 asmara_tdc,bench_workload_end_ns,99365
 asmara_tdc,bench_workload_start_ns,6322
-asmara_tdc,cell_area_um2,737401
+asmara_tdc,cell_area_um2,731505
 asmara_tdc,core_area_um2,6.33212e+06
 asmara_tdc,die_area_um2,6.43635e+06
-asmara_tdc,excepted_endpoints,7519
-asmara_tdc,exceptions,14
-asmara_tdc,hold_slack_ns,0.057384
-asmara_tdc,max_delays_ns,30
+asmara_tdc,excepted_endpoints,11358
+asmara_tdc,exceptions,16
+asmara_tdc,hold_slack_ns,0.014645
+asmara_tdc,max_delays_ns,111
 asmara_tdc,period_ns,10
-asmara_tdc,power_mw,150.745
-asmara_tdc,setup_slack_ns,0.665584
-asmara_tdc,synth_cells,39895
-asmara_tdc,timed_endpoints,58711
-asmara_tdc,wire_length_um,3.75653e+06
+asmara_tdc,power_mw,151.241
+asmara_tdc,setup_slack_ns,0.2382
+asmara_tdc,synth_cells,38920
+asmara_tdc,timed_endpoints,90217
+asmara_tdc,wire_length_um,3.4471e+06
 asmara_tdc-eco,bench_cycles,12563
 asmara_tdc-eco,bench_hits_per_cycle,4
 asmara_tdc-eco,bench_workload_end_ns,99365

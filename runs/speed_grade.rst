@@ -285,3 +285,190 @@ tree, from here.
 
 Not checked in this attempt: the function (the RTL is release 1.3's), power, DRC, LVS and the
 rest of sign-off.
+
+Clock tree and hold
+-------------------
+
+The skew's early end was the west band, whose capture registers are aimed ahead of the other
+regions, and its late end the table column's flight logic. Three trials on the retargeted netlist,
+each from its placement and judged after routing in the flow's own figures (the first also by
+sign-off's timing group):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Skew at ss after routing
+     - Setup at 8 ns
+     - Fast-corner hold
+     - Hold buffers
+   * - Retargeted
+     - none
+     - 0.669 ns (sign-off 0.658)
+     - +0.134 ns
+     - -29 ps
+     - 1.32%
+   * - West lead 0.1 ns
+     - west capture registers aimed 0.1 ns ahead, not 0.2
+     - 0.343 ns (sign-off 0.387)
+     - 0.000 ns (sign-off +0.041)
+     - -6 ps (sign-off +14)
+     - 1.53%
+   * - Pad threshold 0.15 ns
+     - a region within 0.15 ns of its aim gets no pad
+     - 0.453 ns
+     - +0.033 ns
+     - -51 ps
+     - not measured
+   * - West lead 0.1 ns, hold margin 30 ps
+     - as the second, and hold repaired after the tree with 30 ps in hand
+     - 0.373 ns
+     - +0.054 ns
+     - +19 ps
+     - 1.59%
+
+The last one was kept (commit ``c2b823d``). With the west band's registers 0.1 ns later, the
+interpolator inputs take more hold buffers, which the margin after the tree keeps to 1.6% of the
+cell area.
+
+The changes of the plan
+-----------------------
+
+The RTL changes went in one by one, each judged by sign-off's timing group on a full layout
+(``signoff run ... --only timing``) and sorted by ``scripts/speed_grade.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Commit
+     - ``func125`` setup
+     - ``func`` setup
+     - Hold (ff)
+     - Skew
+     - Clock pin slew (tt)
+     - Endpoints under 0.5 / 1 ns
+   * - Retargeted
+     - ``7ca16db``
+     - +0.204 ns
+     - +2.204 ns
+     - +22 ps
+     - 0.658 ns
+     - 131.3 ps
+     - 115 / 866
+   * - Readout port group, window values, registered select, tree and hold settings
+     - ``3443ef9``
+     - +0.218 ns
+     - +2.218 ns
+     - +22 ps
+     - 0.523 ns
+     - 132.7 ps
+     - 96 / 628
+   * - Stop 0's source selected after the encoders
+     - ``2e68108``
+     - +0.238 ns
+     - +2.238 ns
+     - +15 ps
+     - 0.476 ns
+     - 127.4 ps
+     - 133 / 686
+
+The registered select of the second layout still left stop 0's encoder at +0.218 ns, the worst
+path, because the select register drove 128 selects; taking the start's code after the encoders
+removed the select and the path. Worst path of each class on the last layout, at 8 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.3
+     - Retargeted
+     - Last layout
+     - Depth
+   * - Reset recovery and removal
+     - -1.334
+     - +0.672
+     - +0.598
+     - 19 (1)
+   * - Crossing bounds
+     - -1.180
+     - +0.261
+     - over +2
+     -
+   * - Clock-gate enables
+     - -0.675
+     - +0.235
+     - +0.582
+     - 15 (4)
+   * - ``rd_ready``
+     - -1.267
+     - +0.204
+     - +0.375
+     - 5 (2)
+   * - SRAM read data
+     - +1.143
+     - +1.257
+     - +1.371
+     - 5 (0)
+   * - Bank read-modify-write
+     - -0.560
+     - +0.728
+     - +0.738
+     - 20 (10)
+   * - Encoder
+     - -1.262
+     - +0.242
+     - +0.238
+     - 11 (11)
+   * - Correction add
+     - -0.843
+     - +0.649
+     - +0.598
+     - 20 (18)
+   * - Flight subtract and window
+     - -1.172
+     - +0.334
+     - +0.441
+     - 28 (22)
+   * - Crossbar arbitration
+     - -0.621
+     - +0.641
+     - +0.717
+     - 20 (10)
+   * - Hit-buffer pointers
+     - -0.682
+     - +0.555
+     - +0.545
+     - 20 (13)
+   * - Readout start and stream
+     - -1.100
+     - +0.369
+     - +0.438
+     - 10 (4)
+   * - Register file and APB bridge
+     - -1.108
+     - +0.242
+     - +0.319
+     - 22 (13)
+   * - Sweep controller
+     - -1.206
+     - +0.367
+     - +0.373
+     - 22 (15)
+   * - Coarse counter
+     - -0.806
+     - +0.699
+     - +0.655
+     - 15 (12)
+
+Slack is in ns. ``rd_ready`` gained 0.17 ns, short of the review's +0.5 ns: the placer put the
+port group 664 um from the pin, not beside it, and no placement constraint holds it there. The
+flight subtraction gained 0.11 ns where one full-adder level (about 0.5 ns) was expected, and its
+worst path still has 22 logic levels after repair. The encoder's second stage, left as it was, is
+now the worst path.
+
+Two ECO trials raised the fast-corner hold margin on the routed layout with sign-off's parasitics.
+A margin of 50 ps took the hold buffers from 1.03% to 2.94% of the cell area and one of 20 ps to
+2.48%, both over the 2% limit, so the ECO repairs hold to zero as before and the interpolator
+inputs keep +15 ps at ff.
