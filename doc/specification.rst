@@ -771,7 +771,7 @@ which would take the same steps.
 Results
 -------
 
-Release 1.4 was signed off from a clean checkout of the release commit (run record "Release
+Release 1.4 was signed off from a clean checkout of commit ``5fdd4fe`` (run record "Release
 1.4") in ``func``, ``func125`` and ``shift``. Every check passed at every corner except the
 die-area goal, which stays open, so the verdict is SIGNOFF OPEN, and the utilization at the
 floorplan stays open in the project's floorplan check. Timing and power through the SRAMs rest on

@@ -549,3 +549,13 @@ parasitics. Each run's record is beside this table, under the title that the las
      - 0
      - not kept
      - 125 MHz speed grade
+   * - Release 1.4, ``make signoff``
+     - ``5fdd4fe``
+     - sign-off, SIGNOFF OPEN (die area); release run fails on the die area alone
+     - +0.238
+     - 0
+     - +0.015
+     - none
+     - 0
+     - 731,505
+     - Release 1.4

@@ -19,7 +19,7 @@ stop 0's code-density source is taken after the encoders.
 
 ## Targets and results
 
-The figures come from `make signoff` on a clean checkout of the release commit (run record
+The figures come from `make signoff` on a clean checkout of commit `5fdd4fe` (run record
 "Release 1.4"), which rebuilt the design from the RTL to GDS and signed it off in `func`,
 `func125` and `shift`. Figures from sign-off are its own; clock insertion, skew, clock pin slew
 and hold buffers come from the project's checks on the same layout. Timing and power through the
