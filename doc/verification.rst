@@ -282,10 +282,13 @@ floorplan (run record "Sign-off of the rows floorplan").
      - ``registers``, ``drain``, ``resets``, ``reset_sweep``, ``random +seed=3``
    * - Coverage of the RTL
      - lines 731 of 731 (100%), branches 278 of 280 (99.3%); in release 1.3 lines 740 of 740 and
-       branches 276 of 278 by the bench alone
+       branches 276 of 278 by the bench alone; in release 1.4 lines 781 of 781 and branches 298
+       of 300 with the extra bench, 99.6% and 99.0% by the bench alone
      - all
    * - Mutants
-     - 29 of 30 over all modules and 20 of 20 in control logic caught, 2 more proved equivalent
+     - 29 of 30 over all modules and 20 of 20 in control logic caught, 2 more proved equivalent;
+       the same in release 1.4 with the extra bench, and 19 of 20 in control logic by the bench
+       alone, whose survivor is the window queue's second entry, which ``short_windows`` reaches
      - all
 
 Checks outside the bench
