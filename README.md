@@ -48,7 +48,7 @@ SRAMs rest on their typical view with a 10% derate, so those figures are estimat
 | Routing | signals on met1 to met4, no overflow | met1 to met4, no overflow, no router violation | the same | flow, sign-off routing |
 | DRC, LVS, antennas | clean | clean | clean | sign-off drc, lvs, antenna |
 | Equivalence | the layout equals its RTL | proved; the register file's gates proved against release 1.2's | proved | sign-off equiv, rtl; `make gating-proof` |
-| Coverage and mutants | 90% of lines and branches | 99.6% and 99.0%; mutants 29 of 30 and 20 of 20 | 100% and 99.3%; 29 of 30, 20 of 20 | sign-off coverage, mutants |
+| Coverage and mutants | 90% of lines and branches | 100% and 99.3% (99.6% and 99.0% by the locked bench alone); mutants 29 of 30 and 20 of 20 | 100% and 99.3%; 29 of 30, 20 of 20 | sign-off coverage, mutants |
 
 ## Status
 
