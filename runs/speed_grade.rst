@@ -376,7 +376,8 @@ The RTL changes went in one by one, each judged by sign-off's timing group on a 
 
 The registered select of the second layout still left stop 0's encoder at +0.218 ns, the worst
 path, because the select register drove 128 selects; taking the start's code after the encoders
-removed the select and the path. Worst path of each class on the last layout, at 8 ns:
+removed the select and the path. The last layout is release 1.4's, byte for byte (run record
+"Release 1.4"). Worst path of each class on it, at 8 ns:
 
 .. list-table::
    :header-rows: 1
