@@ -11,7 +11,8 @@ of commit ``5fdd4fe`` beside the locked files, one after the other: ``make signo
 rebuilt the design from the RTL to GDS, signed it off and ran the project's own checks in 17 min
 40 s, then the sign-off command's release run, then ``make views``, ``make handoff-sta`` and
 ``make signoff-power125``. The README and documents were brought to these figures in the
-commits after ``5fdd4fe``, which change no RTL, constraint or flow file. The checkout's ECO database equals, byte for byte, that of the run in
+commits after ``5fdd4fe``, which change no RTL, constraint or flow file. CI's run of ``a74d26b``
+rebuilt the same ECO database byte for byte and passed, lock included. The checkout's ECO database equals, byte for byte, that of the run in
 the working tree that recorded ``runs/signoff.csv``.
 
 Sign-off
