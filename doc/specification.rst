@@ -657,9 +657,11 @@ add a cycle to every table access, whose back-to-back APB transfer already reach
 ``pclk`` edge at 125 MHz. A table's ``init_done`` reaches the select of every SRAM input pin of its
 macro (+0.242 ns), whose pins lie on all four edges, so the tree's length is set by the macro.
 
-The clock tree is rebuilt for the larger layout's sink positions so that skew returns under
-0.6 ns at every corner, and the clock pin slew at the typical corner is held to 140 ps by the
-project's clock check. No change adds a register to the hit path. The latency stays at 14 cycles
+In the retargeted layout the west capture registers, aimed 0.2 ns ahead of the other regions,
+set the early end of a 0.66 ns skew. They are aimed 0.1 ns ahead instead, which brought the skew
+to 0.39 ns, and hold is repaired with 30 ps in hand after the tree for the interpolator inputs
+that this makes tighter (run record "125 MHz speed grade"). The clock pin slew at the typical
+corner is held to 140 ps by the project's clock check. No change adds a register to the hit path. The latency stays at 14 cycles
 to the SRAM write, 140 ns at 100 MHz and 112 ns at 125 MHz, and the banks take four hits a cycle
 (400 and 500 million hits a second).
 
