@@ -1312,6 +1312,12 @@ module tdc_power_bench
     return 1;
   endfunction
 
+  // A flooded channel loses n_stop - 1 of every n_stop hits, so the floods are lengthened below ten
+  // stops to reach saturation with the margin that they have at ten.
+  function automatic int flood_edges(int edges_at_ten);
+    return edges_at_ten * 9 * n_stop / (10 * (n_stop - 1));
+  endfunction
+
   // With the trigger held high and a start on every edge, each close arms the next sweep, so the
   // windows follow each other and every stop queue stays full. DROP_COUNT and TRIG_IGNORED saturate
   // together, and a long code-density window then saturates REFUSE_COUNT.
@@ -1324,7 +1330,7 @@ module tdc_power_bench
     flood_group = test_range(0, 7);
     flood = FLOOD_FLIGHT;
     trig_level = 1;
-    wait_edge(model.cycle + 76000);
+    wait_edge(model.cycle + flood_edges(76000));
     flood = FLOOD_OFF;
     trig_level = 0;
     while (model.window_open && n < 400) begin
@@ -1352,7 +1358,7 @@ module tdc_power_bench
     stop_acq();
     wait_quiet();
 
-    configure(1, 0, 0, 74000);
+    configure(1, 0, 0, flood_edges(74000));
     reg_write(REG_CTRL, 32'h2);
     start_acq(1, 0);
     seq = model.spectrum_seq;
@@ -1361,7 +1367,7 @@ module tdc_power_bench
     wait_edge(arm_edge);
     flood_group = test_range(0, 3);
     flood = FLOOD_DENSITY;
-    wait_edge(arm_edge + 74000);
+    wait_edge(arm_edge + flood_edges(74000));
     flood = FLOOD_OFF;
     n = 0;
     while (model.spectrum_seq == seq && n < 100) begin
