@@ -1,4 +1,4 @@
-EQUIV_DIR = build/equiv
+EQUIV_DIR = $(BUILD)/equiv
 EQUIV_THREADS ?= 4
 EQUIV_WALL ?= 1800
 EQUIV_LIBS = $(SLOW_LIB) $(SRAM_LIBS)
@@ -72,3 +72,16 @@ equiv-case: $(SYNTH_NETLIST) $(EQUIV_REF)
 	! $(MAKE) --no-print-directory equiv NETLIST=$(EQUIV_DIR)/case_netlist/$(TOP).v EQUIV_NAME=case
 	test "$$(cat $(EQUIV_DIR)/case/exit_code)" = 1
 	grep 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQUIV_DIR)/case/run.log
+
+# release 1.4's RTL against the block's present netlist, which the present RTL synthesizes to
+EQUIV_RELEASE ?= 5fdd4fe
+EQUIV_RELEASE_DIR = $(EQUIV_DIR)/release
+
+.PHONY: equiv-release
+equiv-release: $(SYNTH_NETLIST)
+	@test "$(TOP)" = asmara_tdc || { echo "equiv-release: the block's check, run it without LEVEL" >&2; exit 2; }
+	rm -rf $(EQUIV_RELEASE_DIR)
+	mkdir -p $(EQUIV_RELEASE_DIR)/src
+	git archive $(EQUIV_RELEASE) design.json rtl | tar -x -C $(EQUIV_RELEASE_DIR)/src
+	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(EQUIV_RELEASE_DIR) NETLIST=$(SYNTH_NETLIST) EQUIV_NAME=present \
+	  RTL_FILES="$$(python3 -c 'import json; print(" ".join("$(EQUIV_RELEASE_DIR)/src/" + f for f in json.load(open("$(EQUIV_RELEASE_DIR)/src/design.json"))["files"]))')"
