@@ -1,4 +1,12 @@
-TOP = asmara_tdc
+# Each level builds in a folder of its own, the block in the folders of its earlier releases.
+# Targets that sign off or hand off serve every level unless LEVEL is given.
+LEVELS = asmara_tdc asmara_tdc4
+LEVEL ?= asmara_tdc
+TOP = $(LEVEL)
+BUILD = $(if $(filter asmara_tdc,$(LEVEL)),build,build/$(LEVEL))
+# stop channels: the block's parameter default, or the width of a derivative's stop strobes
+STOP_COUNT = $(shell echo $$(( $$(sed -n -e 's/^ *parameter int N_STOP = \([0-9]*\).*/\1/p' \
+  -e 's/^ *input  *logic  *\[\([0-9]*\):0\]  *ip_stop_hit,.*/\1 + 1/p' rtl/$(TOP).sv | head -1) )))
 PDK_ROOT ?= /opt/pdk
 THREADS ?= 4
 
@@ -13,7 +21,7 @@ SRAM_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_
 SRAM_LIBS = $(SRAM_MACROS:%=build/synth/macros/%.lib)
 SRAM_LEFS = $(SRAM_MACROS:%=$(SRAM_DIR)/lef/%.lef)
 
-DESIGN_JSON ?= design.json
+DESIGN_JSON ?= $(if $(filter asmara_tdc,$(LEVEL)),design.json,designs/$(LEVEL).json)
 design_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("$(1)") or []))' 2>/dev/null)
 RTL_FILES ?= $(call design_field,files)
 RTL_INCLUDES ?= $(call design_field,inc)
@@ -21,7 +29,7 @@ RTL_PARAMETERS ?=
 
 CELL_LIST = build/celllist/dont_use.tcl
 BANNED_LIST = build/celllist/banned.txt
-SYNTH_DIR = build/synth
+SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 FUNC_SDC = constraints/func.sdc
 
@@ -37,7 +45,21 @@ include tools/tools.mk
 -include scripts/lef.mk
 -include scripts/traffic.mk
 
-.PHONY: celllist banned-report sram-libs synth synth-units
+.PHONY: celllist banned-report sram-libs synth synth-units signoff ci views handoff-sta signoff-power125
+
+# every level, or the one given by LEVEL on the command line
+target_levels = $(if $(filter command line,$(origin LEVEL)),$(LEVEL),$(LEVELS))
+signoff views handoff-sta signoff-power125:
+	@status=0; for level in $(target_levels); do \
+	  echo "== $@ $$level"; $(MAKE) --no-print-directory LEVEL=$$level level-$@ || status=1; \
+	done; exit $$status
+
+ci:
+	@status=0; for level in $(target_levels); do \
+	  echo "== $@ $$level"; $(MAKE) --no-print-directory LEVEL=$$level level-ci || status=1; \
+	done; test $$status -eq 0
+	$(MAKE) --no-print-directory ci-formal
+	@echo "ci: bench, gating proof, flow and early sign-off passed for $(target_levels)"
 
 # cell list
 celllist: $(CELL_LIST)

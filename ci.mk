@@ -5,21 +5,22 @@ CI_STAGE ?= 7_eco
 CI_RECORD = $(FLOW_DIR)/$(CI_STAGE).rpt
 CI_DEF = $(FLOW_DIR)/$(CI_STAGE).def
 
-.PHONY: ci ci-bench ci-flow ci-early ci-formal slack-gate slack-gate-case banned-case
+.PHONY: level-ci ci-bench ci-flow ci-early ci-formal slack-gate slack-gate-case banned-case
 
-# what every landing must pass
-ci: ci-bench ci-flow ci-early ci-formal
-	@echo "ci: bench, gating proof, flow and early sign-off passed"
+# what every landing must pass at each level; the gating proof runs at both stop counts
+level-ci: ci-bench ci-flow ci-early
 
 ci-bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/$(if $(filter asmara_tdc,$(TOP)),ci-function,$(TOP)-ci-function)
 
 ci-flow: synth eco check-floorplan check-floorplan-case check-spares check-spares-case slack-gate slack-gate-case banned-case check-abstract-lef-case cut-counts-case
 	tclsh scripts/banned_cells.tcl $(FLOW_DIR)/$(CI_STAGE).v $(BANNED_LIST) $(FLOW_DIR)/$(CI_STAGE).banned.rpt
 	$(MAKE) equiv NETLIST=$(FLOW_DIR)/$(CI_STAGE).v
 	$(MAKE) equiv-case
 
-ci-formal: gating-proof gating-proof-case
+ci-formal: gating-proof-case
+	$(MAKE) --no-print-directory LEVEL=asmara_tdc gating-proof
+	$(MAKE) --no-print-directory LEVEL=asmara_tdc4 gating-proof
 
 ci-early: $(CI_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_DEF) -j 8

@@ -85,10 +85,11 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 set_max_delay -ignore_clock_latency $tdc_period -from [get_clocks tdc_clk] -to [get_clocks pclk]
 # the same bound from pclk back to tdc_clk
 set_max_delay -ignore_clock_latency $tdc_period -from [get_clocks pclk] -to [get_clocks tdc_clk]
-# The held words are named as the flat netlist names them. Before synthesis has flattened the
-# design they match nothing, and the bounds above hold them instead.
-set request_words [get_cells -quiet {u_bridge_pclk.held_*}]
-set response_words [get_cells -quiet {u_bridge_tdc.held_*}]
+# The held words are named as the flat netlist names them, below the derivative's wrapper too.
+# Before synthesis has flattened the design they match nothing, and the bounds above hold them
+# instead.
+set request_words [get_cells -quiet {*u_bridge_pclk.held_*}]
+set response_words [get_cells -quiet {*u_bridge_tdc.held_*}]
 if {[llength $request_words] && [llength $response_words]} {
     # a transfer's held address, data and direction are loaded on or before the pclk edge that raises
     # the request, and the tdc_clk half uses them on the edge after the request leaves its second

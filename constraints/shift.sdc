@@ -79,6 +79,6 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # The bridge's request, acknowledge and held words reach the other clock's registers and tables
 # only under its handshake, which never completes in shift, and no scan flop takes its D input
 # then. Their hold checks stay off as in the functional mode, and setup is timed at the shift period.
-set_false_path -hold -from [get_cells {u_bridge_pclk.req* u_bridge_pclk.held_*}] -to [get_clocks tdc_clk]
+set_false_path -hold -from [get_cells {*u_bridge_pclk.req* *u_bridge_pclk.held_*}] -to [get_clocks tdc_clk]
 # likewise from the tdc_clk half and the interrupt level back to pclk
-set_false_path -hold -from [get_cells {u_bridge_tdc.ack* u_bridge_tdc.held_* u_regfile.irq_pending*}] -to [get_clocks pclk]
+set_false_path -hold -from [get_cells {*u_bridge_tdc.ack* *u_bridge_tdc.held_* *u_regfile.irq_pending*}] -to [get_clocks pclk]

@@ -1,4 +1,4 @@
-VIEW_DIR ?= build/views
+VIEW_DIR ?= $(BUILD)/views
 FLOW_RCX_DIR ?= $(PDK_ROOT)/sky130A/libs.tech/openlane
 FLOW_LIB_TYPICAL ?= $(FLOW_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 FLOW_ESTIMATE_HOOK ?= $(wildcard tools/layout_estimates.tcl)
@@ -12,7 +12,7 @@ backend_scripts = flow/settings.tcl flow/settings_backend.tcl flow/growth.tcl $(
 # each stage stops on its tool's failure and shows the end of its log
 run_stage = $(backend_env) $(2) $(PNR) $(1) > $(3) 2>&1 || { tail -40 $(3); exit 1; }
 
-.PHONY: cts global-route route finish gds views
+.PHONY: cts global-route route finish gds level-views
 
 cts: $(FLOW_DIR)/4_cts.odb
 global-route: $(FLOW_DIR)/5_1_global.odb
@@ -62,11 +62,11 @@ view_files = $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v 
 
 view_files += $(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_DIR)/$(TOP)_func125.sdc $(VIEW_DIR)/$(TOP)_shift.sdc $(VIEW_DIR)/dont_use.txt $(VIEW_DIR)/$(TOP).banned.rpt
 
-views: $(view_files)
+level-views: $(view_files)
 
 # sign-off's extraction of the hand-off layout, which the parasitics, the timing views and the
 # constraints' reference pins all take, so that they time as sign-off does
-VIEW_SIGNOFF ?= build/signoff/views
+VIEW_SIGNOFF ?= build/signoff/$(if $(filter asmara_tdc,$(TOP)),views,$(TOP)-views)
 view_spef = $(VIEW_SIGNOFF)/parasitics/$(1).spef
 
 $(VIEW_SIGNOFF)/report.json: $(FLOW_DIR)/$(HANDOFF_STAGE).def
@@ -122,7 +122,7 @@ $(VIEW_DIR)/$(TOP).%: $(FLOW_DIR)/6_final.%
 	cp $< $@
 
 # picture of the final layout for the readme
-FINAL_PICTURE ?= runs/asmara_tdc_final.png
+FINAL_PICTURE ?= runs/$(TOP)_final.png
 final-picture: $(FINAL_PICTURE)
 $(FINAL_PICTURE): flow/picture.py $(FLOW_DIR)/$(HANDOFF_STAGE).odb
 	$(flow_env) FLOW_PICTURE=$@ FLOW_PICTURE_DEF=$(FLOW_DIR)/$(HANDOFF_STAGE).def QT_QPA_PLATFORM=offscreen $(PYTHON) flow/picture.py

@@ -1,4 +1,4 @@
-ECO_SIGNOFF ?= build/signoff/pre_eco
+ECO_SIGNOFF ?= build/signoff/$(if $(filter asmara_tdc,$(TOP)),pre_eco,$(TOP)-pre_eco)
 
 .PHONY: eco eco-gds
 

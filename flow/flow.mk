@@ -1,13 +1,13 @@
-FLOW_DIR ?= build/flow
+FLOW_DIR ?= $(BUILD)/flow
 FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/sky130hd
 FLOW_LIB_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-FLOW_NETLIST ?= build/synth/asmara_tdc.v
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/func.sdc
 # the layout is timed and repaired at the 125 MHz grade, which bounds the 100 MHz one on every path
 FLOW_TDC_PERIOD ?= 8.0
 FLOW_DONT_USE ?= build/celllist/dont_use.txt
-FLOW_PICTURE ?= runs/asmara_tdc_place.png
+FLOW_PICTURE ?= runs/$(TOP)_place.png
 PYTHON ?= $(PYTHON_EXE)
 
 sram_masters := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
@@ -21,7 +21,7 @@ flow_env = FLOW_DIR=$(FLOW_DIR) FLOW_PLATFORM=$(FLOW_PLATFORM) \
   FLOW_LIB_SLOW=$(FLOW_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
   FLOW_LIB_FAST=$(FLOW_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
   FLOW_MACRO_LEFS="$(FLOW_MACRO_LEFS)" FLOW_MACRO_LIBS="$(FLOW_MACRO_LIBS)" \
-  FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) TDC_PERIOD=$(FLOW_TDC_PERIOD) FLOW_DONT_USE=$(FLOW_DONT_USE) FLOW_SETTINGS=$(FLOW_SETTINGS)
+  FLOW_TOP=$(TOP) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) TDC_PERIOD=$(FLOW_TDC_PERIOD) FLOW_DONT_USE=$(FLOW_DONT_USE) FLOW_SETTINGS=$(FLOW_SETTINGS)
 flow_scripts = flow/settings.tcl flow/macro_area.tcl flow/growth.tcl $(FLOW_SETTINGS) $(wildcard flow/scan_swap.tcl flow/scan_stitch.tcl)
 
 .PHONY: floorplan pdn place picture check-floorplan check-floorplan-case

@@ -468,11 +468,7 @@ proc scan_stitch {} {
     }
 
     # chain description for the shift simulation
-    if {[info exists ::env(FLOW_DIR)]} {
-        set chain_file [file join $::env(FLOW_DIR) scan_chains.txt]
-    } else {
-        set chain_file build/flow/scan_chains.txt
-    }
+    set chain_file [file join $::env(FLOW_DIR) scan_chains.txt]
     file mkdir [file dirname $chain_file]
     set channel [open $chain_file w]
     puts $channel [join {chain scan_in scan_out position kind instance cell clock edge bit} \t]

@@ -1,5 +1,5 @@
 # design
-set design_top asmara_tdc
+set design_top $::env(FLOW_TOP)
 set thread_count 8
 set table_master sky130_sram_1kbyte_1rw1r_32x256_8
 set bank_master sky130_sram_2kbyte_1rw1r_32x512_8

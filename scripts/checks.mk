@@ -1,5 +1,5 @@
-CHECKS_DIR ?= build/checks
-CHECK_FLOW ?= build/flow
+CHECKS_DIR ?= $(BUILD)/checks
+CHECK_FLOW ?= $(FLOW_DIR)
 CHECK_SIM ?= tools/check_sim.sh
 CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/sky130hd
 CHECK_LEFS ?= $(CHECK_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(CHECK_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
@@ -40,7 +40,7 @@ $(CHECKS_DIR)/netlist/%.v: $(CHECK_FLOW)/%.def $(CHECK_LEFS)
 	mv $@.tmp $@
 
 # scan shift
-scan_sim = python3 scripts/scan_shift_sim.py --simulator $(CHECK_SIM) --netlist $(CHECK_NETLIST) \
+scan_sim = python3 scripts/scan_shift_sim.py --simulator $(CHECK_SIM) --top $(TOP) --netlist $(CHECK_NETLIST) \
   --chains $(CHECK_CHAINS) --models $(CHECK_MODELS)
 
 scan-sim: $(CHECK_NETLIST)
@@ -57,7 +57,7 @@ scan-sim-case: $(CHECK_NETLIST)
 # RTL's layout never rebuilds the base.
 XPROP_RTL ?= $(RTL_FILES)
 xprop: $(CHECK_NETLIST)
-	SIMULATOR=$(CHECK_SIM) sh scripts/xprop_sim.sh $(CHECKS_DIR)/xprop $(CHECK_NETLIST) "$(XPROP_RTL)" "$(CHECK_MODELS)"
+	SIMULATOR=$(CHECK_SIM) CHECK_TOP=$(TOP) sh scripts/xprop_sim.sh $(CHECKS_DIR)/xprop $(CHECK_NETLIST) "$(XPROP_RTL)" "$(CHECK_MODELS)"
 
 xprop-case:
 	@mkdir -p $(CHECKS_DIR)
@@ -116,14 +116,17 @@ hold-buffers-case: $(SRAM_LIBS)
 
 # the register file's clock gates against release 1.2's register file, whose registers load
 # through enables on the free clock: every output equal in every cycle after the first reset
-GATING_DIR ?= build/formal
+GATING_DIR ?= $(BUILD)/formal
 GATING_CASE = tests/cases/regfile_gate_wrong_enable.sed
 
 .PHONY: gating-proof gating-proof-case
 
+# at the level's stop count
 gating-proof:
 	@mkdir -p $(GATING_DIR)
-	sby -f -d $(GATING_DIR)/regfile_gating tests/formal/regfile_gating.sby > $(GATING_DIR)/regfile_gating.log 2>&1; \
+	sed 's/^chparam -set N_STOP [0-9]* /chparam -set N_STOP $(STOP_COUNT) /' tests/formal/regfile_gating.sby > $(GATING_DIR)/regfile_gating.sby
+	grep -q '^chparam -set N_STOP $(STOP_COUNT) ' $(GATING_DIR)/regfile_gating.sby
+	sby -f -d $(GATING_DIR)/regfile_gating $(GATING_DIR)/regfile_gating.sby > $(GATING_DIR)/regfile_gating.log 2>&1; \
 	  status=$$?; grep 'DONE' $(GATING_DIR)/regfile_gating.log || echo "gating-proof: no verdict, see $(GATING_DIR)/regfile_gating.log"; \
 	  grep -q 'DONE (PASS' $(GATING_DIR)/regfile_gating.log && test $$status -eq 0
 

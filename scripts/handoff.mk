@@ -3,7 +3,7 @@ HANDOFF_LEFS ?= $(HANDOFF_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(HANDOFF_PLATFORM)
 HANDOFF_LAYOUT ?= $(FLOW_DIR)/$(HANDOFF_STAGE)
 HANDOFF_MODES ?= func func125 shift
 HANDOFF_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_LOGS ?= build/handoff
+HANDOFF_LOGS ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_STA_REPORT ?= $(VIEW_DIR)/handoff_sta.rpt
 
@@ -17,7 +17,7 @@ handoff_liberty = $(SC_DIR)/lib/sky130_fd_sc_hd__$(1).lib
 # sign-off's extraction of the hand-off layout, as the views hand it off
 handoff_spef = $(or $(HANDOFF_SPEF_$(1)),$(call view_spef,$(1)))
 
-.PHONY: handoff-sdc handoff-sta
+.PHONY: handoff-sdc level-handoff-sta
 
 # the 125 MHz grade is the functional constraints at 8 ns
 handoff_source = $(if $(filter func125,$(1)),constraints/func.sdc,constraints/$(1).sdc)
@@ -43,7 +43,7 @@ handoff_sta = HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_TOP=$(TOP) HANDOFF_N
   grep '^handoff-sta $(1) $(2) ' $(HANDOFF_LOGS)/sta_$(1)_$(2).log \
     || echo "handoff-sta $(1) $(2) FAIL: no result, see $(HANDOFF_LOGS)/sta_$(1)_$(2).log";
 
-handoff-sta: $(SRAM_LIBS) $(HANDOFF_MODES:%=$(VIEW_DIR)/$(TOP)_%.sdc) $(VIEW_SIGNOFF)/report.json
+level-handoff-sta: $(SRAM_LIBS) $(HANDOFF_MODES:%=$(VIEW_DIR)/$(TOP)_%.sdc) $(VIEW_SIGNOFF)/report.json
 	@mkdir -p $(HANDOFF_LOGS) $(dir $(HANDOFF_STA_REPORT))
 	@( $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sta,$(mode),$(corner)))) ) \
 	  > $(HANDOFF_LOGS)/sta_results.txt

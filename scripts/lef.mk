@@ -1,4 +1,4 @@
-LEF_CHECK_DIR ?= build/lefview
+LEF_CHECK_DIR ?= $(BUILD)/lefview
 LEF_CHECK_TECH ?= $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 LEF_CHECK_FILE ?= $(VIEW_DIR)/$(TOP).lef
 

@@ -117,6 +117,7 @@ def main():
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--models", nargs="*", default=[])
+    parser.add_argument("--top", default="asmara_tdc")
     args = parser.parse_args()
 
     try:
@@ -157,7 +158,7 @@ def main():
         cycles = max(lengths) + 256
         bench = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_sim.sv")
         log = os.path.join(args.out, "sim.log")
-        run = [*args.simulator.split(), log, "scan_shift_tb", f"-GN_STOP={stop_count}",
+        run = [*args.simulator.split(), log, "scan_shift_tb", f"-DCHECK_TOP={args.top}", f"-GN_STOP={stop_count}",
                f"-GCHAINS={args.chain_count}", f"-GSHIFT_CYCLES={cycles}", bench, netlist_copy, *args.models,
                f"+seed={args.seed}"]
         run += [f"+length{chain}={length}" for chain, length in enumerate(lengths)]

@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// the level under test, the block unless the check names the derivative
+`ifndef CHECK_TOP
+`define CHECK_TOP asmara_tdc
+`endif
+
 module scan_shift_tb;
 
   parameter int N_STOP = 10;
@@ -24,7 +29,7 @@ module scan_shift_tb;
   wire                   pslverr;
   wire                   irq;
 
-  asmara_tdc dut (
+  `CHECK_TOP dut (
     .tdc_clk        (shift_clk),
     .rst_n          (rst_n),
     .ip_start_therm (128'd0),

@@ -1,4 +1,4 @@
-TRAFFIC_DIR ?= build/traffic
+TRAFFIC_DIR ?= $(BUILD)/traffic
 CUT_DEF ?= $(FLOW_DIR)/3_place.def
 CUT_NAME ?= $(basename $(notdir $(CUT_DEF)))
 CUT_CASE = tests/cases/cut_counts_rows

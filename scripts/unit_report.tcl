@@ -48,14 +48,23 @@ proc totals {module} {
     return $result
 }
 
+# a derivative's top only wraps the block, so its units are those of the block inside
+set unit_module $top
+set prefix ""
+set children [lmap entry [dict get $modules $top] { if {[dict exists $modules [lindex $entry 0]]} { set entry } else continue }]
+if {[llength $children] == 1} {
+    lassign [lindex $children 0] unit_module prefix
+    append prefix .
+}
+
 # units: the instances under the top, with generate indexes folded
 set own {0 0 0.0 0.0}
 set units {}
 set kinds {}
-foreach entry [dict get $modules $top] {
+foreach entry [concat [dict get $modules $unit_module] [expr {$unit_module eq $top ? {} : [lsearch -all -inline -not -exact [dict get $modules $top] [lindex $children 0]]}]] {
     lassign $entry cell name
     if {[dict exists $modules $cell]} {
-        regsub -all {\[\d+\]} $name {[*]} unit
+        regsub -all {\[\d+\]} $prefix$name {[*]} unit
         regsub {\$.*$} $cell {} kind
         dict set kinds $unit $kind
         dict lappend units $unit [totals $cell]

@@ -1,7 +1,8 @@
 #!/bin/sh
 # usage: scripts/xprop_sim.sh OUT NETLIST|- RTL_FILES SRAM_MODELS
-# SIMULATOR runs the four-state simulation. With CASE=FILE.sed and CASE_RTL=rtl/NAME.sv
-# that RTL file is edited by the script first and the RTL alone is run, to see the check fail.
+# SIMULATOR runs the four-state simulation and CHECK_TOP names the level, asmara_tdc by default.
+# With CASE=FILE.sed and CASE_RTL=rtl/NAME.sv that RTL file is edited by the script first and the
+# RTL alone is run, to see the check fail.
 set -u
 
 out=$1
@@ -9,6 +10,7 @@ netlist=$2
 rtl_files=$3
 models=$4
 bench=scripts/xprop_sim.sv
+top=${CHECK_TOP:-asmara_tdc}
 
 verdict() {
   echo "xprop $1: $2"
@@ -37,7 +39,7 @@ run() {
   stops=$2
   shift 2
   log=$out/$name.log
-  $SIMULATOR "$log" xprop_tb -GN_STOP="$stops" $bench "$@" $models
+  $SIMULATOR "$log" xprop_tb -DCHECK_TOP="$top" -GN_STOP="$stops" $bench "$@" $models
   status=$?
   figures=$(grep '^XPROP samples' "$log" | tail -1)
   if [ $status -eq 0 ] && [ -n "$figures" ] && grep -q '^XPROP PASS$' "$log"; then
@@ -49,8 +51,13 @@ run() {
   return 1
 }
 
-rtl_stops=$(sed -n 's/^ *parameter int N_STOP = \([0-9]*\).*/\1/p' rtl/asmara_tdc.sv)
-[ -n "$rtl_stops" ] || verdict FAIL "no N_STOP in rtl/asmara_tdc.sv"
+# The block's stop count is its parameter's default, a derivative's the width of its stop strobes.
+rtl_stops=$(sed -n 's/^ *parameter int N_STOP = \([0-9]*\).*/\1/p' "rtl/$top.sv")
+if [ -z "$rtl_stops" ]; then
+  rtl_stops=$(sed -n 's/^ *input  *logic  *\[\([0-9]*\):0\]  *ip_stop_hit,.*/\1/p' "rtl/$top.sv")
+  [ -n "$rtl_stops" ] && rtl_stops=$((rtl_stops + 1))
+fi
+[ -n "$rtl_stops" ] || verdict FAIL "no stop count in rtl/$top.sv"
 rtl_result=$(run rtl "$rtl_stops" $rtl_files)
 rtl_status=$?
 echo "$rtl_result"

@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// the level under test, the block unless the check names the derivative
+`ifndef CHECK_TOP
+`define CHECK_TOP asmara_tdc
+`endif
+
 module xprop_tb;
 
   parameter int N_STOP = 10;
@@ -37,7 +42,7 @@ module xprop_tb;
   wire                   irq;
   wire  [15:0]           scan_out;
 
-  asmara_tdc dut (
+  `CHECK_TOP dut (
     .tdc_clk        (tdc_clk),
     .rst_n          (rst_n),
     .ip_start_therm (ip_start_therm),

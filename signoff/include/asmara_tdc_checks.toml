@@ -116,19 +116,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan is stitched in the flow"
 
+# the derivative wraps the block, so names may carry its instance
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge_pclk.req", "u_bridge_tdc.ack", "u_regfile.irq_pending"]
+from = ["*u_bridge_pclk.req", "*u_bridge_tdc.ack", "*u_regfile.irq_pending"]
 reason = "request, acknowledge and interrupt levels"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "presetn", "u_apb_reset.stages[1]", "u_core_reset.stages[1]"]
+from = ["rst_n", "presetn", "*u_apb_reset.stages[1]", "*u_core_reset.stages[1]"]
 reason = "resets through their synchronizers"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bridge_tdc.held_error", "u_bridge_tdc.held_rdata", "u_bridge_pclk.held_addr", "u_bridge_pclk.held_wdata", "u_bridge_pclk.held_write"]
+from = ["*u_bridge_tdc.held_error", "*u_bridge_tdc.held_rdata", "*u_bridge_pclk.held_addr", "*u_bridge_pclk.held_wdata", "*u_bridge_pclk.held_write"]
 reason = "words held under the request and acknowledge handshake"
 
 [[allow]]

@@ -1,4 +1,6 @@
-module regfile_gating_miter (
+module regfile_gating_miter #(
+  parameter int N_STOP = 10
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        reg_write,
@@ -9,8 +11,8 @@ module regfile_gating_miter (
   input  logic [15:0] spectrum_seq,
   input  logic        trig_ignored_event,
   input  logic        abandoned_event,
-  input  logic [9:0]  drop_event,
-  input  logic [9:0]  refuse_event,
+  input  logic [N_STOP-1:0] drop_event,
+  input  logic [N_STOP-1:0] refuse_event,
   input  logic        spectrum_done_event,
   input  logic        late_drain_event,
   input  logic        deferred_event,
@@ -24,7 +26,7 @@ module regfile_gating_miter (
   logic             started = 1'b0;
 
   regfile #(
-    .N_STOP (10)
+    .N_STOP (N_STOP)
   ) u_gated (
     .clk                 (clk),
     .rst_n               (rst_n),
@@ -57,7 +59,7 @@ module regfile_gating_miter (
   );
 
   regfile_ungated #(
-    .N_STOP (10)
+    .N_STOP (N_STOP)
   ) u_plain (
     .clk                 (clk),
     .rst_n               (rst_n),
