@@ -191,6 +191,9 @@ proc inst_centre {inst} {
 # beside their pins, so that the tree never drives a pin on the far edge of a macro over a
 # long wire, and their clock inputs go back on below the branches, where they are balanced
 # onto the registers like a region.
+# The gates take the largest size and keep it. Setup repair once shrank one to ease the load on
+# its enable, and its SRAM clock pin's edge came to 151 ps at tt against 140 ps.
+set sram_gates {}
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -204,6 +207,8 @@ foreach inst [$block getInsts] {
     }
     set box [$pin getBBox]
     lassign [clear_point [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] x y
+    $gate swapMaster [$db findMaster $sram_gate_cell]
+    lappend sram_gates $gate
     $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $gate setPlacementStatus PLACED
     set iterm [$gate findITerm $clock_gate_input]
@@ -674,6 +679,9 @@ detailed_placement
 
 foreach inst $designed_buffers {
   set_dont_touch [get_cells [$inst getName]]
+}
+foreach gate $sram_gates {
+  $gate setDoNotTouch 1
 }
 
 # port budgets against the built tree

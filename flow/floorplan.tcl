@@ -167,9 +167,12 @@ set row_gap [channel_width [expr {$north_pins + $south_pins}] $horizontal_capaci
 set bottom_gap [channel_width $south_pins $horizontal_capacity 1]
 
 # tables by the position of their channels' bands, north to south
-# The two northmost stand in bank rows 0 and 1 and the two southmost in rows 2 and 3, west of
-# the banks. The rest stand side by side in the central band between rows 1 and 2, the
-# start's table furthest east, since its times go to every flight calculator.
+# Where every table fits in one row across the central band, within the width that tables at
+# the rows' west ends would give the rows, all of them stand there and the rows start at the
+# west band. Otherwise the two northmost stand in bank rows 0 and 1 and the two southmost in
+# rows 2 and 3, west of the banks, and the rest stand in the central band between rows 1 and 2.
+# The start's times go to every flight calculator, so its table stands nearest the flight logic:
+# furthest east under the bank columns, and first in a row of them all.
 set stops {}
 for {set stop [expr {$stop_count - 1}]} {$stop >= 0} {incr stop -1} {
   lappend stops $stop
@@ -194,8 +197,16 @@ foreach entry $tables {
 }
 set positions $ordered
 set ordered [lmap entry [lsort -real -index 0 [lsort -integer -index 1 $ordered]] {lindex $entry 2}]
-set row_tables [concat [lrange $ordered 0 1] [lrange $ordered end-1 end]]
-set central_tables [lrange $ordered 2 end-2]
+set table_gap [side_gap [dict get $table_pins E] [dict get $table_pins W] $vertical_capacity]
+set central_row_width [expr {$table_count * $table_width + ($table_count - 1) * $table_gap}]
+set tables_central [expr {$central_row_width <= $table_width + $table_bank_gap + 2 * $bank_width + $set_gap}]
+if {$tables_central} {
+  set row_tables {}
+  set central_tables [lmap entry [lsort -integer -decreasing -index 1 [lsort -real -index 0 $positions]] {lindex $entry 2}]
+} else {
+  set row_tables [concat [lrange $ordered 0 1] [lrange $ordered end-1 end]]
+  set central_tables [lrange $ordered 2 end-2]
+}
 
 # central band
 # Between bank rows 1 and 2 the central tables have logic rows above and below them, and
@@ -210,9 +221,16 @@ if {[llength $central_tables]} {
 
 # smallest core that holds the arrangement
 set band_x [snap [expr {$west_band_width + $macro_halo}] $site_width up]
-set set0_offset [snap [expr {$band_x + $table_width + $table_bank_gap}] $site_width up]
+if {$tables_central} {
+  set set0_offset $band_x
+} else {
+  set set0_offset [snap [expr {$band_x + $table_width + $table_bank_gap}] $site_width up]
+}
 set set1_offset [snap [expr {$set0_offset + $bank_width + $set_gap}] $site_width up]
 set arrangement_width [expr {$set1_offset + $bank_width + $east_gap}]
+if {$tables_central} {
+  set arrangement_width [expr {max($arrangement_width, $band_x + $central_row_width + $macro_halo)}]
+}
 set arrangement_height [expr {$top_gap + 4 * $bank_height + 2 * $row_gap + $central_band + $bottom_gap}]
 
 # Columns: the bank SRAMs stand upright, banks 0 and 1 north and banks 2 and 3 south of a
@@ -311,6 +329,27 @@ if {$arrangement eq "rows"} {
   if {$east_flush} {
     set set1_x [expr {$core_x + [snap [expr {$core_width - $bank_width}] $site_width down]}]
   }
+  # With every table in the central band the rows are narrower than the outline. The bank array
+  # stands at the east edge and the width left over goes west of it, beside the west band, where
+  # the wires between the band and the rows run north and south. The tables stand in one row
+  # whose gap continues the gap between the sets, so that the wires in it run on straight
+  # through the band, with as many tables east of it as fit above set 1 and the start's table
+  # westmost. The band's two ends are left to the logic: the flight logic and hit buffers at the
+  # west end, the readout at the east end beside its pins.
+  # Trials: with the banks beside the west band and the set gap's mouth under a table, its wires
+  # turned into the 40 um between the table's halo and the row's, and the global route
+  # overflowed there; with the set gap under a gap between tables but the banks west of an empty
+  # strip, the 30 um of rows in the set gap took the APB logic at 88% and overflowed.
+  if {$tables_central} {
+    set shift [snap [expr {$core_right - $east_gap - $set1_x - $bank_width}] $site_width down]
+    set set0_x [expr {$set0_x + $shift}]
+    set set1_x [expr {$set1_x + $shift}]
+    set gap_centre [expr {$set0_x + $bank_width + $set_gap / 2}]
+    set east_tables [expr {min($table_count - 1, int(floor(($core_right - $gap_centre - $table_gap / 2 - $macro_halo + $table_gap) \
+      / ($table_width + $table_gap))))}]
+    set table_row_x [expr {$core_x + [snap [expr {$gap_centre - $table_gap / 2 \
+      - ($table_count - $east_tables) * ($table_width + $table_gap) + $table_gap - $core_x}] $site_width down]}]
+  }
   set row_y [list \
     [expr {$core_top - $top_gap - $bank_height}] \
     [expr {$core_top - $top_gap - 2 * $bank_height - $row_gap}] \
@@ -325,7 +364,7 @@ if {$arrangement eq "rows"} {
     set x [expr {$set ? $set1_x : $set0_x}]
     place_sram $inst $x [lindex $bank_rows $index] [lindex $bank_orientation $set]
   }
-  foreach inst $row_tables y $bank_rows {
+  foreach inst $row_tables y [lrange $bank_rows 0 [expr {[llength $row_tables] - 1}]] {
     set y [sram_y [expr {$y + $bank_height - $table_height}] $table_height]
     place_sram $inst $column_x $y $table_orientation
   }
@@ -337,12 +376,24 @@ if {$arrangement eq "rows"} {
   # the narrow edges run on straight through the band, and the band's west end beside the west
   # band is left to the flight logic that meets there.
   set y [sram_y [expr {($central_bottom + $central_top - $table_height) / 2}] $table_height]
-  foreach inst $central_tables x [list $set0_x $set1_x] {
-    if {$x eq ""} {
-      error "only two central tables fit below the bank columns"
+  if {$tables_central} {
+    # one row, its gap on the line of the set gap
+    if {$table_row_x < $column_x} {
+      error "the row of [llength $central_tables] tables does not fit west of the set gap"
     }
-    set x [expr {$core_x + [snap [expr {$x - $core_x + ($bank_width - $table_width) / 2}] $site_width]}]
-    place_sram $inst $x $y $table_orientation
+    set x $table_row_x
+    foreach inst $central_tables {
+      place_sram $inst $x $y $table_orientation
+      set x [expr {$core_x + [snap [expr {$x - $core_x + $table_width + $table_gap}] $site_width up]}]
+    }
+  } else {
+    foreach inst $central_tables x [list $set0_x $set1_x] {
+      if {$x eq ""} {
+        error "only two central tables fit below the bank columns"
+      }
+      set x [expr {$core_x + [snap [expr {$x - $core_x + ($bank_width - $table_width) / 2}] $site_width]}]
+      place_sram $inst $x $y $table_orientation
+    }
   }
 } else {
   # bank columns
@@ -582,13 +633,17 @@ set utilization [expr {($cell_area + $tap_area) / $free_area}]
 if {$arrangement eq "rows"} {
   set arrangement_record [list \
     west_band_um [format %.1f [expr {$column_x - $core_x - $macro_halo}]] \
-    table_bank_gap_um [format %.1f [expr {$set0_x - $column_x - $table_width}]] \
+    [expr {$tables_central ? "table_gap_um" : "table_bank_gap_um"}] \
+      [format %.1f [expr {$tables_central ? $table_gap : $set0_x - $column_x - $table_width}]] \
     set_gap_um [format %.1f [expr {$set1_x - $set0_x - $bank_width}]] \
     east_gap_um [format %.1f [expr {$core_right - $set1_x - $bank_width}]] \
     top_gap_um [format %.1f $top_gap] \
     row_gap_um [format %.1f $row_gap] \
     bottom_gap_um [format %.1f $bottom_gap] \
     central_tables [llength $central_tables]]
+  if {$tables_central} {
+    lappend arrangement_record bank_west_gap_um [format %.1f [expr {$set0_x - $column_x}]]
+  }
 } else {
   set arrangement_record [list \
     west_band_um [format %.1f $west_band_width] \

@@ -22,7 +22,7 @@ flow_env = FLOW_DIR=$(FLOW_DIR) FLOW_PLATFORM=$(FLOW_PLATFORM) \
   FLOW_LIB_FAST=$(FLOW_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
   FLOW_MACRO_LEFS="$(FLOW_MACRO_LEFS)" FLOW_MACRO_LIBS="$(FLOW_MACRO_LIBS)" \
   FLOW_TOP=$(TOP) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) TDC_PERIOD=$(FLOW_TDC_PERIOD) FLOW_DONT_USE=$(FLOW_DONT_USE) FLOW_SETTINGS=$(FLOW_SETTINGS)
-flow_scripts = flow/settings.tcl flow/macro_area.tcl flow/growth.tcl $(FLOW_SETTINGS) $(wildcard flow/scan_swap.tcl flow/scan_stitch.tcl)
+flow_scripts = flow/settings.tcl $(wildcard flow/settings_$(TOP).tcl) flow/macro_area.tcl flow/growth.tcl $(FLOW_SETTINGS) $(wildcard flow/scan_swap.tcl flow/scan_stitch.tcl)
 
 .PHONY: floorplan pdn place picture check-floorplan check-floorplan-case
 

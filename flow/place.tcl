@@ -43,6 +43,36 @@ set density [expr {min($place_density_max, max($place_density, $cell_area / $fre
 
 set_placement_padding -masters $tie_master -left 1 -right 1
 
+# readout port group at the east pins
+# The registers that drive the readout outputs, and those that rd_ready steers, stand in a
+# region beside the pins. Placed freely in release 1.4 they stood 664 um from the pins, and
+# rd_ready kept only 0.375 ns at 125 MHz.
+set port_group {}
+foreach inst [concat [get_fanin -to [get_ports $readout_outputs] -startpoints_only -only_cells -flat] \
+    [get_fanout -from [get_ports $readout_ready] -endpoints_only -only_cells -flat]] {
+  set db_inst [sta::sta_to_db_inst $inst]
+  if {![[$db_inst getMaster] isBlock]} {
+    dict set port_group [$db_inst getName] $db_inst
+  }
+}
+set pin_low 1e12
+set pin_high -1e12
+foreach bterm [$block getBTerms] {
+  if {[regsub {\[\d+\]$} [$bterm getName] {} base] >= 0 && $base in $readout_pins} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_low [expr {min($pin_low, [$box yMin])}]
+    set pin_high [expr {max($pin_high, [$box yMax])}]
+  }
+}
+set margin [expr {round($readout_region_margin * $dbu)}]
+set region [odb::dbRegion_create $block $readout_region]
+odb::dbBox_create $region [expr {[$core xMax] - round($readout_region_depth * $dbu)}] \
+  [expr {max([$core yMin], $pin_low - $margin)}] [$core xMax] [expr {min([$core yMax], $pin_high + $margin)}]
+foreach db_inst [dict values $port_group] {
+  $region addInst $db_inst
+}
+puts "place readout_port_registers [dict size $port_group]"
+
 # Scan chains are stitched by location, so the cells get a first placement by wire
 # length alone.
 if {[file exists flow/scan_stitch.tcl]} {

@@ -81,6 +81,12 @@ set column_south_ports_west 0
 # floorplan pins
 set pin_corner_keepout 20.0
 set readout_pins {rd_data rd_valid rd_last rd_ready}
+set readout_outputs {rd_data* rd_valid rd_last}
+set readout_ready rd_ready
+# the readout's port registers stand in a region this deep beside their pins
+set readout_region readout_ports
+set readout_region_depth 60.0
+set readout_region_margin 20.0
 set apb_pins {pclk presetn psel penable pwrite paddr pwdata prdata pready pslverr irq sweep_trig rst_n}
 set scan_pins {scan_en test_mode scan_in scan_out}
 
@@ -148,7 +154,11 @@ set spare_high_pins {RESET_B SET_B}
 set scan_chain_count 16
 set scan_balance 0.05
 
-# a trial run may override any of the above from a file of its own
+# a level's own settings, then a trial run's from a file of its own
+set level_settings [file join [file dirname [info script]] settings_$design_top.tcl]
+if {[file exists $level_settings]} {
+  source $level_settings
+}
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   source $::env(FLOW_SETTINGS)
 }

@@ -9,6 +9,8 @@ set macro_clearance 12.0
 set sram_clock_pins {clk0 clk1}
 set clock_gate_input CLK
 set clock_gate_output GCLK
+# each SRAM clock pin's gate, held at this size
+set sram_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set capture_ports {ip_*}
 set west_parts 4
 set column_bottom_region 1
