@@ -491,3 +491,89 @@ latency stays at 14 cycles (112 ns at 125 MHz).
      - minor
      - Both state the two grades and that the cycle counts hold at both.
      - interface document; integration notes, "Clocks"
+
+Four-channel derivative review
+------------------------------
+
+The plan of release 1.5 (specification, "Four-channel derivative") was reviewed before the
+derivative's layout was signed off, against the requirements and the specification, with the
+RTL, the flow scripts and the first routed layout of the chosen arrangement at hand. The cases
+worked through were the start table's unused port 1, the start as code-density source on stop 0's
+buffer, all four stops on one bank for many cycles, the hit buffers full in a burst, the set
+switch and the readout's start, the tree with fewer sinks and its insertion and hold on the
+interpolator inputs, scan and the spare clusters in the smaller die, the static drop with eleven
+macros, and the outline and pins against 56%. Those held: port 1 of the start's table is
+deselected and its data unread, and tables 3 to 5 read 0 without error; the start counts in bins
+512 to 639 through stop 0's buffer and its refusals do not depend on its code; with four stops on
+one bank the arbiter grants them in turn, the first drop is stop 3's 21st hit and each stop then
+loses three hits in four; a full queue keeps its 16 oldest entries and counts each drop; an
+uncontended hit is written 13 edges after the switch and the readout samples on the 16th; insertion
+is 2.76 to 3.16 ns at ss with 0.41 ns of skew; 16 chains of 408 to 410 flops; the macros' 30 mW on
+the block's grid in a smaller die; and the outline, the 15.8% at the floorplan and every pin side
+as the plan gives them. No serious fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The central band is 598 um as placed, not the 616 um that its pins need: with no height to
+       spare, the rows' SRAM top edges take the routing tiles' grid by moving row 1 down 7.1 um
+       and row 2 up 11.7 um, which leaves 40 um of rows above and below the tables against 49 um.
+       The plan's height sum used the placed band.
+     - minor
+     - The plan gives both figures and the sum with 616 um. The layout is kept, since it routes
+       without overflow.
+     - run record "Floorplan of the four-channel derivative"; sign-off routing of release 1.5
+   * - D2
+     - The plan sends the chip team to the integration notes for the derivative's insertion,
+       which the interpolators' capture clocks must match, and the notes gave only the block's.
+       Interpolators matched to the block would launch about 0.47 ns late at ss, and the
+       derivative's own hold margin on ``ip_*`` at ff (38 ps) was stated nowhere.
+     - minor
+     - The integration notes give the derivative's insertion and its hold margin on the
+       interpolator inputs.
+     - integration notes, "Four-channel derivative"
+   * - D3
+     - The workload's 4.00 hits a cycle is free of contention, since its codes put each stop in
+       a bank of its own; the uniform run's 3.99 lets the queues drain between sweeps; with
+       uniform bins the drops come from each queue's random fill, not from runs of one channel's
+       hits to one bank; and the interface said that four hits a cycle are taken in steady state
+       with bins spread evenly, which is false at four stops.
+     - minor
+     - The plan gives the uniform figure as the sustained rate with contention, the mechanism and
+       the loss of about 1% in long windows. The interface limits its sentence to more stop
+       channels than banks.
+     - workload run of the derivative's bench; interface document, "Hit buffers and crossbar"
+   * - D4
+     - The derivative's spare cluster left out the or2 of the block's read term and kept the
+       counter bit's second nand2.
+     - minor
+     - One nand2 is swapped for an or2: 120 um2 a cluster, 57 clusters 2.9%, 58 fit under 3%.
+     - project spare check of release 1.5
+   * - D5
+     - Port 1 of the start's table is deselected, but its address pins are driven by stop 3's
+       code, over up to 1.6 mm with buffers, which serve nothing.
+     - minor
+     - None: the wiring is the block's RTL at an even stop count, and the block at ten stops has
+       the same unused port, so a change would alter the block's netlist, which release 1.5 keeps.
+       The pins are timed and the port is never selected.
+     - listed in the verification document
+   * - D6
+     - The pending list's utilization row gave only the block's figure and cause, and the plan
+       gave the block as 24.6% and 24.7% in two places and the macros with halos as 3.58 mm2.
+     - minor
+     - The row gives each level's figure and cause. The block's floorplan figure of release 1.4
+       and 1.5 is 24.6% (24.7% was release 1.3's), and the macros cover 3.57 mm2.
+     - ``signoff/pending``
+   * - D7
+     - The plan said every region had an SRAM branch of its own; the tree has six SRAM branches
+       for eleven register regions, and the start table's two port gates hang on different ones.
+     - minor
+     - The plan describes the branches as built.
+     - specification, "Four-channel derivative"

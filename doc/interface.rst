@@ -14,7 +14,9 @@ registers in metal, and since release 1.3 the change is part of the RTL: ``IRQ_S
 Layouts built from the RTL of release 1.1 read version 1 and have no bit 5. Release 1.4 runs
 ``tdc_clk`` at 100 or 125 MHz on one layout, and fixes when a write to ``OFFSET`` or ``SHIFT``
 takes effect (item 6 of "Sweeps"), which releases up to 1.3 left open. ``ID`` keeps version 2.
-Every figure below in cycles holds at both frequencies. Cycle numbers count rising edges of ``tdc_clk``. An input is
+Release 1.5 adds the four-channel derivative ``asmara_tdc4``, which is the block at ``N_STOP`` = 4
+and behaves as stated here for that value (Four-channel derivative). Every figure below in cycles
+holds at both frequencies. Cycle numbers count rising edges of ``tdc_clk``. An input is
 said to be sampled on an edge when the block's input register loads it on that edge.
 
 Parameters
@@ -29,7 +31,7 @@ Parameters
      - Meaning
    * - ``N_STOP``
      - 4 to 10
-     - 10
+     - 10, and 4 in ``asmara_tdc4``
      - Stop channels. The start channel is channel index ``N_STOP`` in code-density bins.
 
 The number of correction tables is ``N_TABLE = floor(N_STOP / 2) + 1``.
@@ -303,8 +305,9 @@ In flight-time mode a hit is written on edge ``e`` only if its queue held fewer 
 after edge ``e - 1``, and is otherwise dropped and counted in ``DROP_COUNT[k]``. In code-density
 mode a hit is admitted only if all four of its channel's queues held fewer than 16 entries after
 edge ``e - 1``, and is otherwise refused and counted in ``REFUSE_COUNT[k]``, so that no drop
-depends on the hit's own code. With the bins spread evenly, the four banks take four
-hits a cycle in steady state.
+depends on the hit's own code. With the bins spread evenly and more stop channels than banks, as
+at ten stops, the four banks take four hits a cycle in steady state. At four stops the offered load
+equals the banks' capacity, and some hits are dropped (Four-channel derivative).
 
 Several hits of one bin in flight at once, from one channel or several, in one cycle or in a row,
 are each counted once. Their order inside the bank is free, and only the final count is defined.
@@ -553,3 +556,37 @@ Test mode
 with both resets asserted. In test mode the reset synchronizers pass the reset pins straight through,
 clock gates are enabled by ``scan_en``, and the 16 scan chains run from ``scan_in[i]`` to
 ``scan_out[i]`` while ``scan_en`` is high.
+
+Four-channel derivative
+-----------------------
+
+``asmara_tdc4`` has the block's ports, registers, timing and behaviour at ``N_STOP`` = 4. What
+follows from that value is listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``asmara_tdc4``
+   * - ``ip_stop_therm``, ``ip_stop_hit``
+     - 512 and 4 bits, stops 0 to 3
+   * - ``ID``
+     - ``0x4154_0402``, ``N_STOP`` field 4, version 2
+   * - Correction tables
+     - 3. Table 0 serves stops 0 and 1, table 1 stops 2 and 3, table 2 the start in bits 15:0
+   * - Code-density bins
+     - stops 0 to 3 in bins 0 to 511, the start in bins 512 to 639
+   * - ``DROP_COUNT[k]``, ``REFUSE_COUNT[k]``
+     - ``k`` = 0 to 3, at 0x040 to 0x04C and 0x080 to 0x08C
+
+The counters of absent channels, at 0x050 to 0x07C and 0x090 to 0x0BC, read 0, and writes to them
+are ignored without error, as at any unlisted address. The addresses of tables 3 to 5, 0xA00 to
+0xFFC, read 0 and ignore writes, and their accesses complete without ``pslverr`` whether or not
+the table gap is open or initialization has ended. Bits 31:16 of table 2 are filled with the
+default after ``rst_n`` and can be written and read back, but correct no channel. Bins 640 to
+2,047 of a code-density spectrum are never counted and read 0, and the stream still holds 2,049
+words.
+
+Four stops at full rate offer the banks exactly their four hits a cycle. With the bins spread
+evenly the load on a bank varies from cycle to cycle, so a channel's queue can fill and drop hits,
+which ``DROP_COUNT`` counts, even though no bank is offered more than it takes on average.

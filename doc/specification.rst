@@ -304,8 +304,8 @@ At ``N_STOP = 10`` the design holds about 466,000 um\ :sup:`2` of synthesized ce
 4.31 mm\ :sup:`2`, which gives a core of about 1,995 x 2,593 um and a die of about
 5.26 mm\ :sup:`2`, within the goal of 5.30 mm\ :sup:`2`. The arrangement binds instead, as derived
 below, and gives a die of 2,226.74 x 2,890.48 um (6.436 mm\ :sup:`2`). The synthesized cells and
-taps then fill 24.7% of the free core at the floorplan (run record "Floorplan arrangements for the
-56% outline"), and the die-area goal stays open.
+taps then fill 24.6% of the free core at the floorplan in releases 1.4 and 1.5 (24.7% in release
+1.3, run record "Floorplan arrangements for the 56% outline"), and the die-area goal stays open.
 
 Arrangement
 ~~~~~~~~~~~
@@ -769,6 +769,397 @@ was added, moved, resized or removed (run records "Spare cells and the metal-onl
 no longer contains the change's wiring. The script, its patches and its sign-off configuration
 remain in release 1.2's commit. The spare clusters and their check remain for a later change,
 which would take the same steps.
+
+Four-channel derivative
+-----------------------
+
+Release 1.5 adds ``asmara_tdc4``, a derivative with four stop channels, beside the released block
+``asmara_tdc`` at ``N_STOP = 10``. It is built from the same RTL, constraints and flow. Its top
+module only instantiates ``asmara_tdc`` at ``N_STOP = 4`` and is implemented as one flat level of
+its own.
+
+The derivative takes the start and stops 0 to 3. Stops 0 and 1 are corrected in table 0, stops 2
+and 3 in table 1 and the start alone in table 2. Port 1 of table 2 has no channel, since
+``N_STOP`` is even. That port is never selected and its read data is not used, but its clock gate
+opens with port 0's, so its pins are timed like those of a used port. Each stop channel has a
+64-entry hit buffer of four 16-entry queues, one per bank. A 4-to-4 crossbar with one round-robin
+arbiter per bank feeds the four banks, which hold their two sets in eight 512x32 SRAMs. The
+registers, the readout, the APB bridge and code-density mode are those of the block at
+``N_STOP = 4``, and ``ID`` reads ``0x4154_0402``. In code-density mode a hit is counted in bin
+``{channel, code7}``, that is ``channel * 128 + code7``. Stops 0 to 3 fill bins 0 to 511 and the
+start, as channel 4, bins 512 to 639, which gives 5 x 128 = 640 bins. ``CTRL.CD_SOURCE`` counts
+either stop 0 or the start in a run, so a run fills at most 512 of them. Bins 640 to 2,047 are
+never counted and read 0.
+
+The top module has the block's ports, with the stop buses four channels wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``ip_stop_therm``
+     - in
+     - 512
+     - Stop snapshots of stops 0 to 3, channel ``k`` in bits ``128*k+127 .. 128*k``
+   * - ``ip_stop_hit``
+     - in
+     - 4
+     - Stop hit strobes, channel ``k`` in bit ``k``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Count
+     - Channels
+     - Power for the static drop
+   * - Correction table 0
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 1
+     - stops 0 and 1
+     - 2 mW
+   * - Correction table 1
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 1
+     - stops 2 and 3
+     - 2 mW
+   * - Correction table 2
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 1
+     - start on port 0, port 1 unused
+     - 2 mW
+   * - Histogram bank, two sets
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 8
+     - stops 0 to 3
+     - 3 mW each
+
+The macros draw 3 x 2 mW + 8 x 3 mW = 30 mW in all for the static drop analysis, against 36 mW
+in the block.
+
+Relation to the block
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative leaves the RTL of ``asmara_tdc`` unchanged. It adds only ``rtl/asmara_tdc4.sv``,
+and shares every other source, the constraints and the flow with the block. The block's netlist is
+shown unchanged by an equivalence check of release 1.4's RTL (commit ``5fdd4fe``) against the
+present RTL at ``N_STOP = 10``, which ``make equiv-release`` runs.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+Four stop channels offer at most four hits a cycle, and each of the four banks takes at most one,
+so the bound is four hits a cycle, the banks' capacity. At full rate the offered load equals that
+capacity, where the block at ten stops offers two and a half times it. Each bank is fed by its
+round-robin arbiter from the heads of the four channels' queues for that bank.
+
+With the bins uniform, the hits that reach one bank in a cycle are binomial with n = 4 and
+p = 1/4, one on average with a variance of 0.75, and none in about a third of the cycles. At full
+load a bank's backlog is therefore a random walk without drift. A cycle in which the bank finds
+its queues empty is lost, because the load never falls below the capacity to make it up, so the
+backlog does not settle but grows with the square root of the time, to about 0.87 x
+sqrt(2T / pi) hits after T cycles, or 16 hits after 512 cycles. Every channel has its own queue
+for each bank, so a full queue holds up no other channel and no other bank, and what is counted
+is decided within a queue. Each queue's share of that backlog wanders with it, and a hit that
+finds its queue's 16 entries full is dropped and counted in ``DROP_COUNT``. The 16-entry queues
+bound the walk, so the loss levels off at about 1% in long windows. The sustained rate with
+uniform bins thus stays a little below four hits a cycle, and the more so the longer the window.
+
+The bench's workload, in which every stop channel strobes on every cycle, takes its figure from
+two runs with windows of 256 and 512 cycles (``SHIFT`` 13 and 14), as the difference of their
+counts over the extra 256 cycles of each sweep. These two runs give each channel a code range of
+its own, which at both bin widths puts the four channels' bins in four different banks. Each bank
+then serves one channel, no queue holds more than one hit and no hit is dropped, so the figure
+reaches the bound without contention. Uniform bins are met in the workload's third run, whose
+codes are uniform and whose count the bench reports beside the figure, and which lets the queues
+drain between sweeps. The workload run of the derivative's bench gives 4.00 hits a cycle, from
+6,144 and 12,288 hits in six sweeps of each window. Its uniform run counts 12,252 of 12,288 hits
+in six windows of 512 cycles, 3.99 hits a cycle, with 36 hits dropped (0.3%). That uniform figure
+is the derivative's sustained rate with contention.
+
+An uncontended hit passes the block's pipeline and is written 14 cycles after its capture,
+within the 16-cycle bound. The block's throughput goal stays as locked, four hits a cycle at ten
+stops.
+
+Size
+~~~~
+
+The first synthesis of ``asmara_tdc4``, at 8 ns as the block's, gives 19,902 instances, the
+eleven SRAMs among them. That is 19,891 cells with 6,557 registers and 234,944 um\ :sup:`2` of
+cell area. The count by unit is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Cells
+     - Registers
+     - Area (um\ :sup:`2`)
+   * - ``port_capture``
+     - 5
+     - 650
+     - 645
+     - 13,038
+   * - ``therm_encoder``
+     - 5
+     - 1,601
+     - 258
+     - 20,252
+   * - ``coarse_counter``
+     - 1
+     - 67
+     - 24
+     - 845
+   * - ``correction_table``
+     - 3
+     - 424
+     - 161
+     - 5,258
+   * - ``start_join``
+     - 1
+     - 594
+     - 161
+     - 7,358
+   * - ``flight_calc``
+     - 4
+     - 3,027
+     - 464
+     - 24,844
+   * - ``hit_buffer``
+     - 4
+     - 6,594
+     - 2,768
+     - 84,517
+   * - ``crossbar``
+     - 1
+     - 233
+     - 60
+     - 2,307
+   * - ``hist_bank``
+     - 4
+     - 2,657
+     - 932
+     - 30,743
+   * - ``readout``
+     - 1
+     - 801
+     - 277
+     - 11,759
+   * - ``sweep_ctrl``
+     - 1
+     - 1,133
+     - 311
+     - 12,398
+   * - ``regfile``
+     - 1
+     - 842
+     - 269
+     - 9,824
+   * - ``apb_bridge_tdc``
+     - 1
+     - 424
+     - 39
+     - 3,679
+   * - ``apb_bridge_pclk``
+     - 1
+     - 145
+     - 86
+     - 2,805
+   * - ``reset_sync``, ``sync_2ff``
+     - 3
+     - 6
+     - 6
+     - 150
+   * - Top level, between the units
+     -
+     - 693
+     - 96
+     - 5,167
+   * - Total
+     -
+     - 19,891
+     - 6,557
+     - 234,944
+
+The requirements' estimate of 8,000 cells a channel and 16,000 fixed gives about 48,000 instances
+at four channels, the size locked in the derivative's limits. It does not hold here either. The
+ten-stop block synthesizes to 38,920 cells at 8 ns, so the six channels that the derivative leaves
+out took about 3,200 cells each, and the hit buffers remain a third of the logic. The planned size
+of the derivative is corrected to about 20,000 synthesized cells, as the block's was corrected to
+about 40,000 (run record "First synthesis and the stop-channel count", and RTL freeze). No logic
+is added to reach a size and none of the function is cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``asmara_tdc4``
+     - ``asmara_tdc``
+   * - Stop channels
+     - 4
+     - 10
+   * - ``ID``
+     - ``0x4154_0402``
+     - ``0x4154_0A02``
+   * - SRAMs, 256x32 and 512x32
+     - 3 and 8
+     - 6 and 8
+   * - Macro power for the static drop
+     - 30 mW
+     - 36 mW
+   * - Code-density bins
+     - 640
+     - 1,408
+   * - Throughput bound
+     - 4 hits a cycle
+     - 4 hits a cycle
+   * - Bench workload
+     - 4.00 hits a cycle, 3.99 with uniform codes
+     - 4.00 hits a cycle
+   * - Latency, uncontended
+     - 14 cycles
+     - 14 cycles
+   * - Synthesized cells at 8 ns
+     - 19,891, 6,557 registers
+     - 38,920, 13,016 registers
+   * - Cell area at synthesis
+     - 234,944 um\ :sup:`2`
+     - 463,100 um\ :sup:`2`
+   * - Planned size
+     - about 20,000 synthesized cells
+     - about 40,000 synthesized cells
+
+Outline and arrangement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The eleven macros with their 30 um halos cover 3.57 mm\ :sup:`2` (three tables of 540 x 458 um
+and eight bank SRAMs of 743 x 477 um). At 56% the 235,000 um\ :sup:`2` of synthesized cells and
+their taps need about 0.46 mm\ :sup:`2` outside them, a core of about 4.0 mm\ :sup:`2` in which
+the halos alone would take 89%. No arrangement with the channels that the macros' pins need fits
+that, so the outline is the smallest that holds the arrangement below, and the utilization is
+reported against 56% with that cause.
+
+The bank rows are the block's: banks 0 to 3 from north to south, set 0 west of set 1 with 90 um
+between them, and channels sized from the pins (46 um at the top, 109 um between rows 0 and 1
+and between rows 2 and 3, 64 um at the bottom). What differs with eleven macros is the tables. In
+the block the bank row with a table at its west end set the width (release 1.1's three
+arrangements, run record "Floorplan arrangements for the 56% outline"). Three tables fit in one
+row across the central band, 3 x 480 um + 2 x 60 um, within the 2,056 um that a row with a table
+would need, so here every table stands in the band and the rows are only the two bank SRAMs
+wide. The flow takes this choice from the table count: when the tables do not fit one row, as at
+ten stops, four stand at the rows' west ends as in the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West band, 90 um
+     - Capture registers and encoders, one band per channel in pin order
+   * - West channel, 372 um of rows
+     - Between the west band and the bank SRAMs, over the whole height: flight logic, hit
+       buffers and the north-south wires between the central band and the rows
+   * - Bank rows 0 to 3
+     - Set 0 and set 1 of each bank at the east edge, the bank's logic in the channels along
+       both long edges and in the 90 um gap between the sets
+   * - Central band, 598 um
+     - Between rows 1 and 2: the start's table westmost, then the tables of stops 2 and 3 and of
+       stops 0 and 1, 60 um apart, with 40 um of rows above and below them. The gap between
+       the last two tables lies on the line of the gap between the sets, so that the wires in
+       the set gap run on through the band. The band's west end holds the start join and flight
+       logic, its east end the readout and the ``rd_*`` port registers
+   * - South edge
+     - APB bridge, ``sweep_trig``, ``rst_n`` and the scan ports
+
+The start's table is westmost because its times go to every flight calculator. The bank array
+stands at the east edge and the width that the outline leaves over goes to the west channel, where
+the wires between the band and the rows cross them. One table, the most that fits above set 1,
+stands east of the set gap's line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``asmara_tdc4``
+     - ``asmara_tdc``
+   * - Arrangement, width x height (um)
+     - 1,709 x 2,610
+     - 2,206 x 2,610
+   * - Core at 1.3:1 (um)
+     - 2,008.36 x 2,611.20
+     - 2,206.62 x 2,869.60
+   * - Die (um)
+     - 2,028.48 x 2,632.08
+     - 2,226.74 x 2,890.48
+   * - Die area
+     - 5.339 mm\ :sup:`2`
+     - 6.436 mm\ :sup:`2`
+   * - Synthesized cells and taps over the free core, at the floorplan
+     - 15.8%
+     - 24.6%
+   * - Bound
+     - arrangement height
+     - arrangement width
+
+The arrangement's height sets the outline: 46 + 4 x 416.54 + 2 x 109.4 + 616 + 64 um, with
+the band at the 616 um that its pins need (49 um of rows above and below the tables), and at
+1.3:1 the core is 2,008 um wide, 299 um more than the rows and the table row need. With no height
+to spare, the rows' SRAM top edges take the routing tiles' grid (Arrangement) by moving row 1 down
+7.1 um and row 2 up 11.7 um, so the band as placed is 598 um with 40 um of rows above and below
+the tables. It routes without overflow (run record "Floorplan of the four-channel derivative"). The
+interpolator pins take five bands of 129 pins on the west edge, 518 um each, in the order stop 3,
+stop 2, start, stop 1, stop 0 from north to south, with ``tdc_clk`` at the middle of the start's
+band. The readout pins stand on the east edge within the central band's height, the APB pins,
+``sweep_trig`` and ``rst_n`` on the middle third of the south edge, and the scan ports on the
+south edge.
+
+Seven arrangements were judged at placement and global route before this one was routed (run
+record "Floorplan of the four-channel derivative"). With the table row at the west band the
+band's logic had only the rows above and below the tables and filled the channels between the
+rows (setup -1.36 ns at placement). With the row at the band's east end but the banks beside the
+west band, the set gap met the band under a table, and 553 nets crossed bank row 2 on 572
+tracks, so the tree step's global route overflowed. With the set gap under a gap between tables
+but the banks west of an empty strip, the 30 um of rows in the set gap took the APB logic at 88%
+and overflowed again, also with 120 um of rows added above and below the tables
+(5.93 mm\ :sup:`2`).
+
+Clock tree, power grid, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built by the block's script from the macros and registers it finds. The trunk leaves
+``tdc_clk`` at the middle of the west edge and runs east along the first open row beside the
+start's table to the centre. The branches serve four parts of the west band, the west channel's
+northern and southern halves, the central band and the four bank rows. The SRAM port gates, one
+for each of the 22 SRAM clock pins, stand beside their pins at the largest size and hang on
+branches of their own below the branch of their region: four in each bank row, five in the
+central band and one in the west channel's southern half. With 6,557 registers against the
+block's 13,016 the tree is a level shallower and the die smaller, so insertion is expected near
+3.1 ns at ss against the block's 3.5 ns, under the 3.8 ns that the project holds at ss and
+4.0 ns elsewhere, and skew within the block's 0.45 ns. The capture registers of the west band
+are brought in 0.1 ns ahead of the mean, as in the block, for hold at ff on the interpolator
+inputs. The interpolators' capture clocks must match the derivative's own insertion, which the
+integration notes give.
+
+The grid is the block's: met4 straps of 1.6 um at a 27.14 um pitch, met5 straps of 1.6 um at a
+27.2 um pitch over the macros and joined to their rings, block supply pins on every met5 strap.
+The macros take 30 mW for the static drop, against the block's 36 mW over a larger die, so the
+drop stays well within 2%.
+
+Scan uses 16 chains of about 410 flops (6,557 registers), balanced within 5%, and the spare
+clusters cover every register within 150 um with sites at 140 um. Registers lie along the west
+band, the west channel, the central band and both edges of every bank row, so the cover needs
+about as many clusters as in the block (57 at the first placement against the block's 75), while
+the synthesized area is half the block's. With the block's cluster of three registers, thirteen
+gates and a tie (169 um\ :sup:`2`) that is about 4.1% of the synthesized area, over the 3% that
+the specification allows. The derivative's cluster holds two registers, ten gates and a tie
+(120 um\ :sup:`2`): a status bit with its set, write-one clear and interrupt enable, and a read
+multiplexer term, without the block's counter bit, its second nand2 and the second wire's
+buffer. Fifty-seven of them come to 2.9%, and 58 fit under 3%.
 
 Results
 -------
