@@ -35,7 +35,7 @@ read_sdc $::env(FLOW_SDC)
 
 if {$stage eq "global"} {
   # global route
-  foreach {layer adjustment} $layer_adjustments {
+  foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -congestion_iterations $route_congestion_iterations -verbose

@@ -58,6 +58,11 @@ set hold_barred_cells {*/sky130_fd_sc_hd__clkbuf_* */sky130_fd_sc_hd__clkinv_* *
 # and beside the north table stayed one track short at 0.1 off met1 and met3 in turn, and with
 # 0.05 off both they had their tracks. Taking nothing off met3 alone left one short.
 set layer_adjustments {met1 0.05 met2 0.1 met3 0.05 met4 0.0}
+# With the readout's port group held at its pins and the SRAM port gates held at size, one
+# horizontal tile in the central band above a table was a track short in the routing step's
+# global route, where met1 is taken by the cells and met3 carries the tracks. The routing step
+# takes nothing off met3, and the tree step keeps the figures above.
+set route_layer_adjustments {met1 0.05 met2 0.1 met3 0.0 met4 0.0}
 set route_congestion_iterations 100
 set route_timing_repair 1
 set route_setup_floor -0.1
