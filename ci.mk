@@ -13,10 +13,14 @@ level-ci: ci-bench ci-flow ci-early
 ci-bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/$(if $(filter asmara_tdc,$(TOP)),ci-function,$(TOP)-ci-function)
 
-ci-flow: synth eco check-floorplan check-floorplan-case check-spares check-spares-case slack-gate slack-gate-case banned-case check-abstract-lef-case cut-counts-case
+# The checks' bad cases read fixed inputs, so they run with the block alone; the spare check's
+# case takes a cluster from the level's own placement.
+ci_cases = $(if $(filter asmara_tdc,$(TOP)),check-floorplan-case slack-gate-case banned-case check-abstract-lef-case cut-counts-case)
+
+ci-flow: synth eco check-floorplan check-spares check-spares-case slack-gate $(ci_cases)
 	tclsh scripts/banned_cells.tcl $(FLOW_DIR)/$(CI_STAGE).v $(BANNED_LIST) $(FLOW_DIR)/$(CI_STAGE).banned.rpt
 	$(MAKE) equiv NETLIST=$(FLOW_DIR)/$(CI_STAGE).v
-	$(MAKE) equiv-case
+	$(if $(ci_cases),$(MAKE) equiv-case)
 
 ci-formal: gating-proof-case
 	$(MAKE) --no-print-directory LEVEL=asmara_tdc gating-proof
