@@ -191,8 +191,8 @@ proc inst_centre {inst} {
 # beside their pins, so that the tree never drives a pin on the far edge of a macro over a
 # long wire, and their clock inputs go back on below the branches, where they are balanced
 # onto the registers like a region.
-# The gates take the largest size and keep it. Setup repair once shrank one to ease the load on
-# its enable, and its SRAM clock pin's edge came to 151 ps at tt against 140 ps.
+# The gates take the largest size and keep it. In the derivative one came out of the tree step
+# as sdlclkp_1, and its SRAM clock pin's edge came to 151 ps at tt against 140 ps.
 set sram_gates {}
 set sram_clocks {}
 foreach inst [$block getInsts] {
@@ -680,9 +680,24 @@ detailed_placement
 foreach inst $designed_buffers {
   set_dont_touch [get_cells [$inst getName]]
 }
+
+# SRAM port gates back at size
+# The tree builder moves the gates' clock pins, so they can be held only once the trees are
+# built. A gate that it resized takes the largest size again before the repairs.
+set resized 0
+foreach gate $sram_gates {
+  if {[[$gate getMaster] getName] ne $sram_gate_cell} {
+    $gate swapMaster [$db findMaster $sram_gate_cell]
+    incr resized
+  }
+}
+if {$resized} {
+  detailed_placement
+}
 foreach gate $sram_gates {
   $gate setDoNotTouch 1
 }
+puts "cts $resized SRAM port gates back at size"
 
 # port budgets against the built tree
 # The budgets count from the register nearest the mean clock arrival, so the wires are
