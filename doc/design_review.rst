@@ -554,8 +554,12 @@ as the plan gives them. No serious fault was found.
      - The derivative's spare cluster left out the or2 of the block's read term and kept the
        counter bit's second nand2.
      - minor
-     - One nand2 is swapped for an or2: 120 um2 a cluster, 57 clusters 2.9%, 58 fit under 3%.
-     - project spare check of release 1.5
+     - None: with one nand2 swapped for an or2 (120 um2, 57 clusters 2.91%), a cluster in the
+       rows of a set gap was legalized 43 um from its site and five registers were left 155 um
+       from a cluster, over the 150 um reach. The cluster keeps the second nand2, and a change
+       that needs an or2 takes one from a neighbouring cluster.
+     - project spare check of release 1.5; run record "Floorplan of the four-channel
+       derivative"
    * - D5
      - Port 1 of the start's table is deselected, but its address pins are driven by stop 3's
        code, over up to 1.6 mm with buffers, which serve nothing.

@@ -1156,10 +1156,10 @@ band, the west channel, the central band and both edges of every bank row, so th
 about as many clusters as in the block (57 at the first placement against the block's 75), while
 the synthesized area is half the block's. With the block's cluster of three registers, thirteen
 gates and a tie (169 um\ :sup:`2`) that is about 4.1% of the synthesized area, over the 3% that
-the specification allows. The derivative's cluster holds two registers, ten gates and a tie
-(120 um\ :sup:`2`): a status bit with its set, write-one clear and interrupt enable, and a read
-multiplexer term, without the block's counter bit, its second nand2 and the second wire's
-buffer. Fifty-seven of them come to 2.9%, and 58 fit under 3%.
+the specification allows. The derivative's cluster is the block's without its third register,
+its xor2, its or2 and one buf_2: two registers, ten gates and a tie (118 um\ :sup:`2`). A change
+that needs more takes cells from a neighbouring cluster. Fifty-seven of them come to 2.85%, and
+59 fit under 3%.
 
 Results
 -------

@@ -566,6 +566,60 @@ the stop is invisible at the block's ports: the next window's join comes no earl
 on which the last stop of a window reaches E8, so the live value is still right. Only the unit
 test sees it.
 
+Release 1.5
+-----------
+
+Release 1.5 adds the four-channel derivative ``asmara_tdc4`` (specification, "Four-channel
+derivative"). Its bench is a top module of its own, ``tests/derivative/asmara_tdc4_tb.sv``, that
+puts ``asmara_tdc4`` under the locked bench. The bench and the model read the stop count from
+``ID``, so every run is the locked one at four stops, and the buses of the six absent channels
+are left unconnected. ``tests/derivative/asmara_tdc4_power_tb.sv`` does the same for the extra
+bench. The extra bench's saturation run floods channels that share one bank, and a flooded
+channel keeps only one hit in ``N_STOP``, so at four stops its fixed flood lengths no longer
+reached saturation (``DROP_COUNT[0]`` stopped at 56,104). The lengths now scale with the stop
+count and are unchanged at ten stops, where the run's log is the same as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check on ``asmara_tdc4``
+     - Result
+   * - Design and bench, 12 runs of the locked bench
+     - passed, ``ID`` read as ``0x4154_0402``
+   * - Workload
+     - 4.00 hits a cycle; the uniform run 12,252 of 12,288 hits, 3.99 a cycle
+   * - Coverage, with the extra bench
+     - 781 of 781 lines, 298 of 300 branches (the block's two misses)
+   * - Mutants
+     - 26 of 30 in all modules, 18 of 20 in the control logic
+   * - Gating proof at ``N_STOP = 4``
+     - passed (``make LEVEL=asmara_tdc4 gating-proof``)
+   * - Scan shift and four-state simulation on the layout
+     - 16 chains of 408 to 410 flops; 38,123 samples clean on the RTL and the netlist
+
+The gating proof's miter now takes the stop count as a parameter, and make sets it to the
+level's. The scan and four-state benches take the level's top module and stop count.
+
+The derivative's mutants draw a different sample from the same modules, and six survive. Two
+are equivalent in the states that the modules' own assertions allow: ``start_join`` with
+``queue_kept == 1`` stuck at 1, and ``correction_table`` with ``!a_valid`` stuck at 1. Two lie in
+reset and clock-domain logic that zero-delay simulation cannot judge: the APB request
+synchronizer's first stage without reset, which only shows a pending request one edge earlier
+after reset, as the interface allows, and ``test_mode`` stuck at 1 in a reset synchronizer, which
+makes the reset's release asynchronous. One needs a bin of 2\ :sup:`23` counts to show: bank 3's
+write data bit 23 stuck at 0. The last loads the held write direction on the wrong phase of its
+load, which the ``tdc_clk`` half reads wrongly only when its edge falls a few tens of picoseconds
+after a ``pclk`` edge, and no bench here places the clocks that closely. No test was added for
+them, and they stay listed.
+
+The block's RTL is unchanged. ``make equiv-release`` takes release 1.4's RTL from its commit
+(``5fdd4fe``) and proves the block's present netlist equal to it (eqcheck: EQUIVALENT), and the
+block's synthesized netlist is the same file as release 1.4's, byte for byte.
+
+Port 1 of the start's table is unused at an even stop count, but its address pins follow the
+code of the highest stop over a long wire; the port is never selected, and the wiring, which the
+block at ten stops has as well, is left as it is.
+
 Running
 -------
 

@@ -157,12 +157,16 @@ After the review
 ----------------
 
 Three changes followed the review of the plan (design review, "Four-channel derivative review")
-and the first project checks on G. The spare cluster shrank to two registers, ten gates and a tie,
-57 clusters of 6,846.6 um2, 2.91% of the synthesized area. The SRAM port gates are held at
-``sdlclkp_4``: the tree step's setup repair had shrunk table 0's port 1 gate to ``sdlclkp_1``, and
-its clock pin's edge came to 151.1 ps at tt against the project's 140 ps; held at size it is
-137.7 ps at the worst clock pin. And the routing step takes nothing off met3, for a tile of the
-block's central band. The derivative's layout after them, to the ECO stage:
+and the first project checks on G. The spare cluster shrank to the block's without its third
+register, its xor2, its or2 and one buf_2: 57 clusters of 6,703.9 um2, 2.85% of the synthesized
+area, with every register within 144.2 um. A variant with an or2 in place of the second nand2
+(6,846.6 um2, 2.91%) had one cluster in the rows of a set gap legalized 43 um from its site, and
+five of table 0's registers were left 155.2 um from a cluster, over the 150 um reach, so it was not
+kept. The SRAM port gates are held at ``sdlclkp_4``: in the tree step table 0's port 1 gate came
+out as ``sdlclkp_1``, and its clock pin's edge came to 151.1 ps at tt against the project's
+140 ps, so the tree step puts any resized gate back at size once the trees are built and holds
+every gate there through the repairs. And the routing step takes nothing off met3, for a tile of
+the block's central band. The derivative's layout after them, to the ECO stage:
 
 .. list-table::
    :header-rows: 1
@@ -170,14 +174,14 @@ block's central band. The derivative's layout after them, to the ECO stage:
    * - Figure
      - Value
    * - Cells after the ECO
-     - 31,984, of which 1,115 hold buffers (1.20% of the cell area)
+     - 32,000, of which 1,125 hold buffers (1.19% of the cell area)
    * - Setup, ss, 8 ns
-     - +0.315 ns
+     - +0.405 ns
    * - Hold, ff
-     - +0.039 ns
+     - +0.044 ns
    * - Insertion, ss
-     - 2.661 to 3.056 ns (SRAM clock pins 2.910 to 3.029 ns), skew 0.395 ns
+     - 2.711 to 3.090 ns (SRAM clock pins 2.936 to 3.111 ns), skew 0.400 ns
    * - Insertion, ff
-     - 1.000 to 1.171 ns, skew 0.172 ns
+     - 1.019 to 1.183 ns, skew 0.164 ns
    * - Router violations, slew misses
      - 0 and 0
