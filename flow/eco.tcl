@@ -131,6 +131,31 @@ foreach {port value} $functional_case {
   set_case_analysis $value [get_ports $port]
 }
 
+# clock pins
+# The tree is built to 0.22 ns edges at ss on estimated wires, and a leaf whose registers lie far
+# apart can miss that once routed: in the derivative one leaf buffer gave two registers 0.244 ns
+# edges at ss and 144 ps at tt. Every leaf driver whose register clock pins see more than
+# eco_clock_pin_slew at ss takes the next size of its kind. This is done ahead of the hold
+# repair, which then sees the earlier edges, since a resize after routing left hold misses that
+# the repair answered with 2,300 buffers.
+foreach pin [get_pins -of_objects [all_registers] -filter "direction==input"] {
+  if {[get_property $pin is_clock]
+      && max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $eco_clock_pin_slew} {
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    dict set clock_leaves [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+foreach name [dict keys [expr {[info exists clock_leaves] ? $clock_leaves : {}}]] {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  set kind [expr {[string match *clkinv* $master] ? $clock_inverters : $clock_buffers}]
+  set size [lsearch $kind $master]
+  if {$size >= 0 && $size < [llength $kind] - 1} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex $kind [incr size]]]
+    puts "eco clock leaf $name now [lindex $kind $size]"
+  }
+}
+
 # setup and hold on the repaired nets
 # Only a miss calls for timing repair, so that the patch stays as small as the slew repair.
 set repaired_figures [concat [slew_figures $watched] [timing_figures]]
@@ -141,27 +166,42 @@ foreach corner $corners {
     break
   }
 }
-foreach corner $corners {
-  if {[dict get $repaired_figures hold_slack_${corner}_ns] < $eco_hold_margin} {
-    set barred [get_lib_cells $hold_barred_cells]
-    set_dont_use $barred
-    set hold_index 0
-    foreach name [dict keys $before] {
-      if {[regexp "^${hold_prefix}(\\d+)\$" $name -> number]} {
-        set hold_index [expr {max($hold_index, $number)}]
-      }
+# Hold repair here pads every end that meets hold narrowly as well, which added 2,300 buffers for
+# 19 ends that missed. Each end under the margin gets one plain buffer in front of its pin
+# instead, where setup has room for it.
+proc hold_ends_under {margin} {
+  set short {}
+  foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $margin} {
+      lappend short $pin
     }
-    repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
-    foreach inst [$block getInsts] {
-      if {![dict exists $before [$inst getName]] && [[$inst getMaster] getName] in $hold_cells} {
-        $inst rename $hold_prefix[incr hold_index]
-      }
+  }
+  return $short
+}
+proc buffer_hold_ends {pins} {
+  global block hold_prefix hold_cells eco_hold_setup_room hold_index
+  set dbu [$block getDbUnitsPerMicron]
+  foreach pin $pins {
+    if {[get_property $pin slack_max] < $eco_hold_setup_room} {
+      puts "eco hold [get_full_name $pin] left, setup [format %.3f [get_property $pin slack_max]] ns"
+      continue
     }
-    unset_dont_use $barred
-    set_dont_use $dont_use_cells
-    break
+    set name $hold_prefix[incr hold_index]
+    lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found x y
+    insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin -buffer_name $name -net_name ${name}_net \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
 }
+set hold_index 0
+foreach name [dict keys $before] {
+  if {[regexp "^${hold_prefix}(\\d+)" $name -> number]} {
+    set hold_index [expr {max($hold_index, $number)}]
+  }
+}
+set hold_short [hold_ends_under $eco_hold_margin]
+puts "eco hold: [llength $hold_short] ends under [format %.3f $eco_hold_margin] ns"
+buffer_hold_ends $hold_short
 
 # placement of new and resized cells, and the wires of the nets they touch
 # Changed cells are those added, resized or moved since the cells were recorded.
@@ -270,15 +310,17 @@ set touched_nets [dict create]
 place_changes $before $locked
 route_changes
 
-# slew on the new wires
+# slew and hold on the new wires
 # The rerouted nets can come out longer than the repair's estimate, and after the first repair
 # a hold buffer's new wire reached 0.6 ns. The routed layout is extracted again, and pins still
-# over the limit get another round of slew repair and routing.
+# over the limit get another round of slew repair and routing, as do ends that miss hold there.
 for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
   extract_corners $out/7_eco_round
   set round_figures [slew_figures {}]
-  puts "eco round $round: [dict get $round_figures slew_misses_[lindex $corners 0]] slew misses"
-  if {[dict get $round_figures slew_misses_[lindex $corners 0]] == 0} {
+  set misses [dict get $round_figures slew_misses_[lindex $corners 0]]
+  set hold_short [hold_ends_under $eco_round_hold_margin]
+  puts "eco round $round: $misses slew misses, [llength $hold_short] hold ends under [format %.3f $eco_round_hold_margin] ns"
+  if {$misses == 0 && [llength $hold_short] == 0} {
     break
   }
   set before {}
@@ -298,6 +340,7 @@ for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
   foreach {port value} $functional_case {
     set_case_analysis $value [get_ports $port]
   }
+  buffer_hold_ends $hold_short
   place_changes $before $locked
   route_changes
 }
