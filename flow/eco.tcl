@@ -131,28 +131,48 @@ foreach {port value} $functional_case {
   set_case_analysis $value [get_ports $port]
 }
 
-# clock pins
+# clock pins and tree nets
 # The tree is built to 0.22 ns edges at ss on estimated wires, and a leaf whose registers lie far
 # apart can miss that once routed: in the derivative one leaf buffer gave two registers 0.244 ns
-# edges at ss and 144 ps at tt. Every leaf driver whose register clock pins see more than
-# eco_clock_pin_slew at ss takes the next size of its kind. This is done ahead of the hold
-# repair, which then sees the earlier edges, since a resize after routing left hold misses that
-# the repair answered with 2,300 buffers.
+# edges at ss and 144 ps at tt. The slew repair leaves clock nets alone, and a clkbuf_1 of the
+# derivative's tree drove a net to 0.52 ns, over the 0.5 ns limit. Every tree driver whose
+# register clock pins see more than eco_clock_pin_slew, or whose tree loads see more than
+# eco_clock_net_slew, takes the next size of its kind. This is done ahead of the hold repair,
+# which then sees the earlier edges.
+proc slew_at {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+proc driver_of {pin} {
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+  return [get_full_name [get_cells -of_objects $driver]]
+}
+set clock_drivers {}
 foreach pin [get_pins -of_objects [all_registers] -filter "direction==input"] {
-  if {[get_property $pin is_clock]
-      && max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $eco_clock_pin_slew} {
-    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
-    dict set clock_leaves [get_full_name [get_cells -of_objects $driver]] 1
+  if {[get_property $pin is_clock] && [slew_at $pin] > $eco_clock_pin_slew} {
+    dict set clock_drivers [driver_of $pin] 1
   }
 }
-foreach name [dict keys [expr {[info exists clock_leaves] ? $clock_leaves : {}}]] {
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+      if {[slew_at $pin] > $eco_clock_net_slew} {
+        dict set clock_drivers [driver_of $pin] 1
+      }
+    }
+  }
+}
+foreach name [dict keys $clock_drivers] {
   set inst [$block findInst $name]
   set master [[$inst getMaster] getName]
   set kind [expr {[string match *clkinv* $master] ? $clock_inverters : $clock_buffers}]
   set size [lsearch $kind $master]
   if {$size >= 0 && $size < [llength $kind] - 1} {
     $inst swapMaster [[ord::get_db] findMaster [lindex $kind [incr size]]]
-    puts "eco clock leaf $name now [lindex $kind $size]"
+    puts "eco clock driver $name now [lindex $kind $size]"
   }
 }
 

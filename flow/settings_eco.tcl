@@ -11,8 +11,9 @@ set eco_slew_margin 10
 # clock pins
 # The project holds clock pins to 140 ps at tt on the flow's extraction, about 0.238 ns at ss.
 # Sign-off's extraction, which this stage reads, gave the same leaves 7% to 10% less, so a leaf
-# is resized from 0.21 ns.
+# is resized from 0.21 ns. Tree nets are held to the SDC's 0.5 ns less the repair's tenth.
 set eco_clock_pin_slew 0.21
+set eco_clock_net_slew 0.45
 
 # timing check
 # Hold is judged on sign-off's extraction first and on the flow's own in the rounds below, which
