@@ -1,9 +1,12 @@
 Integration notes
 =================
 
-Asmara-TDC is handed to chip integration as one hard block with its layout, abstract, timing views
-and constraints. ``make views`` writes the set below under ``build/views`` from the last stage of the
-layout, the one that sign-off reads.
+Asmara-TDC is handed to chip integration as a hard block with its layout, abstract, timing views
+and constraints, at ten stop channels (``asmara_tdc``) or at four (``asmara_tdc4``, section
+"Four-channel derivative"). ``make views`` writes the set below for each level, under
+``build/views`` and ``build/asmara_tdc4/views``, from the last stage of the layout, the one that
+sign-off reads. The figures in these notes come from the sign-off of release 1.5 (run record
+"Release 1.5").
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +37,12 @@ layout, the one that sign-off reads.
 The mode constraints stand alone: they name each port delay's clock and the register clock pin
 that it counts from, and source nothing. A fresh STA session that reads only the kit's Liberty,
 the SRAM views, the netlist, a corner's SPEF and a mode's SDC gives sign-off's worst slack
-within 2 ps (``make handoff-sta``, run record "Hand-off constraints and timing views").
+within 2 ps for the block and within 7 ps for the derivative (``make handoff-sta``, run records
+"Hand-off constraints and timing views" and "Release 1.5"). Each reference pin is the register
+nearest the mean arrival at all three corners at once, 1.6 ps from it in the block and up to
+9.6 ps in the derivative, whose fewer registers leave wider gaps. Sign-off picks the register
+nearest the mean at each corner alone, so the derivative's port paths read a few picoseconds
+apart from it.
 
 Speed grades
 ------------
@@ -50,10 +58,10 @@ clock and reads the matching constraints. ``pclk`` runs at 50 MHz in both.
      - 100 MHz (``func``)
      - 125 MHz (``func125``)
    * - Setup slack at ss, 5% OCV, 0.3 ns uncertainty
-     - +2.238 ns
-     - +0.238 ns
+     - +1.909 ns
+     - +0.228 ns
    * - Hold slack at ff and ss
-     - +0.015 and +0.101 ns
+     - +0.017 and +0.185 ns
      - the same
    * - Interpolator bin, one code of 128 taps over a period
      - 78.1 ps
@@ -68,8 +76,8 @@ clock and reads the matching constraints. ``pclk`` runs at 50 MHz in both.
      - 2,049 cycles, 20.5 us
      - 2,049 cycles, 16.4 us
    * - Power on the sign-off workload
-     - 151.2 mW
-     - 180.0 mW
+     - 150.4 mW
+     - 179.0 mW
 
 Every figure in cycles in the interface document holds at both grades, among them the 16-cycle
 latency bound, the header within 20 cycles of a switch, the APB ``pready`` on the 4th to 8th
@@ -83,7 +91,9 @@ Outline and pins
 
 The block is 2,226.74 x 2,890.48 um with the west and east sides long, and its origin at the
 south-west corner. The LEF gives the position of every pin. Signal pins lie on met3 on the west
-and east edges and on met2 on the south edge. No pin is on the north edge.
+and east edges and on met2 on the south edge. No pin is on the north edge. The pins are those of
+release 1.4. Its notes gave the readout, test-mode and scan pins of an earlier floorplan, and the
+table below gives them as they are laid out in both releases.
 
 .. list-table::
    :header-rows: 1
@@ -103,11 +113,11 @@ and east edges and on met2 on the south edge. No pin is on the north edge.
    * - ``rd_valid``, ``rd_ready``, ``rd_last``
      - east
      - met3
-     - y 1,508.6, 1,520.8 and 1,509.9
+     - y 1,165.9, 1,169.9 and 1,174.0
    * - ``rd_data[31:0]``
      - east
      - met3
-     - y 1,197.1 to 1,665.0
+     - y 1,140.0 to 1,210.7
    * - APB (``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``prdata``,
        ``pready``, ``pslverr``, ``irq``), ``sweep_trig``, ``rst_n``
      - south
@@ -116,15 +126,15 @@ and east edges and on met2 on the south edge. No pin is on the north edge.
    * - ``test_mode``, ``scan_en``
      - south
      - met2
-     - x 694.8 and 2,154.9
+     - x 691.1 and 2,096.0
    * - ``scan_in[15:0]``
      - south
      - met2
-     - x 20.5 to 2,155.8
+     - x 20.5 to 2,206.4
    * - ``scan_out[15:0]``
      - south
      - met2
-     - x 1,107.0 to 1,127.2
+     - x 1,107.9 to 1,123.5
 
 Each interpolator channel's 129 pins lie in its own band on the west edge, at a pitch of about
 2 um. In every band bit 127 is at the north end and bit 0 at the south end, with the hit strobe
@@ -188,34 +198,34 @@ timed as related.
      - Mean ``tdc_clk`` arrival (ns)
      - Mean ``pclk`` arrival (ns)
    * - ss_100C_1v60
-     - 3.09 to 3.54
-     - 0.45
-     - 3.23
-     - 1.06
+     - 3.11 to 3.69
+     - 0.58
+     - 3.33
+     - 1.27
    * - tt_025C_1v80
-     - 1.68 to 1.98
-     - 0.31
-     - 1.83
-     - 0.60
+     - 1.74 to 2.07
+     - 0.33
+     - 1.88
+     - 0.72
    * - ff_n40C_1v95
-     - 1.12 to 1.35
-     - 0.22
-     - 1.24
-     - 0.40
+     - 1.18 to 1.39
+     - 0.21
+     - 1.28
+     - 0.49
 
-The clock pins see at most 134.8 ps of slew at the typical corner.
+The clock pins see at most 135.8 ps of slew at the typical corner. The mean arrivals are
+sign-off's, from its own extraction.
 
 The interpolators' capture clocks are matched to the block's insertion delay. Their outputs are
 timed from the mean ``tdc_clk`` arrival with a minimum input delay of 0. In the sign-off of
-release 1.4 their worst hold slack at the fast corner is +15 ps beyond the 50 ps hold uncertainty
-(``ip_stop_therm[1117]``), and it is the block's worst hold at that corner. An interpolator's
-outputs must therefore not change earlier than 15 ps before the block's mean arrival: at the fast
+release 1.5 their worst hold slack at the fast corner is +17 ps beyond the 50 ps hold uncertainty
+(``ip_stop_therm[1276]``), and it is the block's worst hold at that corner. An interpolator's
+outputs must therefore not change earlier than 17 ps before the block's mean arrival: at the fast
 corner its capture clock plus its shortest clock-to-output may lead the block's insertion delay
-by at most 15 ps, against 62 ps in release 1.3. Release 1.4 aims its west capture registers
-0.1 ns ahead of the other registers instead of 0.2 ns, and its insertion delay is 0.3 ns longer
-at the slow corner and 0.1 ns longer at the fast corner than release 1.3's, so interpolator
-clocks matched to release 1.3 must be matched again. The margin holds at both grades, since hold
-does not depend on the period.
+by at most 17 ps (15 ps in release 1.4). The mean arrival of release 1.5 is 0.10 ns later at the
+slow corner and 0.04 ns later at the fast corner than release 1.4's, so interpolator clocks
+matched to release 1.4 must be matched again. The margin holds at both grades, since hold does
+not depend on the period.
 
 The block gates its own clock: each SRAM port, the hit-buffer rows, the capture registers, the
 banks' read data and the register file's configuration registers and counters sit behind
@@ -310,20 +320,20 @@ The supplies are ``VPWR`` and ``VGND`` on met5 straps of 1.6 um at a 27.2 um pit
 pin shapes on ``VPWR`` and 106 on ``VGND``, one on every strap. The abstract obstructs met5 only
 on the straps, and 12 um of met5 between neighbouring straps is open to the chip.
 
-The block draws 151.2 mW at 100 MHz on the sign-off workload, in which every stop channel strobes
-on every cycle and the banks take four hits a cycle (run record "Release 1.4"). Sign-off computes
-it at the typical corner, and all of it is drawn from ``VPWR`` at 1.80 V, about 84 mA. Of that,
-74.3 mW are the SRAM macros: 38.3 mW from their typical view, which charges each port for the
-clock edges that reach it, and 36.0 mW from the figures of 3 mW for each 512x32 and 2 mW for each
-256x32 instance. The clock tree and its gates draw 26.4 mW, the registers 32.1 mW, the other
-logic 18.5 mW and leakage 0.2 mW. With the supply ideal at every met5 pin the static drop inside
-the block was 0.04% (0.69 mV), so 1.96% of the 2% budget per rail is left to the levels above.
+The block draws 150.4 mW at 100 MHz on the sign-off workload, in which every stop channel strobes
+on every cycle and the banks take four hits a cycle. Sign-off computes it at the typical corner,
+and all of it is drawn from ``VPWR`` at 1.80 V, about 84 mA. Of that, 74.3 mW are the SRAM
+macros: 38.3 mW from their typical view, which charges each port for the clock edges that reach
+it, and 36.0 mW from the figures of 3 mW for each 512x32 and 2 mW for each 256x32 instance. The
+clock tree and its gates draw 25.7 mW, the registers 32.0 mW, the other logic 18.5 mW and leakage
+0.2 mW. With the supply ideal at every met5 pin the static drop inside the block was 0.03%
+(0.62 mV), so 1.97% of the 2% budget per rail is left to the levels above.
 
-At 125 MHz the same workload draws 180.0 mW, about 100 mA, from sign-off's power check run in
-``func125`` on the bench at 8 ns (``make signoff-power125``). That bench clocks ``pclk`` at half
-the ``tdc_clk`` rate, 62.5 MHz where the grade has 50 MHz, so the ``pclk`` half's 0.6 mW are
-counted about 0.1 mW high. The static drop was not measured at 125 MHz; scaled with the current
-it would be about 0.05%.
+At 125 MHz the same workload draws 179.0 mW, from sign-off's power check run in ``func125``
+on the bench at 8 ns (``make signoff-power125``). That bench clocks ``pclk`` at half the
+``tdc_clk`` rate, 62.5 MHz where the grade has 50 MHz, so the ``pclk`` half's 0.6 mW are counted
+about 0.1 mW high. The static drop was not measured at 125 MHz; scaled with the current it would
+be about 0.04%.
 
 The SRAM ports are clocked only in cycles that select them, so the block's power follows its
 traffic: with no hits and no readout its SRAMs draw only their stated figures and leakage. Power
@@ -332,18 +342,127 @@ on other workloads was not measured.
 Releases and spare cells
 ------------------------
 
-Release 1.4 keeps the ports and registers of release 1.3 and its ``ID`` value ``0x4154_0A02`` at
-``N_STOP`` = 10, version 2. It adds the 125 MHz grade and fixes that a window takes ``OFFSET`` and
-``SHIFT`` as they stood two edges before its start, so a write while a window is open applies from
-the next window (interface document, "Sweeps"). Software that writes the two registers only
-between sweeps sees no difference. Release 1.4 is a new layout with the outline, pins and
-supplies of release 1.3, so the abstract is unchanged in shape, and every other view is new.
+Release 1.5 keeps the block's RTL, synthesized netlist, ports, registers and ``ID`` value
+``0x4154_0A02`` of release 1.4. Its layout places the readout's port group (the registers that
+drive ``rd_data``, ``rd_valid`` and ``rd_last`` and those that ``rd_ready`` steers) in a region
+beside the east pins, which raised the slack of ``rd_ready`` at 125 MHz from +0.375 to +0.540 ns
+and of the readout outputs from +0.610 to +1.077 ns (run record "Release 1.5"). The outline, pins
+and supplies are those of release 1.4, so the abstract is unchanged in shape, and every other view
+is new. Release 1.4 added the 125 MHz grade and fixed that a window took ``OFFSET`` and ``SHIFT``
+as they stood two edges before its start (interface document, "Sweeps").
 
-Spare cells stay in the layout for later changes. It carries 75 clusters, each of three
+Spare cells stay in the layout for later changes. The block carries 68 clusters, each of three
 ``sdfrtp_1`` scan registers off the chains, two each of ``inv_1``, ``nand2_1`` and ``buf_2``, and
 one each of ``nor2_1``, ``and2_1``, ``or2_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1`` and
-``xor2_1``, with a ``conb_1`` that ties their inputs. Every register of the block has one within
-150 um. The spare registers are on the ``tdc_clk`` tree, and no spare is on ``pclk``.
+``xor2_1``, with a ``conb_1`` that ties their inputs. The derivative carries 57 clusters of two
+``sdfrtp_1``, two each of ``inv_1`` and ``nand2_1``, and one each of ``nor2_1``, ``and2_1``,
+``a21oi_1``, ``o21ai_1``, ``mux2_1`` and ``buf_2``, with their ``conb_1``. Every register of
+either level has a cluster within 150 um. The spare registers are on the ``tdc_clk`` tree, and no
+spare is on ``pclk``.
+
+Four-channel derivative
+-----------------------
+
+``asmara_tdc4`` is the block at ``N_STOP`` = 4 in an outline of its own, for the instrument with
+four stop channels, and is handed over as a second hard block. ``make views`` writes its set under
+``build/asmara_tdc4/views``, with the same files as the block's under the name ``asmara_tdc4``.
+Its ports, clocks, modes, port budgets, resets, test sequence and speed grades are those of the
+block above, with the stop buses four channels wide (``ip_stop_therm[511:0]``,
+``ip_stop_hit[3:0]``), and ``ID`` reads ``0x4154_0402``. The figures below come from the sign-off
+of release 1.5 (run record "Release 1.5").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``asmara_tdc4``
+     - ``asmara_tdc``
+   * - Outline (um)
+     - 2,028.48 x 2,632.08, 5.339 mm\ :sup:`2`
+     - 2,226.74 x 2,890.48, 6.436 mm\ :sup:`2`
+   * - SRAM macros, 256x32 and 512x32
+     - 3 and 8
+     - 6 and 8
+   * - Synthesized and placed cells (sign-off's count)
+     - 19,805 and 32,000
+     - 38,920 and 61,989
+   * - ``tdc_clk`` insertion at ss, tt and ff (ns)
+     - 2.71 to 3.11, 1.50 to 1.75, 1.02 to 1.18
+     - 3.11 to 3.69, 1.74 to 2.07, 1.18 to 1.39
+   * - Skew at ss, tt and ff (ns)
+     - 0.40, 0.24, 0.16
+     - 0.58, 0.33, 0.21
+   * - Clock pin slew at tt
+     - 134.2 ps
+     - 135.8 ps
+   * - Worst hold slack at ff, and on the interpolator inputs
+     - +0.040 ns, and +0.045 ns
+     - +0.017 ns on the interpolator inputs
+   * - Power on the workload at 100 and 125 MHz
+     - 103.4 mW and 121.8
+     - 150.4 mW and 179.0
+   * - Supply pin shapes on met5, ``VPWR`` and ``VGND``
+     - 96 and 96
+     - 105 and 106
+
+The derivative's interpolator bands are twice as tall as the block's, about 514 um for 129 pins
+at a pitch of about 4 um, in the order stop 3, stop 2, start, stop 1, stop 0 from north to south.
+In every band bit 127 is at the north end and bit 0 at the south end, with the hit strobe between
+bits 64 and 63. Signal pins lie on met3 on the west and east edges and on met2 on the south edge,
+and no pin is on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins of ``asmara_tdc4``
+     - Side
+     - Position (um)
+   * - stop 3
+     - west
+     - y 2,095.4 to 2,610.2, strobe 2,353.1
+   * - stop 2
+     - west
+     - y 1,577.3 to 2,091.3, strobe 1,834.3
+   * - start
+     - west
+     - y 1,059.1 to 1,573.2, strobe 1,317.5
+   * - stop 1
+     - west
+     - y 540.3 to 1,055.0, strobe 797.3
+   * - stop 0
+     - west
+     - y 22.1 to 536.2, strobe 279.1
+   * - ``tdc_clk``
+     - west
+     - y 1,316.1, inside the start band
+   * - ``rd_data[31:0]``, ``rd_last``, ``rd_ready``, ``rd_valid``
+     - east
+     - y 1,055.7 to 1,097.9, 1,099.2, 1,100.6 and 1,101.9
+   * - APB, ``sweep_trig``, ``rst_n``
+     - south
+     - x 676.4 to 1,351.7 (``sweep_trig`` 751.9, ``rst_n`` 751.0)
+   * - ``test_mode``, ``scan_en``
+     - south
+     - x 507.1 and 1,889.9
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - south
+     - x 20.5 to 2,007.7, and 1,010.4 to 1,027.0
+
+The three tables stand in one row across the middle of the die, the start's table westmost beside
+its band, and the eight bank SRAMs in four rows of two, two rows above the tables and two below,
+bank 0 at the north. The readout sits at the east end of the middle row, beside its pins. Because the
+derivative's insertion delay is about 0.5 ns shorter than the block's at the slow corner and
+0.2 ns shorter at the fast corner, interpolators matched to the block must be matched again for
+the derivative. Its mean ``tdc_clk`` arrival is 2.82, 1.60 and 1.09 ns at ss, tt and ff, and its
+mean ``pclk`` arrival 0.95, 0.54 and 0.37 ns. The interpolator inputs' worst hold slack at the fast
+corner is +45 ps (``ip_stop_therm[491]``), so the limit of "Clocks" applies with 45 ps in place
+of 17 ps.
+
+The macros take 3 x 2 mW + 8 x 3 mW = 30 mW of the derivative's power, against 36 mW in the block.
+The derivative draws 103.4 mW at 100 MHz on its bench's workload, about 57 mA from ``VPWR``, of
+which 60.3 mW are the SRAM macros, 15.5 mW the clock tree and its gates, 17.8 mW the registers,
+9.9 mW the other logic and 0.2 mW leakage. At 125 MHz it draws 121.8 mW. With the supply ideal
+at every met5 pin the static drop inside the derivative was 0.03% (0.58 mV).
 
 What was not checked
 --------------------

@@ -1164,51 +1164,69 @@ that needs more takes cells from a neighbouring cluster. Fifty-seven of them com
 Results
 -------
 
-Release 1.4 was signed off from a clean checkout of commit ``5fdd4fe`` (run record "Release
-1.4") in ``func``, ``func125`` and ``shift``. Every check passed at every corner except the
-die-area goal, which stays open, so the verdict is SIGNOFF OPEN, and the utilization at the
-floorplan stays open in the project's floorplan check. Timing and power through the SRAMs rest on
-their typical view with the 10% derate and are estimates.
+Release 1.5 was signed off from a clean checkout of commit ``dd059ed`` (run record "Release
+1.5") in ``func``, ``func125`` and ``shift``, both levels in one ``make signoff``. The derivative
+passed every check, SIGNOFF PASS. The block passed every check at every corner except the
+die-area goal, which stays open, so its verdict is SIGNOFF OPEN. The utilization at the floorplan
+stays open in the project's floorplan check at both levels. Timing and power through the SRAMs
+rest on their typical view with the 10% derate and are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.4
-     - Release 1.3
+     - ``asmara_tdc``, release 1.5
+     - ``asmara_tdc``, release 1.4
+     - ``asmara_tdc4``, release 1.5
    * - Setup slack, ss, 100 MHz
+     - +1.909 ns
      - +2.238 ns
-     - +0.666 ns
+     - +1.718 ns
    * - Setup slack, ss, 125 MHz
+     - +0.228 ns
      - +0.238 ns
-     - -1.334 ns, timed at 8 ns after the release
+     - +0.532 ns
    * - Hold slack, ss, tt and ff
+     - +0.185, +0.076 and +0.017 ns
      - +0.101, +0.068 and +0.015 ns
-     - +0.347, +0.148 and +0.057 ns
+     - +0.261, +0.113 and +0.040 ns
    * - Insertion delay, ss, tt and ff
+     - 3.106 to 3.689, 1.738 to 2.068 and 1.183 to 1.389 ns
      - 3.092 to 3.541, 1.677 to 1.983 and 1.123 to 1.345 ns
-     - 2.750 to 3.238, 1.522 to 1.803 and 1.030 to 1.207 ns
+     - 2.710 to 3.111, 1.503 to 1.747 and 1.019 to 1.183 ns
    * - Skew, ss, tt and ff
+     - 0.583, 0.330 and 0.206 ns
      - 0.449, 0.307 and 0.222 ns
-     - 0.488, 0.281 and 0.177 ns
+     - 0.400, 0.244 and 0.164 ns
    * - Clock pin slew, tt
+     - 135.8 ps
      - 134.8 ps
-     - 149.1 ps
+     - 134.2 ps
    * - Hold buffers
-     - 1.03% of the cell area
-     - 1.53%
+     - 1.50% of the cell area
+     - 1.03%
+     - 1.23%
    * - Static IR drop
+     - 0.03%
      - 0.04%
      - 0.03%
-   * - Power on the workload
-     - 151.2 mW at 100 MHz, 180.0 mW at 125 MHz
-     - 150.7 mW at 100 MHz
+   * - Power on the workload, 100 and 125 MHz
+     - 150.4 and 179.0 mW
+     - 151.2 and 180.0 mW
+     - 103.4 and 121.8 mW
    * - Placed cells
+     - 61,989
      - 60,673
-     - 64,555
+     - 32,000
    * - Scan chains
      - 16 of 813 to 814 flops
-     - 16 of 795 to 796 flops
+     - 16 of 813 to 814 flops
+     - 16 of 408 to 410 flops
    * - Spare cells
-     - 75 clusters, 2.74% of the synthesized area, every register within 146.8 um
-     - 77 clusters, 2.79%, every register within 147.8 um
+     - 68 clusters, 2.48% of the synthesized area, every register within 148.3 um
+     - 75 clusters, 2.74%, within 146.8 um
+     - 57 clusters, 2.85%, within 144.2 um
+   * - Utilization at the floorplan
+     - 24.6%
+     - 24.6%
+     - 15.8%

@@ -620,6 +620,20 @@ Port 1 of the start's table is unused at an even stop count, but its address pin
 code of the highest stop over a long wire; the port is never selected, and the wiring, which the
 block at ten stops has as well, is left as it is.
 
+In the release's ``make signoff`` both levels passed the sign-off command's bench, coverage,
+mutant, gate-level and equivalence checks and the project's scan shift and four-state
+simulations (run record "Release 1.5"). The block's scan simulation shifted 16 chains of 813 to
+814 flops and its four-state simulation gave 38,143 clean samples on the RTL and the netlist, as
+in release 1.4.
+
+At a release run only the locked bench counts for mutants. There the block's survivors are the
+encoder's valid flag above, the window queue's second entry (``start_join.sv`` line 61), which
+``short_windows`` reaches, and bit 11 of a refusal counter stuck at 0 in its saturation test
+(``regfile.sv`` line 277). The extra bench catches the last two, since the full run with it
+leaves only the encoder's flag. The
+derivative's survivors at its release run are the six listed above, the same as with the extra
+bench. Both passed the check's bars.
+
 Running
 -------
 

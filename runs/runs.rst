@@ -559,3 +559,73 @@ parasitics. Each run's record is beside this table, under the title that the las
      - 0
      - 731,505
      - Release 1.4
+   * - Block with the port group's region, ECO of release 1.4
+     - ``0a510ad``
+     - ECO; clock pins 147.2 ps at tt, hold -0.004 on the flow's extraction
+     - +0.135
+     - 0
+     - -0.004
+     - none
+     - 0
+     - 727,851
+     - Release 1.5
+   * - Block, ECO hold repair after routing (trial)
+     - trial on ``0a510ad``
+     - ECO, 2,323 hold buffers for 19 ends, 2.66%
+     - +0.135
+     - 0
+     - +0.076
+     - none
+     - 0
+     - not kept
+     - Release 1.5
+   * - Block, one hold buffer per short end
+     - ``201d0e0``
+     - ECO, 52 hold buffers
+     - +0.135
+     - 0
+     - +0.010
+     - none
+     - 0
+     - 728,058
+     - Release 1.5
+   * - Derivative, tree net over the slew limit
+     - ``201d0e0``
+     - sign-off, electrical fails on a clock net at 0.525 ns; stopped
+     - passed
+     - 0
+     - passed
+     - none
+     - not run
+     - not kept
+     - Release 1.5
+   * - Working tree, ``asmara_tdc``
+     - ``9123e87``
+     - sign-off, SIGNOFF OPEN (die area)
+     - +0.228
+     - 0
+     - +0.017
+     - none
+     - 0
+     - 728,058
+     - Release 1.5
+   * - Working tree, ``asmara_tdc4``
+     - ``9123e87``
+     - sign-off, SIGNOFF PASS
+     - +0.532
+     - 0
+     - +0.040
+     - none
+     - 0
+     - 385,846
+     - Release 1.5
+   * - Release 1.5, ``make signoff``
+     - ``dd059ed``
+     - sign-off; ``asmara_tdc`` SIGNOFF OPEN (die area), release run fails on it alone; ``asmara_tdc4`` SIGNOFF PASS, release run PASS
+     - +0.228 and +0.532
+     - 0
+     - +0.017 and +0.040
+     - none
+     - 0
+     - 728,058 and 385,846
+     - Release 1.5
