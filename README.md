@@ -90,6 +90,8 @@ Open or short of the plan:
 * Mutants: one survives in the block, and six in the derivative's sample, each listed with its
   reason in the verification document.
 * Density rules and the inside of the SRAM macros are not checked.
+* `make ci` took 38 minutes on a clean checkout of `5f80ea3` for both levels, which run one after
+  the other, over the 30 minutes that CI aims at.
 
 Release 1.4 stays buildable from its release commit: `git checkout 5fdd4fe && make signoff`
 rebuilds the block as it was released and signs it off. Releases 1.3 (`9b4f1c4`) and 1.2
