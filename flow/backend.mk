@@ -7,7 +7,7 @@ FLOW_MACRO_GDS ?= $(sram_masters:%=$(SRAM_DIR)/gds/%.gds)
 
 backend_env = $(flow_env) FLOW_CELL_LIST=$(CELL_LIST) FLOW_RCX_DIR=$(FLOW_RCX_DIR) \
   FLOW_LIB_TYPICAL=$(FLOW_LIB_TYPICAL) $(if $(FLOW_ESTIMATE_HOOK),FLOW_ESTIMATE_HOOK=$(FLOW_ESTIMATE_HOOK))
-backend_scripts = flow/settings.tcl $(wildcard flow/settings_$(TOP).tcl) flow/settings_backend.tcl flow/growth.tcl $(FLOW_ESTIMATE_HOOK)
+backend_scripts = flow/settings.tcl $(wildcard flow/settings_$(TOP).tcl) flow/settings_backend.tcl $(wildcard flow/settings_backend_$(TOP).tcl) flow/growth.tcl $(FLOW_ESTIMATE_HOOK)
 
 # each stage stops on its tool's failure and shows the end of its log
 run_stage = $(backend_env) $(2) $(PNR) $(1) > $(3) 2>&1 || { tail -40 $(3); exit 1; }

@@ -12,6 +12,11 @@ foreach corner $corners library [list $::env(FLOW_LIB_SLOW) $::env(FLOW_LIB_FAST
     read_liberty -corner $corner $macro_library
   }
 }
+# The tree is balanced at the functional period, whose skew is signed off, and repaired at the
+# flow's. The estimates at the flow's 8 ns put the branch to bank 0 of the derivative 0.05 ns
+# earlier than at 10 ns, and its routed arrival came out near the latter.
+set repair_period $::env(TDC_PERIOD)
+set ::env(TDC_PERIOD) $tree_balance_period
 read_sdc $::env(FLOW_SDC)
 source $::env(FLOW_PLATFORM)/setRC.tcl
 if {[info exists ::env(FLOW_ESTIMATE_HOOK)]} {
@@ -195,6 +200,7 @@ proc inst_centre {inst} {
 # as sdlclkp_1, and its SRAM clock pin's edge came to 151 ps at tt against 140 ps.
 set sram_gates {}
 set sram_clocks {}
+set sram_clock_macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -213,6 +219,7 @@ foreach inst [$block getInsts] {
     $gate setPlacementStatus PLACED
     set iterm [$gate findITerm $clock_gate_input]
     lappend sram_clocks $iterm
+    lappend sram_clock_macros [$inst getName]
     $iterm disconnect
   }
 }
@@ -359,7 +366,7 @@ dict for {region iterms} $regions {
   } else {
     set path [list $centre [list [lindex $centre 0] [lindex $tap 1]] $tap]
   }
-  set points [path_points $path $trunk_spacing $parity]
+  set points [path_points $path $branch_spacing $parity]
   lassign [lindex $points 0] x0 y0
   lassign [lindex $points 1] x1 y1
   set length [expr {hypot($x1 - $x0, $y1 - $y0)}]
@@ -395,11 +402,13 @@ move_loads $east_loads $east_net
 puts "cts centre [llength $east_loads] branches east, [expr {[llength [$centre_net getITerms]] - 1}] west"
 
 # SRAM branches
-# The SRAM port gates of each region get a cell of their own beside the last cell of the
-# region's branch and driven from the same net, with a tree of their own below it. The
-# west band's SRAM gates go to the table column, since only its port registers are early.
+# The SRAM port gates of each macro in a region get a cell of their own beside the last cell
+# of the region's branch and driven from the same net, with a tree of their own below it.
+# The west band's SRAM gates go to the table column, since only its port registers are
+# early. One cell for a bank row's four gates drove 1.8 mm of wire with no tree below it,
+# whose edge of 0.32 ns at the gates came out of routing 0.07 ns later than estimated.
 set sram_regions {}
-foreach iterm $sram_clocks {
+foreach iterm $sram_clocks macro $sram_clock_macros {
   set box [$iterm getBBox]
   set x [expr {max($table_x1, ([$box xMin] + [$box xMax]) / 2.0 / $dbu)}]
   set region [region_of $x [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
@@ -407,11 +416,14 @@ foreach iterm $sram_clocks {
   if {![dict exists $taps $region]} {
     set region [region_of $x [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu < [lindex $centre 1] ? $lower_high - 1 : $upper_low + 1}]]
   }
-  dict lappend sram_regions $region $iterm
+  dict lappend sram_regions [list $region $macro] $iterm
 }
-dict for {region iterms} $sram_regions {
+set sram_counts {}
+dict for {key iterms} $sram_regions {
+  set region [lindex $key 0]
   set driver [[dict get $taps $region] getFirstDriverInst]
-  set name clock_${region}_sram
+  dict incr sram_counts $region
+  set name clock_${region}_sram[dict get $sram_counts $region]
   set cell [odb::dbInst_create $block [$driver getMaster] $name]
   $cell setLocation {*}[$driver getLocation]
   $cell setPlacementStatus PLACED
@@ -421,8 +433,8 @@ dict for {region iterms} $sram_regions {
   [$cell getFirstOutput] connect $net
   move_loads $iterms $net
   lappend designed_buffers $cell
-  dict set taps ${region}_sram $net
-  puts "cts branch ${region}_sram [llength $iterms] SRAM port gates"
+  dict set taps ${region}_sram[dict get $sram_counts $region] $net
+  puts "cts branch ${region}_sram[dict get $sram_counts $region] [llength $iterms] SRAM port gates of [lindex $key 1]"
 }
 global_connect
 detailed_placement
@@ -436,10 +448,12 @@ detailed_placement
 # alone. The tree builder resizes the cells of the first trees to any buffer or inverter
 # unless the plain ones are barred while it runs.
 set tree_cells [concat $clock_buffers $clock_inverters]
+set tree_buffers [lsearch -all -inline -regexp $clock_buffers "_([join $tree_drives |])\$"]
+set tree_choices [lsearch -all -inline -regexp $tree_cells "_([join $tree_drives |])\$"]
 set gated_nets {}
 set small_gated_nets {}
 dict for {region net} $taps {
-  if {[string match *_sram $region]} {
+  if {[string match {*_sram[0-9]*} $region]} {
     continue
   }
   foreach iterm [$net getITerms] {
@@ -454,23 +468,23 @@ dict for {region net} $taps {
     }
   }
 }
-set barred [get_lib_cells $tree_barred_cells]
+set barred [get_lib_cells [concat $tree_barred_cells [lmap cell $tree_cells { expr {$cell in $tree_choices ? [continue] : "*/$cell"} }]]]
 set_dont_use $barred
-clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_cells -max_skew $tree_max_skew -max_slew $tree_max_slew \
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_choices -max_skew $tree_max_skew -max_slew $tree_max_slew \
   -sink_clustering_size $gated_cluster_size
-clock_tree_synthesis -clk_nets $small_gated_nets -buf_list $clock_buffers -max_skew $tree_max_skew -max_slew $tree_max_slew
+clock_tree_synthesis -clk_nets $small_gated_nets -buf_list $tree_buffers -max_skew $tree_max_skew -max_slew $tree_max_slew
 set tree_nets {}
 set sram_nets {}
 dict for {region net} $taps {
-  if {[string match *_sram $region]} {
+  if {[string match {*_sram[0-9]*} $region]} {
     lappend sram_nets [$net getName]
   } else {
     lappend tree_nets [$net getName]
   }
 }
 lappend tree_nets [[[$block findBTerm $test_clock_port] getNet] getName]
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_cells -max_skew $tree_max_skew -max_slew $tree_max_slew
-clock_tree_synthesis -clk_nets $sram_nets -buf_list $tree_cells -max_skew $tree_max_skew -max_slew $tree_max_slew
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_choices -max_skew $tree_max_skew -max_slew $tree_max_slew
+clock_tree_synthesis -clk_nets $sram_nets -buf_list $tree_choices -max_skew $tree_max_skew -max_slew $tree_max_slew
 unset_dont_use $barred
 set_dont_use $dont_use_cells
 
@@ -605,29 +619,32 @@ dict for {region mean} $means {
   set target [expr {max($target, $mean + $lead)}]
 }
 set pad_master [$db findMaster $pad_cell]
-dict for {region net} $taps {
-  set lead [expr {[string match west_* $region] ? $west_lead : 0.0}]
-  set mean [dict get $means $region]
+set pad_counts {}
+proc add_pads {region net aim} {
+  set lead [expr {[string match west_* $region] ? $::west_lead : 0.0}]
+  set mean [region_arrival $net [string match west_* $region]]
+  set start $mean
   set count 0
-  while {$target - $lead - $mean > $pad_threshold} {
+  while {$aim - $lead - $mean > $::pad_threshold} {
     set driver [$net getFirstDriverInst]
     set input [$driver getFirstInput]
-    set name clock_${region}_pad[incr count]
-    set pad [odb::dbInst_create $block $pad_master $name]
+    dict incr ::pad_counts $region
+    set name clock_${region}_pad[dict get $::pad_counts $region]
+    set pad [odb::dbInst_create $::block $::pad_master $name]
     $pad setLocation {*}[$driver getLocation]
     $pad setPlacementStatus PLACED
-    set between [odb::dbNet_create $block ${name}_clock]
+    set between [odb::dbNet_create $::block ${name}_clock]
     $between setSigType CLOCK
     [$pad findITerm A] connect [$input getNet]
     $input disconnect
     $input connect $between
     [$pad findITerm X] connect $between
-    lappend designed_buffers $pad
+    lappend ::designed_buffers $pad
     set mean [region_arrival $net [string match west_* $region]]
+    incr count
   }
-  puts [format "cts balance %-12s %.3f ns, %d pads, %.3f ns" $region [dict get $means $region] $count $mean]
+  puts [format "cts balance %-12s %.3f ns, %d pads, %.3f ns" $region $start $count $mean]
 }
-routed_estimate
 
 # sizes of the last cells of each branch
 # The pads come in steps of about a third of a nanosecond. The sizes of the branch's last
@@ -652,7 +669,7 @@ proc closest_size {cells choices measure aim} {
   return $best
 }
 
-dict for {region net} $taps {
+proc size_branch {region net aim} {
   set driver [$net getFirstDriverInst]
   set pads {}
   set feeder [[[$driver getFirstInput] getNet] getFirstDriverInst]
@@ -661,19 +678,60 @@ dict for {region net} $taps {
     set feeder [[[$feeder getFirstInput] getNet] getFirstDriverInst]
   }
   set choices {}
-  foreach master $tap_driver_cells {
+  foreach master $::tap_driver_cells {
     if {[llength $pads]} {
-      foreach pad [lreverse $clock_buffers] {
+      foreach pad [lreverse $::clock_buffers] {
         lappend choices [list $master {*}[lrepeat [llength $pads] $pad]]
       }
     } else {
       lappend choices [list $master]
     }
   }
-  set lead [expr {[string match west_* $region] ? $west_lead : 0.0}]
+  set lead [expr {[string match west_* $region] ? $::west_lead : 0.0}]
   set capture_only [string match west_* $region]
-  set best [closest_size [list $driver {*}$pads] $choices [list region_arrival $net $capture_only] [expr {$target - $lead}]]
-  puts [format "cts balance %-12s %.3f ns by %s" $region [region_arrival $net $capture_only] [lsort -unique $best]]
+  set best [closest_size [list $driver {*}$pads] $choices [list region_arrival $net $capture_only] [expr {$aim - $lead}]]
+  set mean [region_arrival $net $capture_only]
+  puts [format "cts balance %-12s %.3f ns by %s" $region $mean [lsort -unique $best]]
+  return [expr {$mean + $lead}]
+}
+
+# Pads and sizes aim every branch at the latest one. A branch that the sizes cannot bring
+# down to the aim stays late, so the others are aimed at it in a second round by their
+# sizes alone. In release 1.5 bank 3 ended 0.07 ns past the aim and the west band up to
+# 0.12 ns short of it. Pads added in the second round overshot its aim by up to 0.11 ns
+# and set a new latest branch.
+set aim $target
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+  if {$round == 1} {
+    dict for {region net} $taps {
+      add_pads $region $net $aim
+    }
+  }
+  routed_estimate
+  set reached 0.0
+  set weighted 0.0
+  set counted 0
+  dict for {region net} $taps {
+    if {[string match west_* $region]} {
+      continue
+    }
+    set mean [size_branch $region $net $aim]
+    set reached [expr {max($reached, $mean)}]
+    set count [llength [dict get [tree_walk $net] sinks]]
+    set weighted [expr {$weighted + $mean * $count}]
+    incr counted $count
+  }
+  # The west band leads the mean of the other branches, which ends below the aim.
+  dict for {region net} $taps {
+    if {[string match west_* $region]} {
+      size_branch $region $net [expr {$weighted / $counted}]
+    }
+  }
+  puts [format "cts balance round %d aim %.3f ns, latest %.3f ns, others' mean %.3f ns" $round $aim $reached [expr {$weighted / $counted}]]
+  if {$reached - $aim <= $balance_tolerance} {
+    break
+  }
+  set aim $reached
 }
 detailed_placement
 
@@ -704,6 +762,7 @@ puts "cts $resized SRAM port gates back at size"
 # estimated before the constraints are read again.
 estimate_parasitics -placement
 set ::clock_tree_built 1
+set ::env(TDC_PERIOD) $repair_period
 read_sdc $::env(FLOW_SDC)
 
 # slew and load
@@ -745,5 +804,21 @@ estimate_parasitics -placement
 
 set figures [concat [area_figures] [timing_figures] [clock_figures cts]]
 write_figures 4_cts $figures
+
+# branch estimates
+# Each branch's mean and latest late arrival at the slow corner on global routes, at the
+# period that the tree was balanced at, against which the routed layout is checked.
+set ::env(TDC_PERIOD) $tree_balance_period
+read_sdc $::env(FLOW_SDC)
+routed_estimate
+set record [open $out/4_cts.branches w]
+dict for {region net} $taps {
+  set times [lmap iterm [dict get [tree_walk $net] sinks] { lindex [arrival_window [sta::db_to_sta_pin $iterm] [lindex $corners 0]] 1 }]
+  set line [format "%s %s %d %.4f %.4f" $region [$net getName] [llength $times] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
+  puts $record $line
+  puts "cts branch estimate $line"
+}
+close $record
 write_db $out/4_cts.odb
 write_def $out/4_cts.def

@@ -4,6 +4,10 @@ set test_clock_port pclk
 set trunk_cell sky130_fd_sc_hd__clkinv_16
 set branch_cell sky130_fd_sc_hd__clkinv_16
 set trunk_spacing 2000.0
+# A branch wire of 1.7 mm to bank 3 came out of routing 0.06 ns later at its end than the tree
+# step estimated, where those of 1.1 mm came within 0.025 ns, so no branch wire is longer
+# than this.
+set branch_spacing 1200.0
 set branch_start_offset 60.0
 set macro_clearance 12.0
 set sram_clock_pins {clk0 clk1}
@@ -15,10 +19,16 @@ set capture_ports {ip_*}
 set west_parts 4
 set column_bottom_region 1
 set tree_max_skew 0.15
+set tree_balance_period 10.0
 # 0.22 ns at the slow corner keeps every register clock pin under 150 ps at the typical
 # one, where 0.25 left a hundred just over.
 set tree_max_slew 0.22
 set tree_barred_cells {*/sky130_fd_sc_hd__buf_* */sky130_fd_sc_hd__inv_* */sky130_fd_sc_hd__bufbuf_* */sky130_fd_sc_hd__bufinv_*}
+# Drive strengths that the tree builder may use. With clkbuf_1 and clkbuf_2 at the leaves the
+# routed arrivals of the table branches came out 0.07 to 0.08 ns later than estimated, since a
+# weak cell turns the few fF that routing adds into tens of ps, and the skew was 0.503 ns. With
+# drive 4 and up it was 0.342 ns and those branches came within 0.012 ns.
+set tree_drives {4 8 16}
 set gated_cluster_size 40
 set gated_small_sinks 16
 # The west capture registers take the interpolator buses with a minimum input delay of 0
@@ -26,11 +36,17 @@ set gated_small_sinks 16
 # At 0.25 ns the spread inside the west branches took the skew to 0.61 ns once the SRAM pins had
 # gates. At 0.2 ns the netlist mapped for 8 ns had 0.66 ns of skew at sign-off, the west
 # registers setting its early end, and at 0.1 ns it had 0.39 ns with 1.5% of hold buffers.
-set west_lead 0.1
+# The lead is taken from the mean of the other branches, which ends below their aim. Against
+# that mean and with the drive 4 trees, 0.09 ns came with 1.7% of hold buffers and 0.13 ns
+# with 1.25%.
+set west_lead 0.13
 set pad_cell sky130_fd_sc_hd__clkbuf_16
 # A region more than this short of its aim gets a pad, and the sizes close the rest. At half a
 # pad, a branch of the spare-cell base stayed 0.13 ns early and set the skew.
 set pad_threshold 0.1
+# a second round of pads and sizes where the latest branch ended past the aim by more than this
+set balance_rounds 2
+set balance_tolerance 0.02
 set tap_driver_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
 set branch_max_slew 0.4
 
@@ -181,7 +197,11 @@ proc write_figures {stage figures} {
   close $record
 }
 
-# a trial run's own file overrides these too
+# a level's own backend settings, then a trial run's file
+set level_backend_settings [file join [file dirname [info script]] settings_backend_$design_top.tcl]
+if {[file exists $level_backend_settings]} {
+  source $level_backend_settings
+}
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
   source $::env(FLOW_SETTINGS)
 }
