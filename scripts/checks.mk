@@ -25,10 +25,10 @@ HOLD_PATTERN ?= hold*
 HOLD_NETLIST ?= $(CHECK_NETLIST)
 
 .PHONY: checks checks-cases scan-sim scan-sim-case xprop xprop-case clock-latency clock-latency-case \
-  hold-buffers hold-buffers-case
+  clock-branches clock-branches-case hold-buffers hold-buffers-case
 
-checks: scan-sim xprop clock-latency hold-buffers
-checks-cases: scan-sim-case xprop-case clock-latency-case hold-buffers-case
+checks: scan-sim xprop clock-latency clock-branches hold-buffers
+checks-cases: scan-sim-case xprop-case clock-latency-case clock-branches-case hold-buffers-case
 
 # The flow writes DEF, so a netlist for the simulations is written from it where the flow
 # has not written one.
@@ -72,8 +72,10 @@ clock_insertion_max = $(if $(filter ss_%,$(1)),3.8,4.0)
 # Sign-off holds the clock pins to 150 ps at the typical corner. Release 1.4 keeps them to 140 ps
 # there, for clean edges at 125 MHz.
 clock_pin_slew_max = $(if $(filter tt_%,$(1)),0.140,)
+# The skew limit is 0.6 ns. Release 1.6 holds the slow corner to 0.50 ns.
+clock_skew_max = $(if $(filter ss_%,$(1)),0.50,0.6)
 clock_session = if env LATENCY_CORNER=$(1) LATENCY_MODE=$(2) LATENCY_CLOCK=tdc_clk \
-  LATENCY_INSERTION_MAX=$(call clock_insertion_max,$(1)) LATENCY_PIN_SLEW_MAX=$(call clock_pin_slew_max,$(1)) LATENCY_SKEW_MAX=0.6 LATENCY_ROOT_LOADS_MAX=16 LATENCY_MACROS='sky130_sram_*' \
+  LATENCY_INSERTION_MAX=$(call clock_insertion_max,$(1)) LATENCY_PIN_SLEW_MAX=$(call clock_pin_slew_max,$(1)) LATENCY_SKEW_MAX=$(call clock_skew_max,$(1)) LATENCY_ROOT_LOADS_MAX=16 LATENCY_MACROS='sky130_sram_*' \
   LATENCY_LEFS="$(CHECK_LEFS)" LATENCY_LIBS="$(SC_DIR)/lib/sky130_fd_sc_hd__$(1).lib $(SRAM_LIBS)" \
   LATENCY_DEF=$(CLOCK_LAYOUT) LATENCY_SDC=constraints/$(2).sdc LATENCY_SPEF=$(or $(CLOCK_SPEF_$(1)),$(CLOCK_SPEF)) \
   LATENCY_RC=$(CHECK_PLATFORM)/setRC.tcl LATENCY_CASE=$(CLOCK_CASE) LATENCY_REPORT=$(3)/$(1).$(2).rpt \
@@ -83,7 +85,7 @@ clock_session = if env LATENCY_CORNER=$(1) LATENCY_MODE=$(2) LATENCY_CLOCK=tdc_c
 
 clock_sessions = failed=0; \
   $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(call clock_session,$(corner),$(mode),$(1)))) \
-  if [ $$failed -eq 0 ]; then echo "clock-latency PASS: every corner and mode within 4.0 ns (3.8 ns at ss) and 0.6 ns skew, clock pins within 140 ps at tt"; \
+  if [ $$failed -eq 0 ]; then echo "clock-latency PASS: every corner and mode within 4.0 ns (3.8 ns at ss) and 0.6 ns skew (0.50 ns at ss), clock pins within 140 ps at tt"; \
   else echo "clock-latency FAIL: $$failed of $(words $(foreach c,$(CLOCK_CORNERS),$(CLOCK_MODES))) corner and mode sessions failed"; exit 1; fi
 
 clock-latency: $(SRAM_LIBS)
@@ -96,6 +98,28 @@ clock-latency-case: $(SRAM_LIBS)
 	  CLOCK_CASE=tests/cases/clock_latency_sram_off_tree.tcl > $(CHECKS_DIR)/clock_case.log 2>&1; test $$? -ne 0
 	grep '^clock-latency tt_025C_1v80 func FAIL: .*skew over.*clock pins over 140 ps of slew' $(CHECKS_DIR)/clock_case.log
 	grep '^insertion_min_ns .*/clk1$$' $(CHECKS_DIR)/clock_case/clock/tt_025C_1v80.func.rpt
+
+# each branch of the tree on the routed layout against the tree step's estimate on global routes
+BRANCH_TOLERANCE ?= 0.05
+BRANCH_ESTIMATE ?= $(CHECK_FLOW)/4_cts.branches
+branch_check = mkdir -p $(2); BRANCH_ESTIMATE=$(1) BRANCH_REPORT=$(2)/clock_branches.rpt BRANCH_TOLERANCE=$(BRANCH_TOLERANCE) BRANCH_PENDING=$(3) \
+  BRANCH_LEFS="$(CHECK_LEFS)" BRANCH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" BRANCH_DEF=$(CLOCK_LAYOUT) BRANCH_SDC=$(FUNC_SDC) \
+  BRANCH_SPEF=$(CLOCK_SPEF_ss_100C_1v60) BRANCH_MACROS='sky130_sram_*' BRANCH_MACRO_CLOCKS='clk0 clk1' BRANCH_TREE_CELLS='__clk(buf|inv)_' \
+  openroad -no_splash -no_init -threads 1 -exit scripts/clock_branches.tcl > $(2)/clock_branches.log 2>&1; \
+  status=$$?; grep '^clock-branches ' $(2)/clock_branches.log || { echo "clock-branches FAIL: no verdict, see $(2)/clock_branches.log"; status=1; }; \
+  test $$status -eq 0
+
+clock-branches: $(SRAM_LIBS)
+	@$(call branch_check,$(BRANCH_ESTIMATE),$(CHECKS_DIR)/clock,signoff/pending)
+
+# the check must fail on every branch when the estimates are moved 0.1 ns early
+clock-branches-case: $(SRAM_LIBS)
+	@mkdir -p $(CHECKS_DIR)/clock_branches_case
+	awk '{ $$5 = sprintf("%.4f", $$5 - 0.1) } { print }' $(BRANCH_ESTIMATE) > $(CHECKS_DIR)/clock_branches_case/4_cts.branches
+	! cmp -s $(BRANCH_ESTIMATE) $(CHECKS_DIR)/clock_branches_case/4_cts.branches
+	@($(call branch_check,$(CHECKS_DIR)/clock_branches_case/4_cts.branches,$(CHECKS_DIR)/clock_branches_case,)) \
+	  > $(CHECKS_DIR)/clock_branches_case.log 2>&1; test $$? -ne 0
+	grep '^clock-branches FAIL: \([0-9]*\) of \1 branches end more than' $(CHECKS_DIR)/clock_branches_case.log
 
 # hold buffers
 # The timer warns once for every tap cell, so its output goes to a log and only the verdict is shown.
