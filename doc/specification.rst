@@ -190,6 +190,21 @@ registers. The registers that take the interpolator buses are aimed 0.1 ns befor
 regions to spare hold buffers on those inputs. The insertion and skew of the built tree are
 given under Results.
 
+The tree step balances the branches on global routes and at the functional period, and it writes
+each branch's mean and latest arrival at the slow corner to ``4_cts.branches``. The project's
+branch check (``make clock-branches``) holds each branch's latest arrival on the signed-off
+layout to within 0.05 ns of that estimate. Three rules keep the estimate close. No branch wire is
+longer than 1.2 mm, the tree builder uses clock cells of drive 4 and up, and each SRAM macro's two
+port gates get a branch cell of their own.
+
+Skew is read in two ways. The project's clock check takes the late arrival, with the 5% derate,
+at every flop and SRAM clock pin of ``tdc_clk`` on the flow's own extraction of the signed-off
+layout. Sign-off's ``clock_skew_ns`` extracts the layout again with its own rules and takes the
+latency without the derate at every register clock pin, spare registers and the scan lockup latch
+included and the SRAM clock pins left out. Its extraction loads long clock wires more, so its
+latest pins come later than the project's. Both figures are held to the 0.6 ns limit, and the
+project's to 0.50 ns.
+
 Clock gates (``sky130_fd_sc_hd__sdlclkp`` with its test enable tied to ``scan_en``) sit on the
 thermometer capture registers, enabled by the strobe, on the hit-buffer rows, on the banks' read
 data registers, on every SRAM port and on the register file's configuration registers and

@@ -1,0 +1,116 @@
+Clock skew at its cause
+=======================
+
+Release 1.5 signed the block off with 0.583 ns of skew at ss by the project's clock check, against
+0.449 ns in release 1.4, and sign-off's own ``clock_skew_ns`` read 0.621 ns. The latest pins were
+bank 3's registers. This record follows the cause through seven trials of the tree step at both
+levels, each judged at global route and then on the routed layout, and ends with the settings that
+release 1.6 builds with.
+
+Cause
+-----
+
+The branch to bank 3 was one 1.7 mm wire from a ``clkinv_16`` at the centre to the first pad at the
+row. Timed on release 1.5's own databases, the routed branch reached its tap 0.058 ns later than the
+tree step's estimate on global routes, where the branches of 1.1 mm to banks 0 and 2 came within
+0.025 ns. The wire itself was as short as it could be (1,726 um for a 1,700 um distance, 1,383 um
+on met4), so no detour or layer caused it. The extracted wire carried more capacitance than the
+estimate, which slowed its driver by 0.024 ns and the first pad by 0.018 ns through the slower
+edge. Below the tap the bank 3 tree followed its estimate within 0.01 ns.
+
+The balancing then made bank 3 the latest branch. Pads of about 0.2 ns each overshot the aim, and
+the sizes of the last cells could not bring bank 3 back, so it ended 0.07 ns past the aim while the
+west band and the central band ended up to 0.12 ns short of it. Sign-off's extraction loads long
+wires more again, so there the spare registers on bank 3's leaf along the south edge were the
+latest pins.
+
+The trials found three more causes, each of which moved a branch away from its estimate:
+
+* The tree builder used ``clkbuf_1`` and ``clkbuf_2`` at the leaves, often in chains that pad
+  early sinks. A weak cell turns the few fF that routing adds to a leaf net into tens of ps: in the
+  south table a ``clkbuf_2`` leaf with 21 fF estimated and 26 fF routed gave 0.031 ns, and the
+  table branches' latest pins came out 0.07 to 0.08 ns late.
+* Each bank row's four SRAM port gates hung on one ``clkinv_16`` with 1.8 mm of wire and no tree
+  below it. Its 0.32 ns edge at the gates came out 0.03 ns slower, and the gates' own delay 0.03 ns
+  later, in the derivative 0.05 to 0.10 ns on every bank's SRAM branch.
+* The tree step timed the clock at the flow's repair period of 8 ns. The router's timer then reads
+  some branches' latency differently from a session at 10 ns (bank 0 of the derivative 0.05 ns
+  earlier), where OpenSTA's latency does not depend on the period. The routed arrival came out near
+  the 10 ns figure.
+
+Fixes
+-----
+
+All are in ``flow/cts.tcl`` and its settings, and serve both levels.
+
+* No branch wire is longer than 1.2 mm (``branch_spacing``). Bank 3's branch now has four
+  inverters, and its tap came within 0.04 ns of the estimate.
+* A second round of balancing sizes every branch's last cells against the latest branch that the
+  first round left, by sizes alone, since pads added there overshot by up to 0.11 ns.
+* The west band leads the mean of the other branches by ``west_lead``, instead of the aim that
+  they end below.
+* The tree builder takes clock cells of drive 4 and up in the block. The derivative keeps every
+  drive (its own settings file), since with drive 4 its hold buffers rose over release 1.5's share.
+* Each SRAM macro's two port gates get a branch cell of their own.
+* The tree is balanced and estimated at the functional period of 10 ns, and repaired at 8 ns.
+* The tree step writes each branch's mean and latest late arrival to ``4_cts.branches``, and the
+  branch check (``make clock-branches``) holds the signed-off layout to within 0.05 ns of it. The
+  check fails on every branch, as it must, when the estimates are moved 0.1 ns early
+  (``make clock-branches-case``). A miss that ``signoff/pending`` lists as ``clock_branches`` is
+  shown as open.
+
+Trials
+------
+
+Figures are the flow's own: skew at ss with the 5% derate, hold buffers as a share of the cell area
+at the tree step, and the branch check on ``6_final`` against the tree step's estimate. Each trial
+adds its change to the one before unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Block: skew at global route, routed; hold buffers; branches over 0.05 ns
+     - Derivative: the same
+   * - Release 1.5
+     - 0.484, 0.583 ns (ECO); 1.48%; bank 3 about 0.09 ns late
+     - 0.329, 0.400 ns (ECO); 1.19%
+   * - 1: wires up to 1.2 mm, second round with pads
+     - 0.450, 0.503 ns; 0.98%; 4 of 18 (tables +0.073 and +0.080, two SRAM branches)
+     - 0.405, 0.463 ns; 0.98%; 6 of 17; the second round's pads raised the latest branch 0.11 ns
+   * - 2: second round by sizes alone, drive 4 and up
+     - 0.368, 0.342 ns; 1.60%; 1 of 18 (an SRAM branch, +0.060)
+     - 0.352, 0.381 ns; 1.37%; 4 of 17, every one an SRAM branch
+   * - 3: SRAM branch per macro, lead 0.15 ns
+     - 0.476 ns; 1.15%; one gcell edge a track short, stopped before routing
+     - 0.420, 0.438 ns; 1.10%; 5 of 23 (bank 0 +0.097, the 8 ns estimate)
+   * - 4: balanced at 10 ns, lead 0.12 ns
+     - 0.288, 0.333 ns; 2.02%; 15 of 25, most +0.04 to +0.07
+     - 0.434, 0.474 ns; 1.34%; 5 of 23
+   * - 5: lead taken from the other branches' mean, 0.10 ns
+     - 0.326, 0.348 ns; 1.70%
+     - 0.446, 0.492 ns; 1.37%
+   * - 6: as 5 with every drive
+     - 0.444, 0.446 ns; 2.42%; insertion up to 4.07 ns, rejected
+     - 0.381, 0.406 ns; 1.19%; 2 of 23 (bank 3 +0.054, an SRAM branch +0.051)
+   * - 7: as 5 with drive 4 and a lead of 0.13 ns
+     - 0.344, 0.387 ns; 1.25%; 6 of 25 (bank 0 and its SRAM branches up to +0.068)
+     - 0.479, 0.536 ns; 1.32%
+
+The hold buffers follow the west band's lead, because almost all of them pad the interpolator
+inputs, whose minimum input delay of 0 counts from the mean clock arrival: 1,587 of trial 1's
+1,762 buffers and 2,747 of trial 2's 2,906 stand in front of capture registers. Each lost
+hundredth of a nanosecond of lead costs about 0.05% of the cell area.
+
+Release 1.6 builds the block as trial 7 and the derivative as trial 6. Their figures on the
+signed-off layouts are in the run record of release 1.6.
+
+What is left
+------------
+
+The branch check does not pass at either level. In the block's trial 7, bank 0 and its two SRAM
+branches and the north table's come out 0.052 to 0.068 ns after their estimates, and in the
+derivative's trial 6 bank 3 and one SRAM branch 0.054 and 0.051 ns. Every trial shows most branches
+0.01 to 0.05 ns later than estimated, which the estimate on global routes does not foresee, and no
+trial put every branch within 0.05 ns. The check's figures on the signed-off layouts stand in
+``signoff/pending``.
