@@ -1,0 +1,1 @@
+s/if (start_opens \&\& queue_kept == 2'd1) begin/if (start_opens \&\& 1'b1) begin/
