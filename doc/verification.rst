@@ -649,3 +649,140 @@ Running
 
 ``+verbose`` prints the model's windows, captures, switches and interrupt events, each APB
 transfer and each readout's header and end, which is the quickest way to place a mismatch.
+
+Mutant proofs
+-------------
+
+Four mutants that survive the sign-off's mutant check are answered by formal proofs instead of
+tests. Two are equivalent to their modules in every state that the modules' own assertions allow:
+the start join with ``queue_kept == 1`` stuck at 1, which writes the queue's second entry on every
+start, and the correction table with ``!a_valid`` stuck at 1, whose maintenance port ignores a
+lookup. The other two lose a reset: the first stage of the request synchronizer in the ``tdc_clk``
+half of the APB bridge, and the valid flag of an encoder, which then loads on every edge. For these
+the proofs show that no reset waveform that the interface allows makes them visible. The mutated
+copies are made from the sed scripts in ``tests/cases`` and renamed, so that each miter holds the
+module and its mutant side by side.
+
+``make mutant-proofs`` runs the seven proofs below at the level's stop count, and fails unless
+every one is proved. ``make mutant-proofs-case`` runs the start join's miter against a start join
+that writes the window into the head on every start (``tests/cases/start_join_head_always.sed``),
+and passes only when that proof fails with a counterexample, which it finds at step 5.
+
+The proofs use two models of kit cells. The table macro returns a free word on every selected
+edge, so a proof holds whatever the macro holds. Where the two copies of a miter read one address
+on one edge they are given the same word, and their port 0 pins are proved equal, which keeps the
+two macros' contents equal. The clock gate is held open in proofs on one clock, because every
+gated register there is a macro port, which ignores an edge on which it is not selected.
+
+The bridge proofs run on both clocks with every interleaving of their edges, so no frequency or
+phase relation between them is assumed. Their environment is the interface's:
+
+* ``rst_n`` and ``presetn`` are low at power-up, and each stays low for at least 12 ``tdc_clk``
+  and 6 ``pclk`` edges (interface document, "Resets").
+* APB inputs change only on ``pclk`` edges, a transfer is held until its ``pready``, and a master
+  in reset starts no transfer (interface document, "APB transfers").
+* ``test_mode`` is low (interface document, "Test mode").
+
+The other proofs run on ``tdc_clk`` alone, with ``rst_n`` low at power-up and free after it.
+Registers without reset are taken to power up alike in the two copies of the table and bridge
+miters. The start join and encoder proofs need no such assumption.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Logic
+     - Assumes
+     - Proves
+   * - ``start_join_cut``
+     - Sweep controller, the start's encoder, lookup and fine stages, start join
+     - Every other input of the sweep controller free
+     - The start join's two assertions
+   * - ``start_join_miter``
+     - Start join and its mutant, the fine stage's valid one edge after the lookup's, as in the
+       block
+     - The start join's assertions in both copies
+     - ``start_time`` and ``start_shift`` equal on every edge after the first
+   * - ``table_port_cut``
+     - Sweep controller, every encoder and table, ``tdc_clk`` half of the bridge
+     - Held words unchanged on the edges of a table access. Registers, hits, thermometers and
+       the banks' initialization free
+     - Both assertions of every table, and every table access ended within three edges
+   * - ``apb_bridge_held``
+     - Both halves of the bridge and the reset synchronizers
+     - The environment above, table accesses of at most three edges
+     - Held words unchanged in every step of a table access
+   * - ``correction_table_miter``
+     - Every table of the level and its mutant
+     - The table's assertions in both copies
+     - Outputs, macro pins and registers equal on every edge
+   * - ``apb_bridge_reset``
+     - Both halves of the bridge, and beside them both halves with the mutated synchronizer, on
+       shared reset synchronizers
+     - The environment above, the register and table side free
+     - Every output of both halves equal in every step
+   * - ``encoder_reset``
+     - The encoders of table 0 and of the start's table, lookup and fine stages, both tables and
+       the core's reset synchronizer
+     - Nothing on ``rst_n`` after power-up
+     - Valids and sets equal on every edge, codes, fine values and read data equal while valid
+       or acknowledged, encoder flags equal while the core is out of reset
+
+``table_port_cut`` and ``apb_bridge_held`` each assume what the other proves. Each uses the
+other's property only up to the edge before the one it checks, so the two hold together by
+induction over the ``tdc_clk`` edges. Without its assumption each fails, at steps 262 and 58 at
+``N_STOP`` = 4, so neither holds on its own.
+
+.. list-table:: Verdicts and run times
+   :header-rows: 1
+
+   * - Proof
+     - Engine
+     - ``N_STOP`` = 10
+     - ``N_STOP`` = 4
+   * - ``start_join_cut``
+     - abc pdr
+     - proved, 2 s
+     - proved, 2 s
+   * - ``start_join_miter``
+     - abc pdr
+     - proved, 4 s
+     - proved, 5 s
+   * - ``table_port_cut``
+     - abc pdr
+     - proved, 4 s
+     - proved, 2 s
+   * - ``apb_bridge_held``
+     - abc pdr, both clocks
+     - proved, 19 s
+     - proved, 22 s
+   * - ``correction_table_miter``
+     - smtbmc with yices, k-induction of depth 2
+     - proved, 2 s
+     - proved, 1 s
+   * - ``apb_bridge_reset``
+     - abc pdr, both clocks
+     - proved, 12 s
+     - proved, 13 s
+   * - ``encoder_reset``
+     - abc pdr
+     - proved, 18 s
+     - proved, 17 s
+
+PDR finds an inductive invariant, so its proofs are unbounded and have no depth. ``make
+mutant-proofs`` takes about 61 s at either level and ``make mutant-proofs-case`` about 4 s. The
+start join does not depend on the stop count, and its miter runs at both levels unchanged.
+
+The request synchronizer's proof rests on the 6 ``pclk`` edges of the minimum reset. With
+``rst_n`` low for 12 ``tdc_clk`` edges and no ``pclk`` edge among them, the ``pclk`` half never
+sees the reset and raises a request while the core reset is being released. The mutant's first
+stage takes it on the last edge of the reset, and the request is handled one edge early. Within
+the interface the request is low on the last edges of every reset, so the two stages hold the same
+value at the release.
+
+The encoder's flag differs only between the fall of the core reset and the next ``tdc_clk`` edge,
+which every core reset spans, because the reset synchronizer holds it for two edges after
+``rst_n`` rises. On that edge a table's port 1 can read in the mutant alone, which changes the
+port's read register, but every lookup reads again before its fine value is used. The proof needs
+no minimum reset length, and it ends at the fine stage, since the later stages take codes and fine
+values only with their valid.
