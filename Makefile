@@ -41,6 +41,7 @@ FUNC_SDC = constraints/func.sdc
 include tools/tools.mk
 -include tools/equiv.mk
 -include scripts/checks.mk
+-include scripts/proofs.mk
 -include scripts/handoff.mk
 -include scripts/lef.mk
 -include scripts/traffic.mk
@@ -59,7 +60,7 @@ ci:
 	  echo "== $@ $$level"; $(MAKE) --no-print-directory LEVEL=$$level level-ci || status=1; \
 	done; test $$status -eq 0
 	$(MAKE) --no-print-directory ci-formal
-	@echo "ci: bench, gating proof, flow and early sign-off passed for $(target_levels)"
+	@echo "ci: bench, gating and mutant proofs, flow and early sign-off passed for $(target_levels)"
 
 # cell list
 celllist: $(CELL_LIST)

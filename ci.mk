@@ -7,7 +7,7 @@ CI_DEF = $(FLOW_DIR)/$(CI_STAGE).def
 
 .PHONY: level-ci ci-bench ci-flow ci-early ci-formal slack-gate slack-gate-case banned-case
 
-# what every landing must pass at each level; the gating proof runs at both stop counts
+# what every landing must pass at each level; the gating and mutant proofs run at both stop counts
 level-ci: ci-bench ci-flow ci-early
 
 ci-bench:
@@ -22,9 +22,9 @@ ci-flow: synth eco check-floorplan check-spares check-spares-case slack-gate $(c
 	$(MAKE) equiv NETLIST=$(FLOW_DIR)/$(CI_STAGE).v
 	$(if $(ci_cases),$(MAKE) equiv-case)
 
-ci-formal: gating-proof-case
-	$(MAKE) --no-print-directory LEVEL=asmara_tdc gating-proof
-	$(MAKE) --no-print-directory LEVEL=asmara_tdc4 gating-proof
+ci-formal: gating-proof-case mutant-proofs-case
+	$(MAKE) --no-print-directory LEVEL=asmara_tdc gating-proof mutant-proofs
+	$(MAKE) --no-print-directory LEVEL=asmara_tdc4 gating-proof mutant-proofs
 
 ci-early: $(CI_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_DEF) -j 8

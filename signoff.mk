@@ -11,7 +11,7 @@ level-signoff: synth $(FLOW_DIR)/$(SIGNOFF_STAGE).odb $(FLOW_DIR)/$(SIGNOFF_STAG
 	exit $$status
 
 # checks that the sign-off command does not make
-signoff-checks: checks check-floorplan check-spares gating-proof
+signoff-checks: checks check-floorplan check-spares gating-proof mutant-proofs
 	tclsh scripts/banned_cells.tcl $(FLOW_DIR)/$(SIGNOFF_STAGE).v $(BANNED_LIST) $(FLOW_DIR)/$(SIGNOFF_STAGE).banned.rpt
 	tclsh scripts/slack_gate.tcl $(SIGNOFF_STAGE) $(FLOW_DIR)/$(SIGNOFF_STAGE).rpt $(PENDING)
 
