@@ -186,14 +186,17 @@ a copy of the trunk's first inverter and odd chains that run along the band. Eac
 padded with clock buffers against its measured arrival. Each SRAM clock pin is driven by its
 port's clock gate, which stands beside the pin. The 28 gates are taken off before the tree
 builder runs and hung on branches of their own, and these branches are balanced onto the
-registers. The registers that take the interpolator buses are aimed 0.1 ns before the other
-regions to spare hold buffers on those inputs. The insertion and skew of the built tree are
+registers. The registers that take the interpolator buses are aimed before the mean arrival of
+the other branches, weighted by their sinks, to spare hold buffers on those inputs: 0.13 ns in
+the block and 0.1 ns in the derivative. The insertion and skew of the built tree are
 given under Results.
 
 The tree step balances the branches on global routes and at the functional period, and it writes
 each branch's mean and latest arrival at the slow corner to ``4_cts.branches``. The project's
 branch check (``make clock-branches``) holds each branch's latest arrival on the signed-off
-layout to within 0.05 ns of that estimate. Three rules keep the estimate close. No branch wire is
+layout to within 0.05 ns of that estimate, and it also fails on a clock pin that it cannot time
+or a branch whose pin count differs from the estimate's. A miss that the pending list names is
+shown as open up to 0.08 ns, and fails beyond it. Three rules keep the estimate close. No branch wire is
 longer than 1.2 mm, the tree builder uses clock cells of drive 4 and up, and each SRAM macro's two
 port gates get a branch cell of their own.
 
@@ -1156,8 +1159,7 @@ central band and one in the west channel's southern half. With 6,557 registers a
 block's 13,016 the tree is a level shallower and the die smaller, so insertion is expected near
 3.1 ns at ss against the block's 3.5 ns, under the 3.8 ns that the project holds at ss and
 4.0 ns elsewhere, and skew within the block's 0.45 ns. The capture registers of the west band
-are brought in 0.1 ns ahead of the mean, as in the block, for hold at ff on the interpolator
-inputs. The interpolators' capture clocks must match the derivative's own insertion, which the
+are brought in 0.1 ns ahead of the mean, for hold at ff on the interpolator inputs. The interpolators' capture clocks must match the derivative's own insertion, which the
 integration notes give.
 
 The grid is the block's: met4 straps of 1.6 um at a 27.14 um pitch, met5 straps of 1.6 um at a

@@ -101,8 +101,10 @@ clock-latency-case: $(SRAM_LIBS)
 
 # each branch of the tree on the routed layout against the tree step's estimate on global routes
 BRANCH_TOLERANCE ?= 0.05
+# the widest miss that the pending list's row allows
+BRANCH_OPEN_MAX ?= 0.08
 BRANCH_ESTIMATE ?= $(CHECK_FLOW)/4_cts.branches
-branch_check = mkdir -p $(2); BRANCH_ESTIMATE=$(1) BRANCH_REPORT=$(2)/clock_branches.rpt BRANCH_TOLERANCE=$(BRANCH_TOLERANCE) BRANCH_PENDING=$(3) \
+branch_check = mkdir -p $(2); BRANCH_ESTIMATE=$(1) BRANCH_REPORT=$(2)/clock_branches.rpt BRANCH_TOLERANCE=$(BRANCH_TOLERANCE) BRANCH_OPEN_MAX=$(BRANCH_OPEN_MAX) BRANCH_PENDING=$(3) \
   BRANCH_LEFS="$(CHECK_LEFS)" BRANCH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" BRANCH_DEF=$(CLOCK_LAYOUT) BRANCH_SDC=$(FUNC_SDC) \
   BRANCH_SPEF=$(CLOCK_SPEF_ss_100C_1v60) BRANCH_MACROS='sky130_sram_*' BRANCH_MACRO_CLOCKS='clk0 clk1' BRANCH_TREE_CELLS='__clk(buf|inv)_' \
   openroad -no_splash -no_init -threads 1 -exit scripts/clock_branches.tcl > $(2)/clock_branches.log 2>&1; \
@@ -112,14 +114,15 @@ branch_check = mkdir -p $(2); BRANCH_ESTIMATE=$(1) BRANCH_REPORT=$(2)/clock_bran
 clock-branches: $(SRAM_LIBS)
 	@$(call branch_check,$(BRANCH_ESTIMATE),$(CHECKS_DIR)/clock,signoff/pending)
 
-# the check must fail on every branch when the estimates are moved 0.1 ns early
+# With the estimates moved 0.1 ns early the check must fail on every branch, also where the
+# pending list names the check, since every miss is then over the listed bound.
 clock-branches-case: $(SRAM_LIBS)
 	@mkdir -p $(CHECKS_DIR)/clock_branches_case
 	awk '{ $$5 = sprintf("%.4f", $$5 - 0.1) } { print }' $(BRANCH_ESTIMATE) > $(CHECKS_DIR)/clock_branches_case/4_cts.branches
 	! cmp -s $(BRANCH_ESTIMATE) $(CHECKS_DIR)/clock_branches_case/4_cts.branches
-	@($(call branch_check,$(CHECKS_DIR)/clock_branches_case/4_cts.branches,$(CHECKS_DIR)/clock_branches_case,)) \
+	@($(call branch_check,$(CHECKS_DIR)/clock_branches_case/4_cts.branches,$(CHECKS_DIR)/clock_branches_case,signoff/pending)) \
 	  > $(CHECKS_DIR)/clock_branches_case.log 2>&1; test $$? -ne 0
-	grep '^clock-branches FAIL: \([0-9]*\) of \1 branches end more than' $(CHECKS_DIR)/clock_branches_case.log
+	grep '^clock-branches FAIL: \([0-9]*\) of \1 branches end more than .*over the listed bound' $(CHECKS_DIR)/clock_branches_case.log
 
 # hold buffers
 # The timer warns once for every tap cell, so its output goes to a log and only the verdict is shown.

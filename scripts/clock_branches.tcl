@@ -7,7 +7,9 @@ proc verdict {passed text} {
 }
 
 # A miss that the pending list names as clock_branches is shown as open and does not fail the
-# check, and a listed check that passes does.
+# check, as long as no branch is further than BRANCH_OPEN_MAX from its estimate. A listed check
+# that passes fails.
+set open_max $::env(BRANCH_OPEN_MAX)
 set listed 0
 if {[info exists ::env(BRANCH_PENDING)] && $::env(BRANCH_PENDING) ne ""} {
   set channel [open $::env(BRANCH_PENDING)]
@@ -69,7 +71,7 @@ if {[catch {
       lappend sram_pins {*}[get_pins -quiet [get_full_name $cell]/$name]
     }
   }
-  foreach pin [concat [all_registers -clock_pins -edge_triggered] $sram_pins] {
+  foreach pin [concat [all_registers -clock_pins] $sram_pins] {
     dict set arrival [get_full_name $pin] [get_property $pin arrival_max_rise]
   }
 
@@ -77,6 +79,7 @@ if {[catch {
   set block [ord::get_db_block]
   set lines {}
   set over {}
+  set widest 0.0
   dict for {region estimate} $estimates {
     lassign $estimate net_name count mean latest
     set net [$block findNet $net_name]
@@ -99,7 +102,9 @@ if {[catch {
           lappend nets [$gate_output getNet]
         } else {
           set name [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
-          if {![dict exists $arrival $name]} continue
+          if {![dict exists $arrival $name]} {
+            verdict 0 "no register or SRAM clock pin at $name below $net_name ($region)"
+          }
           set time [dict get $arrival $name]
           if {![string is double -strict $time]} {
             verdict 0 "no arrival at $name"
@@ -116,12 +121,16 @@ if {[catch {
     }
     set routed_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set routed_latest [tcl::mathfunc::max {*}$times]
+    if {[llength $times] != $count} {
+      verdict 0 "$region has [llength $times] clock pins on the layout and $count in the estimate"
+    }
     set gap [expr {$routed_latest - $latest}]
     lappend lines [format "%-18s sinks %5d/%-5d mean %.3f/%.3f latest %.3f/%.3f gap %+.3f %s" $region [llength $times] $count \
       $routed_mean $mean $routed_latest $latest $gap $latest_pin]
     if {abs($gap) > $tolerance} {
       lappend over $region
     }
+    set widest [expr {max($widest, abs($gap))}]
   }
 
   file mkdir [file dirname $report_file]
@@ -140,11 +149,11 @@ if {[catch {
 
 if {[llength $over]} {
   set text "[llength $over] of [dict size $estimates] branches end more than $tolerance ns from the tree step's estimate ([join $over {, }]), see $report_file"
-  if {$listed} {
+  if {$listed && $widest <= $open_max} {
     puts "clock-branches OPEN: $text"
     exit 0
   }
-  verdict 0 $text
+  verdict 0 [format "%s, the widest by %.3f ns%s" $text $widest [expr {$listed ? ", over the listed bound of $open_max ns" : ""}]]
 }
 if {$listed} {
   verdict 0 "every branch ends within $tolerance ns of the tree step's estimate, but the pending list names clock_branches"
