@@ -33,10 +33,11 @@ The trials found three more causes, each of which moved a branch away from its e
 * Each bank row's four SRAM port gates hung on one ``clkinv_16`` with 1.8 mm of wire and no tree
   below it. Its 0.32 ns edge at the gates came out 0.03 ns slower, and the gates' own delay 0.03 ns
   later, in the derivative 0.05 to 0.10 ns on every bank's SRAM branch.
-* The tree step timed the clock at the flow's repair period of 8 ns. The router's timer then reads
-  some branches' latency differently from a session at 10 ns (bank 0 of the derivative 0.05 ns
-  earlier), where OpenSTA's latency does not depend on the period. The routed arrival came out near
-  the 10 ns figure.
+* The tree step timed the clock at the flow's repair period of 8 ns. The router's timer read bank 0
+  of the derivative 0.05 ns earlier in that session than in a session at 10 ns, although a clock's
+  latency should not depend on the period, and the routed arrival came out near the 10 ns figure.
+  Trial 4 changed the period and the lead together, so its figures do not separate the two
+  effects.
 
 Fixes
 -----
@@ -63,7 +64,10 @@ Trials
 ------
 
 Figures are the flow's own: skew at ss with the 5% derate, hold buffers as a share of the cell area
-at the tree step, and the branch check on ``6_final`` against the tree step's estimate. Each trial
+at the tree step, and the branch check on the routed layout against the tree step's estimate
+(``6_final`` in the trials; the build of release 1.6 is judged on the ECO's layout, whose only
+clock change, a ``pclk`` driver of the block, leaves every ``tdc_clk`` branch's gap as on its
+``6_final``). Each trial
 adds its change to the one before unless the table says otherwise.
 
 .. list-table::
@@ -102,15 +106,61 @@ inputs, whose minimum input delay of 0 counts from the mean clock arrival: 1,587
 1,762 buffers and 2,747 of trial 2's 2,906 stand in front of capture registers. Each lost
 hundredth of a nanosecond of lead costs about 0.05% of the cell area.
 
-Release 1.6 builds the block as trial 7 and the derivative as trial 6. Their figures on the
-signed-off layouts are in the run record of release 1.6.
+Release 1.6 builds the block as trial 7 and the derivative as trial 6. On their ECO layouts the
+project's check gives 0.387 and 0.407 ns of skew at ss, and sign-off's ``clock_skew_ns`` (run with
+``--only clocks,slack,electrical``) reads 0.442 and 0.404 ns, against 0.621 ns for the block in
+release 1.5. Hold at ff on the interpolator inputs is +0.0175 and +0.0470 ns on sign-off's
+extraction (release 1.5: +0.0173 and +0.0446 ns), and the hold buffers take 1.25% and 1.19% of the
+cell area (1.50% and 1.23%). The release's own figures are in the run record "Release 1.6".
+
+The readout's port budgets
+--------------------------
+
+The new tree gave back part of release 1.5's gain on ``rd_ready``. In sign-off's ``func125`` at ss
+the block's ``rd_ready`` keeps +0.436 ns to the readout's registers (release 1.5: +0.540 ns,
+release 1.4: +0.375 ns), and its outputs gained, +1.178 ns at ``rd_data[12]`` against +1.077 ns.
+The derivative's ``rd_ready`` keeps +1.397 ns at tt (release 1.5: +1.507 ns) and its outputs
++1.071 ns at ss (+0.976 ns). Both budgets count from the mean clock arrival, so they trade against
+the readout registers' clock alone. Timed on the flow's own extraction at ss, the block's readout
+registers are clocked 0.088 ns before the mean of all register clock pins, where release 1.5,
+rebuilt from ``dd059ed`` on the same machine, had them 0.012 ns before it. The derivative's are
+0.051 ns after the mean, against 0.097 ns. The readout registers lie in the central band, which
+ends below the aim: its tap driver is the largest inverter, and the pads come in steps of about
+0.23 ns. Three attempts followed, judged at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - 8
+     - Pads in the second round for a branch more than 0.1 ns short of the aim
+     - The central band took one pad and went from 0.13 ns short to 0.09 ns past the aim, and
+       became the latest branch. Block skew 0.422 ns at global route (trial 7: 0.344 ns).
+       Stopped.
+   * - 9
+     - Tap drivers sized for their edge before the aim is set
+     - No tap driver was over its limit, so the tree was the same as trial 7. The central band's
+       mean fell from 3.266 to 3.197 ns between the first estimate and the second without a
+       change of its driver, as the other branches' pads moved the global routes.
+   * - 10
+     - The readout's port group as a branch of its own, sized against the mean of the others
+       (0.1 ns after it in the derivative)
+     - Block: its 36 registers reached 3.271 ns against a mean of 3.311 ns, as the weakest cells
+       of drive 4 allow, with skew 0.345 ns and 2,307 hold buffers at global route (trial 7:
+       2,232). Derivative: SRAM insertion rose to 3.473 ns and skew to 0.860 ns. Stopped.
+
+Trial 10 would bring the block's readout clock 0.05 ns nearer the mean, short of release 1.5's
+place, and broke the derivative's tree, so release 1.6 keeps trial 7 and trial 6, and the
+``rd_ready`` figures above stay listed as short of release 1.5 (README, status).
 
 What is left
 ------------
 
-The branch check does not pass at either level. In the block's trial 7, bank 0 and its two SRAM
-branches and the north table's come out 0.052 to 0.068 ns after their estimates, and in the
-derivative's trial 6 bank 3 and one SRAM branch 0.054 and 0.051 ns. Every trial shows most branches
+The branch check does not pass at either level. In the block, bank 0 and its two SRAM branches,
+bank 1, the north table and its first SRAM branch come out 0.052 to 0.068 ns after their
+estimates, and in the derivative bank 3 and bank 0's second SRAM branch 0.053 and 0.050 ns. Every trial shows most branches
 0.01 to 0.05 ns later than estimated, which the estimate on global routes does not foresee, and no
 trial put every branch within 0.05 ns. The check's figures on the signed-off layouts stand in
 ``signoff/pending``.
