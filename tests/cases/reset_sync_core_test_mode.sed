@@ -1,0 +1,2 @@
+# rst_n passes straight through its synchronizer, so its release is asynchronous
+/u_core_reset (/,/);/s/\.test_mode   (test_mode)/.test_mode   (1'b1)/
