@@ -535,6 +535,25 @@ handshake leg (three ``pclk`` cycles to see the reset, one to drop the request, 
 ``tdc_clk`` cycles for the ``tdc_clk`` half to see the request drop), so a request left from before
 the reset is never taken for a new one.
 
+Each reset is taken in its own domain on the second edge of its clock after it rises. The edges
+below hold when a reset changes clear of the clock edges, and a change within a flip-flop's setup
+and hold time of an edge can be taken one edge later.
+
+* Counting the first ``tdc_clk`` edge after ``rst_n`` rises as edge 1, and with ``CTRL.ACQ_EN`` set
+  during initialization, a trigger sampled on edge 516 is the first that can arm a sweep. A
+  trigger sampled on edge 515 is ignored and not counted.
+* With an enabled ``IRQ_STATUS`` bit set, ``irq`` rises on the fourth ``pclk`` edge after
+  ``presetn`` rises.
+* The ``pclk`` half sees the release of ``rst_n`` on the second ``pclk`` edge after the
+  ``tdc_clk`` edge that takes it. A transfer whose access phase starts while ``rst_n`` is low
+  completes with ``pslverr`` if that ``tdc_clk`` edge comes after the second ``pclk`` edge after
+  the start of the access phase, and is handled normally if it comes before.
+* The ``tdc_clk`` half sees ``presetn`` fall on the second ``tdc_clk`` edge after the fall, and
+  still handles a transfer on the edges before. A write started on a bus that has been idle for
+  four ``pclk`` cycles is therefore performed if ``presetn`` falls after the first ``tdc_clk``
+  edge that follows the start of its access phase, and is not performed if ``presetn`` falls
+  before that edge.
+
 What each reset does at the ports:
 
 * While ``rst_n`` is low, and until ``STATUS.INIT_DONE``, no hit, trigger or readout transfer is
