@@ -649,3 +649,76 @@ Running
 
 ``+verbose`` prints the model's windows, captures, switches and interrupt events, each APB
 transfer and each readout's header and end, which is the quickest way to place a mismatch.
+
+Release 1.6
+-----------
+
+``pclk`` now runs at its own period, ``+pclk_ns`` (20 ns by default), with the same drift of 0.07%
+to 0.35% set by ``+seed``. At ``+period_ns=10`` every run is as before. At ``+period_ns=8`` all
+twelve runs of the block pass with ``pclk`` at 20 ns, and no time-out or wait needed a change.
+Tests for the survivors of release 1.5's mutant check are added to existing runs, written from
+the interface document. Each mutant is kept as a sed script in ``tests/cases`` and was applied to
+a copy of the RTL, with the bench built by Verilator as the sign-off command builds it and the run
+named below run at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Test
+     - Mutant (``tests/cases``)
+     - Result
+   * - ``resets``
+     - ``rst_n`` released at three places in the ``tdc_clk`` period, with triggers on edges 515
+       and 516 (Resets)
+     - ``reset_sync_core_test_mode.sed``
+     - fails, ``TRIG_IGNORED`` reads 1
+   * - ``resets``
+     - ``presetn`` released at three places in the ``pclk`` period, ``irq`` sampled after each of
+       the next six edges
+     - ``reset_sync_apb_test_mode.sed``
+     - fails, ``irq`` high after the second edge
+   * - ``resets``
+     - 24 reads with ``rst_n`` rising in steps of a twelfth of a ``tdc_clk`` period across the
+       boundary, each judged against the rule
+     - ``apb_bridge_pclk_tdc_reset_test_mode.sed``
+     - fails at both levels, reads without ``pslverr``
+   * - ``resets``
+     - 24 writes on an idle bus with ``presetn`` falling in steps of a quarter period across the
+       first three ``tdc_clk`` edges of the access phase
+     - ``apb_bridge_tdc_pclk_reset_test_mode.sed``
+     - fails, writes after the first edge lost
+   * - ``tables``
+     - 240 windows of length 2 in 12 bursts, starts 3 and 4 edges apart, ``OFFSET`` and
+       ``SHIFT`` set between bursts, stops chosen in range
+     - ``start_join_second_entry.sed``
+     - fails, counts missing
+   * - ``registers``
+     - 98 transfers, writes and read-backs alternating, with the ``pclk`` edges of each access
+       placed at every pair of -60, -30, -10, 0, 10, 30 and 60 ps from ``tdc_clk`` edges
+     - ``apb_bridge_pclk_load_inverted.sed``
+     - passes, the mutant survives
+   * - ``density +saturation``
+     - every channel floods bank 0 for 65,536 * N / (N - 1) edges, all ``REFUSE_COUNT`` reach
+       ``0xFFFF``
+     - ``regfile_refuse_saturation_bit11.sed``
+     - fails, counters read 0x18D
+
+The refusal flood costs about 7 s of simulation at ten stops, since the counter needs one refusal
+an edge for 73,000 edges, so it runs only with ``+saturation`` and not in the sign-off runs. It
+must be run by hand, and only the extra bench's ``saturation`` run counts for that mutant. The
+mutant of the held write direction survives the placed edges in Verilator, and why is not yet
+understood. The bench has not yet been run in the team's simulator for this release.
+
+.. list-table:: Sign-off bench, ``rtl_simulation_s``
+   :header-rows: 1
+
+   * - Level
+     - Release 1.5 bench
+     - Release 1.6 bench
+   * - ``asmara_tdc``
+     - 34.4 s, and 40.0 s on a busier machine
+     - 40.1 s, on the busier machine
+   * - ``asmara_tdc4``
+     - 15.4 s
+     - 21.3 s
