@@ -106,7 +106,7 @@ Ports
      - in
      - 1
      -
-     - APB clock, 50 MHz, asynchronous to ``tdc_clk``.
+     - APB clock, up to 50 MHz, asynchronous to ``tdc_clk``.
    * - ``presetn``
      - in
      - 1
@@ -494,6 +494,11 @@ edge that starts the access phase. A transfer that follows another directly can 
 ``pslverr`` change only on ``pclk`` edges. Transfers complete in the order they were issued, and a
 write is performed in the ``tdc_clk`` domain before its ``pready``. A register read returns the
 value after every earlier write.
+
+``pclk`` can run at any frequency up to 50 MHz, and the figures above in ``pclk`` cycles hold at
+every such frequency. A transfer that follows another directly waits for the previous acknowledge
+in ``pclk`` cycles, so with a slower ``pclk`` it can reach the ``tdc_clk`` half later than the eighth
+``tdc_clk`` edge given under "Correction tables".
 
 A register write and an event that changes the same register in the same cycle are ordered as
 follows: a ``W1C`` write clears only the bits that were set before the event, and an event in the
