@@ -654,12 +654,14 @@ Release 1.6
 -----------
 
 ``pclk`` now runs at its own period, ``+pclk_ns`` (20 ns by default), with the same drift of 0.07%
-to 0.35% set by ``+seed``. At ``+period_ns=10`` every run is as before. At ``+period_ns=8`` all
-twelve runs of the block pass with ``pclk`` at 20 ns, and no time-out or wait needed a change.
+to 0.35% set by ``+seed``. At ``+period_ns=10`` every earlier run is as before. All twelve runs
+pass at both levels at ``+period_ns=10`` and ``+period_ns=8`` with ``pclk`` at 20 ns, in Verilator
+and in the team's simulator, and no time-out or wait needed a change.
+
 Tests for the survivors of release 1.5's mutant check are added to existing runs, written from
-the interface document. Each mutant is kept as a sed script in ``tests/cases`` and was applied to
-a copy of the RTL, with the bench built by Verilator as the sign-off command builds it and the run
-named below run at 10 ns.
+the interface document. Each mutant is kept as a sed script in ``tests/cases``. It was applied to
+a copy of the RTL, the bench was built by Verilator as the sign-off command builds it, and the run
+named below was run at 10 ns at both levels. The team's simulator gave the same verdicts.
 
 .. list-table::
    :header-rows: 1
@@ -667,7 +669,7 @@ named below run at 10 ns.
    * - Run
      - Test
      - Mutant (``tests/cases``)
-     - Result
+     - Result at both levels
    * - ``resets``
      - ``rst_n`` released at three places in the ``tdc_clk`` period, with triggers on edges 515
        and 516 (Resets)
@@ -677,38 +679,101 @@ named below run at 10 ns.
      - ``presetn`` released at three places in the ``pclk`` period, ``irq`` sampled after each of
        the next six edges
      - ``reset_sync_apb_test_mode.sed``
-     - fails, ``irq`` high after the second edge
+     - fails, ``irq`` high after the second ``pclk`` edge
    * - ``resets``
      - 24 reads with ``rst_n`` rising in steps of a twelfth of a ``tdc_clk`` period across the
        boundary, each judged against the rule
      - ``apb_bridge_pclk_tdc_reset_test_mode.sed``
-     - fails at both levels, reads without ``pslverr``
+     - fails, reads without ``pslverr`` where the rule requires it
    * - ``resets``
      - 24 writes on an idle bus with ``presetn`` falling in steps of a quarter period across the
        first three ``tdc_clk`` edges of the access phase
      - ``apb_bridge_tdc_pclk_reset_test_mode.sed``
-     - fails, writes after the first edge lost
+     - fails, writes lost when ``presetn`` falls after the first ``tdc_clk`` edge
    * - ``tables``
      - 240 windows of length 2 in 12 bursts, starts 3 and 4 edges apart, ``OFFSET`` and
        ``SHIFT`` set between bursts, stops chosen in range
      - ``start_join_second_entry.sed``
-     - fails, counts missing
+     - fails, counts missing and a readout that starts with hits still queued
    * - ``registers``
-     - 98 transfers, writes and read-backs alternating, with the ``pclk`` edges of each access
-       placed at every pair of -60, -30, -10, 0, 10, 30 and 60 ps from ``tdc_clk`` edges
+     - 97 transfers with ``pclk`` at 24, 28 and 36 ns, writes and read-backs alternating, each
+       setup phase driven on the falling edge of ``pclk`` after three idle cycles
      - ``apb_bridge_pclk_load_inverted.sed``
-     - passes, the mutant survives
+     - fails, reads return 0 and writes are lost, also at 8 ns
    * - ``density +saturation``
      - every channel floods bank 0 for 65,536 * N / (N - 1) edges, all ``REFUSE_COUNT`` reach
        ``0xFFFF``
      - ``regfile_refuse_saturation_bit11.sed``
-     - fails, counters read 0x18D
+     - fails, ``REFUSE_COUNT[0]`` reads 0x18E (0x102 at four stops). Passes the twelve sign-off
+       runs.
 
-The refusal flood costs about 7 s of simulation at ten stops, since the counter needs one refusal
-an edge for 73,000 edges, so it runs only with ``+saturation`` and not in the sign-off runs. It
-must be run by hand, and only the extra bench's ``saturation`` run counts for that mutant. The
-mutant of the held write direction survives the placed edges in Verilator, and why is not yet
-understood. The bench has not yet been run in the team's simulator for this release.
+Held write direction
+~~~~~~~~~~~~~~~~~~~~
+
+The mutated held registers load on every ``pclk`` edge except the one that takes the setup phase.
+Until the next edge they still hold the bus as it stood on the edge before, which is the previous
+transfer's address and direction. The ``tdc_clk`` half handles the transfer two ``tdc_clk`` periods
+after its first edge following the request, so the mutant shows only when that edge comes before the
+next ``pclk`` edge. With ``pclk`` at 20 ns and ``tdc_clk`` at 10 ns this needs the placed edges of
+``registers``, which put it tens of picoseconds ahead, and with the mutant the team's simulator
+fails those placed transfers. In Verilator, a value that the bench drives on a rising ``pclk`` edge
+reaches some of the block's flip-flops on that same edge, so the held registers had already taken
+the new address on the edge before the setup phase and the mutant survived. The slow-``pclk``
+transfers therefore drive the setup phase on the falling edge. At 36 ns the handling edge comes
+before the next ``pclk`` edge at every phase, and at 24 and 28 ns at some.
+
+Refusal saturation
+~~~~~~~~~~~~~~~~~~
+
+A channel that shares bank 0 with N - 1 flooding channels is refused N - 1 of every N hits, and its
+counter wraps only after 65,536 refusals. The flood therefore lasts 73,277 edges at ten stops and
+87,745 at four, and no choice of channels shortens it. Two flooding channels cost 13% less per edge
+but need 131,404 edges (14.7 s against 7.4 to 8.4 s). A profile of the flood in Verilator puts most
+of the time in its evaluation of the block on each clock edge, and under 1% in the model's handling
+of hits. ``pclk`` is slowed to 1 MHz for the flood, which makes no transfer, because each of its
+edges costs about as much as a ``tdc_clk`` edge. This saves about 10%.
+
+With the flood in ``density``, the block's twelve runs took 56.1 s, against 49.1 s without it, at a
+load average of about 6 on the 15-core machine with one build running beside them. In the sign-off
+command's own build at a load below 2, the flood adds 4.7 to 5.9 s to ``density`` at ten stops and
+4.4 s at four, and the sign-off bench takes 45.4 s for the block without it. The block's bench is
+therefore over its 40 s budget even without the flood. The derivative's would stay under it, at
+about 21 s, but both levels share the runs, so the flood stays behind ``+saturation`` and is not
+part of the sign-off runs. The refusal mutant is caught only when ``density +saturation`` is run by
+hand at each level, or by the extra bench's ``saturation`` run, and it remains a survivor at a
+release run.
+
+.. list-table:: Bench run times, twelve runs in sequence
+   :header-rows: 1
+
+   * - Level
+     - Simulator
+     - 10 ns
+     - 8 ns
+     - Load
+   * - ``asmara_tdc``
+     - Verilator
+     - 51.3 s
+     - 50.6 s
+     - 1.0
+   * - ``asmara_tdc``
+     - team's simulator
+     - 34.8 s
+     - 41.5 s
+     - 2.2 to 2.7, with a build beside them
+   * - ``asmara_tdc4``
+     - Verilator
+     - 22.6 s
+     - 21.0 s
+     - 0.8
+   * - ``asmara_tdc4``
+     - team's simulator
+     - 19.2 s
+     - 19.9 s
+     - 2.8, with a build beside them
+
+Verilator's bench was built as under "Running". In the team's simulator each run compiles the
+bench first, and its figures include that.
 
 .. list-table:: Sign-off bench, ``rtl_simulation_s``
    :header-rows: 1
@@ -718,7 +783,7 @@ understood. The bench has not yet been run in the team's simulator for this rele
      - Release 1.6 bench
    * - ``asmara_tdc``
      - 34.4 s, and 40.0 s on a busier machine
-     - 40.1 s, on the busier machine
+     - 45.4 s, at a load of 0.3 to 1.6
    * - ``asmara_tdc4``
      - 15.4 s
-     - 21.3 s
+     - 16.7 s, at a load of 0.4 to 1.3
