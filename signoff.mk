@@ -16,12 +16,11 @@ signoff-checks: checks check-floorplan check-spares gating-proof mutant-proofs
 	tclsh scripts/slack_gate.tcl $(SIGNOFF_STAGE) $(FLOW_DIR)/$(SIGNOFF_STAGE).rpt $(PENDING)
 
 # power of the 125 MHz grade on the workload, the bench run at 8 ns
-# The locked bench clocks pclk at half the tdc_clk rate, 16 ns here, so the check's pclk period item
-# fails and the pclk half's share is counted 25% high. The total adds the macros' own figures, as
-# the check does.
+# The bench keeps pclk at its own 20 ns, as func125 has it. The total adds the macros' own
+# figures, as the check does.
 POWER125_OUT ?= build/signoff/$(TOP)-power125
 level-signoff-power125: $(FLOW_DIR)/$(SIGNOFF_STAGE).odb $(FLOW_DIR)/$(SIGNOFF_STAGE).gds
-	-$(SIGNOFF) run $(SIGNOFF_CONFIG) -D power_mode=func125 -D "power_args= +period_ns=8.0" --only power -j 8 --out $(POWER125_OUT)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D power_mode=func125 -D "power_args= +period_ns=8.0" --only power -j 8 --out $(POWER125_OUT)
 	test -s $(POWER125_OUT)/power/instances.tsv
 	awk -F'\t' 'NR > 1 { total += $$6 } END { printf "power125 cells %.2f mW, with the macros'"'"' %.1f mW %.2f mW\n", total * 1000, $(POWER_MACRO_MW), total * 1000 + $(POWER_MACRO_MW) }' \
 	  $(POWER125_OUT)/power/instances.tsv | tee $(POWER125_OUT)/power125.txt
