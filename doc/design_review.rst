@@ -581,3 +581,107 @@ as the plan gives them. No serious fault was found.
      - minor
      - The plan describes the branches as built.
      - specification, "Four-channel derivative"
+
+Release 1.6 review
+------------------
+
+The bench additions, the proofs of four mutants and the clock-tree change of release 1.6 were
+reviewed before the release was built, against the interface, the specification and the mutant
+list, by a reader who had no part in them. The reader looked for a test that a broken design would
+still pass and for a target that the tree change trades away. The proofs' assumptions were checked
+against the interface's reset lengths and test mode, the two proofs that assume each other's
+property were found sound because each uses it only up to the edge before, and the correction
+table's miter was seen to give no proof for an observable mutant. Insertion, clock pin slew, skew
+and hold buffers on the new tree were read from the project's reports and found within their
+limits. The timing of ``rd_ready`` and the readout outputs, the derivative's reports and the bench
+in simulation were not part of the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The branch check printed OPEN and passed for a miss of any size while the pending list
+       named it: estimates moved 0.5 ns would still pass.
+     - major
+     - A listed miss is open only up to 0.08 ns, and the bad case runs with the pending list and
+       must fail over that bound.
+     - ``make clock-branches-case``
+   * - R2
+     - The pending row named four branches over 0.05 ns where the check's report gives six, bank 1
+       (+0.055 ns) and the north table (+0.052 ns) left out.
+     - minor
+     - The row and the run record name all six.
+     - ``signoff/pending``; run record "Clock skew at its cause"
+   * - R3
+     - The check skipped a pin without an arrival and did not compare pin counts, so the south
+       table passed with 2,767 of 2,768 pins; the missing pin was the scan lockup latch.
+     - minor
+     - Latch clock pins are timed, and a pin without an arrival or a branch whose pin count
+       differs from the estimate fails the check.
+     - ``make clock-branches``, 2,768 of 2,768
+   * - R4
+     - The check reads the ECO's layout, which resizes a clock cell, while the run record put every
+       gap down to routing.
+     - minor
+     - The record says which layout each figure comes from. The ECO's one clock change drives
+       ``pclk``, and the block's gaps on ``6_final`` and on the ECO's layout are the same.
+     - run record "Clock skew at its cause"
+   * - R5
+     - The specification gave the interpolator registers' lead as 0.1 ns before the other
+       regions; the block aims them 0.13 ns before the mean of the other branches.
+     - minor
+     - The specification gives the lead of each level and what it counts from.
+     - specification, "Clock tree"
+   * - R6
+     - The run record cited a release record that did not yet exist, gave no sign-off skew for the
+       new tree, and put bank 0's 0.097 ns down to the 8 ns period in a trial that also changed
+       the lead.
+     - minor
+     - The record gives sign-off's ``clock_skew_ns`` on the new tree (0.442 and 0.404 ns) and says
+       that trial 4 does not separate the two changes. The release record follows the release.
+     - run record "Clock skew at its cause"; run record "Release 1.6"
+   * - R7
+     - The held write direction mutant passed the committed bench: placed ``pclk`` edges at 20 ns
+       do not show it in Verilator.
+     - major
+     - Transfers with ``pclk`` at 24, 28 and 36 ns, each setup phase driven on the falling edge,
+       are added to ``registers``, and the interface states that ``pclk`` may run at any rate up
+       to 50 MHz. The mutant fails ``registers`` at both levels, at 10 and 8 ns.
+     - ``test=registers``; verification document, "Release 1.6"
+   * - R8
+     - The bench drives APB inputs on the rising edge of ``pclk``, and in Verilator some of the
+       block's flip-flops take a value driven on an edge at that same edge, so tests that judge
+       exact edges may judge the simulator's order.
+     - major
+     - None in the bench, whose existing tests may not change. All twelve runs at both levels
+       pass in the team's simulator as well, which has no such race, and there the held write
+       mutant also fails the placed transfers at 20 ns. Only the slow transfers drive the setup
+       phase on the falling edge.
+     - the team's simulator, all runs at both levels; verification document, "Release 1.6"
+   * - R9
+     - The refusal counter's saturation test runs only with ``+saturation``, in no run of the
+       bench that sign-off counts.
+     - minor
+     - None: the flood needs 73,277 edges at ten stops, and the block's bench is already over its
+       40 s without it. The mutant stays listed as a survivor of the release run, and the extra
+       bench's ``saturation`` run catches it.
+     - verification document, "Release 1.6"
+   * - R10
+     - The bench of release 1.6 had not been run in the team's simulator.
+     - minor
+     - All twelve runs at both levels were run there, at 10 and 8 ns, and pass, and each mutant
+       gives the same verdict as in Verilator.
+     - verification document, "Release 1.6"
+   * - R11
+     - Only the start join's miter has a bad case that shows it can fail; nothing shows the other
+       six proofs can.
+     - minor
+     - None in this release. An observable mutant of the correction table gave no proof when
+       tried by hand, and each proof's claim is named in the verification document.
+     - ``make mutant-proofs-case``; listed in the verification document
