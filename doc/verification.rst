@@ -788,6 +788,27 @@ bench first, and its figures include that.
      - 15.4 s
      - 16.7 s, at a load of 0.4 to 1.3
 
+On one machine within minutes, the sign-off command's bench check on release 1.5 (commit
+``dd059ed``) took 37.3 and 33.9 s for the block, and on this bench 45.4 and 46.7 s. With both
+builds run one after the other, all twelve runs took 37.3 s and 43.5 s. Single runs of one build
+vary by up to 40% from one run to the next on this machine, so only sums are compared. The added
+tests cost about 2.8 s in ``registers``, 1.0 s in ``tables`` and 0.8 s in ``resets``. Release 1.5's
+bench was already close to 40 s here, so the block's bench is over the 40 s that a bench is
+allowed, and no test could be taken out to bring it back. Sign-off's bench check passes with a
+note on the time.
+
+Verilator lets a value that the bench drives with a nonblocking assignment on a rising ``pclk``
+edge reach some of the block's flip-flops on that same edge, so in Verilator the APB inputs can
+appear one ``pclk`` edge early to those flip-flops. Every run of the bench drives APB this way
+apart from the slow transfers. All twelve runs at both levels also pass in the team's simulator,
+which has no such race, and each mutant above gives the same verdict there.
+
+Release 1.5's text above says that the request synchronizer's first stage without reset only
+shows a pending request one edge earlier after reset, as the interface allows. The proof
+``apb_bridge_reset`` below shows that no reset waveform that the interface allows makes it
+visible. It shows only when ``rst_n`` is held for 12 ``tdc_clk`` edges with no ``pclk`` edge, a
+reset shorter than the interface's six ``pclk`` cycles.
+
 Mutant proofs
 -------------
 
