@@ -6,16 +6,16 @@ asmara_tdc,bench_workload_start_ns,6322
 asmara_tdc,cell_area_um2,728058
 asmara_tdc,core_area_um2,6.33212e+06
 asmara_tdc,die_area_um2,6.43635e+06
-asmara_tdc,excepted_endpoints,11350
+asmara_tdc,excepted_endpoints,11354
 asmara_tdc,exceptions,16
-asmara_tdc,hold_slack_ns,0.017334
+asmara_tdc,hold_slack_ns,0.017454
 asmara_tdc,max_delays_ns,111
 asmara_tdc,period_ns,10
-asmara_tdc,power_mw,150.45
-asmara_tdc,setup_slack_ns,0.227612
+asmara_tdc,power_mw,151.505
+asmara_tdc,setup_slack_ns,0.32108
 asmara_tdc,synth_cells,38920
-asmara_tdc,timed_endpoints,90213
-asmara_tdc,wire_length_um,3.52424e+06
+asmara_tdc,timed_endpoints,90215
+asmara_tdc,wire_length_um,3.52191e+06
 asmara_tdc-eco,bench_cycles,12563
 asmara_tdc-eco,bench_hits_per_cycle,4
 asmara_tdc-eco,bench_workload_end_ns,99365
@@ -40,13 +40,13 @@ asmara_tdc4,bench_workload_start_ns,6322
 asmara_tdc4,cell_area_um2,385846
 asmara_tdc4,core_area_um2,5.24423e+06
 asmara_tdc4,die_area_um2,5.33912e+06
-asmara_tdc4,excepted_endpoints,7245
+asmara_tdc4,excepted_endpoints,7251
 asmara_tdc4,exceptions,16
-asmara_tdc4,hold_slack_ns,0.03982
+asmara_tdc4,hold_slack_ns,0.045374
 asmara_tdc4,max_delays_ns,111
 asmara_tdc4,period_ns,10
-asmara_tdc4,power_mw,103.44
-asmara_tdc4,setup_slack_ns,0.532358
+asmara_tdc4,power_mw,103.145
+asmara_tdc4,setup_slack_ns,0.33581
 asmara_tdc4,synth_cells,19805
-asmara_tdc4,timed_endpoints,47134
-asmara_tdc4,wire_length_um,2.23552e+06
+asmara_tdc4,timed_endpoints,47137
+asmara_tdc4,wire_length_um,2.21533e+06
