@@ -945,3 +945,24 @@ which every core reset spans, because the reset synchronizer holds it for two ed
 port's read register, but every lookup reads again before its fine value is used. The proof needs
 no minimum reset length, and it ends at the fine stage, since the later stages take codes and fine
 values only with their valid.
+
+Survivors at release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the release's ``make signoff`` the block's mutant check caught 29 of 30 mutants and 20 of 20
+control mutants with the extra bench, and the derivative's 28 of 30 and 18 of 20. At the block's
+release run, where only the locked bench counts, two survive:
+
+* ``rtl/regfile.sv`` line 277, bit 11 of a refusal counter stuck at 0 in its saturation test. The
+  test that catches it floods bank 0 for 73,277 edges and runs only with ``+saturation``, since the
+  block's bench is over its 40 s without it (section "Refusal saturation" above). The extra bench's
+  ``saturation`` run catches it.
+* ``rtl/therm_encoder.sv`` line 106, the encoder's valid flag without reset, which the proof
+  ``encoder_reset`` shows no reset waveform can expose.
+
+The derivative's four survivors are the request synchronizer's first stage without reset
+(``apb_bridge_reset``), ``start_join`` with ``queue_kept == 1`` stuck at 1 (``start_join_miter``),
+``correction_table`` with ``!a_valid`` stuck at 1 (``correction_table_miter``), each proved to
+show at no output within the interface, and bank 3's write data bit 23 stuck at 0, which needs 2\ :sup:`23`
+counts in one bin and stays listed. The tests of this release kill the derivative's ``test_mode``
+and held write direction mutants, and the block's window queue mutant.
