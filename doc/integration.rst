@@ -5,8 +5,8 @@ Asmara-TDC is handed to chip integration as a hard block with its layout, abstra
 and constraints, at ten stop channels (``asmara_tdc``) or at four (``asmara_tdc4``, section
 "Four-channel derivative"). ``make views`` writes the set below for each level, under
 ``build/views`` and ``build/asmara_tdc4/views``, from the last stage of the layout, the one that
-sign-off reads. The figures in these notes come from the sign-off of release 1.5 (run record
-"Release 1.5").
+sign-off reads. The figures in these notes come from the sign-off of release 1.6 (run record
+"Release 1.6").
 
 .. list-table::
    :header-rows: 1
@@ -58,10 +58,10 @@ clock and reads the matching constraints. ``pclk`` runs at 50 MHz in both.
      - 100 MHz (``func``)
      - 125 MHz (``func125``)
    * - Setup slack at ss, 5% OCV, 0.3 ns uncertainty
-     - +1.909 ns
-     - +0.228 ns
+     - +2.151 ns
+     - +0.321 ns
    * - Hold slack at ff and ss
-     - +0.017 and +0.185 ns
+     - +0.017 and +0.179 ns
      - the same
    * - Interpolator bin, one code of 128 taps over a period
      - 78.1 ps
@@ -76,8 +76,8 @@ clock and reads the matching constraints. ``pclk`` runs at 50 MHz in both.
      - 2,049 cycles, 20.5 us
      - 2,049 cycles, 16.4 us
    * - Power on the sign-off workload
-     - 150.4 mW
-     - 179.0 mW
+     - 151.5 mW
+     - 180.0 mW
 
 Every figure in cycles in the interface document holds at both grades, among them the 16-cycle
 latency bound, the header within 20 cycles of a switch, the APB ``pready`` on the 4th to 8th
@@ -198,33 +198,35 @@ timed as related.
      - Mean ``tdc_clk`` arrival (ns)
      - Mean ``pclk`` arrival (ns)
    * - ss_100C_1v60
-     - 3.11 to 3.69
-     - 0.58
+     - 3.24 to 3.62
+     - 0.39
      - 3.33
-     - 1.27
+     - 1.16
    * - tt_025C_1v80
-     - 1.74 to 2.07
-     - 0.33
-     - 1.88
-     - 0.72
+     - 1.78 to 2.06
+     - 0.28
+     - 1.89
+     - 0.66
    * - ff_n40C_1v95
-     - 1.18 to 1.39
-     - 0.21
-     - 1.28
-     - 0.49
+     - 1.20 to 1.40
+     - 0.20
+     - 1.29
+     - 0.45
 
-The clock pins see at most 135.8 ps of slew at the typical corner. The mean arrivals are
-sign-off's, from its own extraction.
+The clock pins see at most 130.3 ps of slew at the typical corner. Insertion and skew are the
+project's clock check's, and the mean arrivals are sign-off's, from its own extraction, whose skew
+reads 0.44 ns at ss.
 
 The interpolators' capture clocks are matched to the block's insertion delay. Their outputs are
 timed from the mean ``tdc_clk`` arrival with a minimum input delay of 0. In the sign-off of
-release 1.5 their worst hold slack at the fast corner is +17 ps beyond the 50 ps hold uncertainty
-(``ip_stop_therm[1276]``), and it is the block's worst hold at that corner. An interpolator's
+release 1.6 their worst hold slack at the fast corner is +17 ps beyond the 50 ps hold uncertainty
+(``ip_stop_therm[198]``), and it is the block's worst hold at that corner. An interpolator's
 outputs must therefore not change earlier than 17 ps before the block's mean arrival: at the fast
 corner its capture clock plus its shortest clock-to-output may lead the block's insertion delay
-by at most 17 ps (15 ps in release 1.4). The mean arrival of release 1.5 is 0.10 ns later at the
-slow corner and 0.04 ns later at the fast corner than release 1.4's, so interpolator clocks
-matched to release 1.4 must be matched again. The margin holds at both grades, since hold does
+by at most 17 ps (also 17 ps in release 1.5 and 15 ps in release 1.4). The mean ``tdc_clk``
+arrival of release 1.6 is the same as release 1.5's at the slow corner and within 0.01 ns at the
+others, so interpolator clocks matched to release 1.5 stay matched; those matched to release 1.4
+must be matched again. The margin holds at both grades, since hold does
 not depend on the period.
 
 The block gates its own clock: each SRAM port, the hit-buffer rows, the capture registers, the
@@ -320,19 +322,17 @@ The supplies are ``VPWR`` and ``VGND`` on met5 straps of 1.6 um at a 27.2 um pit
 pin shapes on ``VPWR`` and 106 on ``VGND``, one on every strap. The abstract obstructs met5 only
 on the straps, and 12 um of met5 between neighbouring straps is open to the chip.
 
-The block draws 150.4 mW at 100 MHz on the sign-off workload, in which every stop channel strobes
+The block draws 151.5 mW at 100 MHz on the sign-off workload, in which every stop channel strobes
 on every cycle and the banks take four hits a cycle. Sign-off computes it at the typical corner,
 and all of it is drawn from ``VPWR`` at 1.80 V, about 84 mA. Of that, 74.3 mW are the SRAM
 macros: 38.3 mW from their typical view, which charges each port for the clock edges that reach
 it, and 36.0 mW from the figures of 3 mW for each 512x32 and 2 mW for each 256x32 instance. The
-clock tree and its gates draw 25.7 mW, the registers 32.0 mW, the other logic 18.5 mW and leakage
+clock tree and its gates draw 26.7 mW, the registers 32.0 mW, the other logic 18.5 mW and leakage
 0.2 mW. With the supply ideal at every met5 pin the static drop inside the block was 0.03%
 (0.62 mV), so 1.97% of the 2% budget per rail is left to the levels above.
 
-At 125 MHz the same workload draws 179.0 mW, from sign-off's power check run in ``func125``
-on the bench at 8 ns (``make signoff-power125``). That bench clocks ``pclk`` at half the
-``tdc_clk`` rate, 62.5 MHz where the grade has 50 MHz, so the ``pclk`` half's 0.6 mW are counted
-about 0.1 mW high. The static drop was not measured at 125 MHz; scaled with the current it would
+At 125 MHz the same workload draws 180.0 mW, from sign-off's power check run in ``func125``
+on the bench at 8 ns with ``pclk`` at 50 MHz (``make signoff-power125``). The static drop was not measured at 125 MHz; scaled with the current it would
 be about 0.04%.
 
 The SRAM ports are clocked only in cycles that select them, so the block's power follows its
@@ -369,7 +369,7 @@ four stop channels, and is handed over as a second hard block. ``make views`` wr
 Its ports, clocks, modes, port budgets, resets, test sequence and speed grades are those of the
 block above, with the stop buses four channels wide (``ip_stop_therm[511:0]``,
 ``ip_stop_hit[3:0]``), and ``ID`` reads ``0x4154_0402``. The figures below come from the sign-off
-of release 1.5 (run record "Release 1.5").
+of release 1.6 (run record "Release 1.6").
 
 .. list-table::
    :header-rows: 1
@@ -384,23 +384,23 @@ of release 1.5 (run record "Release 1.5").
      - 3 and 8
      - 6 and 8
    * - Synthesized and placed cells (sign-off's count)
-     - 19,805 and 32,000
-     - 38,920 and 61,989
+     - 19,805 and 29,170
+     - 38,920 and 61,638
    * - ``tdc_clk`` insertion at ss, tt and ff (ns)
-     - 2.71 to 3.11, 1.50 to 1.75, 1.02 to 1.18
-     - 3.11 to 3.69, 1.74 to 2.07, 1.18 to 1.39
+     - 2.69 to 3.09, 1.52 to 1.74, 1.03 to 1.18
+     - 3.24 to 3.62, 1.78 to 2.06, 1.20 to 1.40
    * - Skew at ss, tt and ff (ns)
-     - 0.40, 0.24, 0.16
-     - 0.58, 0.33, 0.21
+     - 0.41, 0.22, 0.15
+     - 0.39, 0.28, 0.20
    * - Clock pin slew at tt
-     - 134.2 ps
-     - 135.8 ps
+     - 128.5 ps
+     - 130.3 ps
    * - Worst hold slack at ff, and on the interpolator inputs
-     - +0.040 ns, and +0.045 ns
+     - +0.045 ns, and +0.047 ns
      - +0.017 ns on the interpolator inputs
    * - Power on the workload at 100 and 125 MHz
-     - 103.4 mW and 121.8
-     - 150.4 mW and 179.0
+     - 103.1 mW and 121.2
+     - 151.5 mW and 180.0
    * - Supply pin shapes on met5, ``VPWR`` and ``VGND``
      - 96 and 96
      - 105 and 106
@@ -453,16 +453,16 @@ its band, and the eight bank SRAMs in four rows of two, two rows above the table
 bank 0 at the north. The readout sits at the east end of the middle row, beside its pins. Because the
 derivative's insertion delay is about 0.5 ns shorter than the block's at the slow corner and
 0.2 ns shorter at the fast corner, interpolators matched to the block must be matched again for
-the derivative. Its mean ``tdc_clk`` arrival is 2.82, 1.60 and 1.09 ns at ss, tt and ff, and its
-mean ``pclk`` arrival 0.95, 0.54 and 0.37 ns. The interpolator inputs' worst hold slack at the fast
-corner is +45 ps (``ip_stop_therm[491]``), so the limit of "Clocks" applies with 45 ps in place
+the derivative. Its mean ``tdc_clk`` arrival is 2.85, 1.62 and 1.10 ns at ss, tt and ff, and its
+mean ``pclk`` arrival 1.02, 0.58 and 0.40 ns. The interpolator inputs' worst hold slack at the fast
+corner is +47 ps (``ip_stop_therm[442]``), so the limit of "Clocks" applies with 47 ps in place
 of 17 ps.
 
 The macros take 3 x 2 mW + 8 x 3 mW = 30 mW of the derivative's power, against 36 mW in the block.
-The derivative draws 103.4 mW at 100 MHz on its bench's workload, about 57 mA from ``VPWR``, of
-which 60.3 mW are the SRAM macros, 15.5 mW the clock tree and its gates, 17.8 mW the registers,
-9.9 mW the other logic and 0.2 mW leakage. At 125 MHz it draws 121.8 mW. With the supply ideal
-at every met5 pin the static drop inside the derivative was 0.03% (0.58 mV).
+The derivative draws 103.1 mW at 100 MHz on its bench's workload, about 57 mA from ``VPWR``, of
+which 60.3 mW are the SRAM macros, 15.2 mW the clock tree and its gates, 17.8 mW the registers,
+9.8 mW the other logic and 0.2 mW leakage. At 125 MHz it draws 121.2 mW. With the supply ideal
+at every met5 pin the static drop inside the derivative was 0.03% (0.56 mV).
 
 What was not checked
 --------------------

@@ -1181,69 +1181,95 @@ that needs more takes cells from a neighbouring cluster. Fifty-seven of them com
 Results
 -------
 
-Release 1.5 was signed off from a clean checkout of commit ``dd059ed`` (run record "Release
-1.5") in ``func``, ``func125`` and ``shift``, both levels in one ``make signoff``. The derivative
+Release 1.6 was signed off from a clean checkout of its release commit (run record "Release
+1.6") in ``func``, ``func125`` and ``shift``, both levels in one ``make signoff``. The derivative
 passed every check, SIGNOFF PASS. The block passed every check at every corner except the
 die-area goal, which stays open, so its verdict is SIGNOFF OPEN. The utilization at the floorplan
-stays open in the project's floorplan check at both levels. Timing and power through the SRAMs
-rest on their typical view with the 10% derate and are estimates.
+and the clock branches against their estimates stay open in the project's checks at both levels.
+Timing and power through the SRAMs rest on their typical view with the 10% derate and are
+estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - ``asmara_tdc``, release 1.6
      - ``asmara_tdc``, release 1.5
-     - ``asmara_tdc``, release 1.4
+     - ``asmara_tdc4``, release 1.6
      - ``asmara_tdc4``, release 1.5
    * - Setup slack, ss, 100 MHz
+     - +2.151 ns
      - +1.909 ns
-     - +2.238 ns
+     - +2.336 ns
      - +1.718 ns
    * - Setup slack, ss, 125 MHz
+     - +0.321 ns
      - +0.228 ns
-     - +0.238 ns
+     - +0.336 ns
      - +0.532 ns
    * - Hold slack, ss, tt and ff
+     - +0.179, +0.088 and +0.017 ns
      - +0.185, +0.076 and +0.017 ns
-     - +0.101, +0.068 and +0.015 ns
+     - +0.260, +0.118 and +0.045 ns
      - +0.261, +0.113 and +0.040 ns
    * - Insertion delay, ss, tt and ff
+     - 3.237 to 3.623, 1.777 to 2.062 and 1.198 to 1.402 ns
      - 3.106 to 3.689, 1.738 to 2.068 and 1.183 to 1.389 ns
-     - 3.092 to 3.541, 1.677 to 1.983 and 1.123 to 1.345 ns
+     - 2.687 to 3.094, 1.519 to 1.738 and 1.031 to 1.182 ns
      - 2.710 to 3.111, 1.503 to 1.747 and 1.019 to 1.183 ns
-   * - Skew, ss, tt and ff
+   * - Skew, ss, tt and ff (project's check)
+     - 0.387, 0.284 and 0.204 ns
      - 0.583, 0.330 and 0.206 ns
-     - 0.449, 0.307 and 0.222 ns
+     - 0.407, 0.219 and 0.151 ns
      - 0.400, 0.244 and 0.164 ns
+   * - Skew, sign-off's ``clock_skew_ns``
+     - 0.442 ns
+     - 0.621 ns
+     - 0.404 ns
+     - not recorded
    * - Clock pin slew, tt
+     - 130.3 ps
      - 135.8 ps
-     - 134.8 ps
+     - 128.5 ps
      - 134.2 ps
    * - Hold buffers
-     - 1.50% of the cell area
-     - 1.03%
+     - 1.25% of the cell area
+     - 1.50%
+     - 1.19%
      - 1.23%
    * - Static IR drop
      - 0.03%
-     - 0.04%
+     - 0.03%
+     - 0.03%
      - 0.03%
    * - Power on the workload, 100 and 125 MHz
+     - 151.5 and 180.0 mW
      - 150.4 and 179.0 mW
-     - 151.2 and 180.0 mW
+     - 103.1 and 121.2 mW
      - 103.4 and 121.8 mW
    * - Placed cells
+     - 61,638
      - 61,989
-     - 60,673
+     - 29,170
      - 32,000
    * - Scan chains
      - 16 of 813 to 814 flops
      - 16 of 813 to 814 flops
      - 16 of 408 to 410 flops
+     - 16 of 408 to 410 flops
    * - Spare cells
      - 68 clusters, 2.48% of the synthesized area, every register within 148.3 um
-     - 75 clusters, 2.74%, within 146.8 um
+     - 68 clusters, 2.48% of the synthesized area, every register within 148.3 um
+     - 57 clusters, 2.85%, within 144.2 um
      - 57 clusters, 2.85%, within 144.2 um
    * - Utilization at the floorplan
      - 24.6%
      - 24.6%
      - 15.8%
+     - 15.8%
+
+The new tree moved the readout's registers in the block from 0.012 to 0.088 ns before the mean
+clock arrival, from which its port budgets count, so ``rd_ready`` kept +0.436 ns at 125 MHz
+against +0.540 ns in release 1.5, and the readout outputs gained, +1.178 ns against +1.077 ns.
+The derivative's ``rd_ready`` keeps +1.397 ns at tt against +1.507 ns. Three attempts to place the
+readout's clock again are recorded in the run record "Clock skew at its cause".

@@ -629,3 +629,43 @@ parasitics. Each run's record is beside this table, under the title that the las
      - 0
      - 728,058 and 385,846
      - Release 1.5
+   * - Clock tree trials 1 to 7, both levels
+     - working tree of ``16584d1``
+     - routing; trial 7 (block) and trial 6 (derivative) to sign-off's clocks, slack and electrical checks
+     - +0.321 and +0.336
+     - 0
+     - +0.017 and +0.045
+     - none
+     - 0
+     - 728,584 and 385,117
+     - Clock skew at its cause
+   * - Clock tree trials 8 to 10, readout's clock
+     - working tree of ``760585a``
+     - global route; stopped
+     -
+     -
+     -
+     - none
+     -
+     -
+     - Clock skew at its cause
+   * - ``make signoff``, ``b69deff``
+     - ``b69deff``
+     - sign-off of the block, SIGNOFF FAIL on the record's ``excepted_endpoints``; stopped
+     - +0.321
+     - 0
+     - +0.017
+     - none
+     - 0
+     - 728,584
+     - Release 1.6
+   * - Release 1.6, ``make signoff``
+     - ``0859172``
+     - sign-off; ``asmara_tdc`` SIGNOFF OPEN (die area), release run fails on it alone; ``asmara_tdc4`` SIGNOFF PASS, release run PASS
+     - +0.321 and +0.336
+     - 0
+     - +0.017 and +0.045
+     - none
+     - 0
+     - 728,584 and 385,117
+     - Release 1.6
