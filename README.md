@@ -148,7 +148,7 @@ and SBY, Verilator, KLayout, Magic and Netgen and the sky130A kit under `$PDK_RO
 | `rtl/` | SystemVerilog RTL, one module per file, tops `asmara_tdc` and `asmara_tdc4` |
 | `model/` | Reference model |
 | `tb/` | Top-level testbench and the SRAM macro models |
-| `tests/` | The derivative's bench, the extra bench, the gating proof, unit testbenches, sized builds of the bench, and bad inputs for the project's checks |
+| `tests/` | The derivative's bench, the extra bench, the gating proof and the mutant proofs, unit testbenches, sized builds of the bench, and bad inputs for the project's checks |
 | `designs/` | The derivative's design description |
 | `constraints/` | SDC for the functional modes (the period as a variable for the 125 MHz grade) and scan shift |
 | `flow/` | Floorplan, power grid, scan, spare cells, placement, clock tree, routing, finishing and ECO scripts, with the derivative's settings |
