@@ -55,11 +55,17 @@ signoff views handoff-sta signoff-power125:
 	  echo "== $@ $$level"; $(MAKE) --no-print-directory LEVEL=$$level level-$@ || status=1; \
 	done; exit $$status
 
-ci:
-	@status=0; for level in $(target_levels); do \
-	  echo "== $@ $$level"; $(MAKE) --no-print-directory LEVEL=$$level level-ci || status=1; \
-	done; test $$status -eq 0
-	$(MAKE) --no-print-directory ci-formal
+# The levels and the proofs run side by side, each with a log of its own. The cell list and SRAM
+# views that both levels read are made first, so that no two makes write them.
+ci: celllist sram-libs
+	@mkdir -p build/ci; rm -f build/ci/*.log; pids=; \
+	for job in $(target_levels) formal; do \
+	  if [ $$job = formal ]; then goal=ci-formal; else goal="LEVEL=$$job level-ci"; fi; \
+	  $(MAKE) --no-print-directory $$goal > build/ci/$$job.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for job in $(target_levels) formal; do echo "== $@ $$job"; cat build/ci/$$job.log; done; \
+	test $$status -eq 0
 	@echo "ci: bench, gating and mutant proofs, flow and early sign-off passed for $(target_levels)"
 
 # cell list
