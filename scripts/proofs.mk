@@ -41,15 +41,42 @@ mutant-proofs: proof-sources
 	if [ $$failed -eq 0 ]; then echo "mutant-proofs PASS: $(words $(PROOFS)) proofs at N_STOP=$(STOP_COUNT)"; \
 	else echo "mutant-proofs FAIL: $$failed of $(words $(PROOFS)) proofs not proved"; exit 1; fi
 
-# the start join with a window written into the head on every start must differ from the original
-PROOF_CASE = tests/cases/start_join_head_always.sed
+# bad cases, each of which its proof must fail with a counterexample: proof, case, module
+PROOF_CASES = start_join_cut:sweep_ctrl_armed_after_start:sweep_ctrl \
+  start_join_miter:start_join_head_always:start_join \
+  table_port_cut:apb_bridge_tdc_table_outside_gap:apb_bridge_tdc \
+  apb_bridge_held:apb_bridge_pclk_load_inverted:apb_bridge_pclk \
+  correction_table_miter:correction_table_lookup_wrong_half:correction_table \
+  apb_bridge_reset:sync_2ff_second_stage_no_reset:sync_2ff \
+  encoder_reset:therm_encoder_valid_reset_high:therm_encoder
 
+# A miter takes the mutated module as its mutant copy, and any other proof reads it in place of
+# the module, so the proof itself is run unchanged.
 mutant-proofs-case: proof-sources
-	@mkdir -p $(PROOFS_DIR)/case/sources
-	cp $(PROOF_SOURCES)/* $(PROOFS_DIR)/case/sources/
-	sed -f $(PROOF_CASE) rtl/start_join.sv | sed 's/^module start_join /module start_join_mutant /' > $(PROOFS_DIR)/case/sources/start_join_mutant.sv
-	! sed 's/^module start_join_mutant /module start_join /' $(PROOFS_DIR)/case/sources/start_join_mutant.sv | cmp -s - rtl/start_join.sv
-	@$(call run_proof,start_join_miter,tests/formal/start_join_miter.sby,$(PROOFS_DIR)/case/start_join_miter,$(PROOFS_DIR)/case/sources); \
-	  test "$$verdict" = FAIL -a $$status -ne 0
-	grep -q 'counterexample trace' $(PROOFS_DIR)/case/start_join_miter.log
-	grep 'failed assertion' $(PROOFS_DIR)/case/start_join_miter.log | head -1
+	@failed=0; for entry in $(PROOF_CASES); do \
+	  proof=$${entry%%:*}; bad_case=$${entry#*:}; bad_case=$${bad_case%:*}; module=$${entry##*:}; \
+	  folder=$(PROOFS_DIR)/case/$$proof; \
+	  rm -rf $$folder; mkdir -p $$folder/sources; cp $(PROOF_SOURCES)/* $$folder/sources/; \
+	  sed -f tests/cases/$$bad_case.sed rtl/$$module.sv > $$folder/$$module.sv; \
+	  if grep -q "^\$$PROOF_SOURCES/$${module}_mutant.sv$$" tests/formal/$$proof.sby; then \
+	    sed "s/^module $$module /module $${module}_mutant /" $$folder/$$module.sv > $$folder/sources/$${module}_mutant.sv; \
+	    cp tests/formal/$$proof.sby $$folder/case.sby; \
+	  else \
+	    cp $$folder/$$module.sv $$folder/sources/; \
+	    sed "s|^rtl/$$module.sv$$|\$$PROOF_SOURCES/$$module.sv|" tests/formal/$$proof.sby > $$folder/case.sby; \
+	  fi; \
+	  if cmp -s $$folder/$$module.sv rtl/$$module.sv; then \
+	    echo "mutant-proofs-case $$proof: $$bad_case.sed changes nothing"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  if ! grep -q "^\$$PROOF_SOURCES/$$module\(_mutant\)\?.sv$$" $$folder/case.sby; then \
+	    echo "mutant-proofs-case $$proof: $$bad_case.sed is not read"; failed=$$((failed + 1)); continue; \
+	  fi; \
+	  $(call run_proof,$$proof,$(PROOFS_DIR)/case/$$proof/case.sby,$(PROOFS_DIR)/case/$$proof/proof,$(PROOFS_DIR)/case/$$proof/sources); \
+	  if test "$$verdict" = FAIL -a $$status -ne 0 && grep -q 'counterexample trace' $$folder/proof.log; then \
+	    grep -o 'failed assertion .*' $$folder/proof.log | head -1; \
+	  else \
+	    echo "mutant-proofs-case $$proof: $$bad_case.sed gives no counterexample"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "mutant-proofs-case PASS: $(words $(PROOF_CASES)) bad cases fail at N_STOP=$(STOP_COUNT)"; \
+	else echo "mutant-proofs-case FAIL: $$failed of $(words $(PROOF_CASES)) bad cases not caught"; exit 1; fi
