@@ -823,9 +823,7 @@ copies are made from the sed scripts in ``tests/cases`` and renamed, so that eac
 module and its mutant side by side.
 
 ``make mutant-proofs`` runs the seven proofs below at the level's stop count, and fails unless
-every one is proved. ``make mutant-proofs-case`` runs the start join's miter against a start join
-that writes the window into the head on every start (``tests/cases/start_join_head_always.sed``),
-and passes only when that proof fails with a counterexample, which it finds at step 5.
+every one is proved.
 
 The proofs use two models of kit cells. The table macro returns a free word on every selected
 edge, so a proof holds whatever the macro holds. Where the two copies of a miter read one address
@@ -929,8 +927,8 @@ induction over the ``tdc_clk`` edges. Without its assumption each fails, at step
      - proved, 17 s
 
 PDR finds an inductive invariant, so its proofs are unbounded and have no depth. ``make
-mutant-proofs`` takes about 61 s at either level and ``make mutant-proofs-case`` about 4 s. The
-start join does not depend on the stop count, and its miter runs at both levels unchanged.
+mutant-proofs`` takes about 61 s at either level. The start join does not depend on the stop
+count, and its miter runs at both levels unchanged.
 
 The request synchronizer's proof rests on the 6 ``pclk`` edges of the minimum reset. With
 ``rst_n`` low for 12 ``tdc_clk`` edges and no ``pclk`` edge among them, the ``pclk`` half never
@@ -945,6 +943,65 @@ which every core reset spans, because the reset synchronizer holds it for two ed
 port's read register, but every lookup reads again before its fine value is used. The proof needs
 no minimum reset length, and it ends at the fine stage, since the later stages take codes and fine
 values only with their valid.
+
+Every proof is also seen to fail on a bad case, which is a real bug made by one sed script in
+``tests/cases`` in a copy of one module. A miter takes the copy as its mutant, and the other
+proofs read it in place of the module, so the proof itself runs unchanged. ``make
+mutant-proofs-case`` runs the seven bad cases at the level's stop count and passes only when each
+proof fails with a counterexample trace. A time-out or a run without a verdict fails the target.
+It takes about 31 s at ``N_STOP`` = 10 and 22 s at ``N_STOP`` = 4. PDR does not look for the
+shortest trace, so a step can change from run to run (steps 36 to 57 have been seen for the held
+words, and 3 or 4 for the encoders). The bridge proofs count steps of the global clock, on which
+either clock may have an edge.
+
+.. list-table:: Bad cases, at ``N_STOP`` = 10 and 4
+   :header-rows: 1
+
+   * - Proof
+     - Bad case
+     - What it breaks
+     - Step of the counterexample
+     - Run time
+   * - ``start_join_cut``
+     - ``sweep_ctrl_armed_after_start``
+     - The sweep controller stays armed after a start, so later start hits open more windows and
+       the window queue overflows.
+     - 7, 7
+     - 1 s, 1 s
+   * - ``start_join_miter``
+     - ``start_join_head_always``
+     - Every start writes its window into the queue's head, and a join takes the wrong offset.
+     - 5, 5
+     - 3 s, 3 s
+   * - ``table_port_cut``
+     - ``apb_bridge_tdc_table_outside_gap``
+     - The bridge starts a table access outside the table gap. Before the fill has ended it is
+       never served, and it runs past three edges.
+     - 7, 7
+     - 5 s, 3 s
+   * - ``apb_bridge_held``
+     - ``apb_bridge_pclk_load_inverted``
+     - The held words load on every ``pclk`` edge but the setup phase's, so they change during a
+       table access.
+     - 36, 36
+     - 3 s, 3 s
+   * - ``correction_table_miter``
+     - ``correction_table_lookup_wrong_half``
+     - Channel B looks its code up in the inactive half, which changes port 1's address.
+     - 1, 1
+     - 1 s, 2 s
+   * - ``apb_bridge_reset``
+     - ``sync_2ff_second_stage_no_reset``
+     - The second stage of the request synchronizer loses its reset. A request that it holds at
+       power-up is handled during the core reset and loads ``held_rdata`` and ``held_error``.
+     - 1, 1
+     - 2 s, 1 s
+   * - ``encoder_reset``
+     - ``therm_encoder_valid_reset_high``
+     - The encoders' valid flags reset to 1, so every encoder gives a false valid on the first
+       edge after the core reset.
+     - 3, 4
+     - 15 s, 8 s
 
 Survivors at release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~~~
