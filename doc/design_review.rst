@@ -682,6 +682,9 @@ in simulation were not part of the review.
      - Only the start join's miter has a bad case that shows it can fail; nothing shows the other
        six proofs can.
      - minor
-     - None in this release. An observable mutant of the correction table gave no proof when
-       tried by hand, and each proof's claim is named in the verification document.
-     - ``make mutant-proofs-case``; listed in the verification document
+     - Each of the seven proofs has a bad case, a real bug made in a copy of one module, and
+       ``make mutant-proofs-case`` passes only when every proof fails on its case with a
+       counterexample, at both stop counts. A sweep controller that opens a window while the
+       table gap is open was tried for the table port proof and was proved, so it does not serve
+       as its case.
+     - ``make mutant-proofs-case`` in CI; verification document, "Mutant proofs"
