@@ -105,9 +105,11 @@ Open or short of the plan:
   shown by a proof to be invisible within the interface, and bank 3's write data bit 23, which
   needs 2^23 counts in one bin. Each is listed with its reason in the verification document.
 * Density rules and the inside of the SRAM macros are not checked.
-* `make ci` took 59 minutes on a clean checkout of `0859172` for both levels, run beside the
-  release's `make signoff`, over the 30 minutes that CI aims at; release 1.5's took 38 minutes
-  alone.
+
+`make ci` runs the two levels and the proofs side by side since commit `4e78e9b`, and took 26
+minutes on a clean checkout of it with an empty `HOME`, within the 30 minutes that CI aims at
+(59 minutes for the levels one after the other at `0859172`, beside the release's `make
+signoff`). Its flow rebuilt both levels' ECO layouts byte for byte as the release has them.
 
 Release 1.5 stays buildable from its release commit: `git checkout dd059ed && make signoff`
 rebuilds both levels as they were released and signs them off; its flow was rebuilt to the ECO's
@@ -123,9 +125,10 @@ The test command, which CI runs through `.ci/run`, is
 For each level it runs the sign-off command's lock, design, bench, coverage and mutant checks,
 the flow at full size with the floorplan, scan and spare checks, the banned-cell report, the slack
 gate against `signoff/pending`, the equivalence proof of the flow's last netlist against the RTL
-and an early sign-off run on the flow's DEF; then the proof of the register file's clock gates at
-both stop counts, the proofs of four mutants at both stop counts, and the bad cases of the
-project's checks.
+and an early sign-off run on the flow's DEF. Beside the two levels it runs the proof of the
+register file's clock gates and the seven mutant proofs at both stop counts, with the bad case of
+each proof, and the bad cases of the project's other checks run with the block. Each of the three
+jobs writes its log in `build/ci`, and the logs are printed when all have ended.
 
 `make signoff` rebuilds both levels from the RTL to GDS and runs, for each, the whole sign-off and
 the project's own checks (scan shift simulation, four-state simulation, clock insertion delay,
