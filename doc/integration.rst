@@ -80,11 +80,10 @@ clock and reads the matching constraints. ``pclk`` runs at 50 MHz in both.
      - 180.0 mW
 
 Every figure in cycles in the interface document holds at both grades, among them the 16-cycle
-latency bound, the header within 20 cycles of a switch, the APB ``pready`` on the 4th to 8th
-``pclk`` edge and the resets' minimum length of 120 ns with 12 ``tdc_clk`` and 6 ``pclk`` cycles.
-The port budgets below are the outside world's delays and are the same in nanoseconds at both
-grades, so at 125 MHz the block's own share of each port path is 2 ns shorter while the chip's
-is unchanged.
+latency bound, the header within 20 cycles of a switch, the APB ``pready`` bounds and the resets'
+minimum length of 120 ns with 12 ``tdc_clk`` and 6 ``pclk`` cycles. The port budgets below are the
+outside world's delays and are the same in nanoseconds at both grades, so at 125 MHz the block's own
+share of each port path is 2 ns shorter while the chip's is unchanged.
 
 Outline and pins
 ----------------
@@ -305,13 +304,27 @@ Resets and test
      - 120 ns, and 12 ``tdc_clk`` and 6 ``pclk`` cycles
      - the APB side of the bridge
 
-Test mode is entered and left with both resets asserted, in this order:
+Test mode is entered and left with both resets asserted. In test mode the reset pins reach every
+resettable flop directly, so they must be released for shift and capture, or the chains hold 0.
+The order is:
 
 1. Assert ``rst_n`` and ``presetn``.
-2. Raise ``test_mode``, then raise ``scan_en`` and shift with both clocks in phase at 25 MHz.
-3. Lower ``scan_en`` for each capture cycle, and raise it again to shift out.
-4. Lower ``scan_en``, then ``test_mode``, with both resets still asserted.
-5. Release the resets after their minimum length.
+2. Raise ``test_mode``, then ``scan_en``.
+3. Release both resets, and shift with both clocks in phase at 25 MHz.
+4. Lower ``scan_en`` for each capture cycle, and raise it again to shift out.
+5. Assert both resets, then lower ``scan_en`` and ``test_mode``.
+6. Release the resets after their minimum length.
+
+The scan shift simulation (``make scan-sim``) runs steps 1, 2, 3 and 5, without a capture cycle.
+
+Each capture pulse must clock ``tdc_clk`` or ``pclk``, never both. The shift mode times the
+bridge's crossings between the two halves without hold, because no scan flop takes its D input
+while shifting, but in capture every flop does. With one tester edge on both clocks ``pclk``
+reaches its registers 0.8 to 2.2 ns ahead of ``tdc_clk`` in the block and 0.7 to 1.8 ns ahead in
+the derivative (mean arrivals under "Clocks" and "Four-channel derivative"). Timed as related, the
+crossings from the ``pclk`` half into ``tdc_clk`` then miss hold at 184 endpoints in the block and
+148 in the derivative at the fast corner, by up to 0.63 ns (run record "Scan capture across the
+two clocks").
 
 ``scan_out`` is low outside shift.
 
@@ -472,3 +485,6 @@ What was not checked
 * Slow and fast timing through the SRAMs, and their power, rest on the macros' typical view with
   a 10% derate and on the stated power figures, so those figures are estimates.
 * The static drop at 125 MHz, and power on other workloads than the sign-off one.
+* Timing of capture cycles across the two clocks, and of the ``scan_en`` transition into the scan
+  enables and the clock gates' test enables. Every mode holds ``scan_en`` constant, so its budget
+  under "Port budgets" is not timed.

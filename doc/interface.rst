@@ -206,12 +206,13 @@ Acquisition runs while ``CTRL.ACQ_EN`` is set, ``STATUS.INIT_DONE`` is set and t
 stopping. In flight-time mode a sweep runs as follows.
 
 1. ``sweep_trig`` sampled high on edge ``n`` while no sweep is armed or open arms a sweep from edge
-   ``n + 1``.
+   ``n + 1``, and ``STATUS.ARMED`` is set on that edge.
 2. The first start hit sampled on an edge ``m`` at or after ``n + 1`` is the sweep's start, and
-   opens the stop window on edge ``m``. Other start hits are ignored.
+   opens the stop window on edge ``m``. Other start hits are ignored. ``STATUS.ARMED`` is cleared
+   and ``STATUS.WINDOW_OPEN`` set on edge ``m + 1``.
 3. The window holds the stops sampled on edges ``m`` to ``m + L - 1`` and closes on edge
-   ``m + L``, with ``L = ((OFFSET + 2^(11 + SHIFT)) >> 16) + 2``. No stop sampled after the close
-   can reach a bin.
+   ``m + L``, with ``L = ((OFFSET + 2^(11 + SHIFT)) >> 16) + 2``. ``STATUS.WINDOW_OPEN`` is cleared
+   on the close. No stop sampled after the close can reach a bin.
 4. Every stop in the window whose ``d`` is in range is counted, in the set that was accumulating
    when the stop was sampled.
 5. The sweep is counted on edge ``m + L``.
@@ -220,30 +221,38 @@ stopping. In flight-time mode a sweep runs as follows.
    later applies from the next window, so a write while a window is open, or while its stops are
    still in the pipeline, never changes that window's length or bins.
 
-A trigger sampled while a sweep is armed or open is ignored and counted in ``TRIG_IGNORED``.
-Triggers sampled while acquisition is stopped or stopping, or during initialization, are ignored
-and not counted. A trigger sampled on the edge of a window's close finds no sweep open and arms the
-next one. ``CMD.ABANDON`` ends an armed sweep that has not opened, and
-counts it in ``ABANDONED``. It has no effect in other states. A start sampled on the edge that
-handles ``CMD.ABANDON``, or the write that clears ``CTRL.ACQ_EN``, opens the window, and the
+A write that sets ``CTRL.ACQ_EN`` raises ``STATUS.RUNNING`` on the edge after the one that handles
+it, and a trigger sampled on that edge is the first that can arm a sweep. A trigger sampled while a
+sweep is armed or open is ignored and counted in ``TRIG_IGNORED``. Triggers sampled while
+acquisition is stopped or stopping, during initialization, or on the edge that handles the write
+clearing ``CTRL.ACQ_EN`` are ignored and not counted. A trigger sampled on the edge of a window's
+close finds no sweep open and arms the next one. ``CMD.ABANDON`` ends an armed sweep that has not
+opened, and counts it in ``ABANDONED``. It has no effect in other states, nor when it is handled on
+the edge that samples the arming trigger, so that sweep stays armed. A start sampled on the edge
+that handles ``CMD.ABANDON``, or the write that clears ``CTRL.ACQ_EN``, opens the window, and the
 command or the stop then applies to the open sweep.
 
 In code-density mode no start is needed. ``sweep_trig`` sampled high on edge ``n`` opens a window
 that holds the hits sampled on edges ``n + 1`` to ``n + W`` and closes on ``n + W + 1``, with
-``W = CD_WINDOW`` (0 taken as 1). Tables are bypassed. Each hit of stop ``k`` in the window is
-counted in bin ``k * 128 + code7``. ``CTRL.CD_SOURCE`` selects whether stop 0 (0) or the start
-channel (1) is counted, and the other one's hits are ignored for the whole run. The start channel is
-counted in bin ``N_STOP * 128 + code7`` and uses stop 0's hit buffer. This makes every drop
-independent of the code, because the two never compete for one buffer input. Calibrating both
-takes two runs.
+``W`` the value of ``CD_WINDOW`` after edge ``n - 1`` (0 taken as 1). ``STATUS.WINDOW_OPEN`` is
+set on edge ``n + 1`` and cleared on the close, and a trigger sampled on the close opens the next
+window. Every window counts as one sweep toward ``SWEEPS``, in ``SWEEP_COUNT`` and in the header.
+Tables are bypassed. Each hit of stop ``k`` in the window is counted in bin ``k * 128 + code7``.
+``CTRL.CD_SOURCE`` selects whether stop 0 (0) or the start channel (1) is counted, and the other
+one's hits are ignored for the whole run. The start channel is counted in bin
+``N_STOP * 128 + code7`` and uses stop 0's hit buffer. This makes every drop independent of the
+code, because the two never compete for one buffer input. Calibrating both takes two runs.
 
 Spectra and sets
 ~~~~~~~~~~~~~~~~
 
 The block holds two sets of bank memory. One accumulates while the other is read out and cleared.
-When the sweep count of the accumulating set reaches ``SWEEPS`` (0 taken as 1) on a window's close,
-a set switch is due. It is taken on that edge if the other set is idle (read out and cleared, or
-never used). Hits of the finished set still in the pipeline are counted into it.
+A set switch is due when the sweep count of the accumulating set reaches or passes ``SWEEPS``
+(0 taken as 1) on a window's close. A close on edge ``c`` compares the count with ``SWEEPS`` as it
+stood after edge ``c - 2``, so a write of ``SWEEPS`` below the count switches at the next close. The
+switch is taken on that edge if the other set is idle (read out and cleared, or never used). Hits of
+the finished set still in the pipeline are counted into it. A switch taken on the edge that samples
+a start or a code-density trigger puts that whole window in the new set.
 
 The readout of the finished set starts 16 cycles after the switch if no hit of that set is left in
 the pipeline, or otherwise on the cycle after the last one is written, and ``IRQ_STATUS.LATE_DRAIN``
@@ -252,9 +261,11 @@ after the switch edge. A hit that reaches its bank without contention is written
 of its capture, so a late drain happens only when banks are contended.
 
 If the other set is not idle when a switch is due, the switch is deferred. Accumulation continues
-in the same set, which the header shows, and ``STATUS.SWITCH_DEFERRED`` is set while the switch
-waits. A deferred switch is taken on the first edge on which the other set is idle and no window
-is open. It needs no further trigger, so the last spectrum of a run is always streamed.
+in the same set, which the header shows, ``STATUS.SWITCH_DEFERRED`` is set while the switch waits,
+and ``IRQ_STATUS.DEFERRED`` is set once, on the close at which the switch is deferred. A deferred
+switch is taken on the first edge on which the other set is idle, which can be the edge on which it
+becomes idle, and no window is open. It needs no further trigger, so the last spectrum of a run is
+always streamed.
 
 Readout stream
 ~~~~~~~~~~~~~~
@@ -338,15 +349,18 @@ After ``rst_n`` both halves of every table are written with the linear default
 
 Table accesses over APB reach the shadow half and are performed only while the table gap is open.
 The gap is open when initialization is complete, no sweep is armed or open, and at least four cycles
-have passed since the last window closed, so that no lookup of that window is left. An access at any
+have passed since the last window closed, so that no lookup of that window is left. A code-density
+window closes the gap as a sweep does, and the four cycles count from its close. An access at any
 other time completes with ``pslverr`` and is not performed, and a read then returns 0. The outcome
 is set by the gap's state on the ``tdc_clk`` edge that handles the access, which the bridge reaches
 on the second or third ``tdc_clk`` edge after the ``pclk`` edge that starts the access phase when
 the bus was idle, and up to the eighth for a transfer that follows another directly. The gap closes
-on the edge after the one that samples the arming trigger. An access handled on the edge on which
-the active half flips goes to the shadow half as it is after the flip. ``CMD.TABLE_SWAP`` sets
-``STATUS.SWAP_PENDING``, and the active half flips on the first edge with the gap open, so every hit
-of one sweep is corrected by one half.
+on the edge after the one that samples the arming trigger, and an access handled on that edge is
+refused. One handled on the fourth edge after a close, with no sweep armed or open, is performed.
+An access handled on the edge on which the active half flips goes to the shadow half as it is after
+the flip. After ``CMD.TABLE_SWAP`` the active half flips on the first edge with the gap open after
+the edge that handles the write, and ``STATUS.SWAP_PENDING`` is set while the swap waits for the
+gap. Every hit of one sweep is therefore corrected by one half.
 
 Stopping and modes
 ~~~~~~~~~~~~~~~~~~
@@ -355,10 +369,10 @@ Clearing ``CTRL.ACQ_EN`` stops acquisition in this order. An armed sweep is ende
 counted. An open window is allowed to close and its sweep is counted. If the accumulating set then
 holds at least one sweep, a switch is taken as soon as the other set is idle, and that spectrum is
 streamed with ``PARTIAL`` set and its sweep count. ``PARTIAL`` marks a switch taken by the stop
-with no switch due from ``SWEEPS``, and such a switch never sets ``DEFERRED``, even when it waits for
-the other set. ``STATUS.RUNNING`` falls after that switch, or at
-once if the set holds no sweep. Setting ``ACQ_EN`` again while stopping takes effect when
-``RUNNING`` has fallen.
+with no switch due from ``SWEEPS``. Such a switch sets neither the header's ``DEFERRED`` nor
+``STATUS.SWITCH_DEFERRED`` nor ``IRQ_STATUS.DEFERRED``, even when it waits for the other set.
+``STATUS.RUNNING`` falls after that switch, or at once if the set holds no sweep. ``ACQ_EN`` set
+again while stopping raises ``RUNNING`` on the edge after it falls.
 
 The mode in ``CTRL.CD_MODE`` and ``CTRL.CD_SOURCE`` is taken when ``RUNNING`` rises and holds
 until it falls. ``STATUS.MODE`` shows the mode in force, and while stopped
@@ -415,7 +429,8 @@ writes to them and to read-only fields are ignored without error. Counters satur
      - ``SHIFT``
      - RW
      - 0
-     - 4:0 bin width exponent. A value above 24 is stored as 24.
+     - 4:0 bin width exponent. Bits 31:5 are ignored, and a value above 24 in bits 4:0 is stored
+       as 24.
    * - 0x01C
      - ``CD_WINDOW``
      - RW
@@ -489,11 +504,14 @@ APB transfers
 The block is an APB slave with wait states. Every transfer is handed from ``pclk`` to ``tdc_clk``
 and back by a handshake, so ``pready`` is sampled high on the 4th to 8th ``pclk`` edge after the
 edge that starts the access phase. A transfer that follows another directly can take up to the
-10th, because its request waits for the previous acknowledge to fall.
-``prdata`` and ``pslverr`` are valid in the cycle of ``pready``. ``pready``, ``prdata`` and
-``pslverr`` change only on ``pclk`` edges. Transfers complete in the order they were issued, and a
-write is performed in the ``tdc_clk`` domain before its ``pready``. A register read returns the
-value after every earlier write.
+10th, because its request waits for the previous acknowledge to fall. The bus counts as idle once
+``psel`` has been low for four ``pclk`` cycles after the previous ``pready``, and a transfer that
+starts sooner has the bounds of one that follows another directly. A transfer whose access phase
+starts while ``rst_n`` is low can take up to the 9th edge, or the 10th if it was set up in the first
+``pclk`` cycle after ``presetn`` rises (Resets). ``prdata`` and ``pslverr`` are valid in the cycle
+of ``pready``. ``pready``, ``prdata`` and ``pslverr`` change only on ``pclk`` edges. Transfers
+complete in the order they were issued, and a write is performed in the ``tdc_clk`` domain before
+its ``pready``. A register read returns the value after every earlier write.
 
 ``pclk`` can run at any frequency up to 50 MHz, and the figures above in ``pclk`` cycles hold at
 every such frequency. A transfer that follows another directly waits for the previous acknowledge
@@ -502,8 +520,8 @@ in ``pclk`` cycles, so with a slower ``pclk`` it can reach the ``tdc_clk`` half 
 
 A register write and an event that changes the same register in the same cycle are ordered as
 follows: a ``W1C`` write clears only the bits that were set before the event, and an event in the
-same cycle sets its bit again. ``CMD.TABLE_SWAP`` and ``CMD.ABANDON`` act in the cycle they are
-handled.
+same cycle sets its bit again. ``CMD.ABANDON`` and ``CMD.CLEAR_COUNTERS`` act in the cycle they
+are handled, and ``CMD.TABLE_SWAP`` as given under "Correction tables".
 
 Initialization
 --------------
@@ -552,7 +570,9 @@ and hold time of an edge can be taken one edge later.
 * The ``pclk`` half sees the release of ``rst_n`` on the second ``pclk`` edge after the
   ``tdc_clk`` edge that takes it. A transfer whose access phase starts while ``rst_n`` is low
   completes with ``pslverr`` if that ``tdc_clk`` edge comes after the second ``pclk`` edge after
-  the start of the access phase, and is handled normally if it comes before.
+  the start of the access phase, and is handled normally if it comes before. For a transfer set up
+  in the first ``pclk`` cycle after ``presetn`` rises the threshold is the third ``pclk`` edge after
+  the start of its access phase.
 * The ``tdc_clk`` half sees ``presetn`` fall on the second ``tdc_clk`` edge after the fall, and
   still handles a transfer on the edges before. A write started on a bus that has been idle for
   four ``pclk`` cycles is therefore performed if ``presetn`` falls after the first ``tdc_clk``
