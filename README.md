@@ -104,7 +104,10 @@ Open or short of the plan:
   derivative the request synchronizer, the start join and the correction table survive, each
   shown by a proof to be invisible within the interface, and bank 3's write data bit 23, which
   needs 2^23 counts in one bin. Each is listed with its reason in the verification document.
-* Density rules and the inside of the SRAM macros are not checked.
+* Density rules and the inside of the SRAM macros are not checked, nor is the timing of a scan
+  capture cycle across the two clocks. A capture pulse on both clocks at once misses hold on the
+  bridge's crossings into `tdc_clk` (run record "Scan capture across the two clocks"), so the
+  integration notes require one clock per capture pulse.
 
 `make ci` runs the two levels and the proofs side by side since commit `4e78e9b`, and took 26
 minutes on a clean checkout of it with an empty `HOME`, within the 30 minutes that CI aims at
